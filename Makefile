@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# Makefile                        build, test and sign-off targets
+# ----------------------------------------------------------------------------
+
+TOP      ?= htl
+BUILD    ?= build
+THREADS  ?= 8
+SIGNOFF  ?= signoff
+CONFIG   := signoff/$(TOP).toml
+
+.PHONY: all ci signoff signoff-early lock-check help
+
+all: synth
+
+# ============================================================================
+# Parts
+# ============================================================================
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+-include model/model.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+lock-check:
+	$(SIGNOFF) lock
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+
+signoff-early:
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(BUILD)/signoff/early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci:
+	python3 scripts/ci_checks.py
+
+help:
+	@echo "make ci | synth | floorplan | place | cts | route | final | bench | model | signoff"
