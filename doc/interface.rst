@@ -1,0 +1,479 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst                   ports, streams, ring and registers
+.. ---------------------------------------------------------------------------
+
+=========================================
+htl interface specification
+=========================================
+
+-------------------------------
+1  Ports
+-------------------------------
+
+The block ``htl`` has the ports below. Inputs and outputs on a clock are
+registered inside the block at that clock unless the table says otherwise.
+The reset value is the value of an output while the logic behind it is in
+reset and in the first cycle after. "Undefined" means that the output has no
+reset value and is qualified by the valid signal of its group.
+
+1.1  Clocks, resets and test
+============================
+
+==================  =====  =====  ================  ========================================  =========
+Port                Dir    Width  Clock             Meaning                                   Reset
+==================  =====  =====  ================  ========================================  =========
+``core_clk``        in     1                        core clock, 709 ps
+``core_rst_n``      in     1      asynchronous      core reset, active low
+``phy_rst_n``       in     1      asynchronous      reset of the five PHY clock domains,
+                                                    active low
+``ring_rst_n``      in     1      asynchronous      ring node reset, active low
+``scan_en``         in     1      static in func    scan shift enable, 0 in ``func``
+``test_mode``       in     1      static in func    test mode, 0 in ``func``
+``scan_in``         in     14                       scan chain inputs (section 10)
+``scan_out``        out    14                       scan chain outputs (section 10)           0
+==================  =====  =====  ================  ========================================  =========
+
+1.2  PHY receive byte lanes
+===========================
+
+Byte lane k (0 to 3) has the ports below.
+
+=====================  =====  =====  =================  ===================================
+Port                   Dir    Width  Clock              Meaning
+=====================  =====  =====  =================  ===================================
+``phy_rx_clk{k}``      in     1                         forwarded receive clock, 1428 ps
+``phy_rx_cad{k}``      in     64     ``phy_rx_clk{k}``  bit 8i + t is bit lane i at
+                                                        bit-time t, bit-time 0 first
+``phy_rx_ctl{k}``      in     8      ``phy_rx_clk{k}``  CTL lane, bit t at bit-time t
+=====================  =====  =====  =================  ===================================
+
+1.3  PHY transmit byte lanes
+============================
+
+Byte lane k (0 to 3) has the ports below, and one clock serves all four.
+
+=====================  =====  =====  ==============  ==================================  =========
+Port                   Dir    Width  Clock           Meaning                             Reset
+=====================  =====  =====  ==============  ==================================  =========
+``phy_tx_clk``         in     1                      transmit clock of all four byte
+                                                     lanes, 1428 ps
+``phy_tx_cad{k}``      out    64     ``phy_tx_clk``  as ``phy_rx_cad{k}``                0
+``phy_tx_ctl{k}``      out    8      ``phy_tx_clk``  as ``phy_rx_ctl{k}``                0
+=====================  =====  =====  ==============  ==================================  =========
+
+1.4  PHY sideband
+=================
+
+The sideband ports below are levels. The outputs are registered on
+``core_clk`` and the PHY synchronizes them. The inputs enter the core through
+two-flop synchronizers.
+
+=====================  =====  =====  ===================================================  =====
+Port                   Dir    Width  Meaning                                              Reset
+=====================  =====  =====  ===================================================  =====
+``phy_sb_rx_en``       out    4      bit k enables receive byte lane k                    0
+``phy_sb_tx_en``       out    4      bit k enables transmit byte lane k                   0
+``phy_sb_freq_sel``    out    4      frequency select, from ``LINK_CTRL.FREQ``            0
+``phy_sb_freq_req``    out    1      the PHY relocks at ``phy_sb_freq_sel`` while high    0
+``phy_sb_freq_ack``    in     1      the PHY has relocked at ``phy_sb_freq_sel``
+``phy_sb_rx_lock``     in     4      bit k: receive byte lane k is locked
+``phy_sb_tx_lock``     in     1      the transmit PLL is locked
+=====================  =====  =====  ===================================================  =====
+
+1.5  Fabric receive stream
+==========================
+
+All ``fab_rx_`` ports are on ``core_clk``. Dword j of a beat is
+``fab_rx_data[32j+31:32j]``.
+
+======================  =====  =====  ====================================================  =========
+Port                    Dir    Width  Meaning                                               Reset
+======================  =====  =====  ====================================================  =========
+``fab_rx_valid``        out    1      the beat is valid                                     0
+``fab_rx_ready``        in     1      the fabric takes the beat
+``fab_rx_data``         out    128    four dwords                                           undefined
+``fab_rx_dw_valid``     out    4      bit j: dword j carries packet content                 0
+``fab_rx_dw_start``     out    4      bit j: dword j is a packet's first dword              0
+``fab_rx_dw_end``       out    4      bit j: dword j is a packet's last dword               0
+``fab_rx_dw_vc``        out    8      bits [2j+1:2j]: VC of the packet that starts at       0
+                                      dword j, valid with ``fab_rx_dw_start[j]``
+``fab_rx_sublink``      out    1      sublink of every packet in the beat                   0
+``fab_rx_credit``       in     6      bit 3s + v: the fabric returns one packet credit
+                                      of sublink s and VC v
+======================  =====  =====  ====================================================  =========
+
+1.6  Fabric transmit stream
+===========================
+
+All ``fab_tx_`` ports are on ``core_clk``, with the same dword layout.
+
+======================  =====  =====  ====================================================  =========
+Port                    Dir    Width  Meaning                                               Reset
+======================  =====  =====  ====================================================  =========
+``fab_tx_valid``        in     1      the beat is valid
+``fab_tx_ready``        out    1      the block takes the beat                              0
+``fab_tx_data``         in     128    four dwords
+``fab_tx_dw_valid``     in     4      as ``fab_rx_dw_valid``
+``fab_tx_dw_start``     in     4      as ``fab_rx_dw_start``
+``fab_tx_dw_end``       in     4      as ``fab_rx_dw_end``
+``fab_tx_dw_vc``        in     8      as ``fab_rx_dw_vc``
+``fab_tx_sublink``      in     1      sublink of every packet in the beat
+``fab_tx_credit``       out    6      bit 3s + v: the block grants the fabric one packet    0
+                                      credit of sublink s and VC v
+======================  =====  =====  ====================================================  =========
+
+1.7  Register ring
+==================
+
+All ``ring_`` ports except the strap are on ``ring_clk``.
+
+======================  =====  =====  ====================================================  =========
+Port                    Dir    Width  Meaning                                               Reset
+======================  =====  =====  ====================================================  =========
+``ring_clk``            in     1      ring clock, 4.0 ns
+``ring_node_id``        in     4      this node's ring address, a static strap
+``ring_in_valid``       in     1      ``ring_in_data`` holds a frame byte
+``ring_in_data``        in     8      frame byte from the previous node
+``ring_out_valid``      out    1      ``ring_out_data`` holds a frame byte                  0
+``ring_out_data``       out    8      frame byte to the next node                           undefined
+======================  =====  =====  ====================================================  =========
+
+-------------------------------
+2  Fabric streams
+-------------------------------
+
+2.1  Beats
+==========
+
+Both streams carry packets densely. A fabric packet is the link packet
+without its CRC, that is its command dwords followed by its data dwords, and
+NOPs never appear on the fabric. The rules below hold in both directions.
+
+* A beat moves when valid and ready are both 1 in one cycle. The sender holds
+  the beat and its sideband unchanged while valid is 1 and ready is 0.
+* A valid beat has at least one valid dword, and its dwords are used from
+  dword 0 upwards with no hole, so ``dw_valid`` is 0001, 0011, 0111 or 1111.
+* A packet may start at any dword and continue into later beats. The next
+  packet starts in the dword after the previous packet's last dword.
+* Every packet in a beat belongs to the sublink in ``sublink``, which is 0 in
+  ganged mode.
+* ``dw_start`` and ``dw_end`` may both be set for a one-dword packet, and a
+  beat may hold up to four packet ends.
+
+The packet's length follows from its command (section 4.5 of the
+specification), and ``dw_end`` must agree with it.
+
+2.2  Fabric receive credits
+===========================
+
+One fabric credit stands for room for one packet of any size of one sublink
+and VC. The block holds no fabric receive credit after a core reset, and the
+fabric returns its initial credits by pulses on ``fab_rx_credit``. Each bit
+that is 1 in a cycle returns one credit, and several bits and consecutive
+cycles may be used. The block presents a packet's first dword at ``fab_rx_``
+only while it holds a credit for that packet's sublink and VC, and it uses
+the credit in the cycle in which the beat with that first dword moves.
+
+Within a sublink, packets of one VC leave in arrival order. A posted packet
+may pass packets of the other VCs. A nonposted or response packet with PASSPW
+0 leaves only after every posted packet received before it has left. Among
+the VCs that may go, the block picks round robin.
+
+2.3  Fabric transmit credits
+============================
+
+The fabric may start a packet on ``fab_tx_`` only for a sublink and VC for
+which it holds a credit that the block granted on ``fab_tx_credit``, and it
+uses one credit per packet. In ganged mode only the sublink 0 bits are used.
+Each bit that is 1 in a cycle grants one credit. The grants follow the far
+end's link credits, so the fabric offers only packets that the link can send,
+and a credit already granted stays valid across a retrain (section 4.9 of the
+specification). ``fab_tx_ready`` depends only on the space in the block's
+ingress buffer.
+
+2.4  Timing
+===========
+
+The fabric ports are synchronous with ``core_clk`` as the fabric's own tree
+delivers it, 380 ps after the root. Every input may arrive up to 285 ps after
+the clock edge and every output is valid 285 ps before the next edge, at the
+pins. The receive latency (specification, section 5.3) is at most 12 core
+cycles.
+
+-------------------------------
+3  PHY byte lanes
+-------------------------------
+
+The receive and transmit lanes follow the lane mapping, CTL, training,
+scrambling and CRC rules of the specification, section 4. Each byte lane's
+inputs are timed against its own ``phy_rx_clk{k}`` at the pin with 500 ps of
+delay outside the block, and the transmit outputs against ``phy_tx_clk`` at
+the pin, also with 500 ps. While the core is in reset, and in the states OFF,
+FREQ, FATAL and TIMEOUT and the quiet part of DISCONNECT, the transmit lanes of
+the link send all zeros on CAD and CTL. Lanes outside every link send zeros.
+
+-------------------------------
+4  PHY sideband
+-------------------------------
+
+Bit k of ``phy_sb_rx_en`` and ``phy_sb_tx_en`` is 1 while a link that uses
+byte lane k is out of OFF, or is enabled and waiting for lock. A link of
+W lanes uses the byte lanes below.
+
+================  =======================  =========================
+Link              Width                    Byte lanes
+================  =======================  =========================
+ganged            32                       0, 1, 2, 3
+ganged            16                       0, 1
+ganged            2, 4 or 8                0
+sublink 0         16                       0, 1
+sublink 0         2, 4 or 8                0
+sublink 1         16                       2, 3
+sublink 1         2, 4 or 8                2
+================  =======================  =========================
+
+A link is locked when ``phy_sb_tx_lock`` and the ``phy_sb_rx_lock`` bits of
+all its byte lanes are 1. A frequency change follows the handshake below.
+
+#. Sublink 0's controller sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` when
+   it enters FREQ.
+#. Once every link is quiet and ``phy_sb_freq_ack`` is 0, it raises
+   ``phy_sb_freq_req``.
+#. The PHY relocks and raises ``phy_sb_freq_ack``. It may stop
+   ``phy_tx_clk`` meanwhile.
+#. The block lowers ``phy_sb_freq_req`` and the links enter TRAIN. If no
+   acknowledge is seen within 4096 core cycles of the request, the links enter
+   TIMEOUT and the request is lowered.
+
+-------------------------------
+5  Register ring
+-------------------------------
+
+5.1  Frames
+===========
+
+A frame is 7 consecutive bytes with ``ring_in_valid`` 1. Cycles with valid 0
+may lie between frames but never within one. The bytes are listed below.
+
+======  ===============================================================
+Byte    Content
+======  ===============================================================
+0       header: [7:6] TYPE (01 read request, 10 write request,
+        11 response, 00 never sent), [5:4] 0, [3:0] NODE
+1       ADDR, a byte address with [1:0] = 0
+2       DATA[7:0] (0 in a read request)
+3       DATA[15:8]
+4       DATA[23:16]
+5       DATA[31:24]
+6       STATUS: 0 in requests, and in a response 0 (ok) or 1 (error)
+======  ===============================================================
+
+5.2  Node behaviour and timing
+==============================
+
+The node delays every byte, valid included, by exactly 8 ``ring_clk``
+cycles. A request whose NODE equals ``ring_node_id`` becomes a response as it
+passes. Its TYPE becomes 11, its DATA becomes the read data (read) or stays
+(write), and its STATUS becomes 0, or 1 for an unknown address or a core in
+reset (data 0). Every other frame passes unchanged. A write takes effect in
+the core within 8 ``ring_clk`` cycles after byte 5 has entered the node. The
+ring ports are timed with 2.0 ns of delay outside the block.
+
+-------------------------------
+6  Registers
+-------------------------------
+
+Every register is 32 bits wide at a byte address. Fields not listed read 0
+and ignore writes. The map is below.
+
+=======  ===============  ==========================  ===================
+Address  Register         Access                      Reset
+=======  ===============  ==========================  ===================
+0x00     ``ID``           read only                   32'h4854_4C01
+0x04     ``LINK_CTRL``    read and write              0
+0x08     ``LINK_CMD``     write, reads 0              0
+0x0C     ``LINK_STATUS``  read only                   see fields
+0x10     ``CRC_ERRORS``   read, a write clears        0
+0x14     ``RETRY_COUNT``  read, a write clears        0
+0x18     ``SCRATCH``      read and write              0
+=======  ===============  ==========================  ===================
+
+``LINK_CTRL`` holds the configuration. ``GANGED``, ``RETRY``, ``WIDTH0`` and
+``WIDTH1`` are sampled when a link enters TRAIN. Its fields are below.
+
+=======  ==========  ======================================================
+Bits     Field       Meaning
+=======  ==========  ======================================================
+[0]      ENABLE      1 lets the links train, 0 holds them in OFF
+[1]      GANGED      1 for one link of up to 32 lanes
+[2]      RETRY       1 for retry mode, 0 for non-retry mode
+[6:4]    WIDTH0      lanes of the ganged link or sublink 0: 0, 1, 2, 3, 4
+                     for 2, 4, 8, 16, 32
+[10:8]   WIDTH1      lanes of sublink 1: 0, 1, 2, 3 for 2, 4, 8, 16
+[15:12]  FREQ        frequency code driven on ``phy_sb_freq_sel``
+=======  ==========  ======================================================
+
+``LINK_CMD`` starts link commands. Writing 1 to a bit starts its command, and
+the register reads 0.
+
+=======  ==============  ===================================================
+Bits     Field           Command
+=======  ==============  ===================================================
+[0]      FREQ_CHANGE     disconnect every link and relock at ``LINK_CTRL.FREQ``
+[1]      RETRAIN0        disconnect and retrain the ganged link or sublink 0
+[2]      RETRAIN1        disconnect and retrain sublink 1
+=======  ==============  ===================================================
+
+``LINK_STATUS`` reports the link state. Its fields are below.
+
+=======  ===============  ================================================  =======
+Bits     Field            Meaning                                           Reset
+=======  ===============  ================================================  =======
+[2:0]    STATE0           state of the ganged link or sublink 0             0
+[6:4]    STATE1           state of sublink 1                                0
+[8]      TX_LOCK          ``phy_sb_tx_lock``, synchronized                  input
+[12:9]   RX_LOCK          ``phy_sb_rx_lock``, synchronized                  input
+[16]     FATAL_WINDOW0    a window CRC of sublink 0 failed                  0
+[17]     FATAL_WINDOW1    a window CRC of sublink 1 failed                  0
+=======  ===============  ================================================  =======
+
+The state codes are 0 OFF, 1 TRAIN, 2 ACTIVE, 3 DISCONNECT, 4 FREQ, 5 FATAL
+and 6 TIMEOUT.
+
+The two counters count per sublink, as below. A write of any value clears
+the whole register.
+
+=================  ========  =================================================
+Register           Bits      Count
+=================  ========  =================================================
+``CRC_ERRORS``     [15:0]    sublink 0 CRC failures, per packet or per window
+``CRC_ERRORS``     [31:16]   sublink 1 CRC failures
+``RETRY_COUNT``    [15:0]    sublink 0 retry disconnects
+``RETRY_COUNT``    [31:16]   sublink 1 retry disconnects
+=================  ========  =================================================
+
+``SCRATCH`` holds any 32-bit value and has no effect. A read or write of any
+other address gets STATUS 1, and a read returns data 0.
+
+-------------------------------
+7  Requests that meet
+-------------------------------
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource in one cycle, or states that their order is free.
+
+===============================  =========================================================
+Case                             Outcome
+===============================  =========================================================
+receive buffer read and write    The buffer control never reads an entry in the cycle in
+at one entry                     which it is written. The macro would return the old
+                                 contents.
+retry buffer write and replay    They never meet. The framer starts no new packet during a
+read                             replay, so the single-port macros see either writes of new
+                                 packets or replay reads.
+ring write and hardware update   The ring write wins for the fields it writes, and the
+of one register                  hardware update applies to the other fields.
+counter clear and counted event  The clear is applied first and the event counted after it,
+in one cycle                     so the counter reads 1.
+fabric credit returned and used  Both take effect. The count rises by one and falls by one.
+in one cycle
+far-end credit returned and      Both take effect. The credits of the NOP are added and the
+used in one cycle                packet's credits subtracted.
+acknowledge as a replay starts   The replay starts after the ACK of the first good NOP
+                                 received after training. Later acknowledges release
+                                 replayed packets as they are covered, and an acknowledge
+                                 in the same cycle as the replay start is the one used.
+receive error and good packets   Packets before the failing one in the beat are accepted,
+in one beat                      and it and every packet after it are discarded.
+===============================  =========================================================
+
+-------------------------------
+8  Resets at the ports
+-------------------------------
+
+No port accepts a transfer while the logic behind it is in reset. The
+table below gives each port group during each reset and in the first cycle
+after it.
+
+============================  ==============================================
+Reset                         Ports
+============================  ==============================================
+``core_rst_n``                ``fab_tx_ready``, ``fab_rx_valid`` and
+                              ``fab_tx_credit`` are 0, and ``fab_rx_credit``
+                              pulses are ignored. The transmit lanes send
+                              zeros and the ``phy_sb_`` outputs are 0. Ring
+                              requests to this node get STATUS 1 and data 0.
+``phy_rst_n``                 The transmit lanes send zeros. The links are in
+                              OFF, and the receive lanes discard.
+``ring_rst_n``                ``ring_out_valid`` is 0 and frames in the node
+                              are dropped.
+============================  ==============================================
+
+-------------------------------
+9  PHY pin order
+-------------------------------
+
+The south edge abuts the PHY. Its pins lie in the PHY's lane order, in the
+groups below from west to east.
+
+=====  ===================================================================
+Group  Ports
+=====  ===================================================================
+RX0    receive byte lane 0
+TX0    transmit byte lane 0
+RX1    receive byte lane 1
+TX1    transmit byte lane 1
+SB     sideband, ``phy_tx_clk`` and ``phy_rst_n``
+RX2    receive byte lane 2
+TX2    transmit byte lane 2
+RX3    receive byte lane 3
+TX3    transmit byte lane 3
+=====  ===================================================================
+
+Within each group the wire order is fixed, as in a slice of the interface
+described in "The Bunch of Wires (BoW), An Open-Source Physical Interface
+Enabling Chiplet Architectures", section Configuration. This block fixes the
+order below, with the forwarded clock in the middle of its data wires. Each
+group is listed from west to east.
+
+=====  ====================================================================
+Group  Pins, west to east
+=====  ====================================================================
+RX k   ``phy_rx_cad{k}[0]`` to ``[31]`` (bit lanes 0 to 3, each lane's 8
+       bit-times in ascending index), ``phy_rx_ctl{k}[0]`` to ``[7]``,
+       ``phy_rx_clk{k}``, ``phy_rx_cad{k}[32]`` to ``[63]`` (bit lanes
+       4 to 7)
+TX k   ``phy_tx_cad{k}[0]`` to ``[31]``, ``phy_tx_ctl{k}[0]`` to ``[7]``,
+       ``phy_tx_cad{k}[32]`` to ``[63]``
+SB     ``phy_sb_rx_en[0]`` to ``[3]``, ``phy_sb_tx_en[0]`` to ``[3]``,
+       ``phy_sb_freq_sel[0]`` to ``[3]``, ``phy_sb_freq_req``,
+       ``phy_tx_clk``, ``phy_sb_freq_ack``, ``phy_sb_rx_lock[0]`` to
+       ``[3]``, ``phy_sb_tx_lock``, ``phy_rst_n``
+=====  ====================================================================
+
+The north edge carries, from west to east, the ``ring_`` ports, the
+``fab_rx_`` ports, ``core_clk`` and ``core_rst_n`` at the centre, the
+``fab_tx_`` ports, and ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out`` at the east end.
+
+-------------------------------
+10  Scan and test
+-------------------------------
+
+The 14 scan chains are listed below. Each chain holds flops of one clock only.
+
+=========  ==================  =========================================
+Chain      Clock               Content
+=========  ==================  =========================================
+0 to 7     ``core_clk``        core logic, balanced in length
+8 to 11    ``phy_rx_clk0`` to  receive byte lanes 0 to 3
+           ``phy_rx_clk3``
+12         ``phy_tx_clk``      transmit lanes
+13         ``ring_clk``        ring node
+=========  ==================  =========================================
+
+In the RTL ``scan_out`` is tied to 0, and the chains are stitched in the
+layout. In shift mode (``scan_en`` and ``test_mode`` 1) every clock runs at
+10 ns from its own port, and the scan ports are timed at 40% of that period.
+The PHY forwards the tester's clock on ``phy_rx_clk0`` to ``phy_rx_clk3`` and
+``phy_tx_clk`` in shift mode, so every chain is clocked through its own port.

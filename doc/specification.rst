@@ -1,0 +1,898 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst               block specification and physical plan
+.. ---------------------------------------------------------------------------
+
+=========================================
+htl specification
+=========================================
+
+-------------------------------
+1  Design
+-------------------------------
+
+The block ``htl`` is the HyperTransport 3 link and CRC layer of the I/O
+bridge. It connects the HyperTransport link of a legacy processor socket,
+through the link PHY on its south edge, to the bridge fabric on its north
+edge. The bridge carries one link per socket, so the block is built once and
+placed twice. It is one flat level with top module ``htl``, built on the
+ASAP7 PDK for a 709 ps (1.41 GHz) core clock.
+
+The receive path takes four byte lanes from the PHY, each deserialized 8:1 on
+its own forwarded clock. It aligns the bits of every lane on the training
+pattern, removes the scrambling, deskews the byte lanes against each other,
+packs the active lanes into beats, checks the CRC and stores packets per
+virtual channel (VC) until the fabric takes them. The transmit path takes
+packets from the fabric, adds sequence numbers, CRC and NOP packets, keeps a
+copy of every packet in the retry buffer until the far end acknowledges it,
+and spreads the beats over the lanes. Link control runs initialization,
+training, the frequency change, disconnect and retraining, retry, and ganged
+or unganged operation. Configuration and status are reached over the bridge's
+register ring.
+
+A link is either ganged (one link of up to 32 lanes) or unganged (two
+independent sublinks of up to 16 lanes each). Every sublink has its own CRC,
+buffers, acknowledge state and link controller. Byte lanes 0 and 1 form
+sublink 0 and byte lanes 2 and 3 form sublink 1.
+
+-------------------------------
+2  Sizing
+-------------------------------
+
+2.1  Beat width
+===============
+
+The sizing parameter ``BIT_TIMES`` in package ``htl_pkg`` is the number of
+bit-times that every lane carries per core cycle. It is set to 4. The value 2
+is allowed if trial synthesis calls for it, and 3 is excluded because an
+8-bit PHY word does not split into whole core reads. The internal beat is
+32 x ``BIT_TIMES`` bits, so it is 128 bits (four dwords) at 4. The fabric
+streams stay 128 bits at either value.
+
+The following figures size the beat at the full link rate.
+
+=====================================  =========================================
+Quantity                               Value
+=====================================  =========================================
+lane rate                              5.6 GT/s (8 bit-times per 1428 ps word)
+bit-times per lane per core cycle      5.6 x 0.709 = 3.970
+bits per core cycle, 32 lanes          32 x 3.970 = 127.1, within a 128-bit beat
+core read rate against the fill rate   4 / 3.970 = 1.0075, 0.75% spare
+top rate at ``BIT_TIMES`` = 2          2 / 0.709 ns = 2.8 GT/s
+=====================================  =========================================
+
+The core reads the deskew FIFOs only 0.75% faster than the lanes fill them.
+Nothing after the deskew FIFO may therefore stall it, and every receive stage
+accepts one beat in every cycle for any packet mix. The CRC checkers and the
+decoders take as many packet ends in one beat as the smallest packets allow.
+In retry mode that is two (a one-dword command and its CRC dword), and in
+non-retry mode four (four one-dword commands).
+
+2.2  Cells
+==========
+
+The estimate is 80,000 cells and 28 SRAM macros. Sign-off fits about 110,000
+synthesized cells of one ASAP7 level on the build machine, and the clock tree,
+hold and repair cells come on top of the synthesized count. The first
+synthesis with scan flops and clock gates decides ``BIT_TIMES``. Its cell
+count at each value is recorded in the run record of that synthesis. The
+macros are fixed by the requirements and do not scale with ``BIT_TIMES``.
+
+-------------------------------
+3  Clocks, resets and modes
+-------------------------------
+
+3.1  Clocks
+===========
+
+Every clock enters at a port of the same name. All clocks are asynchronous to
+each other, and every crossing goes through a synchronizer or a dual-clock
+FIFO with Gray-coded pointers. The clocks are listed below.
+
+======================================  ==========  ==============================================
+Clock                                   Period      Logic
+======================================  ==========  ==============================================
+``core_clk``                            709 ps      gearboxes, CRC, buffers, retry, link control,
+                                                    registers
+``phy_rx_clk0`` to ``phy_rx_clk3``      1428 ps     byte-lane capture, bit alignment, descrambler,
+                                                    deskew FIFO write side
+``phy_tx_clk``                          1428 ps     transmit FIFO read side, training words,
+                                                    scrambler, lane output registers
+``ring_clk``                            4.0 ns      register ring node
+======================================  ==========  ==============================================
+
+One ``phy_tx_clk`` serves all four transmit byte lanes, so both sublinks share
+it (section 4.12).
+
+3.2  Resets
+===========
+
+There are three active-low resets, ``core_rst_n``, ``phy_rst_n`` and
+``ring_rst_n``. Each may change at its port at any time, and a three-flop
+synchronizer samples it as data in every domain it reaches. The logic behind
+the synchronizer uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. A domain therefore enters and leaves reset on the third
+rising edge of its clock after the port changes. Clocks must run while a reset
+is asserted, and a reset must be held low for at least 4 cycles of the slowest
+clock that it reaches.
+
+Each reset may be asserted alone, at any time. The table below gives what it
+does to its own domain and what the other domains see.
+
+==============  ===========================  =============================================
+Reset           Domains reset                Effect seen outside the domain
+==============  ===========================  =============================================
+``core_rst_n``  ``core_clk``                 The receive and retry buffers are emptied and
+                                             every register, counter and credit returns to
+                                             its reset value. The transmit lanes send the
+                                             reset pattern (CAD and CTL all 0), and the
+                                             ``phy_sb_`` outputs are 0. The ring node keeps
+                                             running and answers a request to a core in
+                                             reset with status 1 (error) and data 0. The
+                                             fabric ports accept no transfer and grant no
+                                             credit.
+``phy_rst_n``   ``phy_rx_clk0`` to 3,        Both links are down for the core. Link control
+                ``phy_tx_clk``               returns to OFF, and the receive path discards
+                                             from the PHY. Registers, the receive buffers
+                                             and the retry buffer keep their contents, and
+                                             packets already received still leave at
+                                             ``fab_rx_``.
+``ring_rst_n``  ``ring_clk``                 ``ring_out_valid`` is 0 and frames in the node
+                                             are dropped. The core registers keep their
+                                             contents.
+==============  ===========================  =============================================
+
+Each dual-clock FIFO (the receive deskew FIFOs and the transmit FIFOs) clears
+both of its pointers while either side is in reset. Each side's synchronized
+reset reaches the other side through a two-flop synchronizer, and the FIFO
+accepts no write until both sides are out of reset. A reset of one side alone
+therefore never leaves stale entries for the other side to read.
+
+No port accepts a transfer while the logic behind it is in reset. The exact
+port behaviour during and after each reset is given in the interface
+specification, section 8.
+
+3.3  Modes
+==========
+
+The block has two modes. In ``func`` the test inputs ``scan_en`` and
+``test_mode`` are 0. In ``shift`` both are 1 and every clock runs at 10 ns
+from its own port. In shift mode the PHY forwards the tester's clock on
+``phy_rx_clk0`` to ``phy_rx_clk3`` and ``phy_tx_clk`` (integration notes,
+section 5).
+
+Scan is full scan. The 14 chains never mix clocks, every clock has at least
+one chain, and the eight ``core_clk`` chains are balanced. Clock gates are the
+ASAP7 integrated clock gate behind the wrapper ``htl_clock_gate``, with
+``scan_en`` on its test enable. SRAMs, clock gates, synchronizers and reset
+synchronizers all stand behind wrappers.
+
+-------------------------------
+4  Link protocol
+-------------------------------
+
+This section defines the HyperTransport 3 link layer as the block implements
+it. It follows the structure of HyperTransport 3 (CTL framing, training,
+scrambling, NOP flow control, per-packet CRC and retry, periodic CRC windows),
+but the block was designed from the rules below, not from the HyperTransport
+specification, and no section of that specification is cited. Where a rule is
+marked "this block fixes", the block defines its own behaviour, and the far
+end (and the testbench that plays it) must follow it exactly.
+
+4.1  Lane mapping
+=================
+
+A link of W lanes (W = 2, 4, 8, 16 or 32) uses lanes 0 to W-1 counted from its
+base byte lane. The ganged link and sublink 0 start at byte lane 0, and
+sublink 1 starts at byte lane 2, so a sublink has at most 16 lanes. Lane L of a
+link is bit lane L mod 8 of byte lane base + L/8.
+
+The payload is a stream of dwords in which bit b of dword d is stream bit
+32d + b. At payload bit-time t, lane L carries stream bit W t + L. At 32 lanes
+one bit-time therefore carries one dword, and byte lane k carries its byte k.
+At 8 lanes a dword takes 4 bit-times, and at 2 lanes 16. On the PHY ports,
+bit 8i + t of ``phy_rx_cad{k}`` is bit lane i of byte lane k at bit-time t of
+the word, bit-time 0 first. Lanes outside the link carry 0 and are not
+scrambled.
+
+4.2  CTL
+========
+
+Every dword carries one CTL value, 1 for a command dword (NOPs included) and
+0 for a data dword or a CRC dword. The transmitter drives it, unscrambled and
+constant for all bit-times of the dword, on the CTL lane of every byte lane of
+the link. A link of 2 or 4 lanes uses only the CTL lane of its base byte lane.
+The receiver samples the CTL lane of the base byte lane at the first bit-time
+of each dword. CTL is 0 during training and during the CRC slot of non-retry
+mode (section 4.6).
+
+4.3  Training and alignment
+===========================
+
+Training words are sent per bit lane, one per PHY word of 8 bit-times, and are
+not scrambled. This block fixes the two words below.
+
+=========  =========  =========================================================
+Word       Value      Use
+=========  =========  =========================================================
+PATTERN    8'h07      bit-times 0, 1 and 2 are 1, the rest 0, sent repeatedly
+MARKER     8'hF8      sent once, after the PATTERN words, on every lane of every
+                      byte lane of the link in the same ``phy_tx_clk`` cycle
+=========  =========  =========================================================
+
+The transmitter sends 64 PATTERN words and then MARKER, and the payload starts
+at the first bit-time of the word after MARKER. A far end must send at least
+32 PATTERN words before its MARKER. The CTL lane sends 0 throughout.
+
+Each bit lane is aligned on its own. The receiver treats the lane as a
+continuous bit stream and looks at the 8 bits that start at offset r (0 to 7)
+of the previous and current words. It takes the rotation r at which these bits
+equal PATTERN in 4 consecutive words and keeps it until the next training. The
+CTL lane of a byte lane uses the rotation of bit lane 0 of that byte lane. The
+PHY guarantees that the bit lanes of one byte lane, once aligned, see MARKER
+in the same word, which holds while their skew is under 8 bit-times.
+
+Byte lanes may be skewed against each other by up to 3 words. Each byte lane
+writes its aligned words into its own deskew FIFO of 8 entries, each entry
+holding 64 CAD bits, 8 CTL bits and a marker flag. Entries before the marker
+are discarded. When every byte lane of the link has its marker entry at the
+head of its FIFO, all of them are read in lockstep from the entry after the
+marker, 4 bit-times per core cycle (the first half of an entry, then the
+second half). In any cycle in which one byte lane of a link is empty, no byte
+lane of that link is read.
+
+4.4  Scrambling
+===============
+
+This block fixes the scrambler below. Each physical lane i (0 to 31, equal to
+8 x byte lane + bit lane) has a 15-bit LFSR with polynomial x^15 + x^14 + 1.
+
+============================  ===========================================
+Item                          Definition
+============================  ===========================================
+key bit                       ``lfsr[14]``
+next state                    ``{lfsr[13:0], lfsr[14] ^ lfsr[13]}``
+seed at the first payload     ``{i[4:0], 10'h2A5}``
+bit-time
+advance                       one step every payload bit-time, CRC slot
+                              bit-times included
+scrambled bit                 payload bit XOR key bit
+============================  ===========================================
+
+Transmitter and receiver use the same definition. After MARKER the
+transmitter sends a continuous dword stream and fills every gap with NOPs, so
+every payload bit-time is scrambled.
+
+4.5  Packets
+============
+
+Dword 0 of every command holds the command code in bits [5:0]. The block
+decodes the codes in the table below, and any other code is a framing error.
+The codes follow the HyperTransport command groups, and this block fixes the
+exact set.
+
+==============  ==============  ==============  ========  ================
+Code            Command         VC              Command   Data dwords
+                                                dwords
+==============  ==============  ==============  ========  ================
+6'b000000       NOP             none            1         none
+6'b101100       WR_POSTED       0, posted       2         COUNT + 1
+6'b001100       WR_NONPOSTED    1, nonposted    2         COUNT + 1
+6'b010000       RD_REQUEST      1, nonposted    2         none
+6'b110000       RD_RESPONSE     2, response     1         COUNT + 1
+6'b110011       TGT_DONE        2, response     1         none
+==============  ==============  ==============  ========  ================
+
+The fields of dword 0 of a command other than a NOP are listed below. Dword 1
+of a two-dword command is carried and not interpreted.
+
+==========  ==========  ====================================================
+Bits        Field       Meaning
+==========  ==========  ====================================================
+[5:0]       CMD         command code
+[6]         carried     not interpreted
+[7]         PASSPW      1 lets the packet pass posted packets (section 4.10)
+[11:8]      COUNT       data dwords minus 1 (0 to 15), for commands with data
+[31:12]     carried     not interpreted
+==========  ==========  ====================================================
+
+A NOP carries the flow-control fields below. This block fixes their layout.
+
+==========  ==============  ================================================
+Bits        Field           Meaning
+==========  ==============  ================================================
+[5:0]       CMD             6'b000000
+[6]         DISCON          1 when the sender is disconnecting (4.11)
+[7]         zero
+[9:8]       POST_CMD        posted command credits returned (0 to 3)
+[11:10]     POST_DATA       posted data credits returned
+[13:12]     NPOST_CMD       nonposted command credits returned
+[15:14]     NPOST_DATA      nonposted data credits returned
+[17:16]     RESP_CMD        response command credits returned
+[19:18]     RESP_DATA       response data credits returned
+[23:20]     zero
+[31:24]     ACK             retry mode: sequence number of the last packet
+                            accepted; non-retry mode: 0
+==========  ==============  ================================================
+
+A packet's dwords are contiguous. This block fixes that no command is
+inserted into the data of another packet. The receiver knows from CMD and
+COUNT which CTL each following dword must have, and a dword with the wrong CTL
+is a framing error.
+
+In retry mode every packet, NOPs included, is followed by one CRC dword with
+CTL 0. In non-retry mode there are no CRC dwords, and a NOP is one dword.
+A 64-byte posted write is therefore 19 dwords in retry mode (2 command,
+16 data, 1 CRC) and 18 in non-retry mode.
+
+4.6  CRC
+========
+
+Both CRC forms use CRC-32 with polynomial 32'h04C11DB7. The register starts at
+32'hFFFF_FFFF and takes one bit per step as
+``fb = crc[31] ^ bit; crc = {crc[30:0], 1'b0} ^ (fb ? 32'h04C11DB7 : 0)``.
+The value sent is the complement of the register.
+
+In retry mode each packet has its own CRC. It covers the packet's dwords in
+order, each dword bit 0 first, and is sent in the dword right after the
+packet's last dword.
+
+In non-retry mode the CRC covers windows of 512 payload bit-times. This block
+fixes the window layout below.
+
+* Window n covers payload bit-times 512n to 512n + 511.
+* Each byte lane of the link has its own window CRC over the bits that its
+  lanes carry in the window, bit-time by bit-time and lanes in ascending order
+  within a bit-time. A link of fewer than 8 lanes has one such CRC over its W
+  lanes. The bit-times of a CRC slot are left out.
+* The CRC of window n is sent in the slot of window n + 1, which starts at
+  bit-time 512(n + 1) + 64 and lasts 32 / Wb bit-times, where Wb is the number
+  of lanes of that byte lane in the link (8, or W below 8 lanes). CRC bit j is
+  on lane (j mod Wb) of the byte lane at slot bit-time j / Wb.
+* The slot in window 0 carries nothing, because no window precedes it.
+* Slot bit-times carry CTL 0 and no payload. The dword stream pauses across
+  them, and they are scrambled like every payload bit-time.
+
+At ``BIT_TIMES`` = 4 the slot of window n + 1 lies in core cycle
+128(n + 1) + 16 of the link's payload and takes one cycle at 8 or more lanes,
+two at 4 lanes and four at 2 lanes. A failing window is the fatal error of
+non-retry mode (section 4.11). Nothing already received is discarded, and the
+credits of the window's packets stay held.
+
+4.7  Sequence numbers and acknowledges
+======================================
+
+Sequence numbers and acknowledges exist in retry mode only. Packets are
+numbered implicitly. Both ends count every packet other than a NOP, modulo
+256. At the first training after reset both ends start at 0, so the first
+packet is number 1 and ACK 0 means that nothing has been accepted. A replayed
+packet keeps its number, and the numbering of new packets continues after the
+last packet sent.
+
+The receiver accepts a packet when its CRC passes and the link is not
+discarding. Accepted packets are committed to the receive buffer and counted,
+and every NOP that the block sends carries in ACK the number of the last
+accepted packet.
+
+The transmitter keeps every packet other than a NOP, with its CRC, in the
+retry buffer until an acknowledge covers it. An acknowledge is taken only from
+a NOP whose own CRC passed. At most 128 packets are outstanding (sent and not
+acknowledged), which is the most that an 8-bit number tells apart. The framer
+starts no new packet while 128 are outstanding or while the retry buffer lacks
+room for the packet.
+
+An ACK covers the packets from the oldest outstanding one up to the packet it
+names. An ACK that names a packet older than the oldest outstanding one, or
+one that has not been sent, releases nothing.
+
+4.8  Retry
+==========
+
+A CRC failure of a packet or NOP, a framing error or an unknown command is a
+receive error in retry mode. On a receive error the receiver discards the
+failing packet and every later packet, including later packets in the same
+beat. It stops accepting, leaves its acknowledge count where it is, and has
+link control start a retry disconnect (section 4.11). The receiver discards
+everything from then until the marker of the next training.
+
+After the reconnect the transmitter takes the ACK of the first good NOP that
+it receives after training. It replays from the retry buffer, in order, every
+packet after that ACK, and then continues with new packets. A replay reads
+each packet with its stored CRC, so it does not pass through the CRC
+generator. NOPs are never stored. The framer inserts fresh NOPs during a
+replay, and sends no new packet until the replay has ended.
+
+4.9  Link credits
+=================
+
+Each VC has a command credit and a data credit. A packet needs one command
+credit of its VC and, if it carries data, one data credit, which stands for
+16 dwords (64 bytes). The receiver of each sublink, or of the ganged link, has
+the buffers below for each VC.
+
+============  ================  =================================================
+Credit        Count per VC      Storage
+============  ================  =================================================
+command       32                32 entries of the command buffer (section 6)
+data          32                128 entries of 4 dwords, one macro pair
+============  ================  =================================================
+
+Free space is advertised to the far end in the credit fields of NOPs, at most
+3 of each kind per NOP. The receiver releases a credit only when both of the
+following hold:
+
+* the packet has left its receive buffer for the fabric, and
+* its own CRC (retry mode) or every CRC window that covers it (non-retry mode)
+  has passed.
+
+This block fixes the credit state at every connect and reconnect. When a link
+enters TRAIN, its transmitter sets its counters of far-end credits to 0, and
+its receiver sets its counts of credits to advertise to the free space of its
+buffers at that moment (entries not held by committed packets). The block
+counts the credit fields of every good NOP received after it entered TRAIN,
+and advertises its own credits in NOPs sent once the link is ACTIVE. Replayed
+packets consume the new far-end credits exactly as new packets do.
+
+Credits that the block has granted to the fabric on ``fab_tx_credit`` stay
+valid across a reconnect. The transmitter keeps them as reserved, and it makes
+new fabric grants only from far-end credits in excess of the reserved credits
+and of what the packets waiting for replay need.
+
+4.10  Ordering
+==============
+
+Within a sublink, packets of one VC leave at ``fab_rx_`` in the order in
+which they arrived. A posted packet may pass nonposted and response packets.
+A nonposted or response packet with PASSPW 0 must not pass a posted packet
+received before it. Each such packet therefore carries in its buffer entry the
+count of posted packets ahead of it, and it waits until all of them have left.
+Among the VCs whose head packet may go and for which the block holds a fabric
+credit, the block picks round robin.
+
+4.11  Link control
+==================
+
+Each sublink has a link controller, and sublink 0's controller runs the ganged
+link. The states and their codes (register ``LINK_STATUS``) are listed below.
+
+======  ============  =============================================================
+Code    State         Behaviour
+======  ============  =============================================================
+0       OFF           ``LINK_CTRL.ENABLE`` is 0 or the PHY is not locked. The
+                      transmitter sends all zeros and the receiver discards.
+1       TRAIN         The transmitter sends 64 PATTERN words, MARKER and then
+                      NOPs only. The receiver aligns, finds the marker and
+                      deskews.
+2       ACTIVE        Normal traffic.
+3       DISCONNECT    The transmitter finishes the packet in flight, sends 8 NOPs
+                      with DISCON 1 and then all zeros for 16 core cycles. The
+                      receiver discards until the next training's marker.
+4       FREQ          The PHY relocks at the new frequency (section 4.12).
+5       FATAL         A window CRC failed in non-retry mode. The transmitter sends
+                      all zeros.
+6       TIMEOUT       The PHY did not acknowledge a frequency change. The
+                      transmitter sends all zeros.
+======  ============  =============================================================
+
+The transitions are listed below.
+
+==============  ==============  ==============================================
+From            To              When
+==============  ==============  ==============================================
+OFF             TRAIN           ENABLE is 1 and the link's PHY lanes are locked
+TRAIN           ACTIVE          the receiver has had 4 consecutive good NOPs and
+                                the transmitter has sent its MARKER
+TRAIN           TRAIN           not ACTIVE within 8192 core cycles (restart)
+ACTIVE          DISCONNECT      receive error (retry mode), a good NOP with
+                                DISCON 1, ``LINK_CMD.RETRAIN``, or a frequency
+                                change
+DISCONNECT      TRAIN           the 16 quiet cycles have passed (retry or
+                                retrain)
+DISCONNECT      FREQ            the same, for a frequency change
+FREQ            TRAIN           ``phy_sb_freq_ack`` is seen
+FREQ            TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycles
+any             FATAL           window CRC failure (non-retry mode)
+FATAL, TIMEOUT  OFF             ENABLE is cleared
+==============  ==============  ==============================================
+
+A good NOP is a NOP whose CRC passed in retry mode, or any NOP in non-retry
+mode. The values of ``LINK_CTRL.GANGED``, ``RETRY``, ``WIDTH0`` and
+``WIDTH1`` are sampled when a link enters TRAIN and hold until the next entry.
+
+4.12  Frequency change and the shared transmit clock
+====================================================
+
+A frequency change is requested by writing ``LINK_CMD.FREQ_CHANGE``. The PHY
+may stop ``phy_tx_clk`` while it relocks, and that clock serves both
+sublinks. This block fixes that sublink 0's controller owns every frequency
+change, in ganged and in unganged mode. In unganged mode it first brings both
+sublinks into DISCONNECT and waits until both have finished their disconnect.
+It then enters FREQ, sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` and raises
+``phy_sb_freq_req``. When the synchronized ``phy_sb_freq_ack`` is seen it
+lowers the request, and both sublinks enter TRAIN at the new rate.
+
+The ``phy_sb_`` outputs are registered on ``core_clk`` with reset value 0,
+because ``phy_tx_clk`` may stop. They are levels, and the PHY synchronizes
+them. The lock and acknowledge inputs enter the core through synchronizers.
+
+4.13  Ganged and unganged operation
+===================================
+
+In ganged mode (``LINK_CTRL.GANGED`` = 1) one link of ``WIDTH0`` lanes starts
+at byte lane 0, sublink 0's units run it, and every packet at the fabric ports
+has sublink 0. The full-width CRC checker 0 serves it. In unganged mode each
+sublink is an independent link of ``WIDTH0`` or ``WIDTH1`` lanes (at most 16)
+with its own training, CRC, sequence numbers, acknowledges, credits, buffers
+and link state. The retry buffer is split in halves, and the receive buffers
+of each sublink are its own.
+
+-------------------------------
+5  Units and pipeline
+-------------------------------
+
+5.1  Units
+==========
+
+Each unit is one module in one file. The units are listed below.
+
+======================  =====  ====================  =============================================
+Module                  Count  Clock                 Function
+======================  =====  ====================  =============================================
+``htl_rx_lane``         4      ``phy_rx_clk{k}``,    capture, bit alignment, pattern detection,
+                               core                  descrambling, deskew FIFO
+``htl_rx_deskew``       1      core                  byte-lane alignment, common read enable
+``htl_rx_gearbox``      1      core                  2 to 32 lanes into beats, packet ends,
+                                                     partial beats
+``htl_rx_crc``          1      core                  four window checkers, two per-packet checkers
+``htl_rx_decode``       2      core                  framing, VC sort, NOP fields, sequence count
+``htl_rx_buffer``       2      core                  command and data buffers, ordering tags,
+                                                     commit, discard, credit release
+``htl_rx_stream``       1      core                  dense packing onto ``fab_rx_``, arbitration,
+                                                     fabric credits
+``htl_tx_stream``       1      core                  ``fab_tx_`` ingress, credit grants,
+                                                     sublink steering
+``htl_tx_framer``       2      core                  sequence numbers, NOPs, per-packet CRC,
+                                                     replay select
+``htl_retry``           2      core                  retry buffer, release on ACK, replay
+``htl_tx_crc``          1      core                  window CRC insertion
+``htl_tx_gearbox``      1      core                  beats onto 2 to 32 lanes
+``htl_tx_lane``         4      core, ``phy_tx_clk``  transmit FIFO, training words, scrambler,
+                                                     output registers
+``htl_link_ctrl``       2      core                  link states, training, frequency change,
+                                                     retry sequencing
+``htl_ring_node``       1      ``ring_clk``          ring protocol, handshake to the core
+``htl_regs``            1      core                  configuration and status registers
+======================  =====  ====================  =============================================
+
+The per-lane work (alignment, descrambling and scrambling) runs in the lane
+clocks, so the core domain sees only aligned, descrambled words. Packet ends
+are found from CTL and the command length ahead of the gearbox, and the
+gearbox closes a partial beat with a dword-valid mask at every packet end. No
+packet therefore waits for a beat to fill at 2, 4 or 8 lanes.
+
+The four transmit lanes read their FIFOs under one common read control in the
+``phy_tx_clk`` domain, fed by one synchronized write pointer per link. That
+control starts the training words, the scrambler and the first payload word
+on every byte lane of a link in the same ``phy_tx_clk`` cycle, so no byte
+lane can start one word late.
+
+5.2  Commit and presentation
+============================
+
+In retry mode a packet is committed when its own CRC passes, and a failing
+packet is discarded and replayed by the far end. In non-retry mode a packet is
+presented to the fabric from decode without waiting for its windows. Only its
+credit release waits until every window that covers it has passed, which
+takes up to 145 cycles at 32 lanes (a 512 bit-time window, the 64 bit-times
+to its slot and the slot itself, at 4 bit-times a cycle). A failing window
+stops the link and discards nothing.
+
+5.3  Receive latency
+====================
+
+The receive latency runs from the cycle in which the deskew FIFO read
+delivers the last word of a packet to the cycle in which ``fab_rx_valid`` is 1
+with that packet's first dword. The limit is 12 cycles, at every width and in
+both modes, and the plan below uses 10.
+
+=======  ===================================================================
+Cycle    Stage
+=======  ===================================================================
+0        deskew FIFO read register, in the lane band
+1        station at the gearbox entry
+2        gearbox beat register
+3, 4     per-packet CRC, two stages
+5        decode and commit, with the first beat already in the buffer
+6        buffer read address
+7        SRAM output register
+8        station towards the north edge
+9        ``fab_rx_`` output register
+=======  ===================================================================
+
+5.4  Replay latency
+===================
+
+The replay latency is measured on a 32-lane link. It runs from the deskew
+read of the first post-retraining word that carries the far end's
+acknowledge (the first NOP after MARKER) to the first replayed beat written
+into the transmit FIFOs. The limit is 16 cycles, and the plan below uses 13.
+The acknowledge is trusted only after the CRC of its NOP passes.
+
+=======  ===================================================================
+Cycle    Stage
+=======  ===================================================================
+0 to 4   as the receive path, through the CRC
+5        decode, acknowledged number to ``htl_retry``
+6        replay start address from the sequence table
+7        retry SRAM read
+8        retry SRAM output register
+9        replay select in the framer
+10       transmit gearbox
+11       station at the lane band
+12       transmit FIFO write
+=======  ===================================================================
+
+The sequence table holds, for every outstanding sequence number, the retry
+buffer address of that packet's first beat, and is read in one cycle.
+
+-------------------------------
+6  Memories
+-------------------------------
+
+The 28 macros are the ASAP7 platform's fake SRAMs. Their behavioural models
+are written for the project, with the pins of the platform's LEF. They are
+listed below.
+
+================  =====  =======================  ============  ========================================
+Function          Count  Macro                    Size (um)     Organisation
+================  =====  =======================  ============  ========================================
+retry data        8      ``fakeram_256x64``       16.72 x 42.0  4 banks of 2 macros, 1,024 beats of
+                                                                128 bits, banks 0 and 1 for sublink 0
+                                                                and 2 and 3 for sublink 1 when unganged
+retry sideband    4      ``fakeram7_256x32``      8.36 x 42.0   one 32-bit word per retry beat (start,
+                                                                end, sequence number, VC)
+receive data      12     ``fakeregfile_128x64``   8.36 x 33.6   one pair (128 entries of 128 bits) per
+                                                                VC per sublink
+receive commands  4      ``fakeregfile_128x64``   8.36 x 33.6   one pair per sublink, split statically
+                                                                among the VCs
+================  =====  =======================  ============  ========================================
+
+The macro area is the sum below.
+
+======================  =====  ===============  ===============
+Macro                   Count  Area each (um2)  Area (um2)
+======================  =====  ===============  ===============
+``fakeram_256x64``      8      702.2            5,617.9
+``fakeram7_256x32``     4      351.1            1,404.5
+``fakeregfile_128x64``  16     280.9            4,494.3
+total                   28                      11,516.7
+======================  =====  ===============  ===============
+
+The retry macros are single-port. A replay reads them while new sends are
+stopped, so a write of a new packet and a replay read never meet. Every
+macro reads in the cycle after its request. The receive macros have a write
+port and a read port, both on ``core_clk``. A read of an address in the cycle
+in which that address is written returns the old contents. The receive
+control never reads an entry in the cycle in which it is written, so this
+outcome is not used. The receive write masks are tied to all ones.
+
+Every macro obstructs M1 to M4 only and has its signal pins on M4 along its
+west edge (139 pins on a 256x64, 75 on a 256x32 and 210 on a 128x64), so M5
+to M7 pass over the macros. The fake SRAM models need about 50 ps of hold on
+every input at every corner.
+
+-------------------------------
+7  Floorplan
+-------------------------------
+
+7.1  Outline
+============
+
+The outline is a 1.6:1 rectangle, the ratio of the PHY's width, and its core
+holds cells, taps and macros at 62% utilization at the start of placement.
+The outline is fixed at RTL freeze from the synthesized area and does not grow
+after that. The first estimate below takes 11,000 to 13,000 um2 of cells for
+80,000 cells (about 0.15 um2 a cell).
+
+==================================  ========================  ========================
+Quantity                            11,000 um2 of cells       13,000 um2 of cells
+==================================  ========================  ========================
+macros + cells                      22,517 um2                24,517 um2
+core area at 62%                    36,318 um2                39,543 um2
+width = sqrt(1.6 x area)            241.1 um                  251.5 um
+height = width / 1.6                150.7 um                  157.2 um
+==================================  ========================  ========================
+
+The plan takes 250 x 156 um (39,062 um2). At 62% that holds 24,219 um2, which
+leaves 12,702 um2 for cells beside the 11,517 um2 of macros. The macros take
+29.5% of the core, so their arrangement decides congestion.
+
+7.2  Arrangement
+================
+
+The floorplan follows the data flow. The lane band runs along the south edge,
+with each byte-lane group above its own pins. Its height comes from the lane
+logic's area at about 60% local density. A band 35 um high holds
+35 x 250 x 0.60 = 5,250 um2 of lane logic, and its height is set again from
+the synthesized area of the lane units. No standard-cell region starts above
+about 70% local density.
+
+The receive path runs north and the transmit path south through the middle
+of the die. The gearboxes, CRC, link control and retry control sit near the
+south, decode, buffer control and the framers in the middle, and the stream
+stages along the north edge. The retry macros lie in the southern half next
+to the transmit gearbox and retry control, so the replay loop stays short. The
+receive buffer macros lie in the northern half next to the fabric ports.
+Sublink 0 takes the west and sublink 1 the east. The ring node sits at the
+north-west corner. The sketch shows the order from north to south.
+
+.. code-block:: text
+
+   north  ring   fab_rx_ ...        core_clk        ... fab_tx_   scan, test
+         +--------------------------------------------------------------+
+         | stream stages, credits, registers                            |
+         | RX buffers s0 (8 x 128x64)     |  RX buffers s1 (8 x 128x64) |
+         | decode, buffer control, framers, retry control, link control |
+         | retry s0 (4 x 256x64, 2 x 256x32) | retry s1 (same)          |
+         | RX gearbox and CRC, TX gearbox and CRC                       |
+         +--------------------------------------------------------------+
+         | RX0 | TX0 | RX1 | TX1 | SB | RX2 | TX2 | RX3 | TX3 |  lane band
+   south   PHY pins in lane order
+
+Macros are placed in pin pairs, two macros whose pin edges face each other
+across a shared channel, and the channel width comes from the pin count of
+the pair. The final arrangement is chosen at placement from the congestion
+map, the layout picture and the timing of the buses in section 7.3, before
+the outline is frozen, and the floorplan run record gives the reasons.
+
+7.3  Bus plan
+=============
+
+Every long bus has a register station at least every 150 um of route.
+Horizontal runs use M4 and M6 and vertical runs M5 and M7, and any bus may
+cross a macro on M5 to M7. The buses are listed below with the lengths of the
+250 x 156 um plan. The floorplan run record gives the routed lengths.
+
+===========================  ==============  ===========  ================================
+Bus                          Width (bits)    Length (um)  Registers at its ends
+===========================  ==============  ===========  ================================
+receive lanes to gearbox     4 x 36          up to 120    deskew read (lane band), gearbox
+                                                          entry station
+gearbox to receive buffers   about 140       up to 110    decode, buffer write
+receive buffers to           about 150       up to 140    SRAM output, north station,
+``fab_rx_``                                               ``fab_rx_`` output
+``fab_tx_`` to framers       about 150       up to 120    ingress FIFO, framer
+framer to retry macros       160             up to 50     framer, SRAM input
+retry macros to framer       160             up to 50     SRAM output, replay select
+acknowledge to retry         9 per sublink   up to 60     decode, sequence table
+transmit gearbox to lanes    4 x 36          up to 120    gearbox, lane band station
+===========================  ==============  ===========  ================================
+
+No bus runs more than 150 um between two registers, so the stations of the
+pipeline tables in section 5 are enough and none is added.
+
+7.4  Pin edges
+==============
+
+The south edge abuts the PHY and carries every ``phy_`` port in the PHY's
+lane order, given in the interface specification, section 9. The north edge
+faces the fabric. From west to east it carries the ring ports, the
+``fab_rx_`` ports, ``core_clk`` and ``core_rst_n`` at its centre, the
+``fab_tx_`` ports, and the scan and test ports. The static strap
+``ring_node_id`` sits with the ring ports.
+
+-------------------------------
+8  Clocking
+-------------------------------
+
+The core clock enters at the north centre and is built as a balanced tree to
+every flop and SRAM clock pin, with the SRAM clock pins on the register tree.
+The insertion delay is at most 380 ps and the skew within 60 ps at every
+corner. The farthest sinks, in the south corners of the lane band, lie about
+125 + 156 = 281 um of route from the root, so the trunk runs on M7 and M6.
+
+The fabric builds its own tree to 380 ps, and the ``fab_`` ports are timed
+with 285 ps of delay outside the block. The ``fab_`` port registers are
+therefore clocked between 340 and 380 ps, so that no port loses more than
+40 ps against the fabric's registers. The measured figure is given in the
+integration notes.
+
+Each receive byte-lane clock gets a short local tree, because its inputs are
+timed against the clock at the pin. ``phy_tx_clk`` gets a tree balanced
+across the four transmit groups, because the PHY samples all four against
+one clock. ``ring_clk`` drives only the ring node at the north-west corner.
+
+-------------------------------
+9  Power grid
+-------------------------------
+
+The grid has M1 and M2 rails, straps on M5, M6 and M7, and straps on M8 and
+M9, which are the chip's power layers. Every SRAM gets a macro grid that
+connects its M4 supply pins to the straps above. Signals route on M1 to M7
+only.
+
+Static IR drop stays within 3% per rail, which is 19 mV at 0.63 V. The
+figure is the drop from the feed points on M9 to every cell and macro supply
+pin. In the chip the drops of the levels add, so this 3% is the block's share
+of the chip's budget and the chip keeps its own share above the feed points.
+
+The macro powers below are estimates, because the SRAM models are abstract.
+
+======================  =====  ==========  ==========  ================================
+Macro                   Count  Power (mW)  Total (mW)  Density over the macro (W/mm2)
+======================  =====  ==========  ==========  ================================
+``fakeram_256x64``      8      2.5         20          3.6
+``fakeram7_256x32``     4      2.5         10          7.1
+``fakeregfile_128x64``  16     1.5         24          5.3
+total                   28                 54          4.7 on average
+======================  =====  ==========  ==========  ================================
+
+The block averages about 3 W/mm2, so the macro rows are the densest region,
+and the strap pitch is derived from the densest macro row against the 3%
+limit. The feed points are the bump sites that the block assumes. They lie on
+the M9 straps over the block at the chip's bump pitch, one VDD and one VSS
+site in each pitch, with at least one pair over each macro row, because the
+densest current is drawn there and the drop grows with the distance from a
+site.
+
+-------------------------------
+10  Constraints
+-------------------------------
+
+There is one SDC per mode, in ps and fF, arranged by clock and interface. The
+port budgets are listed below.
+
+=================================  ==========================================
+Ports                              Budget
+=================================  ==========================================
+``fab_`` (``core_clk``)            285 ps input and output delay, at the mean
+                                   arrival of the core clock
+``phy_rx_``, ``phy_tx_``           500 ps against their own clock at the pin
+``ring_`` (``ring_clk``)           2.0 ns input and output delay
+``phy_sb_``                        asynchronous levels, bounded by a maximum
+                                   delay
+``core_``, ``scan_``, ``test_``    40% of the period
+=================================  ==========================================
+
+The setup uncertainty is 21 ps and the hold uncertainty 8 ps on the core
+clock, and hold also closes at the fast corner. Every crossing keeps a bound
+with a maximum delay that ignores clock latency (at most the faster clock's
+period) and a false path for hold. There are no clock groups, and every
+exception carries a comment that gives its reason. The sign-off modes set the
+test inputs by case analysis. The flow's SDC leaves them free, so that shift
+paths behind clock gates get hold repair.
+
+-------------------------------
+11  Verification plan
+-------------------------------
+
+The retry and credit rules are model-checked in two Murphi models before the
+retry and credit RTL. One models the messages between two link ends, and one
+models the acknowledge and replay pipeline cycle by cycle. What they found,
+and what they leave out, is described in the protocol models document.
+
+A reference model of the link layer comes before the RTL. The top-level
+testbench is written from this specification and the interface
+specification. It plays the far end of the link, the fabric and the ring
+master, and checks every packet and register. Its runs are listed in the
+design review table, next to the case that each covers. The sustained
+workload runs a ganged 32-lane retry-mode link at 5.6 GT/s with back-to-back
+64-byte posted writes in both directions, the far end always ready to send
+and the fabric always ready and offering. Over its saturated window it prints
+two figures, each at least 95.
+
+========================  =============================================================
+Figure                    Share of link bit-times that carry
+========================  =============================================================
+``rx_link_busy_pct``      received packets, their CRC, and NOPs that return credits or a
+                          new acknowledge
+``tx_link_busy_pct``      the same, for the transmitted direction
+========================  =============================================================
+
+Idle time and NOPs that carry nothing count against both figures. One forced
+CRC error with replay follows the saturated window, in the same run.
+
+The project's own scripts measure the receive and replay latencies (from the
+gearbox probe and the transmit FIFO write probe), the clock insertion and
+skew, utilization, the scan shift through every chain, the SLVT share (at
+most 32% of cells) and the four-state check that no control output is
+unknown after reset.
