@@ -1,0 +1,139 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst                 notes for chip integration
+.. ---------------------------------------------------------------------------
+
+=========================================
+htl integration notes
+=========================================
+
+-------------------------------
+1  Placement
+-------------------------------
+
+The bridge carries one HyperTransport link per processor socket, so ``htl`` is
+placed twice from the same views. Each instance abuts its own link PHY with
+its south edge and faces the fabric with its north edge. The outline is a
+1.6:1 rectangle that matches the PHY's width. Its final size is fixed at RTL
+freeze and stated in the README. The planned size is near 250 x 156 um
+(specification, section 7.1).
+
+The two instances differ only in their connections. Each gets its own PHY
+pins, its own ``fab_rx_`` and ``fab_tx_`` streams, a distinct
+``ring_node_id`` strap and its own place in the register ring. Both are
+placed in the block's own orientation, because the pin order of section 2 is
+fixed from west to east. A mirrored instance would reverse it and would need
+a PHY with the reversed lane order.
+
+-------------------------------
+2  PHY connection
+-------------------------------
+
+Every ``phy_`` pin lies on the south edge in the PHY's lane order, given in
+the interface specification, section 9. The order groups each byte lane's
+wires with its forwarded clock in the middle, so the PHY's wires reach the
+block without crossing. The PHY must deliver each receive byte lane with its
+own clock and keep the skew between the bit lanes of one byte lane under 8
+bit-times. Byte lanes may be skewed by up to 3 words against each other.
+
+Receive inputs are timed against ``phy_rx_clk{k}`` at the pin and transmit
+outputs against ``phy_tx_clk`` at the pin, each with 500 ps outside the block.
+The sideband ports are levels. The PHY synchronizes ``phy_sb_rx_en``,
+``phy_sb_tx_en``, ``phy_sb_freq_sel`` and ``phy_sb_freq_req``, and the block
+synchronizes ``phy_sb_freq_ack`` and the lock inputs. ``phy_rst_n`` enters
+with the sideband group.
+
+In shift mode the PHY must forward the tester's clock on ``phy_rx_clk0`` to
+``phy_rx_clk3`` and on ``phy_tx_clk``. The four receive chains and the
+transmit chain are clocked only through those ports, so without the
+forwarding they cannot shift.
+
+-------------------------------
+3  Fabric clock and port timing
+-------------------------------
+
+``core_clk`` enters at the centre of the north edge. The block's tree reaches
+every flop and SRAM clock pin within 380 ps, with at most 60 ps of skew at
+every corner. The fabric builds its own tree to 380 ps, and the ``fab_``
+ports are synchronous with it. The block's ``fab_`` port registers are
+clocked between 340 and 380 ps after the root, so every stream input has at
+least 285 ps of the cycle outside the block and every output is valid 285 ps
+before the capturing edge.
+
+The figures below are to be measured. Each comes from the run named beside
+it.
+
+=====================================  ==================  ===============================
+Figure                                 Target              Measured
+=====================================  ==================  ===============================
+core insertion delay, worst corner     at most 380 ps      to be measured (clock tree run)
+core skew, worst corner                at most 60 ps       to be measured (clock tree run)
+``fab_`` port register clock arrival   340 to 380 ps       to be measured (clock tree run)
+receive latency                        at most 12 cycles   to be measured (sustained run)
+replay latency                         at most 16 cycles   to be measured (sustained run)
+=====================================  ==================  ===============================
+
+The receive latency is counted from the deskew FIFO read of a packet's last
+word to its first beat valid at ``fab_rx_``, and the replay latency as the
+specification, section 5.4, states.
+
+-------------------------------
+4  Register ring
+-------------------------------
+
+The ring node sits at the north-west corner with the ``ring_`` ports. It
+runs on the ring's 250 MHz ``ring_clk`` and delays every byte by exactly
+8 cycles, so the ring's round trip grows by 8 cycles for each instance. The
+ring ports are timed with 2.0 ns outside the block. Each instance needs its
+own ``ring_node_id``, tied as a static strap. ``ring_rst_n`` resets the node
+alone, and the node answers requests for a core in reset with an error
+(interface specification, section 5).
+
+-------------------------------
+5  Scan
+-------------------------------
+
+The block has 14 scan chains on ``scan_in[13:0]`` and ``scan_out[13:0]``,
+with ``scan_en`` and ``test_mode`` at the east end of the north edge. Chains
+0 to 7 are on ``core_clk``, 8 to 11 on ``phy_rx_clk0`` to ``phy_rx_clk3``,
+12 on ``phy_tx_clk`` and 13 on ``ring_clk``. Shift runs at 100 MHz (10 ns)
+with both test inputs at 1, and every clock comes from its own port. The
+scan ports are timed at 40% of the shift period. In functional mode both test
+inputs must be tied to 0.
+
+-------------------------------
+6  Power
+-------------------------------
+
+The block has one supply pair, VDD and VSS. Its grid rises to straps on M8
+and M9, the chip's power layers, and the chip connects to the block's M9
+straps. The block's static IR drop, measured from the assumed bump sites on
+M9 down to every cell and macro pin, is held within 3% per rail. That is the
+block's share of the chip's budget, and the chip's grid and package above the
+bump sites must keep their own drop outside it. The bump sites and the reason
+for them are given in the specification, section 9.
+
+The analysis assumes 2.5 mW for each 256-word macro and 1.5 mW for each
+128x64 macro, 54 mW for the 28 macros. These are estimates, because the SRAM
+models are abstract. The block's total power and the worst drop are to be
+measured, from the sustained run's activity and the power grid analysis of
+the sign-off run.
+
+-------------------------------
+7  Hand-off views
+-------------------------------
+
+The Makefile builds the views below from a clean checkout.
+
+==================  ==============================================================
+View                Content
+==================  ==============================================================
+GDS                 routed layout, merged with the kit's cells and the macros
+LEF                 abstract with pins, obstructions on M1 to M7 and the M8 and
+                    M9 straps
+Liberty             timing model of the block, one per corner
+netlist             routed Verilog netlist
+SPEF                extracted parasitics, one per corner
+SDC                 constraints of the ``func`` and ``shift`` modes
+PHY pin order       interface specification, section 9
+bus plan            specification, section 7.3, with the measured latencies
+==================  ==============================================================
