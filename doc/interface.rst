@@ -241,9 +241,11 @@ all its byte lanes are 1. A frequency change follows the handshake below.
    ``phy_sb_freq_req``.
 #. The PHY relocks and raises ``phy_sb_freq_ack``. It may stop
    ``phy_tx_clk`` meanwhile.
-#. The block lowers ``phy_sb_freq_req`` and the links enter TRAIN. If no
-   acknowledge is seen within 4096 core cycles of the request, the links enter
-   TIMEOUT and the request is lowered.
+#. The block lowers ``phy_sb_freq_req`` and the links enter TRAIN.
+
+If the acknowledge is not seen within 4096 core cycles, counted from entering
+FREQ and counted again from the request, the links enter TIMEOUT and the
+request is lowered.
 
 -------------------------------
 5  Register ring
@@ -272,19 +274,38 @@ Byte    Content
 ==============================
 
 The node delays every byte, valid included, by exactly 8 ``ring_clk``
-cycles. A request whose NODE equals ``ring_node_id`` becomes a response as it
-passes. Its TYPE becomes 11, its DATA becomes the read data (read) or stays
-(write), and its STATUS becomes 0, or 1 for an unknown address or a core in
-reset (data 0). Every other frame passes unchanged. A write takes effect in
-the core within 8 ``ring_clk`` cycles after byte 5 has entered the node. The
-ring ports are timed with 2.0 ns of delay outside the block.
+cycles. A read or write request whose NODE equals ``ring_node_id`` becomes a
+response as it passes, and every other frame, responses included, passes
+unchanged. In the response the TYPE is 11 and the other header bits stay. The
+DATA is the read data for a read and stays unchanged for a write. The STATUS
+is given by the table below.
+
+=========================================================  ======  ===========
+Request                                                    STATUS  Read DATA
+=========================================================  ======  ===========
+read or write of a register in the map                     0       register
+write of a read-only register (``ID``, ``LINK_STATUS``)    0       (write)
+read or write of an address outside the map                1       0
+read or write while the core is in reset                   1       0
+read whose answer is not back when its DATA bytes leave    1       0
+=========================================================  ======  ===========
+
+The node passes a read to the core when it has the ADDR byte and a write when
+it has byte 5, and it has one request at a time in the core. In normal
+operation the answer is back before the DATA bytes leave, so back-to-back
+frames to the node are all answered. A write takes effect in the core within
+8 ``ring_clk`` cycles after byte 5 has entered the node, and a write to a core
+in reset has no effect. A frame must not contain a cycle with valid 0. If one
+does, the node abandons the frame and takes the next valid byte as a header.
+The ring ports are timed with 2.0 ns of delay outside the block.
 
 -------------------------------
 6  Registers
 -------------------------------
 
 Every register is 32 bits wide at a byte address. Fields not listed read 0
-and ignore writes. The map is below.
+and ignore writes, and writes to a read-only register are ignored. The map is
+below.
 
 =======  ===============  ==========================  ===================
 Address  Register         Access                      Reset
@@ -299,7 +320,9 @@ Address  Register         Access                      Reset
 =======  ===============  ==========================  ===================
 
 ``LINK_CTRL`` holds the configuration. ``GANGED``, ``RETRY``, ``WIDTH0`` and
-``WIDTH1`` are sampled when a link enters TRAIN. Its fields are below.
+``WIDTH1`` are sampled when a link enters TRAIN. A width code above the
+link's widest (32 lanes ganged, 16 for a sublink) is taken as the widest. The
+fields are below.
 
 =======  ==========  ======================================================
 Bits     Field       Meaning
@@ -314,7 +337,9 @@ Bits     Field       Meaning
 =======  ==========  ======================================================
 
 ``LINK_CMD`` starts link commands. Writing 1 to a bit starts its command, and
-the register reads 0.
+the register reads 0. A retrain is taken only by a link in ACTIVE. A frequency
+change is taken while the ganged link or sublink 0 is in TRAIN, ACTIVE or
+DISCONNECT, and is ignored in the other states.
 
 =======  ==============  ===================================================
 Bits     Field           Command
@@ -338,10 +363,10 @@ Bits     Field            Meaning                                           Rese
 =======  ===============  ================================================  =======
 
 The state codes are 0 OFF, 1 TRAIN, 2 ACTIVE, 3 DISCONNECT, 4 FREQ, 5 FATAL
-and 6 TIMEOUT.
+and 6 TIMEOUT. In ganged mode STATE1 stays 0.
 
-The two counters count per sublink, as below. A write of any value clears
-the whole register.
+The two counters count per sublink, as below. Each 16-bit count stops at
+16'hFFFF, and a write of any value clears the whole register.
 
 =================  ========  =================================================
 Register           Bits      Count

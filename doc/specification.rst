@@ -473,30 +473,44 @@ Code    State         Behaviour
                       transmitter sends all zeros.
 ======  ============  =============================================================
 
-The transitions are listed below.
+The transitions are listed below. Where two apply in one cycle, the earlier
+row wins.
 
-==============  ==============  ==============================================
-From            To              When
-==============  ==============  ==============================================
-OFF             TRAIN           ENABLE is 1 and the link's PHY lanes are locked
-TRAIN           ACTIVE          the receiver has had 4 consecutive good NOPs and
-                                the transmitter has sent its MARKER
-TRAIN           TRAIN           not ACTIVE within 8192 core cycles (restart)
-ACTIVE          DISCONNECT      receive error (retry mode), a good NOP with
-                                DISCON 1, ``LINK_CMD.RETRAIN``, or a frequency
-                                change
-DISCONNECT      TRAIN           the 16 quiet cycles have passed (retry or
-                                retrain)
-DISCONNECT      FREQ            the same, for a frequency change
-FREQ            TRAIN           ``phy_sb_freq_ack`` is seen
-FREQ            TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycles
-any             FATAL           window CRC failure (non-retry mode)
-FATAL, TIMEOUT  OFF             ENABLE is cleared
-==============  ==============  ==============================================
+==================  ==============  ==============================================
+From                To              When
+==================  ==============  ==============================================
+any                 OFF             ENABLE is 0
+TRAIN, ACTIVE,      FATAL           window CRC failure (non-retry mode)
+DISCONNECT
+TRAIN, ACTIVE,      OFF             the link's PHY lanes are not all locked
+DISCONNECT
+OFF                 TRAIN           the link's PHY lanes are locked
+TRAIN               FREQ            a frequency change
+TRAIN               ACTIVE          the receiver has had 4 consecutive good NOPs
+                                    and the transmitter has sent its MARKER
+TRAIN               TRAIN           not ACTIVE within 8192 core cycles (restart)
+ACTIVE              DISCONNECT      a frequency change, a receive error (retry
+                                    mode), a good NOP with DISCON 1, or
+                                    ``LINK_CMD.RETRAIN``
+DISCONNECT          FREQ            a frequency change, once the DISCON NOPs and
+                                    the 16 quiet cycles are done
+DISCONNECT          TRAIN           otherwise, at the same point
+FREQ                TRAIN           ``phy_sb_freq_ack`` is seen
+FREQ                TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycles
+==================  ==============  ==============================================
+
+FATAL and TIMEOUT are left only through OFF, by clearing ENABLE. In TRAIN a
+receive error sets the count of good NOPs back to 0. In ganged mode sublink
+1's controller stays in OFF.
 
 A good NOP is a NOP whose CRC passed in retry mode, or any NOP in non-retry
 mode. The values of ``LINK_CTRL.GANGED``, ``RETRY``, ``WIDTH0`` and
 ``WIDTH1`` are sampled when a link enters TRAIN and hold until the next entry.
+
+Every training after the link has once been ACTIVE is a reconnect, whatever
+its cause (retry, retrain, frequency change, loss of lock or a PHY reset).
+In retry mode the transmitter replays after every reconnect (section 4.8).
+Clearing ENABLE ends this, and the next training is a first training.
 
 4.12  Frequency change and the shared transmit clock
 ====================================================
@@ -505,10 +519,12 @@ A frequency change is requested by writing ``LINK_CMD.FREQ_CHANGE``. The PHY
 may stop ``phy_tx_clk`` while it relocks, and that clock serves both
 sublinks. This block fixes that sublink 0's controller owns every frequency
 change, in ganged and in unganged mode. In unganged mode it first brings both
-sublinks into DISCONNECT and waits until both have finished their disconnect.
-It then enters FREQ, sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` and raises
-``phy_sb_freq_req``. When the synchronized ``phy_sb_freq_ack`` is seen it
-lowers the request, and both sublinks enter TRAIN at the new rate.
+sublinks into DISCONNECT, or straight into FREQ from TRAIN, and waits until
+both are quiet. It sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` when it
+enters FREQ and raises ``phy_sb_freq_req`` once the other sublink is quiet and
+``phy_sb_freq_ack`` is 0. When the synchronized ``phy_sb_freq_ack`` is seen it
+lowers the request, and both sublinks enter TRAIN at the new rate. If the
+acknowledge does not come, both sublinks enter TIMEOUT.
 
 The ``phy_sb_`` outputs are registered on ``core_clk`` with reset value 0,
 because ``phy_tx_clk`` may stop. They are levels, and the PHY synchronizes
