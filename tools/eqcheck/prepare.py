@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# prepare.py                      inputs and job file for eqcheck
+# ----------------------------------------------------------------------------
+"""Lay out an eqcheck run: the netlist without its scan outputs, the stages
+of gatesyn as hints, and the job file.
+
+eqcheck wants its inputs one folder below the folder that it runs in, and no
+path through a symbolic link, so everything is copied under RUN_DIR/in. The
+scan outputs are constants in the RTL and driven by the chains in layout, so
+both sides are compared without them: the reference drops them by gatesyn
+ref --remove-port, and the netlist copy keeps their drivers on a plain wire.
+"""
+
+import argparse
+import pathlib
+import re
+import shutil
+import sys
+
+
+def remove_port(text, top, port):
+    header = re.compile(r"(module\s+" + re.escape(top) + r"\s*\()(.*?)(\)\s*;)", re.S)
+    match = header.search(text)
+    if not match:
+        sys.exit(f"prepare: module {top} not found in the netlist")
+    names = [name.strip() for name in match.group(2).split(",")]
+    if port not in names:
+        sys.exit(f"prepare: {top} has no port {port}")
+    names.remove(port)
+    text = text[: match.start(2)] + ", ".join(names) + text[match.end(2) :]
+
+    declaration = re.compile(
+        r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;", re.M
+    )
+    text, count = declaration.subn(lambda found: f"{found.group(1)}wire{found.group(2)}{port};", text, count=1)
+    if count != 1:
+        sys.exit(f"prepare: no output declaration of {port} in the netlist")
+    return text
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--run-dir", required=True, type=pathlib.Path)
+    parser.add_argument("--netlist", required=True, type=pathlib.Path)
+    parser.add_argument("--stages", required=True, type=pathlib.Path)
+    parser.add_argument("--libraries", required=True, type=pathlib.Path, help="one Liberty file a line")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--clock", required=True, action="append")
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--wall-seconds", type=int, default=3600)
+    arguments = parser.parse_args()
+
+    inputs = arguments.run_dir / "in"
+    inputs.mkdir(parents=True, exist_ok=True)
+
+    # netlist without the removed ports
+    text = arguments.netlist.read_text()
+    for port in arguments.remove_port:
+        text = remove_port(text, arguments.top, port)
+    (inputs / "netlist.v").write_text(text)
+
+    # hints
+    if (inputs / "stages").exists():
+        shutil.rmtree(inputs / "stages")
+    shutil.copytree(arguments.stages, inputs / "stages")
+
+    # job
+    libraries = [line.strip() for line in arguments.libraries.read_text().splitlines() if line.strip()]
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/netlist.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
+        f"liberty_files: {quoted(libraries)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {quoted(arguments.clock)}",
+        "control_rule: off",
+        "constants: {scan_en: 0}",
+        "hints: ['in/stages']",
+        f"threads: {arguments.threads}",
+        f"budget_wall_s: {arguments.wall_seconds}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    (arguments.run_dir / "job.yaml").write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# tools.mk                        tool commands, synthesis and equivalence
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Tool commands
+# ============================================================================
+
+SYNTH     ?= gatesyn
+PNR_EXE   ?= $(shell command -v laypnr)
+SIM       ?= poppy
+EQUIV     ?= eqcheck
+PYTHON    ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+export FLOW_HOME
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# The RTL files in compile order, as the design description lists them. The
+# memory models stand in for the macros in simulation only.
+DESIGN_JSON ?= design.json
+RTL_FILES   ?= $(filter-out rtl/macros/%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_DIR     := $(BUILD)/$(TOP)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/htl.v
+SYNTH_SDC     ?= constraints/$(TOP)_func.sdc
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cell_summary.txt
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The last netlist of the flow, or the synthesized one. The flow's include
+# sets EQUIV_NETLIST to its own final netlist.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR     := $(BUILD)/$(TOP)/equiv
+EQUIV_CLOCKS  := core_clk phy_rx_clk0 phy_rx_clk1 phy_rx_clk2 phy_rx_clk3 phy_tx_clk ring_clk
+EQUIV_THREADS ?= 4
+
+# eqcheck refuses paths through symbolic links, so it runs in the real folder.
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	$(PYTHON) tools/eqcheck/prepare.py --run-dir $(EQUIV_DIR) --top $(TOP) --netlist $(EQUIV_NETLIST) \
+	  --stages $(SYNTH_DIR)/stages --libraries $(SYNTH_DIR)/libraries.txt --remove-port scan_out \
+	  $(addprefix --clock ,$(EQUIV_CLOCKS)) --threads $(EQUIV_THREADS)
+	cd $$(readlink -f $(EQUIV_DIR)) && /usr/bin/time -f "eqcheck took %e s" $(EQUIV) --config job.yaml
