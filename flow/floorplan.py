@@ -1,0 +1,405 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# floorplan.py                    outline, macro slots and pins from the netlist
+# ----------------------------------------------------------------------------
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+UTILIZATION     = 0.62     # cells, taps and macros over the core at placement start
+ASPECT          = 1.6      # die width over height
+LANE_DENSITY    = 0.60     # local density of the lane band
+CORE_MARGIN     = 1.08     # die edge to core, four rows
+ROW_HEIGHT      = 0.270
+SITE_WIDTH      = 0.054
+MACRO_HALO      = 1.08     # keep-out around every macro, rows are cut there
+TAP_PITCH       = 25.0     # tapcell distance of the platform
+ESTIMATE_DIE    = (250.0, 156.0)
+
+# Pin-pair channels: the facing edges' signal pins escape on the vertical
+# layers above the cells (M5 and M7), of which the grid and crossing buses
+# leave about 70 %. Every data input also gets room for five hold buffers.
+ESCAPE_TRACKS_PER_UM = (1 / 0.048 + 1 / 0.064) * 0.70
+HOLD_BUFFERS_PER_PIN = 5
+HOLD_BUFFER_AREA     = 0.0875
+CHANNEL_DENSITY      = 0.60
+
+PIN_LAYER    = "M5"
+PIN_PITCH    = 0.048
+PIN_OFFSET   = 0.012
+PIN_WIDTH    = 0.024
+PIN_DEPTH    = 0.480
+SOUTH_SB_PITCH = 0.96      # sideband pins are few and slow, spaced wide
+
+# Unit groups by top-level instance, from the PHY edge to the fabric edge.
+LANE_UNITS   = ("u_rx_lane", "u_tx_lane")
+SOUTH_UNITS  = ("u_rx_deskew", "u_rx_gearbox", "u_rx_crc", "u_tx_gearbox",
+                "u_tx_crc", "u_link_ctrl")
+MIDDLE_UNITS = ("u_rx_decode", "u_tx_framer", "u_retry")
+NORTH_UNITS  = ("u_rx_buffer", "u_rx_stream", "u_tx_stream", "u_regs",
+                "u_ring_node")
+
+SCAN_MASTERS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2",
+                "DFFHQNx3": "SDFHx3", "DFFHQx4": "SDFHx4"}
+
+
+# ============================================================================
+# Library and netlist
+# ============================================================================
+
+def read_lef_sizes(paths):
+    sizes = {}
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS (\w+)", body).group(1)
+            sizes[name] = (float(size.group(1)), float(size.group(2)), kind)
+            if kind == "BLOCK":
+                names = re.findall(r"^\s*PIN (\S+)", body, re.M)
+                pins[name] = [pin for pin in names if pin not in ("VDD", "VSS")]
+    return sizes, pins
+
+
+def read_instances(netlist):
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+    text = Path(netlist).read_text()
+    for master, name in pattern.findall(text):
+        if master not in keywords:
+            yield master, name.lstrip("\\")
+
+
+def scan_master(master):
+    for plain, scan in SCAN_MASTERS.items():
+        if master.startswith(plain + "_"):
+            return scan + master[len(plain):]
+    return master
+
+
+def unit_of(name):
+    return name.split(".")[0].split("/")[0]
+
+
+def tally(netlist, sizes):
+    areas = {"lane": 0.0, "south": 0.0, "middle": 0.0, "north": 0.0}
+    lanes = {}
+    cells = macros = 0.0
+    macro_list = []
+    for master, name in read_instances(netlist):
+        if master not in sizes:
+            continue
+        width, height, kind = sizes[master]
+        if kind == "BLOCK":
+            macros += width * height
+            macro_list.append((master, name))
+            continue
+        scanned = scan_master(master)
+        width, height, _ = sizes.get(scanned, sizes[master])
+        area = width * height
+        cells += area
+        unit = unit_of(name)
+        if unit.startswith(LANE_UNITS):
+            areas["lane"] += area
+            lanes[unit] = lanes.get(unit, 0.0) + area
+        elif unit.startswith(SOUTH_UNITS):
+            areas["south"] += area
+        elif unit.startswith(MIDDLE_UNITS):
+            areas["middle"] += area
+        else:
+            areas["north"] += area
+    return cells, macros, areas, lanes, macro_list
+
+
+# ============================================================================
+# Geometry helpers
+# ============================================================================
+
+def snap(value, grid, up=False):
+    steps = value / grid
+    steps = math.ceil(steps - 1e-9) if up else math.floor(steps + 1e-9)
+    return round(steps * grid, 4)
+
+
+def pin_track(x):
+    return round(PIN_OFFSET + round((x - PIN_OFFSET) / PIN_PITCH) * PIN_PITCH, 4)
+
+
+def channel_width(signal_pins, data_inputs, macro_height):
+    escape = signal_pins / ESCAPE_TRACKS_PER_UM
+    buffers = (2 * data_inputs * HOLD_BUFFERS_PER_PIN * HOLD_BUFFER_AREA
+               / (macro_height * CHANNEL_DENSITY))
+    return snap(escape + buffers, SITE_WIDTH, up=True)
+
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+def outline(cells, macros):
+    # Taps depend on the row count and width, so iterate to a fixed point.
+    tap_area = 0.0
+    for _ in range(5):
+        core_area = (cells + macros + tap_area) / UTILIZATION
+        die_height = math.sqrt((core_area) / ASPECT) + 2 * CORE_MARGIN
+        core_width = ASPECT * die_height - 2 * CORE_MARGIN
+        core_height = core_area / core_width
+        rows = core_height / ROW_HEIGHT
+        tap_area = rows * (core_width / TAP_PITCH + 2) * 0.108 * ROW_HEIGHT
+    core_height = snap(core_height, ROW_HEIGHT, up=True)
+    core_width = snap(core_width, SITE_WIDTH, up=True)
+    return core_width, core_height, tap_area
+
+
+# ============================================================================
+# Pins, contract order along each edge
+# ============================================================================
+
+def bits(name, width):
+    return [f"{name}[{index}]" for index in range(width)]
+
+
+def rx_group(lane):
+    return (bits(f"phy_rx_cad{lane}", 64)[:32] + bits(f"phy_rx_ctl{lane}", 8)
+            + [f"phy_rx_clk{lane}"] + bits(f"phy_rx_cad{lane}", 64)[32:])
+
+
+def tx_group(lane):
+    return (bits(f"phy_tx_cad{lane}", 64)[:32] + bits(f"phy_tx_ctl{lane}", 8)
+            + bits(f"phy_tx_cad{lane}", 64)[32:])
+
+
+SIDEBAND = (bits("phy_sb_rx_en", 4) + bits("phy_sb_tx_en", 4)
+            + bits("phy_sb_freq_sel", 4) + ["phy_sb_freq_req", "phy_tx_clk",
+            "phy_sb_freq_ack"] + bits("phy_sb_rx_lock", 4)
+            + ["phy_sb_tx_lock", "phy_rst_n"])
+
+
+def fabric_group(side):
+    return ([f"fab_{side}_valid", f"fab_{side}_ready", f"fab_{side}_sublink"]
+              + bits(f"fab_{side}_dw_valid", 4) + bits(f"fab_{side}_dw_start", 4)
+              + bits(f"fab_{side}_dw_end", 4) + bits(f"fab_{side}_dw_vc", 8)
+              + bits(f"fab_{side}_data", 128) + bits(f"fab_{side}_credit", 6))
+
+
+RING = (["ring_clk", "ring_rst_n"] + bits("ring_node_id", 4)
+        + ["ring_in_valid"] + bits("ring_in_data", 8)
+        + ["ring_out_valid"] + bits("ring_out_data", 8))
+CORE = ["core_clk", "core_rst_n"]
+TEST = ["scan_en", "test_mode"] + bits("scan_in", 14) + bits("scan_out", 14)
+
+
+def spread(names, x_start, x_end):
+    step = (x_end - x_start) / len(names)
+    return [(name, pin_track(x_start + (index + 0.5) * step))
+            for index, name in enumerate(names)]
+
+
+def south_pins(die_width, lanes):
+    groups = []
+    for lane in range(4):
+        groups.append((f"RX{lane}", rx_group(lane), lanes.get(f"u_rx_lane{lane}", 1.0)))
+        groups.append((f"TX{lane}", tx_group(lane), lanes.get(f"u_tx_lane{lane}", 1.0)))
+    order = ["RX0", "TX0", "RX1", "TX1", "SB", "RX2", "TX2", "RX3", "TX3"]
+    named = {group[0]: group for group in groups}
+    sideband_span = len(SIDEBAND) * SOUTH_SB_PITCH
+    lane_span = die_width - 2 * CORE_MARGIN - sideband_span
+    lane_area = sum(group[2] for group in groups)
+    pins = []
+    spans = {}
+    x = CORE_MARGIN
+    for label in order:
+        if label == "SB":
+            names, span = SIDEBAND, sideband_span
+        else:
+            _, names, area = named[label]
+            span = lane_span * area / lane_area
+        pins += spread(names, x, x + span)
+        spans[label] = (x, x + span)
+        x += span
+    return pins, spans
+
+
+def north_pins(die_width):
+    usable = die_width - 2 * CORE_MARGIN
+    center = die_width / 2
+    core_span = 4.0
+    ring_span = usable * 0.08
+    test_span = usable * 0.10
+    pins = spread(RING, CORE_MARGIN, CORE_MARGIN + ring_span)
+    pins += spread(fabric_group("rx"), CORE_MARGIN + ring_span, center - core_span / 2)
+    pins += spread(CORE, center - core_span / 2, center + core_span / 2)
+    pins += spread(fabric_group("tx"), center + core_span / 2,
+                   die_width - CORE_MARGIN - test_span)
+    pins += spread(TEST, die_width - CORE_MARGIN - test_span, die_width - CORE_MARGIN)
+    return pins
+
+
+# ============================================================================
+# Macro rows
+# ============================================================================
+
+def macro_row(pairs, x_start, x_end, y):
+    # pairs: list of (class, width, channel); each pair is a left macro MY,
+    # the channel with both pin edges, and a right macro R0
+    total = sum(2 * width + channel for _, width, channel in pairs)
+    gap = ((x_end - x_start) - total) / (len(pairs) + 1)
+    if gap < 0:
+        sys.exit(f"floorplan.py: macro row needs {total:.1f} um, has {x_end - x_start:.1f}")
+    slots = []
+    x = x_start + gap
+    for kind, width, channel in pairs:
+        left = snap(x, SITE_WIDTH)
+        right = snap(x + width + channel, SITE_WIDTH)
+        slots.append((kind, left, y, "MY"))
+        slots.append((kind, right, y, "R0"))
+        x += 2 * width + channel + gap
+    return slots, gap
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--mk", required=True)
+    args = parser.parse_args()
+
+    sizes, macro_pins = read_lef_sizes(args.lef)
+
+    # Cell area, with every flop as the scan flop it becomes
+    if args.netlist:
+        cells, macros, areas, lanes, macro_list = tally(args.netlist, sizes)
+        if areas["lane"] == 0.0:
+            sys.exit("floorplan.py: no u_rx_lane or u_tx_lane cells in the netlist")
+        core_width, core_height, taps = outline(cells, macros)
+    else:
+        core_width = snap(ESTIMATE_DIE[0] - 2 * CORE_MARGIN, SITE_WIDTH)
+        core_height = snap(ESTIMATE_DIE[1] - 2 * CORE_MARGIN, ROW_HEIGHT)
+        cells = macros = taps = 0.0
+        areas = {"lane": 0.6 * 35.0 * core_width, "south": 1.0, "middle": 1.0, "north": 1.0}
+        lanes = {}
+    die_width = round(core_width + 2 * CORE_MARGIN, 4)
+    die_height = round(core_height + 2 * CORE_MARGIN, 4)
+    x0, y0 = CORE_MARGIN, CORE_MARGIN
+    x1, y1 = x0 + core_width, y0 + core_height
+
+    # Macro sizes and channels
+    def size(name):
+        return sizes[name][0], sizes[name][1]
+
+    def data_inputs(name):
+        return sum(1 for pin in macro_pins[name]
+                   if not pin.startswith(("rd_out", "rdata_out", "wmask_in")))
+
+    data_w, data_h = size("fakeram_256x64")
+    side_w, side_h = size("fakeram7_256x32")
+    rx_w, rx_h = size("fakeregfile_128x64")
+    data_channel = channel_width(len(macro_pins["fakeram_256x64"]),
+                                 data_inputs("fakeram_256x64"), data_h)
+    side_channel = channel_width(len(macro_pins["fakeram7_256x32"]),
+                                 data_inputs("fakeram7_256x32"), side_h)
+    rx_channel = channel_width(len(macro_pins["fakeregfile_128x64"]),
+                               data_inputs("fakeregfile_128x64"), rx_h)
+
+    # Bands from the PHY edge northwards
+    lane_band = snap(areas["lane"] / (LANE_DENSITY * core_width), ROW_HEIGHT, up=True)
+    retry_row = snap(max(data_h, side_h) + 2 * MACRO_HALO, ROW_HEIGHT, up=True)
+    rx_row = snap(rx_h + 2 * MACRO_HALO, ROW_HEIGHT, up=True)
+    free = core_height - lane_band - retry_row - rx_row
+    logic = areas["south"] + areas["middle"] + areas["north"]
+    south_band = snap(free * areas["south"] / logic, ROW_HEIGHT)
+    middle_band = snap(free * areas["middle"] / logic, ROW_HEIGHT)
+    north_band = round(free - south_band - middle_band, 4)
+    if min(south_band, middle_band, north_band) < 4 * ROW_HEIGHT:
+        sys.exit("floorplan.py: a logic band is under four rows; the outline is too small")
+    retry_y = snap(y0 + lane_band + south_band + MACRO_HALO, ROW_HEIGHT)
+    rx_y = snap(retry_y + max(data_h, side_h) + MACRO_HALO + middle_band + MACRO_HALO, ROW_HEIGHT)
+
+    # Retry row: sublink 0 west, data banks outside, sideband pair towards
+    # the centre where the transmit gearbox sits; sublink 1 mirrored
+    center = (x0 + x1) / 2
+    half = [("retry_data", data_w, data_channel), ("retry_data", data_w, data_channel),
+            ("retry_side", side_w, side_channel)]
+    west, retry_gap = macro_row(half, x0, center, retry_y)
+    east = [(kind, round(x0 + x1 - x - (data_w if kind == "retry_data" else side_w), 4),
+             y, "R0" if orient == "MY" else "MY") for kind, x, y, orient in west]
+    retry_slots = [(0,) + slot for slot in west] + [(1,) + slot for slot in east]
+
+    # Receive row: eight regfiles a sublink in four pairs
+    rx_half = [("rx_buffer", rx_w, rx_channel)] * 4
+    west, rx_gap = macro_row(rx_half, x0, center, rx_y)
+    east = [(kind, round(x0 + x1 - x - rx_w, 4), y, "R0" if orient == "MY" else "MY")
+            for kind, x, y, orient in west]
+    rx_slots = [(0,) + slot for slot in west] + [(1,) + slot for slot in east]
+
+    # Pins
+    south, spans = south_pins(die_width, lanes)
+    north = north_pins(die_width)
+
+    # Lane regions: each byte-lane group above its own pins
+    regions = []
+    for label, (left, right) in spans.items():
+        if label == "SB":
+            continue
+        unit = ("u_rx_lane" if label.startswith("RX") else "u_tx_lane") + label[2]
+        regions.append((unit, snap(max(left, x0), SITE_WIDTH), y0,
+                        snap(min(right, x1), SITE_WIDTH), round(y0 + lane_band, 4)))
+
+    # Tcl for the hooks
+    with open(args.tcl, "w") as out:
+        out.write("# written by flow/floorplan.py\n")
+        out.write(f"set ::htl_die   {{0 0 {die_width} {die_height}}}\n")
+        out.write(f"set ::htl_core  {{{x0} {y0} {round(x1, 4)} {round(y1, 4)}}}\n")
+        out.write(f"set ::htl_lane_band_top {round(y0 + lane_band, 4)}\n")
+        out.write(f"set ::htl_macro_halo {MACRO_HALO}\n")
+        out.write("set ::htl_macro_slots {\n")
+        for sublink, kind, x, y, orient in retry_slots + rx_slots:
+            out.write(f"  {{{kind} {sublink} {x} {y} {orient}}}\n")
+        out.write("}\n")
+        out.write("set ::htl_lane_regions {\n")
+        for unit, left, bottom, right, top in regions:
+            out.write(f"  {{{unit} {left} {bottom} {right} {top}}}\n")
+        out.write("}\n")
+        out.write(f"set ::htl_pin_layer {PIN_LAYER}\n")
+        out.write(f"set ::htl_pin_size {{{PIN_WIDTH} {PIN_DEPTH}}}\n")
+        out.write("set ::htl_pins {\n")
+        for name, x in south:
+            out.write(f"  {{{name} {x} {PIN_DEPTH / 2}}}\n")
+        for name, x in north:
+            out.write(f"  {{{name} {x} {round(die_height - PIN_DEPTH / 2, 4)}}}\n")
+        out.write("}\n")
+
+    with open(args.mk, "w") as out:
+        out.write("# written by flow/floorplan.py\n")
+        out.write(f"export DIE_AREA  = 0 0 {die_width} {die_height}\n")
+        out.write(f"export CORE_AREA = {x0} {y0} {round(x1, 4)} {round(y1, 4)}\n")
+
+    # Derivation, for the run record
+    print(f"cells {cells:9.1f} um2 (scan flops), taps {taps:7.1f} um2, macros {macros:9.1f} um2")
+    print(f"die   {die_width:7.3f} x {die_height:7.3f} um, core {core_width:7.3f} x {core_height:7.3f} um")
+    if cells:
+        print(f"util  {(cells + taps + macros) / (core_width * core_height):6.3f}")
+    print(f"bands lane {lane_band:6.2f}  south {south_band:6.2f}  retry {retry_row:6.2f}"
+          f"  middle {middle_band:6.2f}  rx {rx_row:6.2f}  north {north_band:6.2f} um")
+    print(f"areas lane {areas['lane']:8.1f}  south {areas['south']:8.1f}"
+          f"  middle {areas['middle']:8.1f}  north {areas['north']:8.1f} um2")
+    print(f"channels retry data {data_channel:5.2f}  retry side {side_channel:5.2f}"
+          f"  receive {rx_channel:5.2f} um; row gaps retry {retry_gap:5.2f} receive {rx_gap:5.2f} um")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# flow.mk                         layout stages from netlist to GDS
+# ----------------------------------------------------------------------------
+
+LAYOUT_HOME     = $(abspath $(BUILD)/$(TOP))
+LAYOUT_WORK     = $(LAYOUT_HOME)/work
+LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/$(TOP)/base
+LAYOUT_NETLIST ?= $(abspath $(BUILD)/$(TOP)/synth/$(TOP).v)
+LAYOUT_SDC      = $(abspath constraints/htl_flow.sdc)
+FLOORPLAN_DIR   = $(LAYOUT_HOME)/floorplan
+FLOORPLAN_TCL   = $(FLOORPLAN_DIR)/htl_floorplan.tcl
+FLOORPLAN_MK    = $(FLOORPLAN_DIR)/htl_outline.mk
+ASAP7_LEF       = $(FLOW_HOME)/platforms/asap7/lef
+OPENROAD       ?= openroad
+
+# The platform overwrites DONT_USE_CELLS from a design's settings, so it is
+# given on make's command line. DFFHQx4 has no scan twin.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The netlist and constraints are copied in by the rules below; -o keeps the
+# flow from trying to synthesize them again.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(LAYOUT_WORK) \
+  NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  HTL_FLOORPLAN_TCL=$(FLOORPLAN_TCL) \
+  HTL_FLOORPLAN_MK=$(FLOORPLAN_MK) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+LAYOUT_DEF = HTL_DB_IN=$(1) HTL_DEF_OUT=$(2) $(PNR_EXE) -no_init -exit flow/write_def.tcl
+
+.PHONY: floorplan place cts route final gds picture early-def layout-inputs
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $< $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.*
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $< $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.*
+
+$(FLOORPLAN_TCL): $(LAYOUT_NETLIST) flow/floorplan.py
+	mkdir -p $(FLOORPLAN_DIR)
+	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) \
+	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	        $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	        $(ASAP7_LEF)/fakeram_256x64.lef \
+	        $(ASAP7_LEF)/fakeram7_256x32.lef \
+	        $(ASAP7_LEF)/fakeregfile_128x64.lef \
+	  --tcl $@ --mk $(FLOORPLAN_MK) | tee $(FLOORPLAN_DIR)/derivation.txt
+
+layout-inputs: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_TCL)
+
+# ============================================================================
+# Stages, each saved as a database and a DEF
+# ============================================================================
+
+floorplan: layout-inputs
+	$(LAYOUT_FLOW) floorplan
+	$(call LAYOUT_DEF,$(LAYOUT_RESULTS)/2_floorplan.odb,$(LAYOUT_HOME)/floorplan/$(TOP).def)
+
+place: floorplan
+	$(LAYOUT_FLOW) place
+	mkdir -p $(LAYOUT_HOME)/place
+	$(call LAYOUT_DEF,$(LAYOUT_RESULTS)/3_place.odb,$(LAYOUT_HOME)/place/$(TOP).def)
+
+early-def: place
+
+cts: place
+	$(LAYOUT_FLOW) cts
+	mkdir -p $(LAYOUT_HOME)/cts
+	$(call LAYOUT_DEF,$(LAYOUT_RESULTS)/4_cts.odb,$(LAYOUT_HOME)/cts/$(TOP).def)
+
+route: cts
+	$(LAYOUT_FLOW) route
+	mkdir -p $(LAYOUT_HOME)/route
+	$(call LAYOUT_DEF,$(LAYOUT_RESULTS)/5_route.odb,$(LAYOUT_HOME)/route/$(TOP).def)
+
+final: route
+	$(LAYOUT_FLOW) finish
+	mkdir -p $(LAYOUT_HOME)/final
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_HOME)/final/$(TOP).def
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_HOME)/final/$(TOP).v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_HOME)/final/$(TOP).sdc
+
+gds: final
+	$(LAYOUT_FLOW) gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_HOME)/final/$(TOP).gds
+
+# ============================================================================
+# Picture of the latest DEF
+# ============================================================================
+
+PICTURE_DEF ?= $(lastword $(wildcard $(foreach stage,floorplan place cts route final,$(LAYOUT_HOME)/$(stage)/$(TOP).def)))
+
+picture:
+	QT_QPA_PLATFORM=offscreen HTL_DEF_IN=$(PICTURE_DEF) \
+	  HTL_PICTURE=$(LAYOUT_HOME)/layout.png ASAP7_LEF=$(ASAP7_LEF) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl                         power grid, rails to M9 straps
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# M8 and M9 carry the chip's supply, so the block's pins sit on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.320 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+
+# Default via arrays above M6 break the deck's cut spacing, so the cut
+# pitches are set here (V6 at 78 nm, V8 at 114 nm).
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Macro grid over every SRAM
+# ============================================================================
+
+# The SRAMs' supply pins run east-west on M4; M5 straps cross them and meet
+# the core grid's M6.
+set sram_masters {}
+foreach inst [find_macros] {
+  lappend sram_masters [[$inst getMaster] getName]
+}
+set sram_masters [lsort -unique $sram_masters]
+
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+  -halo {0.54 0.54 0.54 0.54} -grid_over_boundary
+
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 1.00
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
