@@ -33,6 +33,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DEF = HTL_DB_IN=$(1) HTL_DEF_OUT=$(2) $(PNR_EXE) -no_init -exit flow/write_def.tcl
 
 .PHONY: floorplan place cts route final gds picture early-def layout-inputs
+.PHONY: floorplan-check floorplan-check-test
 
 # ============================================================================
 # Inputs
@@ -107,3 +108,18 @@ picture:
 	QT_QPA_PLATFORM=offscreen HTL_DEF_IN=$(PICTURE_DEF) \
 	  HTL_PICTURE=$(LAYOUT_HOME)/layout.png ASAP7_LEF=$(ASAP7_LEF) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# ============================================================================
+# Floorplan and scan targets held to the placed design
+# ============================================================================
+
+LAYOUT_LEFS = $(foreach flavour,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+              $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(ASAP7_LEF)/$(macro).lef)
+
+floorplan-check:
+	python3 flow/check_floorplan.py --config flow/config.mk --lef $(LAYOUT_LEFS) \
+	  --floorplan-def $(LAYOUT_HOME)/floorplan/$(TOP).def \
+	  --placed-def $(LAYOUT_HOME)/place/$(TOP).def
+
+floorplan-check-test:
+	LAYOUT_HOME=$(LAYOUT_HOME) python3 tests/floorplan_check/test_bad_input.py
