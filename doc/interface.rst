@@ -217,7 +217,10 @@ the link send all zeros on CAD and CTL. Lanes outside every link send zeros.
 -------------------------------
 
 Bit k of ``phy_sb_rx_en`` and ``phy_sb_tx_en`` is 1 while a link that uses
-byte lane k is out of OFF, or is enabled and waiting for lock. A link of
+byte lane k is out of OFF, and also in OFF while ``LINK_CTRL.ENABLE`` is 1
+and the PHY is out of reset, so that the PHY can lock. The two outputs always
+carry the same value. A link out of OFF uses the width sampled at its last
+TRAIN entry, and a link in OFF the current ``LINK_CTRL`` width. A link of
 W lanes uses the byte lanes below.
 
 ================  =======================  =========================
@@ -233,7 +236,8 @@ sublink 1         2, 4 or 8                2
 ================  =======================  =========================
 
 A link is locked when ``phy_sb_tx_lock`` and the ``phy_sb_rx_lock`` bits of
-all its byte lanes are 1. A frequency change follows the handshake below.
+all its byte lanes are 1. A link leaves OFF when it is locked at the current
+width and returns to OFF when it loses lock at its sampled width. A frequency change follows the handshake below.
 
 #. Sublink 0's controller sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` when
    it enters FREQ.
@@ -290,8 +294,11 @@ read or write while the core is in reset                   1       0
 read whose answer is not back when its DATA bytes leave    1       0
 =========================================================  ======  ===========
 
-The node passes a read to the core when it has the ADDR byte and a write when
-it has byte 5, and it has one request at a time in the core. In normal
+A frame is a request to this node when its TYPE is 01 or 10 and its NODE
+equals ``ring_node_id``. Header bits [5:4] are not checked. The node passes a
+read to the core one ``ring_clk`` cycle after the ADDR byte has entered and a
+write one cycle after byte 5 has entered, and it has one request at a time in
+the core. In normal
 operation the answer is back before the DATA bytes leave, so back-to-back
 frames to the node are all answered. A write takes effect in the core within
 8 ``ring_clk`` cycles after byte 5 has entered the node, and a write to a core
@@ -319,10 +326,13 @@ Address  Register         Access                      Reset
 0x18     ``SCRATCH``      read and write              0
 =======  ===============  ==========================  ===================
 
-``LINK_CTRL`` holds the configuration. ``GANGED``, ``RETRY``, ``WIDTH0`` and
-``WIDTH1`` are sampled when a link enters TRAIN. A width code above the
-link's widest (32 lanes ganged, 16 for a sublink) is taken as the widest. The
-fields are below.
+``LINK_CTRL`` holds the configuration. Sublink 0's controller samples
+``GANGED``, ``RETRY`` and ``WIDTH0`` when it enters TRAIN, and sublink 1's
+controller samples ``WIDTH1`` when it enters TRAIN. Both sublinks run in the
+mode that sublink 0 sampled, so a change of ``RETRY`` reaches sublink 1 only
+when sublink 0 next enters TRAIN. A width code above the link's widest
+(32 lanes ganged, 16 for a sublink) is taken as the widest. ``GANGED`` must
+be changed only while ``ENABLE`` is 0. The fields are below.
 
 =======  ==========  ======================================================
 Bits     Field       Meaning
@@ -358,8 +368,8 @@ Bits     Field            Meaning                                           Rese
 [6:4]    STATE1           state of sublink 1                                0
 [8]      TX_LOCK          ``phy_sb_tx_lock``, synchronized                  input
 [12:9]   RX_LOCK          ``phy_sb_rx_lock``, synchronized                  input
-[16]     FATAL_WINDOW0    a window CRC of sublink 0 failed                  0
-[17]     FATAL_WINDOW1    a window CRC of sublink 1 failed                  0
+[16]     FATAL_WINDOW0    1 while sublink 0 is in FATAL                     0
+[17]     FATAL_WINDOW1    1 while sublink 1 is in FATAL                     0
 =======  ===============  ================================================  =======
 
 The state codes are 0 OFF, 1 TRAIN, 2 ACTIVE, 3 DISCONNECT, 4 FREQ, 5 FATAL
@@ -373,12 +383,17 @@ Register           Bits      Count
 =================  ========  =================================================
 ``CRC_ERRORS``     [15:0]    sublink 0 CRC failures, per packet or per window
 ``CRC_ERRORS``     [31:16]   sublink 1 CRC failures
-``RETRY_COUNT``    [15:0]    sublink 0 retry disconnects
+``RETRY_COUNT``    [15:0]    sublink 0 retry disconnects, ACTIVE to DISCONNECT on
+                             a receive error in retry mode
 ``RETRY_COUNT``    [31:16]   sublink 1 retry disconnects
 =================  ========  =================================================
 
-``SCRATCH`` holds any 32-bit value and has no effect. A read or write of any
-other address gets STATUS 1, and a read returns data 0.
+A counter counts at most one event per core cycle. Disconnects caused by a
+DISCON NOP, a retrain command or a frequency change are not retry
+disconnects. ``SCRATCH`` holds any 32-bit value and has no effect. A read or
+write of any other address, including one with ADDR[1:0] not 0, gets STATUS 1,
+and a read returns data 0. A write from the ring takes effect about 3 core
+cycles after the node passes it to the core.
 
 -------------------------------
 7  Requests that meet

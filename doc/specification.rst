@@ -113,7 +113,10 @@ the synchronizer uses a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. A domain therefore enters and leaves reset on the third
 rising edge of its clock after the port changes. Clocks must run while a reset
 is asserted, and a reset must be held low for at least 4 cycles of the slowest
-clock that it reaches.
+clock that it reaches. At power-up ``ring_rst_n`` must reach the ring node
+(3 ``ring_clk`` cycles) before the core leaves reset, because the two
+synchronizers of the ring handshake have no reset of their own. Holding all
+three resets low together for at least 4 ``ring_clk`` cycles meets this.
 
 Each reset may be asserted alone, at any time. The table below gives what it
 does to its own domain and what the other domains see.
@@ -131,8 +134,9 @@ Reset           Domains reset                Effect seen outside the domain
                                              fabric ports accept no transfer and grant no
                                              credit.
 ``phy_rst_n``   ``phy_rx_clk0`` to 3,        Both links are down for the core. Link control
-                ``phy_tx_clk``               returns to OFF, and the receive path discards
-                                             from the PHY. Registers, the receive buffers
+                ``phy_tx_clk``, and link     returns to OFF, and the receive path discards
+                control through its own      from the PHY. The next training is a
+                synchronizer                 reconnect (section 4.11). Registers, the receive buffers
                                              and the retry buffer keep their contents, and
                                              packets already received still leave at
                                              ``fab_rx_``.
@@ -499,13 +503,20 @@ FREQ                TRAIN           ``phy_sb_freq_ack`` is seen
 FREQ                TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycles
 ==================  ==============  ==============================================
 
-FATAL and TIMEOUT are left only through OFF, by clearing ENABLE. In TRAIN a
-receive error sets the count of good NOPs back to 0. In ganged mode sublink
-1's controller stays in OFF.
+FATAL and TIMEOUT are left only through OFF, by clearing ENABLE. A PHY reset
+acts like a cleared ENABLE, except that the link remembers that it has been
+ACTIVE. In TRAIN a receive error sets the count of good NOPs back to 0, and a
+restart after 8192 cycles samples ``LINK_CTRL`` again. Events in OFF, FREQ,
+FATAL and TIMEOUT are ignored. A receive error in non-retry mode does not
+disconnect the link. In ganged mode sublink 1's controller stays in OFF, and
+it leaves OFF only while ``GANGED`` is 0 both in ``LINK_CTRL`` and in the
+value that sublink 0 sampled, and no frequency change is in progress.
 
 A good NOP is a NOP whose CRC passed in retry mode, or any NOP in non-retry
-mode. The values of ``LINK_CTRL.GANGED``, ``RETRY``, ``WIDTH0`` and
-``WIDTH1`` are sampled when a link enters TRAIN and hold until the next entry.
+mode. Sublink 0's controller samples ``LINK_CTRL.GANGED``, ``RETRY`` and
+``WIDTH0`` when it enters TRAIN, and sublink 1's controller samples
+``WIDTH1``. Both sublinks run in the retry mode that sublink 0 sampled. The
+sampled values hold until the next TRAIN entry.
 
 Every training after the link has once been ACTIVE is a reconnect, whatever
 its cause (retry, retrain, frequency change, loss of lock or a PHY reset).
@@ -524,7 +535,9 @@ both are quiet. It sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` when it
 enters FREQ and raises ``phy_sb_freq_req`` once the other sublink is quiet and
 ``phy_sb_freq_ack`` is 0. When the synchronized ``phy_sb_freq_ack`` is seen it
 lowers the request, and both sublinks enter TRAIN at the new rate. If the
-acknowledge does not come, both sublinks enter TIMEOUT.
+acknowledge does not come, the request is lowered, ``phy_sb_freq_sel`` keeps
+the new code and both sublinks enter TIMEOUT. A sublink in OFF stays in OFF
+until the change has ended, and then trains.
 
 The ``phy_sb_`` outputs are registered on ``core_clk`` with reset value 0,
 because ``phy_tx_clk`` may stop. They are levels, and the PHY synchronizes
