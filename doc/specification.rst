@@ -716,62 +716,97 @@ every input at every corner.
 7.1  Outline
 ============
 
-The outline is a 1.6:1 rectangle, the ratio of the PHY's width, and its core
-holds cells, taps and macros at 62% utilization at the start of placement.
-The outline is fixed at RTL freeze from the synthesized area and does not grow
-after that. The first estimate below takes 11,000 to 13,000 um2 of cells for
-80,000 cells (about 0.15 um2 a cell).
+The outline is a 1.6:1 rectangle, the ratio of the PHY's width. Its core
+holds cells, taps and macros at 62% utilization at the start of placement,
+and a margin of 1.08 um (four rows) lies between core and die on every side.
+The outline is fixed at RTL freeze from the synthesized area, with every flop
+counted as the scan flop it becomes, and does not grow after that. The
+derivation is
 
-==================================  ========================  ========================
-Quantity                            11,000 um2 of cells       13,000 um2 of cells
-==================================  ========================  ========================
-macros + cells                      22,517 um2                24,517 um2
-core area at 62%                    36,318 um2                39,543 um2
-width = sqrt(1.6 x area)            241.1 um                  251.5 um
-height = width / 1.6                150.7 um                  157.2 um
-==================================  ========================  ========================
+* core area = (cells + taps + macros) / 0.62,
+* die width = 1.6 x die height, and
+* (die width - 2.16 um) x (die height - 2.16 um) = core area.
 
-The plan takes 250 x 156 um (39,062 um2). At 62% that holds 24,219 um2, which
-leaves 12,702 um2 for cells beside the 11,517 um2 of macros. The macros take
-29.5% of the core, so their arrangement decides congestion.
+The first estimate below takes 11,000 to 13,000 um2 of cells for 80,000
+cells (about 0.15 um2 a cell) and the taps of the rows at a 25 um pitch.
+
+==============================  ===============  ===============  ===============
+Quantity                        11,000 um2       12,000 um2       13,000 um2
+==============================  ===============  ===============  ===============
+macros (um2)                    11,517           11,517           11,517
+taps (um2)                      191              199              206
+core area at 62% (um2)          36,625           38,250           39,876
+die (um)                        244.9 x 153.1    250.2 x 156.4    255.4 x 159.6
+==============================  ===============  ===============  ===============
+
+The plan takes a die near 250 x 156 um, which holds about 12,000 um2 of cells
+beside the 11,517 um2 of macros. The macros take 30% of the core, so their
+arrangement decides congestion.
 
 7.2  Arrangement
 ================
 
-The floorplan follows the data flow. The lane band runs along the south edge,
-with each byte-lane group above its own pins. Its height comes from the lane
-logic's area at about 60% local density. A band 35 um high holds
-35 x 250 x 0.60 = 5,250 um2 of lane logic, and its height is set again from
-the synthesized area of the lane units. No standard-cell region starts above
-about 70% local density.
+The floorplan follows the data flow, in horizontal bands from the PHY edge
+northwards. Their heights at the 250 x 156 um estimate are given below. The
+logic bands share the rest of the core in proportion to the area of the units
+placed in them, and the floorplan run record gives the heights from the
+synthesized netlist.
 
-The receive path runs north and the transmit path south through the middle
-of the die. The gearboxes, CRC, link control and retry control sit near the
-south, decode, buffer control and the framers in the middle, and the stream
-stages along the north edge. The retry macros lie in the southern half next
-to the transmit gearbox and retry control, so the replay loop stays short. The
-receive buffer macros lie in the northern half next to the fabric ports.
-Sublink 0 takes the west and sublink 1 the east. The ring node sits at the
+==============  ===========  ========================================================
+Band            Height (um)  Content
+==============  ===========  ========================================================
+lane            35.1         receive and transmit lane units, each byte-lane group
+                             above its own pins
+south           12.7         deskew, gearboxes, receive and transmit CRC, link control
+retry row       44.3         12 retry macros, sublink 0 west and sublink 1 east
+middle          12.7         decode, framers, retry control
+receive row     35.9         16 receive macros, sublink 0 west and sublink 1 east
+north           13.0         receive buffer control, streams, registers, ring node
+==============  ===========  ========================================================
+
+The lane band's height is the lane units' area at 60% local density over the
+core width. At the estimate a 35.1 um band holds 0.60 x 35.1 x 247.8 =
+5,219 um2 of lane logic, and no standard-cell region starts above about 70%
+local density. The receive path runs north and the transmit path south
+through the middle of the die, so the retry macros lie next to the transmit
+gearbox and retry control and the replay loop stays short. The receive
+buffer macros lie next to the fabric ports. The ring node sits at the
 north-west corner. The sketch shows the order from north to south.
 
 .. code-block:: text
 
    north  ring   fab_rx_ ...        core_clk        ... fab_tx_   scan, test
          +--------------------------------------------------------------+
-         | stream stages, credits, registers                            |
+         | north band: streams, credits, registers                      |
          | RX buffers s0 (8 x 128x64)     |  RX buffers s1 (8 x 128x64) |
-         | decode, buffer control, framers, retry control, link control |
+         | middle band: decode, framers, retry control                  |
          | retry s0 (4 x 256x64, 2 x 256x32) | retry s1 (same)          |
-         | RX gearbox and CRC, TX gearbox and CRC                       |
+         | south band: deskew, gearboxes, CRC, link control             |
          +--------------------------------------------------------------+
          | RX0 | TX0 | RX1 | TX1 | SB | RX2 | TX2 | RX3 | TX3 |  lane band
    south   PHY pins in lane order
 
-Macros are placed in pin pairs, two macros whose pin edges face each other
-across a shared channel, and the channel width comes from the pin count of
-the pair. The final arrangement is chosen at placement from the congestion
-map, the layout picture and the timing of the buses in section 7.3, before
-the outline is frozen, and the floorplan run record gives the reasons.
+Macros are placed in pin pairs. The west macro of a pair is mirrored (MY) and
+the east one is not (R0), so their pin edges face each other across a shared
+channel. A channel is as wide as the escape of its pins on M5 and M7 (70% of
+the tracks left for them) plus room for five hold buffers on every data input
+at 60% density. Each macro has a 1.08 um halo. The channels at the estimate
+are listed below.
+
+==========================  =====  ============  ===============  =============
+Pair                        Pins   Data inputs   Channel (um)     Pairs
+==========================  =====  ============  ===============  =============
+two ``fakeram_256x64``      139    75            8.10             2 a sublink
+two ``fakeram7_256x32``     75     43            4.48             1 a sublink
+two ``fakeregfile_128x64``  210    82            11.83            4 a sublink
+==========================  =====  ============  ===============  =============
+
+In each half of the retry row the two data pairs lie outside and the
+sideband pair towards the centre, where the transmit gearbox sits. The row
+leaves gaps of 4.9 um between pairs, and the receive row 1.9 um. The final
+arrangement is confirmed at placement from the congestion map, the layout
+picture and the timing of the buses in section 7.3, before the outline is
+frozen, and the floorplan run record gives the reasons.
 
 7.3  Bus plan
 =============
@@ -834,15 +869,35 @@ one clock. ``ring_clk`` drives only the ring node at the north-west corner.
 9  Power grid
 -------------------------------
 
-The grid has M1 and M2 rails, straps on M5, M6 and M7, and straps on M8 and
-M9, which are the chip's power layers. Every SRAM gets a macro grid that
-connects its M4 supply pins to the straps above. Signals route on M1 to M7
-only.
+9.1  Grid
+=========
 
-Static IR drop stays within 3% per rail, which is 19 mV at 0.63 V. The
-figure is the drop from the feed points on M9 to every cell and macro supply
-pin. In the chip the drops of the levels add, so this 3% is the block's share
-of the chip's budget and the chip keeps its own share above the feed points.
+The block has one supply pair, VDD and VSS, and its supply pins are its M9
+straps. M8 and M9 are the chip's power layers and carry no signal. The straps
+are listed below.
+
+=======  ==========  ===========  ===========  ==================================
+Layer    Direction   Width (um)   Pitch (um)   Use
+=======  ==========  ===========  ===========  ==================================
+M1, M2   horizontal  0.018        0.54         rails along the cell rows
+M5       vertical    0.120        5.40         first strap over the rails
+M6       horizontal  0.288        5.40
+M7       vertical    0.544        10.80
+M8       horizontal  1.600        21.60        chip power layer
+M9       vertical    1.600        21.60        chip power layer, block pins
+=======  ==========  ===========  ===========  ==================================
+
+Every SRAM gets a macro grid of M5 straps at a 2.7 um pitch across its M4
+supply pins, joined to the core grid's M6 and M7.
+
+9.2  Drop budget and power
+==========================
+
+Static IR drop stays within 3% of the supply on each rail, which is 19 mV at
+0.63 V. The figure is the drop from the feed points in section 9.3 to every
+cell and macro supply pin. In the chip the drops of the levels add, so this
+3% is the block's share, and the chip's grid and package above the feed
+points keep their own drop outside it.
 
 The macro powers below are estimates, because the SRAM models are abstract.
 
@@ -855,13 +910,31 @@ Macro                   Count  Power (mW)  Total (mW)  Density over the macro (W
 total                   28                 54          4.7 on average
 ======================  =====  ==========  ==========  ================================
 
-The block averages about 3 W/mm2, so the macro rows are the densest region,
-and the strap pitch is derived from the densest macro row against the 3%
-limit. The feed points are the bump sites that the block assumes. They lie on
-the M9 straps over the block at the chip's bump pitch, one VDD and one VSS
-site in each pitch, with at least one pair over each macro row, because the
-densest current is drawn there and the drop grows with the distance from a
-site.
+The block as a whole is expected near 3 W/mm2, so the two macro rows are the
+densest regions, and the strap pitch is checked against the 3% limit there.
+The block's power and the worst drop are to be measured, from the activity of
+the sustained run and the sign-off power grid analysis.
+
+9.3  Bump sites
+===============
+
+The chip's bump map is not known when the block is built, so the block
+assumes the sites below and takes its feed points from them.
+
+* Supply bumps lie over the block on a 50 um pitch for each rail, the two
+  rails offset by 25 um in both directions. Measured from the die's
+  south-west corner, VDD bumps are at (25 + 50i, 28 + 50j) um and VSS bumps
+  at (50i, 3 + 50j) um, for every i and j that puts the bump on the die. That
+  gives 15 VDD and 24 VSS sites on a 250 x 156 um die.
+* Each bump has a pad 16 um across, and it feeds every M9 strap of its own
+  net that runs under the pad, along the part of the strap under the pad.
+
+With this pitch every point of the block lies within 38 um of a site of each
+rail, and each macro row has a row of sites of both rails over or beside
+it. A pad, not a point, is taken because M9 is thin, and a
+single point per bump would force each bump's current through one strap
+segment. A chip whose bumps are sparser must run the block's drop analysis
+again with its own sites.
 
 -------------------------------
 10  Constraints
