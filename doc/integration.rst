@@ -31,7 +31,10 @@ a PHY with the reversed lane order.
 Every ``phy_`` pin lies on the south edge in the PHY's lane order, given in
 the interface specification, section 9. The order groups each byte lane's
 wires with its forwarded clock in the middle, so the PHY's wires reach the
-block without crossing. The PHY must deliver each receive byte lane with its
+block without crossing. Signal pins are on M5, 24 nm wide and 480 nm deep, on
+the 48 nm M5 track grid. Each byte-lane group spans a share of the edge in
+proportion to the area of its lane unit, and the 23 sideband pins sit between
+TX1 and RX2 at a 0.96 um pitch. The pin coordinates are in the block's LEF. The PHY must deliver each receive byte lane with its
 own clock and keep the skew between the bit lanes of one byte lane under 8
 bit-times. Byte lanes may be skewed by up to 3 words against each other.
 
@@ -51,7 +54,10 @@ forwarding they cannot shift.
 3  Fabric clock and port timing
 -------------------------------
 
-``core_clk`` enters at the centre of the north edge. The block's tree reaches
+The north edge holds, from west to east, the ring pins in the first 8% of
+its length, the ``fab_rx_`` pins, ``core_clk`` and ``core_rst_n`` within
+4 um of the centre, the ``fab_tx_`` pins, and the scan and test pins in the
+last 10%. ``core_clk`` enters at the centre of the north edge. The block's tree reaches
 every flop and SRAM clock pin within 380 ps, with at most 60 ps of skew at
 every corner. The fabric builds its own tree to 380 ps, and the ``fab_``
 ports are synchronous with it. The block's ``fab_`` port registers are
@@ -105,12 +111,15 @@ inputs must be tied to 0.
 -------------------------------
 
 The block has one supply pair, VDD and VSS. Its grid rises to straps on M8
-and M9, the chip's power layers, and the chip connects to the block's M9
-straps. The block's static IR drop, measured from the assumed bump sites on
-M9 down to every cell and macro pin, is held within 3% per rail. That is the
-block's share of the chip's budget, and the chip's grid and package above the
-bump sites must keep their own drop outside it. The bump sites and the reason
-for them are given in the specification, section 9.
+and M9 at a 21.6 um pitch, the chip's power layers, and its supply pins are
+its M9 straps. The chip connects its bumps to those straps. The block's
+static IR drop, measured from the assumed bump sites down to every cell and
+macro pin, is held within 3% per rail. That is the block's share of the
+chip's budget, and the chip's grid and package above the bump sites must
+keep their own drop outside it. The block assumes a 50 um bump pitch for
+each rail with 16 um pads (specification, section 9.3). A chip with sparser
+supply bumps over the block must run the block's drop analysis again with its
+own sites.
 
 The analysis assumes 2.5 mW for each 256-word macro and 1.5 mW for each
 128x64 macro, 54 mW for the 28 macros. These are estimates, because the SRAM
