@@ -33,7 +33,7 @@ the interface specification, section 9. The order groups each byte lane's
 wires with its forwarded clock in the middle, so the PHY's wires reach the
 block without crossing. Signal pins are on M5, 24 nm wide and 480 nm deep, on
 the 48 nm M5 track grid. Each byte-lane group spans a share of the edge in
-proportion to the area of its lane unit, and the 23 sideband pins sit between
+proportion to the area of its lane unit, and the 21 sideband pins sit between
 TX1 and RX2 at a 0.96 um pitch. The pin coordinates are in the block's LEF. The PHY must deliver each receive byte lane with its
 own clock and keep the skew between the bit lanes of one byte lane under 8
 bit-times. Byte lanes may be skewed by up to 3 words against each other.
