@@ -56,38 +56,6 @@ module htl_far_end (
     update_owners();
   endfunction
 
-  // xorshift, so both simulators draw the same skews from one seed
-  int unsigned skew_state;
-
-  function automatic int draw(int range);
-    skew_state ^= skew_state << 13;
-    skew_state ^= skew_state >> 17;
-    skew_state ^= skew_state << 5;
-    return int'(skew_state % range);
-  endfunction
-
-  // within one byte lane the bit lanes must stay under 8 bit-times apart
-  function automatic void set_skew(int unsigned seed, int max_word_skew, bit tx_bits, bit rx_bits);
-    skew_state = seed | 1;
-    for (int k = 0; k < 4; k++) begin
-      tx_skew[k] = draw(max_word_skew + 1);
-      rx_skew[k] = draw(max_word_skew + 1);
-    end
-    for (int i = 0; i < 32; i++) begin
-      tx_delay[i] = tx_bits ? draw(8) : 0;
-      rx_delay[i] = rx_bits ? draw(8) : 0;
-    end
-    for (int k = 0; k < 4; k++) begin
-      tx_fifo[k].delete();
-      rx_fifo[k].delete();
-      repeat (tx_skew[k]) tx_fifo[k].push_back('0);
-      repeat (rx_skew[k]) rx_fifo[k].push_back('0);
-    end
-    $display("far end skew: tx words %0d %0d %0d %0d, rx words %0d %0d %0d %0d",
-             tx_skew[0], tx_skew[1], tx_skew[2], tx_skew[3],
-             rx_skew[0], rx_skew[1], rx_skew[2], rx_skew[3]);
-  endfunction
-
   // ==========================================================================
   // Transmit lanes
   // ==========================================================================
@@ -154,6 +122,43 @@ module htl_far_end (
   int        rx_epoch[4];
   bit [71:0] rx_deskew[4][$];
   bit [7:0]  aligned[36];
+
+  // word skew is the depth of each byte lane's queue
+  function automatic void refill();
+    for (int k = 0; k < 4; k++) begin
+      tx_fifo[k].delete();
+      rx_fifo[k].delete();
+      repeat (tx_skew[k]) tx_fifo[k].push_back('0);
+      repeat (rx_skew[k]) rx_fifo[k].push_back('0);
+    end
+  endfunction
+
+  // xorshift, so both simulators draw the same skews from one seed
+  int unsigned skew_state;
+
+  function automatic int draw(int range);
+    skew_state ^= skew_state << 13;
+    skew_state ^= skew_state >> 17;
+    skew_state ^= skew_state << 5;
+    return int'(skew_state % range);
+  endfunction
+
+  // within one byte lane the bit lanes must stay under 8 bit-times apart
+  function automatic void set_skew(int unsigned seed, int max_word_skew, bit tx_bits, bit rx_bits);
+    skew_state = seed | 1;
+    for (int k = 0; k < 4; k++) begin
+      tx_skew[k] = draw(max_word_skew + 1);
+      rx_skew[k] = draw(max_word_skew + 1);
+    end
+    for (int i = 0; i < 32; i++) begin
+      tx_delay[i] = tx_bits ? draw(8) : 0;
+      rx_delay[i] = rx_bits ? draw(8) : 0;
+    end
+    refill();
+    $display("far end skew: tx words %0d %0d %0d %0d, rx words %0d %0d %0d %0d",
+             tx_skew[0], tx_skew[1], tx_skew[2], tx_skew[3],
+             rx_skew[0], rx_skew[1], rx_skew[2], rx_skew[3]);
+  endfunction
 
   // index 32 + k is the CTL lane of byte lane k
   function automatic void align_lane(int i, bit [7:0] raw, int delay, bit search);

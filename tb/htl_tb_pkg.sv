@@ -133,6 +133,7 @@ package htl_tb_pkg;
     int        posted_before;
     bit [7:0]  seq;
     bit        first_sent;
+    bit        accepted;
     bit        corrupt;
     bit        align_beat;
     realtime   sent_time;
@@ -428,6 +429,7 @@ package htl_tb_pkg;
     bit [7:0]  rx_last_accepted;
     bit        first_nop;
     bit        corrupt_credit_nop;
+    bit        hold_ack;
     bit        expect_window_fail;
 
     // statistics
@@ -713,7 +715,7 @@ package htl_tb_pkg;
       for (int v = 0; v < 3; v++) begin
         if (link_up && (advertise_cmd[v] != 0 || advertise_data[v] != 0)) return 1;
       end
-      return retry && rx_last_accepted != last_ack_sent;
+      return retry && !hold_ack && rx_last_accepted != last_ack_sent;
     endfunction
 
     function void push_nop(bit discon);
@@ -734,7 +736,7 @@ package htl_tb_pkg;
           credits[4 * v + 2 +: 2] = 2'(d);
         end
       end
-      ack    = retry ? rx_last_accepted : 8'h00;
+      ack    = retry ? (hold_ack ? last_ack_sent : rx_last_accepted) : 8'h00;
       useful = (credits != 0) || (retry && ack != last_ack_sent);
       last_ack_sent = ack;
       nop = make_nop(discon, credits, ack);
@@ -841,6 +843,7 @@ package htl_tb_pkg;
         if (mirror) scoreboard.tx_expect(packet);
         else scoreboard.rx_expect(packet);
       end
+      if (!retry) packet.accepted = 1;
       if (retry) begin
         last_seq   = last_seq + 1;
         packet.seq = last_seq;
@@ -1022,7 +1025,15 @@ package htl_tb_pkg;
         free_cmd[vc]--;
         if (data_dwords > 0) free_data[vc]--;
       end
-      if (retry) rx_last_accepted = rx_last_accepted + 1;
+      if (retry) begin
+        bit [7:0] unacknowledged;
+        rx_last_accepted = rx_last_accepted + 1;
+        unacknowledged = rx_last_accepted - last_ack_sent;
+        if (unacknowledged > MAX_OUTSTANDING || unacknowledged == 0) begin
+          report_error($sformatf("far end %s: block has %0d packets outstanding, more than %0d",
+                                 name, unacknowledged == 0 ? 256 : unacknowledged, MAX_OUTSTANDING));
+        end
+      end
       received_packets++;
       if (measure) rx_busy_bit_times += rx_packet.size() * 32 / width;
       if (mirror) scoreboard.rx_got(sublink, vc, dws);
@@ -1097,7 +1108,9 @@ package htl_tb_pkg;
         return;
       end
       while (retry_queue.size() > distance) begin
-        void'(retry_queue.pop_front());
+        htl_packet done;
+        done = retry_queue.pop_front();
+        done.accepted = 1;
         if (resend_index > 0) resend_index--;
       end
       peer_ack = ack;

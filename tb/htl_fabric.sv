@@ -1,0 +1,300 @@
+// ----------------------------------------------------------------------------
+// htl_fabric.sv                   fabric stream model, both directions
+// ----------------------------------------------------------------------------
+
+`timescale 1ps / 1ps
+
+module htl_fabric (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  input  logic         fab_rx_valid,
+  output logic         fab_rx_ready,
+  input  logic [127:0] fab_rx_data,
+  input  logic [3:0]   fab_rx_dw_valid,
+  input  logic [3:0]   fab_rx_dw_start,
+  input  logic [3:0]   fab_rx_dw_end,
+  input  logic [7:0]   fab_rx_dw_vc,
+  input  logic         fab_rx_sublink,
+  output logic [5:0]   fab_rx_credit,
+
+  output logic         fab_tx_valid,
+  input  logic         fab_tx_ready,
+  output logic [127:0] fab_tx_data,
+  output logic [3:0]   fab_tx_dw_valid,
+  output logic [3:0]   fab_tx_dw_start,
+  output logic [3:0]   fab_tx_dw_end,
+  output logic [7:0]   fab_tx_dw_vc,
+  output logic         fab_tx_sublink,
+  input  logic [5:0]   fab_tx_credit
+);
+
+  import htl_tb_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  int          ready_pct   = 100;
+  int          initial_credits = 8;
+  bit          withhold[6];
+  bit          offer       = 1;
+  bit          measure;
+  longint      cycle;
+  longint      rx_beats;
+  longint      tx_beats;
+
+  htl_packet_queue tx_source[6];
+  int              tx_credit[6];
+  int              tx_credit_max[6];
+  htl_packet       tx_current;
+  int              tx_position;
+  int              tx_next_vc[2];
+  int              tx_next_sublink;
+  int              tx_started;
+
+  // ==========================================================================
+  // Receive stream: check beats, rebuild packets, return credits
+  // ==========================================================================
+
+  int          credit_pending[6];
+  int          credit_held[6];
+  int          credit_returned[6];
+  bit          credits_armed;
+  bit [31:0]   rx_packet[2][$];
+  int          rx_need[2];
+  int          rx_vc[2];
+  int          in_reset_cycles;
+
+  function automatic void rx_beat();
+    int  s;
+    bit  ended;
+    int  used;
+    s = fab_rx_sublink;
+    rx_beats++;
+    case (fab_rx_dw_valid)
+      4'b0001, 4'b0011, 4'b0111, 4'b1111: ;
+      default: report_error($sformatf("fab_rx: dw_valid %b has a hole or is empty", fab_rx_dw_valid));
+    endcase
+    for (int j = 0; j < 4; j++) begin
+      bit [31:0] dword;
+      if (!fab_rx_dw_valid[j]) begin
+        if (fab_rx_dw_start[j] || fab_rx_dw_end[j]) begin
+          report_error($sformatf("fab_rx: start or end flag on invalid dword %0d", j));
+        end
+        continue;
+      end
+      dword = fab_rx_data[32 * j +: 32];
+      if (fab_rx_dw_start[j]) begin
+        int v;
+        if (rx_packet[s].size() != 0) begin
+          report_error($sformatf("fab_rx: sublink %0d packet starts inside another (%h)", s, rx_packet[s][0]));
+          rx_packet[s].delete();
+        end
+        v = fab_rx_dw_vc[2 * j +: 2];
+        if (v != cmd_vc(dword[5:0])) begin
+          report_error($sformatf("fab_rx: dw_vc %0d for command %h", v, dword));
+        end
+        if (v > 2) v = 2;
+        rx_vc[s] = v;
+        if (credit_held[3 * s + v] <= 0) begin
+          report_error($sformatf("fab_rx: packet %h presented without a fabric credit (sublink %0d vc %0d)",
+                                 dword, s, v));
+        end else begin
+          credit_held[3 * s + v]--;
+        end
+        rx_need[s] = packet_dwords(dword);
+      end else if (rx_packet[s].size() == 0) begin
+        report_error($sformatf("fab_rx: dword %h outside a packet on sublink %0d", dword, s));
+        continue;
+      end
+      rx_packet[s].push_back(dword);
+      ended = rx_packet[s].size() == rx_need[s];
+      if (ended != fab_rx_dw_end[j]) begin
+        report_error($sformatf("fab_rx: end flag %0d at dword %0d of %h (length %0d)", fab_rx_dw_end[j],
+                               rx_packet[s].size(), rx_packet[s][0], rx_need[s]));
+        ended = 1;
+      end
+      if (ended) begin
+        bit [31:0] dws[$];
+        dws = rx_packet[s];
+        scoreboard.rx_got(s, rx_vc[s], dws);
+        rx_packet[s].delete();
+        credit_pending[3 * s + rx_vc[s]]++;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit [5:0] pulses;
+    cycle++;
+
+    // no transfer and no credit while the core is in reset
+    if (!core_rst_n) begin
+      in_reset_cycles++;
+      if (fab_rx_valid === 1'b1) report_error("fab_rx_valid high during core reset");
+      if (fab_tx_ready === 1'b1) report_error("fab_tx_ready high during core reset");
+      if (fab_tx_credit !== 6'b0) report_error("fab_tx_credit pulse during core reset");
+      for (int i = 0; i < 6; i++) begin
+        credit_pending[i] = 0;
+        credit_held[i]    = 0;
+        tx_credit[i]      = 0;
+      end
+      rx_packet[0].delete();
+      rx_packet[1].delete();
+      credits_armed = 0;
+      tx_current    = null;
+      fab_rx_credit <= 6'b0;
+      fab_tx_valid  <= 1'b0;
+      fab_rx_ready  <= 1'b0;
+    end else begin
+      // the block shows that it is out of reset by raising fab_tx_ready
+      if (!credits_armed && fab_tx_ready === 1'b1) begin
+        credits_armed = 1;
+        for (int i = 0; i < 6; i++) credit_pending[i] += initial_credits;
+      end
+
+      if (fab_rx_valid === 1'b1 && fab_rx_ready) rx_beat();
+
+      pulses = 6'b0;
+      if (credits_armed) begin
+        for (int i = 0; i < 6; i++) begin
+          if (credit_pending[i] > 0 && !withhold[i]) begin
+            pulses[i] = 1'b1;
+            credit_pending[i]--;
+            credit_held[i]++;
+            credit_returned[i]++;
+          end
+        end
+      end
+      fab_rx_credit <= pulses;
+      fab_rx_ready  <= ($urandom_range(0, 99) < ready_pct);
+
+      tx_cycle();
+    end
+  end
+
+  // ==========================================================================
+  // Transmit stream: offer packets densely under the granted credits
+  // ==========================================================================
+
+  initial begin
+    foreach (tx_source[i]) tx_source[i] = new();
+  end
+
+  function automatic void send(htl_packet packet);
+    htl_packet_queue queue;
+    queue = tx_source[3 * packet.sublink + packet.vc];
+    queue.push(packet);
+  endfunction
+
+  function automatic int tx_waiting();
+    int total;
+    htl_packet_queue queue;
+    foreach (tx_source[i]) begin
+      queue = tx_source[i];
+      total += queue.items.size();
+    end
+    return total + (tx_current != null ? 1 : 0);
+  endfunction
+
+  // next packet of sublink s whose vc holds a credit, round robin over vcs
+  function automatic htl_packet pick(int s);
+    htl_packet_queue queue;
+    for (int n = 0; n < 3; n++) begin
+      int v;
+      v = (tx_next_vc[s] + n) % 3;
+      queue = tx_source[3 * s + v];
+      if (queue.items.size() != 0 && tx_credit[3 * s + v] > 0) begin
+        tx_credit[3 * s + v]--;
+        tx_next_vc[s] = (v + 1) % 3;
+        tx_started++;
+        scoreboard.tx_expect(queue.items[0]);
+        return queue.items.pop_front();
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic void tx_cycle();
+    bit [127:0] data;
+    bit [3:0]   valid;
+    bit [3:0]   starts;
+    bit [3:0]   ends;
+    bit [7:0]   vcs;
+    int         s;
+    int         count;
+
+    for (int i = 0; i < 6; i++) begin
+      if (fab_tx_credit[i] === 1'b1) begin
+        tx_credit[i]++;
+        if (tx_credit[i] > tx_credit_max[i]) tx_credit_max[i] = tx_credit[i];
+        if (tx_credit[i] > BUFFER_CREDITS) begin
+          report_error($sformatf("fab_tx_credit: fabric holds %0d credits for index %0d, more than the far end's buffer",
+                                 tx_credit[i], i));
+        end
+      end
+    end
+
+    if (fab_tx_valid && fab_tx_ready !== 1'b1) return;
+    if (fab_tx_valid) tx_beats++;
+
+    data   = '0;
+    valid  = '0;
+    starts = '0;
+    ends   = '0;
+    vcs    = '0;
+    count  = 0;
+    if (tx_current != null) begin
+      s = tx_current.sublink;
+    end else begin
+      s = tx_next_sublink;
+      if (offer) begin
+        tx_current = pick(s);
+        if (tx_current == null) begin
+          s = 1 - s;
+          tx_current = pick(s);
+        end
+      end
+      tx_position = 0;
+      tx_next_sublink = 1 - s;
+    end
+
+    while (count < 4 && tx_current != null) begin
+      data[32 * count +: 32] = tx_current.dw[tx_position];
+      valid[count] = 1'b1;
+      if (tx_position == 0) begin
+        starts[count] = 1'b1;
+        vcs[2 * count +: 2] = 2'(tx_current.vc);
+      end
+      tx_position++;
+      if (tx_position == tx_current.dw.size()) begin
+        ends[count] = 1'b1;
+        tx_current  = offer ? pick(s) : null;
+        tx_position = 0;
+      end
+      count++;
+    end
+
+    fab_tx_valid    <= count != 0;
+    fab_tx_data     <= data;
+    fab_tx_dw_valid <= valid;
+    fab_tx_dw_start <= starts;
+    fab_tx_dw_end   <= ends;
+    fab_tx_dw_vc    <= vcs;
+    fab_tx_sublink  <= s[0];
+  endfunction
+
+  initial begin
+    fab_rx_ready    = 1'b0;
+    fab_rx_credit   = 6'b0;
+    fab_tx_valid    = 1'b0;
+    fab_tx_data     = '0;
+    fab_tx_dw_valid = '0;
+    fab_tx_dw_start = '0;
+    fab_tx_dw_end   = '0;
+    fab_tx_dw_vc    = '0;
+    fab_tx_sublink  = 1'b0;
+  end
+
+endmodule

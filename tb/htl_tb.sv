@@ -1,0 +1,562 @@
+// ----------------------------------------------------------------------------
+// htl_tb.sv                       self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ps / 1ps
+
+module htl_tb;
+
+  import htl_tb_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam bit [7:0]  REG_ID          = 8'h00;
+  localparam bit [7:0]  REG_LINK_CTRL   = 8'h04;
+  localparam bit [7:0]  REG_LINK_CMD    = 8'h08;
+  localparam bit [7:0]  REG_LINK_STATUS = 8'h0C;
+  localparam bit [7:0]  REG_CRC_ERRORS  = 8'h10;
+  localparam bit [7:0]  REG_RETRY_COUNT = 8'h14;
+  localparam bit [7:0]  REG_SCRATCH     = 8'h18;
+  localparam bit [31:0] ID_VALUE        = 32'h4854_4C01;
+  localparam bit [3:0]  NODE            = 4'h5;
+
+  localparam int ST_OFF     = 0;
+  localparam int ST_TRAIN   = 1;
+  localparam int ST_ACTIVE  = 2;
+  localparam int ST_FREQ    = 4;
+  localparam int ST_FATAL   = 5;
+  localparam int ST_TIMEOUT = 6;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  realtime core_period = 709ps;
+  realtime lane_period = 1428ps;
+  realtime ring_period = 4000ps;
+
+  logic       core_clk = 0;
+  logic [3:0] phy_rx_clk = '0;
+  logic       phy_tx_clk = 0;
+  logic       ring_clk = 0;
+  bit         tx_clock_run = 1;
+  logic       core_rst_n = 0;
+  logic       phy_rst_n = 0;
+  logic       ring_rst_n = 0;
+  longint     core_cycle;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns * 1000.0 * 1ps;
+    #(core_period / 3);
+    forever begin
+      #(core_period / 2) core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk) core_cycle++;
+
+  // byte lanes run at one rate with phases of their own
+  for (genvar k = 0; k < 4; k++) begin : g_rx_clock
+    initial begin
+      #(137ps * k + 50ps);
+      forever #(lane_period / 2) phy_rx_clk[k] = ~phy_rx_clk[k];
+    end
+  end
+
+  // the PHY may stop the transmit clock while it relocks
+  initial begin
+    #311ps;
+    forever begin
+      #(lane_period / 2);
+      if (tx_clock_run || phy_tx_clk) phy_tx_clk = ~phy_tx_clk;
+    end
+  end
+
+  initial begin
+    #1000ps;
+    forever #(ring_period / 2) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Design and models
+  // ==========================================================================
+
+  logic [3:0][63:0] rx_cad;
+  logic [3:0][7:0]  rx_ctl;
+  logic [3:0][63:0] tx_cad;
+  logic [3:0][7:0]  tx_ctl;
+  logic [3:0]       sb_rx_en;
+  logic [3:0]       sb_tx_en;
+  logic [3:0]       sb_freq_sel;
+  logic             sb_freq_req;
+  logic             sb_freq_ack = 0;
+  logic [3:0]       sb_rx_lock = '0;
+  logic             sb_tx_lock = 0;
+
+  logic         fab_rx_valid;
+  logic         fab_rx_ready;
+  logic [127:0] fab_rx_data;
+  logic [3:0]   fab_rx_dw_valid;
+  logic [3:0]   fab_rx_dw_start;
+  logic [3:0]   fab_rx_dw_end;
+  logic [7:0]   fab_rx_dw_vc;
+  logic         fab_rx_sublink;
+  logic [5:0]   fab_rx_credit;
+  logic         fab_tx_valid;
+  logic         fab_tx_ready;
+  logic [127:0] fab_tx_data;
+  logic [3:0]   fab_tx_dw_valid;
+  logic [3:0]   fab_tx_dw_start;
+  logic [3:0]   fab_tx_dw_end;
+  logic [7:0]   fab_tx_dw_vc;
+  logic         fab_tx_sublink;
+  logic [5:0]   fab_tx_credit;
+
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic [13:0]  scan_out;
+
+  htl dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .phy_rx_clk0     (phy_rx_clk[0]),
+    .phy_rx_clk1     (phy_rx_clk[1]),
+    .phy_rx_clk2     (phy_rx_clk[2]),
+    .phy_rx_clk3     (phy_rx_clk[3]),
+    .phy_rx_cad0     (rx_cad[0]),
+    .phy_rx_cad1     (rx_cad[1]),
+    .phy_rx_cad2     (rx_cad[2]),
+    .phy_rx_cad3     (rx_cad[3]),
+    .phy_rx_ctl0     (rx_ctl[0]),
+    .phy_rx_ctl1     (rx_ctl[1]),
+    .phy_rx_ctl2     (rx_ctl[2]),
+    .phy_rx_ctl3     (rx_ctl[3]),
+    .phy_tx_clk      (phy_tx_clk),
+    .phy_rst_n       (phy_rst_n),
+    .phy_tx_cad0     (tx_cad[0]),
+    .phy_tx_cad1     (tx_cad[1]),
+    .phy_tx_cad2     (tx_cad[2]),
+    .phy_tx_cad3     (tx_cad[3]),
+    .phy_tx_ctl0     (tx_ctl[0]),
+    .phy_tx_ctl1     (tx_ctl[1]),
+    .phy_tx_ctl2     (tx_ctl[2]),
+    .phy_tx_ctl3     (tx_ctl[3]),
+    .phy_sb_rx_en    (sb_rx_en),
+    .phy_sb_tx_en    (sb_tx_en),
+    .phy_sb_freq_sel (sb_freq_sel),
+    .phy_sb_freq_req (sb_freq_req),
+    .phy_sb_freq_ack (sb_freq_ack),
+    .phy_sb_rx_lock  (sb_rx_lock),
+    .phy_sb_tx_lock  (sb_tx_lock),
+    .fab_rx_valid    (fab_rx_valid),
+    .fab_rx_ready    (fab_rx_ready),
+    .fab_rx_data     (fab_rx_data),
+    .fab_rx_dw_valid (fab_rx_dw_valid),
+    .fab_rx_dw_start (fab_rx_dw_start),
+    .fab_rx_dw_end   (fab_rx_dw_end),
+    .fab_rx_dw_vc    (fab_rx_dw_vc),
+    .fab_rx_sublink  (fab_rx_sublink),
+    .fab_rx_credit   (fab_rx_credit),
+    .fab_tx_valid    (fab_tx_valid),
+    .fab_tx_ready    (fab_tx_ready),
+    .fab_tx_data     (fab_tx_data),
+    .fab_tx_dw_valid (fab_tx_dw_valid),
+    .fab_tx_dw_start (fab_tx_dw_start),
+    .fab_tx_dw_end   (fab_tx_dw_end),
+    .fab_tx_dw_vc    (fab_tx_dw_vc),
+    .fab_tx_sublink  (fab_tx_sublink),
+    .fab_tx_credit   (fab_tx_credit),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_node_id    (NODE),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (14'b0),
+    .scan_out        (scan_out)
+  );
+
+  htl_far_end far_end (
+    .tx_clk (phy_rx_clk),
+    .tx_cad (rx_cad),
+    .tx_ctl (rx_ctl),
+    .rx_clk ({4{phy_tx_clk}}),
+    .rx_cad (tx_cad),
+    .rx_ctl (tx_ctl)
+  );
+
+  htl_fabric fabric (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .fab_rx_valid    (fab_rx_valid),
+    .fab_rx_ready    (fab_rx_ready),
+    .fab_rx_data     (fab_rx_data),
+    .fab_rx_dw_valid (fab_rx_dw_valid),
+    .fab_rx_dw_start (fab_rx_dw_start),
+    .fab_rx_dw_end   (fab_rx_dw_end),
+    .fab_rx_dw_vc    (fab_rx_dw_vc),
+    .fab_rx_sublink  (fab_rx_sublink),
+    .fab_rx_credit   (fab_rx_credit),
+    .fab_tx_valid    (fab_tx_valid),
+    .fab_tx_ready    (fab_tx_ready),
+    .fab_tx_data     (fab_tx_data),
+    .fab_tx_dw_valid (fab_tx_dw_valid),
+    .fab_tx_dw_start (fab_tx_dw_start),
+    .fab_tx_dw_end   (fab_tx_dw_end),
+    .fab_tx_dw_vc    (fab_tx_dw_vc),
+    .fab_tx_sublink  (fab_tx_sublink),
+    .fab_tx_credit   (fab_tx_credit)
+  );
+
+  htl_ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_node_id   (NODE),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+`ifdef HTL_LATENCY_PROBE
+  htl_latency_probe probe ();
+`endif
+
+  // ==========================================================================
+  // PHY sideband model
+  // ==========================================================================
+
+  bit      freq_ack_enable = 1;
+  int      freq_changes;
+  bit [3:0] expected_freq;
+  realtime relock_time = 200ns;
+
+  // locks follow the enables after a short settling time
+  always @(sb_rx_en or sb_tx_en) begin
+    fork
+      begin
+        automatic logic [3:0] rx_en = sb_rx_en;
+        automatic logic [3:0] tx_en = sb_tx_en;
+        #50ns;
+        if (sb_rx_en === rx_en) sb_rx_lock = rx_en;
+        if (sb_tx_en === tx_en) sb_tx_lock = |tx_en;
+      end
+    join_none
+  end
+
+  always @(posedge sb_freq_req) begin
+    freq_changes++;
+    $display("[%0t] phy: frequency request, select %0d", $time, sb_freq_sel);
+    if (sb_freq_sel !== expected_freq) begin
+      report_error($sformatf("phy_sb_freq_sel %0d, LINK_CTRL.FREQ is %0d", sb_freq_sel, expected_freq));
+    end
+    for (int l = 0; l < 2; l++) begin
+      if (far_end.link[l].enabled && far_end.link[l].state == FS_ACTIVE
+          && !(l == 1 && far_end.ganged)) begin
+        report_error($sformatf("phy_sb_freq_req raised while far-end sublink %0d is still active", l));
+      end
+    end
+    if (freq_ack_enable) begin
+      tx_clock_run = 0;
+      #(relock_time);
+      tx_clock_run = 1;
+      #20ns;
+      sb_freq_ack = 1;
+    end
+  end
+
+  always @(negedge sb_freq_req) begin
+    #20ns;
+    sb_freq_ack = 0;
+  end
+
+  // ==========================================================================
+  // Continuous checks
+  // ==========================================================================
+
+  bit  check_credits = 1;
+  int  credit_checks;
+
+  // the far end's credits never exceed the space the block's buffer has left
+  always @(posedge core_clk) begin
+    if (check_credits && core_cycle % 8 == 0) begin
+      for (int l = 0; l < 2; l++) begin
+        htl_link_end link;
+        int used_cmd[3];
+        int used_data[3];
+        link = far_end.link[l];
+        if (link == null || !link.enabled) continue;
+        for (int v = 0; v < 3; v++) begin
+          htl_packet_queue queue;
+          queue = scoreboard.rx_expected[3 * l + v];
+          foreach (queue.items[i]) begin
+            if (queue.items[i].accepted) begin
+              used_cmd[v]++;
+              if (queue.items[i].dw.size() > cmd_dwords(queue.items[i].dw[0][5:0])) used_data[v]++;
+            end
+          end
+          if (link.credit_cmd[v] + used_cmd[v] > BUFFER_CREDITS
+              || link.credit_data[v] + used_data[v] > BUFFER_CREDITS) begin
+            report_error($sformatf("sublink %0d vc %0d: far end holds %0d/%0d credits with %0d/%0d entries occupied",
+                                   l, v, link.credit_cmd[v], link.credit_data[v], used_cmd[v], used_data[v]));
+            check_credits = 0;
+          end
+        end
+        credit_checks++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  bit [31:0] link_ctrl;
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
+    bit [7:0] status;
+    ring.read(address, data, status);
+    if (status != 0) report_error($sformatf("ring: read %h status %0d", address, status));
+  endtask
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] data);
+    ring.expect_write(address, data, 0);
+  endtask
+
+  function automatic bit [31:0] ctrl_value(bit enable, bit ganged, bit retry, int width0, int width1,
+                                           int freq = 0);
+    return {16'b0, 4'(freq), 1'b0, 3'(width1), 1'b0, 3'(width0), 1'b0, retry, ganged, enable};
+  endfunction
+
+  function automatic int lanes(int code);
+    return 2 << code;
+  endfunction
+
+  // program the link and the far end alike
+  task automatic link_setup(bit ganged, bit retry, int code0, int code1, int freq = 0);
+    far_end.configure(ganged, retry, lanes(code0), lanes(code1));
+    far_end.link[0].cold_reset();
+    far_end.link[1].cold_reset();
+    expected_freq = 4'(freq);
+    link_ctrl = ctrl_value(1, ganged, retry, code0, code1, freq);
+    reg_write(REG_LINK_CTRL, link_ctrl);
+  endtask
+
+  task automatic wait_up(int sublink, int limit = 6000);
+    int cycles;
+    cycles = 0;
+    while (!far_end.link[sublink].link_up || far_end.link[sublink].state != FS_ACTIVE) begin
+      core_wait(1);
+      cycles++;
+      if (cycles > limit) begin
+        report_error($sformatf("sublink %0d: link not up after %0d cycles", sublink, limit));
+        return;
+      end
+    end
+    // the block needs the far end's NOPs too
+    core_wait(60);
+  endtask
+
+  task automatic expect_state(int sublink, int state);
+    bit [31:0] status;
+    reg_read(REG_LINK_STATUS, status);
+    if ((sublink == 0 ? status[2:0] : status[6:4]) != 3'(state)) begin
+      report_error($sformatf("LINK_STATUS %h: sublink %0d state %0d, expected %0d", status, sublink,
+                             sublink == 0 ? status[2:0] : status[6:4], state));
+    end
+  endtask
+
+  function automatic void far_send(int sublink, bit [5:0] cmd, int count = 0, bit passpw = 0);
+    far_end.link[sublink].new_queue.push_back(make_packet(cmd, count, passpw, sublink));
+  endfunction
+
+  function automatic void fab_send(int sublink, bit [5:0] cmd, int count = 0, bit passpw = 0);
+    fabric.send(make_packet(cmd, count, passpw, sublink));
+  endfunction
+
+  function automatic bit [5:0] random_cmd();
+    case ($urandom_range(0, 5))
+      0, 1:    return CMD_WR_POSTED;
+      2:       return CMD_WR_NONPOSTED;
+      3:       return CMD_RD_REQUEST;
+      4:       return CMD_RD_RESPONSE;
+      default: return CMD_TGT_DONE;
+    endcase
+  endfunction
+
+  function automatic void random_traffic(int sublink, int count, bit both = 1);
+    for (int i = 0; i < count; i++) begin
+      bit [5:0] cmd;
+      cmd = random_cmd();
+      far_send(sublink, cmd, $urandom_range(0, 15), $urandom_range(0, 1));
+      if (both) begin
+        cmd = random_cmd();
+        fab_send(sublink, cmd, $urandom_range(0, 15), $urandom_range(0, 1));
+      end
+    end
+  endfunction
+
+  function automatic int pending_traffic();
+    return scoreboard.rx_pending() + scoreboard.tx_pending() + fabric.tx_waiting()
+           + far_end.link[0].new_queue.size() + far_end.link[1].new_queue.size();
+  endfunction
+
+  task automatic drain(int limit = 8000);
+    int cycles;
+    cycles = 0;
+    while (pending_traffic() != 0) begin
+      core_wait(4);
+      cycles += 4;
+      if (cycles > limit) begin
+        report_error($sformatf("traffic not drained after %0d cycles: %0d to fab_rx, %0d to far end, %0d at fabric, %0d at far end",
+                               limit, scoreboard.rx_pending(), scoreboard.tx_pending(), fabric.tx_waiting(),
+                               far_end.link[0].new_queue.size() + far_end.link[1].new_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // after a drain, every link credit must come home
+  task automatic check_credits_home(int sublink);
+    htl_link_end link;
+    link = far_end.link[sublink];
+    core_wait(200);
+    for (int v = 0; v < 3; v++) begin
+      if (link.credit_cmd[v] != BUFFER_CREDITS || link.credit_data[v] != BUFFER_CREDITS) begin
+        report_error($sformatf("sublink %0d vc %0d: far end holds %0d command and %0d data credits when idle, expected %0d",
+                               sublink, v, link.credit_cmd[v], link.credit_data[v], BUFFER_CREDITS));
+      end
+    end
+  endtask
+
+  // a count of -1 is not checked
+  task automatic check_counters(int crc0, int retry0, int crc1 = 0, int retry1 = 0);
+    bit [31:0] value;
+    reg_read(REG_CRC_ERRORS, value);
+    if ((crc0 >= 0 && value[15:0] != 16'(crc0)) || (crc1 >= 0 && value[31:16] != 16'(crc1))) begin
+      report_error($sformatf("CRC_ERRORS %h, expected %0d and %0d", value, crc0, crc1));
+    end
+    reg_read(REG_RETRY_COUNT, value);
+    if ((retry0 >= 0 && value[15:0] != 16'(retry0)) || (retry1 >= 0 && value[31:16] != 16'(retry1))) begin
+      report_error($sformatf("RETRY_COUNT %h, expected %0d and %0d", value, retry0, retry1));
+    end
+  endtask
+
+  // clearing ENABLE ends the link, and the next training is a first training
+  task automatic link_disable();
+    far_end.link[0].quiet_rx = 1;
+    far_end.link[1].quiet_rx = 1;
+    link_ctrl[0] = 1'b0;
+    reg_write(REG_LINK_CTRL, link_ctrl);
+    core_wait(100);
+    far_end.link[0].cold_reset();
+    far_end.link[1].cold_reset();
+    far_end.link[0].quiet_rx = 0;
+    far_end.link[1].quiet_rx = 0;
+  endtask
+
+  // ==========================================================================
+  // Bring-up
+  // ==========================================================================
+
+  task automatic power_up();
+    core_rst_n = 0;
+    phy_rst_n  = 0;
+    ring_rst_n = 0;
+    #20ns;
+    core_rst_n = 1;
+    phy_rst_n  = 1;
+    ring_rst_n = 1;
+    core_wait(20);
+    ring.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+  endtask
+
+  task automatic link_bringup(bit ganged, bit retry, int code0, int code1 = 3);
+    link_setup(ganged, retry, code0, code1);
+    wait_up(0);
+    if (!ganged) wait_up(1);
+    expect_state(0, ST_ACTIVE);
+    if (!ganged) expect_state(1, ST_ACTIVE);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  `include "htl_tb_runs.svh"
+
+  // ==========================================================================
+  // Run selection, watchdog and verdict
+  // ==========================================================================
+
+  realtime watchdog = 40us;
+
+  initial begin
+    string   test;
+    int      seed;
+    scoreboard = new();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    run_name = test;
+    void'($urandom(seed));
+    #1ps;
+    far_end.set_skew(seed * 7919 + 13, 3, 1, 1);
+    $display("run %s seed %0d", test, seed);
+    power_up();
+    case (test)
+      "workload": run_workload();
+      "widths":   run_widths();
+      "unganged": run_unganged();
+      "nonretry": run_nonretry();
+      "freq":     run_freq();
+      "resets":   run_resets();
+      "credits":  run_credits();
+      "passpw":   run_passpw();
+      "small":    run_small();
+      "seqwrap":  run_seqwrap();
+      "ring":     run_ring();
+      "skew":     run_skew();
+      default:    report_error($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    scoreboard.final_check();
+    $display("packets: %0d far end to fabric, %0d fabric to far end; ring frames %0d",
+             scoreboard.rx_delivered, scoreboard.tx_delivered, ring.frames_checked);
+    if (scoreboard.rx_delivered > 0) begin
+      $display("receive latency at the ports, link end to fab_rx first dword: max %0.1f, mean %0.1f core cycles",
+               scoreboard.rx_latency_max, scoreboard.rx_latency_sum / scoreboard.rx_delivered);
+    end
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count != 0) begin
+      $display("BENCH FAIL %s: %0d errors", run_name, error_count);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    realtime limit;
+    #1ps;
+    limit = watchdog;
+    #(limit);
+    report_error($sformatf("watchdog: run did not finish within %0t", limit));
+    finish_run();
+  end
+
+endmodule
