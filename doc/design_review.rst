@@ -24,35 +24,35 @@ The findings are listed below.
 ====  ============================================  ========  ============================================  ==================================
 No.   Failing case                                  Severity  Fix, or reason for none                       Covered by
 ====  ============================================  ========  ============================================  ==================================
-R1    Non-retry mode committed a packet only after  high      Packets go to the fabric from decode, and     run nonretry (planned)
+R1    Non-retry mode committed a packet only after  high      Packets go to the fabric from decode, and     bench run ``nonretry``
       its CRC window passed, so packets waited 27             only the credit release waits for the
       to 155 cycles at ``fab_rx_`` against 12, and            windows. A failed window is a fatal link
       one failed window dropped about 30 posted               error that discards nothing.
       writes.
-R2    At 2, 4 and 8 lanes the gearbox closed only   high      Packet ends are found from CTL and the        run widths (planned), receive
-      full beats, so a packet that ended early in             command length ahead of the gearbox, which    latency at every width
-      a beat waited 22, 16 or 13 cycles.                      closes a partial beat at every packet end.
-R3    A fabric packet took a command beat plus      high      The streams carry packets densely, four       run sustained (planned), both
+R2    At 2, 4 and 8 lanes the gearbox closed only   high      Packet ends are found from CTL and the        bench run ``widths``, with the
+      full beats, so a packet that ended early in             command length ahead of the gearbox, which    receive latency measured at every
+      a beat waited 22, 16 or 13 cycles.                      closes a partial beat at every packet end.    width (planned)
+R3    A fabric packet took a command beat plus      high      The streams carry packets densely, four       bench run ``workload``, both
       data beats, 5 beats for a 64-byte write that            dwords a beat from any dword. The throughput  figures and the receive latency
       the link delivers in 4.79 cycles, so the                goals became the two link busy figures, each  over the saturated window
       receive queue grew until credits stopped the            at least 95.
       far end.
-R4    The ganged CRC checker and decoder ended one  high      Nothing after the deskew FIFOs stalls. The    run small_packets (planned),
-      packet per beat. Two ends share a beat in 2             checkers and decoders take as many packet     deskew overflow is an error
+R4    The ganged CRC checker and decoder ended one  high      Nothing after the deskew FIFOs stalls. The    bench run ``small``, deskew
+      packet per beat. Two ends share a beat in 2             checkers and decoders take as many packet     overflow is an error
       of 59 beats of the sustained mix, a 3.4%                ends per beat as the smallest packets allow.
       stall against 0.75% spare read rate, so the
       deskew FIFOs overflowed.
-R5    A nonposted or response packet with PassPW    high      Nonposted and response entries carry the      run passpw (planned), message
+R5    A nonposted or response packet with PassPW    high      Nonposted and response entries carry the      bench run ``passpw``, message
       clear could pass an earlier posted write                count of posted packets ahead of them and     model
       while the fabric held no posted credit.                 wait for them. The message model checks
                                                               PassPW across VCs.
-R6    A reset of one domain alone cleared one Gray  high      Either side's reset clears both pointers,     run reset_alone (planned), each
-      pointer of a dual-clock FIFO, so the other              and no write is taken until both sides are    reset in mid-traffic and a
-      side read stale entries with the first beat             out of reset. The transmit lanes send the     transfer in the first cycle after
-      after reset.                                            reset pattern while the core is in reset.     it
-R7    The sideband outputs were registered on       high      The sideband outputs are registered on        run freq_change (planned), a
-      ``phy_tx_clk``, which the PHY stops during a            ``core_clk`` with reset values, and the lock  relock that never comes, and the
-      frequency change, so a failed relock left               inputs are synchronized into the core.        four-state check after reset
+R6    A reset of one domain alone cleared one Gray  high      Either side's reset clears both pointers,     bench run ``resets``, each reset
+      pointer of a dual-clock FIFO, so the other              and no write is taken until both sides are    in mid-traffic and a transfer in
+      side read stale entries with the first beat             out of reset. The transmit lanes send the     the first cycle after it
+      after reset.                                            reset pattern while the core is in reset.
+R7    The sideband outputs were registered on       high      The sideband outputs are registered on        bench run ``freq``, a relock that
+      ``phy_tx_clk``, which the PHY stops during a            ``core_clk`` with reset values, and the lock  never comes, and the four-state
+      frequency change, so a failed relock left               inputs are synchronized into the core.        check after reset (planned)
       them stuck and a reset could not clear them.
 R8    The macro wings, 67.5 x 128 um, could not     high      Macros are placed in pin pairs with channels  floorplan run record (planned)
       hold their macros with the pin edges towards            sized from their pins, buses may cross
@@ -60,43 +60,43 @@ R8    The macro wings, 67.5 x 128 um, could not     high      Macros are placed 
       before channels.                                        chosen at placement before the outline is
                                                               frozen.
 R9    A 25 um lane band left each receive group     medium    The band height comes from the lane logic's   placed density map of the lane
-      83% full before taps, trees and hold                    area at about 60% local density.              band (planned)
-      buffers.
-R10   At ``BIT_TIMES`` 2 the plan narrowed the      medium    The streams stay 128 bits at either value,    first synthesis run record and
-      fabric streams to 64 bits against the                   and 3 is excluded.                            port list (planned)
-      required 128, and 3 does not divide an 8-bit
+      83% full before taps, trees and hold                    area at about 60% local density.              band, placement run record
+      buffers.                                                                                              (planned)
+R10   At ``BIT_TIMES`` 2 the plan narrowed the      medium    The streams stay 128 bits at either value,    first synthesis run record
+      fabric streams to 64 bits against the                   and 3 is excluded.                            (planned) and the port list in the
+      required 128, and 3 does not divide an 8-bit                                                          interface specification
       PHY word.
-R11   The 1,024-beat retry buffer holds far more    medium    At most 128 packets are outstanding.          run seq_wrap (planned),
-      small packets than an 8-bit sequence number                                                           acknowledges withheld, and the
-      tells apart, so acknowledges could alias.                                                             wrap property of the message model
-S1    A link credit was released when the packet's  high      A link credit is released only when the       run credit_withheld (planned), far
-      CRC passed, although the packet still sat in            packet has left its buffer and its CRC, or    end sending at full rate
+R11   The 1,024-beat retry buffer holds far more    medium    At most 128 packets are outstanding.          bench run ``seqwrap``,
+      small packets than an 8-bit sequence number                                                           acknowledges held back, and the
+      tells apart, so acknowledges could alias.                                                             message model
+S1    A link credit was released when the packet's  high      A link credit is released only when the       bench run ``credits``, far end
+      CRC passed, although the packet still sat in            packet has left its buffer and its CRC, or    sending at full rate
       its buffer. With the fabric returning no                every window covering it, has passed.
       posted credits, the far end could send a
       33rd write into a full buffer and overwrite
       an acknowledged packet.
-S2    Each transmit lane had its own FIFO           high      One read control per link in the              every run, with random
-      synchronizer, so one lane could start its               ``phy_tx_clk`` domain, fed by one             synchronizer delay (planned)
-      first payload word one word after the others            synchronized write pointer, starts training,
-      and misalign the byte lanes for the far end.            scrambler and payload on every byte lane in
-      Equal synchronizer delays in simulation hid             the same cycle.
+S2    Each transmit lane had its own FIFO           high      One read control per link in the              bench run ``skew``, byte lanes
+      synchronizer, so one lane could start its               ``phy_tx_clk`` domain, fed by one             skewed by the PHY. Simulation
+      first payload word one word after the others            synchronized write pointer, starts training,  gives every synchronizer the same
+      and misalign the byte lanes for the far end.            scrambler and payload on every byte lane in   delay, so the single read control
+      Equal synchronizer delays in simulation hid             the same cycle.                               is the fix by construction.
       it.
-S3    In unganged mode a frequency change on one    high      Sublink 0's controller owns every frequency   run freq_change, unganged with
-      sublink stopped the shared ``phy_tx_clk``               change. It disconnects both sublinks, waits   traffic (planned)
-      under the other sublink while it was                    until both are quiet, and only then requests
+S3    In unganged mode a frequency change on one    high      Sublink 0's controller owns every frequency   bench run ``unganged``, a
+      sublink stopped the shared ``phy_tx_clk``               change. It disconnects both sublinks, waits   frequency change with sublink 1
+      under the other sublink while it was                    until both are quiet, and only then requests  busy
       sending.                                                the new frequency.
-S4    In unganged mode a packet for a retraining    high      Each sublink has its own ingress buffer, and  run unganged, one sublink
-      sublink held the shared ``fab_tx_`` stream,             fabric credits are granted only within the    retraining (planned)
+S4    In unganged mode a packet for a retraining    high      Each sublink has its own ingress buffer, and  bench run ``unganged``, sublink 0
+      sublink held the shared ``fab_tx_`` stream,             fabric credits are granted only within the    blocked
       so the other sublink got nothing for the                far end's link credits and the space
       whole retraining, and alternating traffic               reserved in that buffer.
       reached about half rate.
-S5    Credits carried by a NOP that arrived         high      At every connect and reconnect the far-end    run sustained, error on a credit
-      corrupted were lost for good, because NOPs              credit counters restart at 0 and the          NOP (planned), message model
+S5    Credits carried by a NOP that arrived         high      At every connect and reconnect the far-end    bench run ``skew``, a corrupted
+      corrupted were lost for good, because NOPs              credit counters restart at 0 and the          credit NOP, message model
       are not replayed. Re-advertising every                  receiver advertises its free space. Credits
       buffer after the reconnect would instead                already granted to the fabric stay reserved.
       double the fabric's credits.
-S6    Good packets behind a failed packet in the    high      After a receive error the failing packet and  run small_packets, error in a
-      same beat were committed and then replayed,             every later one are discarded, and the        shared beat (planned), message
+S6    Good packets behind a failed packet in the    high      After a receive error the failing packet and  bench run ``small``, a failing
+      same beat were committed and then replayed,             every later one are discarded, and the        packet beside a good one, message
       giving a duplicate and an order error, or,              acknowledge stays put until the link has      model
       if the acknowledge advanced, a lost packet.             retrained.
 ====  ============================================  ========  ============================================  ==================================

@@ -975,8 +975,37 @@ and what they leave out, is described in the protocol models document.
 A reference model of the link layer comes before the RTL. The top-level
 testbench is written from this specification and the interface
 specification. It plays the far end of the link, the fabric and the ring
-master, and checks every packet and register. Its runs are listed in the
-design review table, next to the case that each covers. The sustained
+master, and checks every packet and register. Its link-end model, run
+against a copy of itself in a loopback bench, is the reference model of the
+link layer. The runs are listed below, and the design review table names the
+run that covers each review case.
+
+==============  ==============================================================
+Run             Content
+==============  ==============================================================
+``workload``    sustained workload (below), then one forced CRC error with
+                replay
+``widths``      ganged links of 2, 4, 8 and 16 lanes, each trained by a retrain
+``unganged``    traffic on both sublinks, sublink 0 blocked while sublink 1
+                goes on, a frequency change while sublink 1 is busy
+``nonretry``    a corrupted window is fatal and loses nothing, and FATAL is
+                left only through OFF
+``freq``        training, a frequency change, a relock that never comes
+``resets``      each reset alone in mid-traffic, and an access in the first
+                cycle after it
+``credits``     the far end withholds one VC's credits, and the fabric
+                withholds posted credits while the far end keeps sending
+``passpw``      nonposted and response packets wait for earlier posted writes
+``small``       back-to-back smallest packets at 32 lanes, a failing packet
+                beside a good one in one beat, four one-dword packets a beat
+                in non-retry mode
+``seqwrap``     sequence numbers wrap with acknowledges held back
+``ring``        every register, unknown addresses, a write against an event
+``skew``        transmit lanes through wide PHY skew, a corrupted NOP that
+                carried credits
+==============  ==============================================================
+
+The sustained
 workload runs a ganged 32-lane retry-mode link at 5.6 GT/s with back-to-back
 64-byte posted writes in both directions, the far end always ready to send
 and the fabric always ready and offering. Over its saturated window it prints
