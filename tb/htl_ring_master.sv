@@ -62,15 +62,19 @@ module htl_ring_master (
   // Frames
   // ==========================================================================
 
+  // Bytes change 100 ps after the edge: a nonblocking update from a waiting
+  // task was seen to reach the node's input logic one edge late.
   task automatic send_frame(bit [7:0] frame[7]);
     for (int i = 0; i < 7; i++) begin
       @(posedge ring_clk);
-      ring_in_valid <= 1'b1;
-      ring_in_data  <= frame[i];
+      #100ps;
+      ring_in_valid = 1'b1;
+      ring_in_data  = frame[i];
     end
     @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data  <= 8'h00;
+    #100ps;
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'h00;
   endtask
 
   // one request; returns the response's data and status
