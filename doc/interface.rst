@@ -170,9 +170,11 @@ One fabric credit stands for room for one packet of any size of one sublink
 and VC. The block holds no fabric receive credit after a core reset, and the
 fabric returns its initial credits by pulses on ``fab_rx_credit``. Each bit
 that is 1 in a cycle returns one credit, and several bits and consecutive
-cycles may be used. The block presents a packet's first dword at ``fab_rx_``
-only while it holds a credit for that packet's sublink and VC, and it uses
-the credit in the cycle in which the beat with that first dword moves.
+cycles may be used. The block starts a packet at ``fab_rx_`` only with a
+credit of that packet's sublink and VC, so the packets that it has started
+for an index never outnumber the credits returned for it since reset. The
+block counts up to 127 credits for each index, and the fabric must never
+hold more than that many returned and unused.
 
 Within a sublink, packets of one VC leave in arrival order. A posted packet
 may pass packets of the other VCs. A nonposted or response packet with PASSPW
@@ -443,10 +445,25 @@ Reset                         Ports
                               pulses are ignored. The transmit lanes send
                               zeros and the ``phy_sb_`` outputs are 0. Ring
                               requests to this node get STATUS 1 and data 0.
+                              The core leaves reset on the third ``core_clk``
+                              edge after the port rises. From that cycle
+                              ``fab_rx_credit`` pulses are counted, and
+                              ``fab_tx_ready`` rises in the next cycle, so a
+                              fabric that starts in the first cycle with
+                              ``fab_tx_ready`` at 1 loses nothing. A ring
+                              request that meets the start of a core reset
+                              gets either its result or STATUS 1.
 ``phy_rst_n``                 The transmit lanes send zeros. The links are in
-                              OFF, and the receive lanes discard.
+                              OFF, and the receive lanes discard. A dual-clock
+                              FIFO takes no word until both of its sides are
+                              out of reset, so the PHY words of the first
+                              cycles after the reset are dropped. The links
+                              then train again.
 ``ring_rst_n``                ``ring_out_valid`` is 0 and frames in the node
-                              are dropped.
+                              are dropped. A write already passed to the core
+                              may still take effect. A frame that starts in
+                              the first ``ring_clk`` cycle after the node
+                              leaves reset is served normally.
 ============================  ==============================================
 
 -------------------------------
