@@ -61,6 +61,7 @@ module htl_fabric (
   int          credit_held[6];
   int          credit_returned[6];
   bit          credits_armed;
+  int          edges_out_of_reset;
   bit [31:0]   rx_packet[2][$];
   int          rx_need[2];
   int          rx_vc[2];
@@ -143,15 +144,24 @@ module htl_fabric (
       rx_packet[0].delete();
       rx_packet[1].delete();
       credits_armed = 0;
+      edges_out_of_reset = 0;
       tx_current    = null;
       fab_rx_credit <= 6'b0;
       fab_tx_valid  <= 1'b0;
       fab_rx_ready  <= 1'b0;
     end else begin
-      // the block shows that it is out of reset by raising fab_tx_ready
-      if (!credits_armed && fab_tx_ready === 1'b1) begin
+      // The core leaves reset on the third edge after the port rises: credits
+      // are returned from that cycle, and fab_tx_ready rises one cycle later.
+      edges_out_of_reset++;
+      if (edges_out_of_reset == 3) begin
         credits_armed = 1;
         for (int i = 0; i < 6; i++) credit_pending[i] += initial_credits;
+      end
+      if (edges_out_of_reset == 4 && fab_tx_ready !== 1'b0) begin
+        report_error("fab_tx_ready high in the first cycle after core reset");
+      end
+      if (edges_out_of_reset == 5 && fab_tx_ready !== 1'b1) begin
+        report_error("fab_tx_ready not high in the second cycle after core reset");
       end
 
       if (fab_rx_valid === 1'b1 && fab_rx_ready) rx_beat();

@@ -542,6 +542,9 @@ module htl_tb;
                scoreboard.rx_latency_max, scoreboard.rx_latency_sum / scoreboard.rx_delivered);
     end
     $display("FIGURE cycles %0d", core_cycle);
+`ifdef HTL_LATENCY_PROBE
+    probe.report();
+`endif
     if (error_count != 0) begin
       $display("BENCH FAIL %s: %0d errors", run_name, error_count);
     end else begin

@@ -429,6 +429,7 @@ package htl_tb_pkg;
     bit [7:0]  rx_last_accepted;
     bit        first_nop;
     bit        corrupt_credit_nop;
+    bit        corrupt_rx_packet;
     bit        hold_ack;
     bit        expect_window_fail;
 
@@ -1003,6 +1004,15 @@ package htl_tb_pkg;
           crc_failures++;
           rx_failed = 1;
           enter_discon("forced nop crc failure");
+          return;
+        end
+        if (cmd != CMD_NOP && corrupt_rx_packet) begin
+          corrupt_rx_packet = 0;
+          forced_errors++;
+          $display("[%0t] far end %s: packet %h taken as corrupted", $time, name, dws[0]);
+          crc_failures++;
+          rx_failed = 1;
+          enter_discon("forced packet crc failure");
           return;
         end
         if (crc != rx_packet[payload][31:0]) begin

@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# bench.mk                        testbench runs, latency and reset checks
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+VERILATOR   ?= verilator
+BENCH_DIR   := $(BUILD)/tb
+BENCH_TOP   := htl_tb
+BENCH_TESTS := workload widths unganged nonretry freq resets credits passpw small seqwrap ring skew
+BENCH_SEED  ?= 1
+
+# RTL in the design's compile order, then the project's own macro models
+BENCH_RTL   = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+              $(wildcard rtl/macros/*.v)
+BENCH_FILES := tb/htl_tb_pkg.sv tb/htl_far_end.sv tb/htl_fabric.sv tb/htl_ring_master.sv tb/htl_tb.sv
+BENCH_INC   := tb/htl_tb_runs.svh
+CORE_PERIOD := 0.709
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 -Itb
+
+.PHONY: bench bench-sim loopback latency reset-x
+
+# ============================================================================
+# Bench runs in Verilator, as sign-off builds them
+# ============================================================================
+
+$(BENCH_DIR)/vl/obj/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_INC) $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/vl
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/vl/obj \
+	  $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/vl/build.log 2>&1 \
+	  || { grep -A4 "%Error" $(BENCH_DIR)/vl/build.log | head -40; exit 1; }
+
+# Every run is kept and reported; the target fails if any run fails.
+bench: $(BENCH_DIR)/vl/obj/V$(BENCH_TOP)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  start=$$(date +%s%N); \
+	  $< +test=$$test +seed=$(BENCH_SEED) +period_ns=$(CORE_PERIOD) > $(BENCH_DIR)/vl/$$test.log 2>&1; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if tail -n 5 $(BENCH_DIR)/vl/$$test.log | grep -q "^BENCH PASS$$"; then verdict=pass; \
+	  else verdict=FAIL; failed=1; fi; \
+	  printf "%-10s %-5s %6d ms  %s\n" $$test $$verdict $$ms "$$(grep -h '^FIGURE' $(BENCH_DIR)/vl/$$test.log | grep -v cycles | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# ============================================================================
+# Bench runs in the four-state simulator
+# ============================================================================
+
+# The simulator's command line comes from the tools include (SIM_RUN, which
+# takes the top module after it).
+bench-sim:
+	@test -n "$(SIM_RUN)" || { echo "bench-sim: SIM_RUN is not set by the tools include"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/sim
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  $(SIM_RUN) $(BENCH_TOP) -I$(CURDIR)/tb $(abspath $(BENCH_RTL) $(BENCH_FILES)) \
+	    +test=$$test +seed=$(BENCH_SEED) +period_ns=$(CORE_PERIOD) > $(BENCH_DIR)/sim/$$test.log 2>&1; \
+	  if tail -n 5 $(BENCH_DIR)/sim/$$test.log | grep -q "^BENCH PASS$$"; then verdict=pass; \
+	  else verdict=FAIL; failed=1; fi; \
+	  printf "%-10s %-5s\n" $$test $$verdict; \
+	done; \
+	exit $$failed
+
+# ============================================================================
+# Far-end model against itself
+# ============================================================================
+
+loopback:
+	@mkdir -p $(BENCH_DIR)/loop
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module htl_loopback_tb -Mdir $(BENCH_DIR)/loop/obj \
+	  tb/htl_tb_pkg.sv tb/htl_far_end.sv tb/htl_loopback_tb.sv > $(BENCH_DIR)/loop/build.log 2>&1
+	$(BENCH_DIR)/loop/obj/Vhtl_loopback_tb | tee $(BENCH_DIR)/loop/run.log | tail -n 3
+	@tail -n 5 $(BENCH_DIR)/loop/run.log | grep -q "^BENCH PASS$$"
+
+# ============================================================================
+# Latency probe and the four-state check after reset
+# ============================================================================
+
+latency:
+	python3 tests/latency/run_latency.py --build $(BENCH_DIR)/latency
+
+reset-x:
+	@test -n "$(SIM_RUN)" || { echo "reset-x: SIM_RUN is not set by the tools include"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/reset_x
+	$(SIM_RUN) htl_reset_x_tb $(abspath $(BENCH_RTL) tests/reset_x/htl_reset_x_tb.sv) \
+	  > $(BENCH_DIR)/reset_x/run.log 2>&1; tail -n 2 $(BENCH_DIR)/reset_x/run.log
+	@grep -q "^RESET X PASS$$" $(BENCH_DIR)/reset_x/run.log
