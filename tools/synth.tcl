@@ -65,6 +65,18 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count $threads
 
+# Queues of up to 8,192 bits are built from flip-flops; anything larger
+# belongs in a memory macro and stops the run.
+set_memory_limit 8192
+
+# ============================================================================
+# Clock gating
+# ============================================================================
+
+# Enables shared by 32 bits or more get the kit's clock gate, and smaller
+# sets keep their multiplexers, so that the tree has few gated branches.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32
+
 # ============================================================================
 # Design and constraints
 # ============================================================================
@@ -77,12 +89,47 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ============================================================================
 
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 report_results
 report_estimate -path_count 4
 report_checks -path_count 20 -format end
 report_checks -path_count 10
 write_netlist $out_dir/htl.v
+
+# ============================================================================
+# Test enable of the inferred clock gates
+# ============================================================================
+
+# Inferred gates come with their test enable tied low. Scan shift needs every
+# gate open, so those test enables move to scan_en, which is 0 in functional
+# mode.
+set netlist_file [open $out_dir/htl.v]
+set netlist [read $netlist_file]
+close $netlist_file
+
+set tied_low {}
+foreach {match net} [regexp -all -inline {TIELOx1_ASAP7_75t_\w+\s+\S+\s+\(\s*\.L\((\S+)\)} $netlist] {
+  lappend tied_low $net
+}
+
+set edited {}
+set cell ""
+set moved 0
+foreach line [split $netlist \n] {
+  regexp {^\s*(\S+)\s+\S+\s+\($} $line -> cell
+  if {$cell eq "ICGx1_ASAP7_75t_R" && [regexp {^(\s*)\.SE\((\S+)\)(,?)$} $line -> indent net comma] && $net in $tied_low} {
+    set line "$indent.SE(scan_en)$comma"
+    incr moved
+  }
+  lappend edited $line
+}
+
+set netlist_file [open $out_dir/htl.v w]
+puts -nonewline $netlist_file [join $edited \n]
+close $netlist_file
+puts "clock gates whose test enable moved to scan_en: $moved"
+
 write_cell_counts -netlist $out_dir/htl.v -top htl $out_dir/cell_counts.txt
 
 # ============================================================================

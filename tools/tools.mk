@@ -62,6 +62,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(SYNTH) ref --top $(TOP) $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	$(PYTHON) tools/eqcheck/prepare.py --run-dir $(EQUIV_DIR) --top $(TOP) --netlist $(EQUIV_NETLIST) \
-	  --stages $(SYNTH_DIR)/stages --libraries $(SYNTH_DIR)/libraries.txt --remove-port scan_out \
+	  --hints $(SYNTH_DIR)/hints --libraries $(SYNTH_DIR)/libraries.txt --findings $(EQUIV_DIR)/in/ref.found \
+	  --remove-port scan_out \
 	  $(addprefix --clock ,$(EQUIV_CLOCKS)) --threads $(EQUIV_THREADS)
 	cd $$(readlink -f $(EQUIV_DIR)) && /usr/bin/time -f "eqcheck took %e s" $(EQUIV) --config job.yaml

@@ -2,14 +2,17 @@
 # ----------------------------------------------------------------------------
 # prepare.py                      inputs and job file for eqcheck
 # ----------------------------------------------------------------------------
-"""Lay out an eqcheck run: the netlist without its scan outputs, the stages
-of gatesyn as hints, and the job file.
+"""Lay out an eqcheck run: the netlist without its scan outputs, the hints
+of gatesyn, and the job file.
 
 eqcheck wants its inputs one folder below the folder that it runs in, and no
 path through a symbolic link, so everything is copied under RUN_DIR/in. The
 scan outputs are constants in the RTL and driven by the chains in layout, so
 both sides are compared without them: the reference drops them by gatesyn
 ref --remove-port, and the netlist copy keeps their drivers on a plain wire.
+Where the findings of gatesyn ref name an x (a read past the end of an array,
+say), an x of the RTL may take any value in the netlist, as in the sign-off
+equivalence check; otherwise the netlist must agree for every value.
 """
 
 import argparse
@@ -39,6 +42,21 @@ def remove_port(text, top, port):
     return text
 
 
+def golden_x(findings):
+    kinds = {line.split()[0] for line in findings.read_text().splitlines() if line.strip()}
+    return "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
+
+
+def needed_keys(hints):
+    """Keys that the hints ask of the job, as in '# the job needs clock_gates: as_enables'."""
+    keys = []
+    for line in (hints / "hints.lec").read_text().splitlines():
+        found = re.match(r"#\s*the job needs\s+(\w+:\s*\S+)", line)
+        if found:
+            keys.append(found.group(1))
+    return keys
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -47,8 +65,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run-dir", required=True, type=pathlib.Path)
     parser.add_argument("--netlist", required=True, type=pathlib.Path)
-    parser.add_argument("--stages", required=True, type=pathlib.Path)
+    parser.add_argument("--hints", required=True, type=pathlib.Path, help="folder of write_hints")
     parser.add_argument("--libraries", required=True, type=pathlib.Path, help="one Liberty file a line")
+    parser.add_argument("--findings", required=True, type=pathlib.Path, help="findings of gatesyn ref")
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", required=True, action="append")
     parser.add_argument("--remove-port", action="append", default=[])
@@ -66,9 +85,9 @@ def main():
     (inputs / "netlist.v").write_text(text)
 
     # hints
-    if (inputs / "stages").exists():
-        shutil.rmtree(inputs / "stages")
-    shutil.copytree(arguments.stages, inputs / "stages")
+    if (inputs / "hints").exists():
+        shutil.rmtree(inputs / "hints")
+    shutil.copytree(arguments.hints, inputs / "hints")
 
     # job
     libraries = [line.strip() for line in arguments.libraries.read_text().splitlines() if line.strip()]
@@ -80,12 +99,13 @@ def main():
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x(arguments.findings)}",
         "coarse_cells: true",
         f"clock: {quoted(arguments.clock)}",
         "control_rule: off",
         "constants: {scan_en: 0}",
-        "hints: ['in/stages']",
+        "hints: ['in/hints']",
+        *needed_keys(arguments.hints),
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall_seconds}",
         "report_json: 'report.json'",
