@@ -161,7 +161,12 @@ NOPs never appear on the fabric. The rules below hold in both directions.
   beat may hold up to four packet ends.
 
 The packet's length follows from its command (section 4.5 of the
-specification), and ``dw_end`` must agree with it.
+specification), and ``dw_end`` must agree with it. The fabric may use the
+full freedom of these rules on ``fab_tx_``. On ``fab_rx_`` the block starts
+at most one packet in each beat, and every dword of a beat belongs to one VC.
+64-byte writes are packed without gaps, 4.5 beats a packet. A stream of
+one-dword packets leaves at one packet a beat, fewer than a 32-lane link can
+bring, so link credits then hold the far end back.
 
 2.2  Fabric receive credits
 ===========================

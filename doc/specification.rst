@@ -229,16 +229,19 @@ at the first bit-time of the word after MARKER. A far end must send at least
 
 Each bit lane is aligned on its own. The receiver treats the lane as a
 continuous bit stream and looks at the 8 bits that start at offset r (0 to 7)
-of the previous and current words. It takes the rotation r at which these bits
-equal PATTERN in 4 consecutive words and keeps it until the next training. The
+of the previous and current words. It takes the first rotation r at which
+these bits equal PATTERN in 4 consecutive words and keeps it until the next
+training. The marker is looked for on bit lane 0 of each byte lane. The
 CTL lane of a byte lane uses the rotation of bit lane 0 of that byte lane. The
 PHY guarantees that the bit lanes of one byte lane, once aligned, see MARKER
 in the same word, which holds while their skew is under 8 bit-times.
 
 Byte lanes may be skewed against each other by up to 3 words. Each byte lane
 writes its aligned words into its own deskew FIFO of 8 entries, each entry
-holding 64 CAD bits, 8 CTL bits and a marker flag. Entries before the marker
-are discarded. When every byte lane of the link has its marker entry at the
+holding 64 CAD bits, 8 CTL bits and a marker flag. The write side never
+stops, because the PHY cannot be held, and the depth covers 3 words of skew
+and the pointer crossing. After a training starts, the link's FIFOs are
+flushed for 31 cycles, and then entries before the marker are discarded. When every byte lane of the link has its marker entry at the
 head of its FIFO, all of them are read in lockstep from the entry after the
 marker, 4 bit-times per core cycle (the first half of an entry, then the
 second half). In any cycle in which one byte lane of a link is empty, no byte
@@ -352,7 +355,7 @@ fixes the window layout below.
   bit-time 512(n + 1) + 64 and lasts 32 / Wb bit-times, where Wb is the number
   of lanes of that byte lane in the link (8, or W below 8 lanes). CRC bit j is
   on lane (j mod Wb) of the byte lane at slot bit-time j / Wb.
-* The slot in window 0 carries nothing, because no window precedes it.
+* Window 0 has no slot, because no window precedes it.
 * Slot bit-times carry CTL 0 and no payload. The dword stream pauses across
   them, and they are scrambled like every payload bit-time.
 
@@ -396,14 +399,30 @@ receive error in retry mode. On a receive error the receiver discards the
 failing packet and every later packet, including later packets in the same
 beat. It stops accepting, leaves its acknowledge count where it is, and has
 link control start a retry disconnect (section 4.11). The receiver discards
-everything from then until the marker of the next training.
+everything from then until the first payload after the marker of the next
+training. Every receive error after the marker starts a retry disconnect, in
+TRAIN as in ACTIVE, so that no NOP carrying credits can be lost without the
+credits being loaded again at the next training (section 4.9).
 
 After the reconnect the transmitter takes the ACK of the first good NOP that
 it receives after training. It replays from the retry buffer, in order, every
 packet after that ACK, and then continues with new packets. A replay reads
 each packet with its stored CRC, so it does not pass through the CRC
-generator. NOPs are never stored. The framer inserts fresh NOPs during a
-replay, and sends no new packet until the replay has ended.
+generator. NOPs are never stored, and the framer inserts fresh NOPs during a
+replay, only between replayed packets. The rules below keep new packets out
+of the replay, and the pipeline model found each of them necessary.
+
+* New packets stop from the cycle in which decode passes the first ACK after
+  training, not from the replay start one cycle later. Otherwise a new
+  packet's write meets the replay read on the single-port retry macros.
+* New packets resume only when the last replayed beat has passed the replay
+  select, three cycles after the last replay read. Otherwise a new packet
+  overtakes replayed beats that are still in the SRAM output stages.
+* A receive error in the cycle in which a replay would start cancels it, and
+  replayed beats in flight are dropped while the link is down. The next
+  replay starts from the next first ACK.
+
+A NOP with DISCON 1 returns no credits, and its ACK is not used.
 
 4.9  Link credits
 =================
@@ -431,10 +450,13 @@ following hold:
 This block fixes the credit state at every connect and reconnect. When a link
 enters TRAIN, its transmitter sets its counters of far-end credits to 0, and
 its receiver sets its counts of credits to advertise to the free space of its
-buffers at that moment (entries not held by committed packets). The block
-counts the credit fields of every good NOP received after it entered TRAIN,
-and advertises its own credits in NOPs sent once the link is ACTIVE. Replayed
-packets consume the new far-end credits exactly as new packets do.
+buffers at that moment (the credits not held by committed packets). After its
+MARKER the transmitter sends a NOP before any packet, and the first NOP after
+the MARKER starts advertising the reloaded credits. The block adds the credit
+fields of every good NOP that it receives after the far end's marker.
+Replayed packets consume the new far-end credits exactly as new packets do.
+Together with the disconnect on every receive error (section 4.8), this rule
+loses no credit to a corrupted NOP.
 
 Credits that the block has granted to the fabric on ``fab_tx_credit`` stay
 valid across a reconnect. The transmitter keeps them as reserved, and it makes
@@ -490,6 +512,8 @@ TRAIN, ACTIVE,      OFF             the link's PHY lanes are not all locked
 DISCONNECT
 OFF                 TRAIN           the link's PHY lanes are locked
 TRAIN               FREQ            a frequency change
+TRAIN               DISCONNECT      after the far end's marker, a receive error
+                                    (retry mode) or a good NOP with DISCON 1
 TRAIN               ACTIVE          the receiver has had 4 consecutive good NOPs
                                     and the transmitter has sent its MARKER
 TRAIN               TRAIN           not ACTIVE within 8192 core cycles (restart)
@@ -505,10 +529,15 @@ FREQ                TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycl
 
 FATAL and TIMEOUT are left only through OFF, by clearing ENABLE. A PHY reset
 acts like a cleared ENABLE, except that the link remembers that it has been
-ACTIVE. In TRAIN a receive error sets the count of good NOPs back to 0, and a
-restart after 8192 cycles samples ``LINK_CTRL`` again. Events in OFF, FREQ,
-FATAL and TIMEOUT are ignored. A receive error in non-retry mode does not
-disconnect the link. In ganged mode sublink 1's controller stays in OFF, and
+ACTIVE. A restart after 8192 cycles samples ``LINK_CTRL`` again. Events in OFF, FREQ,
+FATAL and TIMEOUT are ignored.
+
+In non-retry mode a framing error or an unknown command does not disconnect
+the link. It is counted in ``CRC_ERRORS``, and the receiver discards that
+packet and everything after it until the next training, which software starts
+with ``LINK_CMD.RETRAIN``. A failing window leaves the credits of the packets
+that it covered held, and they stay held after FATAL is left through OFF,
+until a core reset. In ganged mode sublink 1's controller stays in OFF, and
 it leaves OFF only while ``GANGED`` is 0 both in ``LINK_CTRL`` and in the
 value that sublink 0 sampled, and no frequency change is in progress.
 
@@ -593,10 +622,14 @@ Module                  Count  Clock                 Function
 ======================  =====  ====================  =============================================
 
 The per-lane work (alignment, descrambling and scrambling) runs in the lane
-clocks, so the core domain sees only aligned, descrambled words. Packet ends
-are found from CTL and the command length ahead of the gearbox, and the
-gearbox closes a partial beat with a dword-valid mask at every packet end. No
-packet therefore waits for a beat to fill at 2, 4 or 8 lanes.
+clocks, so the core domain sees only aligned, descrambled words. The gearbox
+passes every dword on in the cycle in which its last bits arrive, with a
+dword-valid mask, so no packet waits for a beat to fill at 2, 4 or 8 lanes.
+The ganged link and sublink 0 fill the beat's dword slots from slot 0, and
+sublink 1 from slot 2. At 32 lanes a beat carries 4 dwords a cycle, at 16
+lanes 2, at 8 lanes 1, at 4 lanes 1 every 2 cycles and at 2 lanes 1 every 4.
+Packet starts and ends are found from CTL and the command length in the first
+CRC stage, which then has whole dwords at every width.
 
 The four transmit lanes read their FIFOs under one common read control in the
 ``phy_tx_clk`` domain, fed by one synchronized write pointer per link. That
@@ -619,23 +652,36 @@ stops the link and discards nothing.
 ====================
 
 The receive latency runs from the cycle in which the deskew FIFO read
-delivers the last word of a packet to the cycle in which ``fab_rx_valid`` is 1
-with that packet's first dword. The limit is 12 cycles, at every width and in
-both modes, and the plan below uses 10.
+delivers the last word of a packet on the link to the cycle in which
+``fab_rx_valid`` is 1 with that packet's first dword, and it is the
+difference of the two cycle numbers. In retry mode the packet's last word on
+the link is the word that carries its CRC dword, because the packet may not
+be presented before its CRC has passed. In non-retry mode it is the word with
+the packet's last dword. The limit is 12 cycles at every width and in both
+modes, and the plan allows 10. The stages are listed below.
 
 =======  ===================================================================
 Cycle    Stage
 =======  ===================================================================
 0        deskew FIFO read register, in the lane band
-1        station at the gearbox entry
+1        deskew station at the gearbox entry
 2        gearbox beat register
-3, 4     per-packet CRC, two stages
-5        decode and commit, with the first beat already in the buffer
-6        buffer read address
-7        SRAM output register
-8        station towards the north edge
+3        CRC stage 1: framing, CRC terms for every dword
+4        CRC stage 2: the CRC register after every dword
+5        decode: CRC compare, cut at the first failure, commit, buffer write
+6        head readiness, VC choice and buffer read address
+7        SRAM output
+8        beat assembly, the station towards the north edge
 9        ``fab_rx_`` output register
 =======  ===================================================================
+
+A packet therefore reaches ``fab_rx_`` 9 cycles after its last word when
+nothing is ahead of it. Two cases take one cycle more, because the head
+logic sees a packet one cycle after its commit: a packet whose command and
+commit fall in the same beat (a short command with its CRC dword), and a
+packet with PASSPW 0 whose earlier posted packets have just left. Queueing
+behind other packets, a missing fabric credit or ``fab_rx_ready`` at 0 add
+their own wait.
 
 5.4  Replay latency
 ===================
@@ -696,13 +742,40 @@ Macro                   Count  Area each (um2)  Area (um2)
 total                   28                      11,516.7
 ======================  =====  ===============  ===============
 
-The retry macros are single-port. A replay reads them while new sends are
-stopped, so a write of a new packet and a replay read never meet. Every
-macro reads in the cycle after its request. The receive macros have a write
-port and a read port, both on ``core_clk``. A read of an address in the cycle
-in which that address is written returns the old contents. The receive
-control never reads an entry in the cycle in which it is written, so this
-outcome is not used. The receive write masks are tied to all ones.
+The retry macros are single-port, and a new packet's write and a replay read
+never meet (section 4.8). Every macro reads in the cycle after its request.
+The receive macros have a write port and a read port, both on ``core_clk``.
+A read of an address in the cycle in which that address is written returns
+the old contents. The receive control never reads an entry before its write
+has taken effect, so this outcome is not used. The receive write masks are
+tied to all ones, and the contents of every macro are unknown after reset.
+
+Each VC of a sublink stores its data dwords densely, packet after packet, in
+its own macro pair of 128 entries of 4 dwords, and command dwords are not
+stored there. The 32 data credits of 16 dwords fill exactly the 512 dwords,
+so the far end can never overflow it. A VC's partial entry is kept in a
+staging register, and the entry is written in every cycle in which it
+changes.
+
+Each sublink's command pair is used as two 64-bit memories, each of which
+takes one row per cycle at any address. The rows are split as below.
+
+=========  ==========  ===================================================
+Rows       VC          Row content
+=========  ==========  ===================================================
+0 to 31    posted      one command, {dword 1, dword 0}
+32 to 63   nonposted   one command, {dword 1, dword 0}
+64 to 95   response    two one-dword commands, {odd slot, even slot}
+96 to 127  unused
+=========  ==========  ===================================================
+
+The command memories keep up with the smallest packets by count. A beat
+brings at most 4 command dwords. Posted and nonposted commands are 2 dwords a
+row and responses 1 dword, two to a row, so the rows completed per beat
+average at most 2, which the two write ports take every cycle. In retry mode
+every packet has a CRC dword as well, so a beat completes at most 2 rows. A
+row that finds both ports busy waits in a queue of 4 rows, which only
+non-retry mode can use.
 
 Every macro obstructs M1 to M4 only and has its signal pins on M4 along its
 west edge (139 pins on a 256x64, 75 on a 256x32 and 210 on a 128x64), so M5
