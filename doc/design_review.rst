@@ -16,8 +16,8 @@ through it, recomputed its budgets and reported only faults that they could
 show. A second reading of the plan gave six more cases, which are entered
 below from row S1. Every case held for the plan as it then stood, and every
 fix is part of the specification. The last column names the testbench run,
-model property or run record that covers the case, and "planned" marks a run
-that does not exist yet.
+the protocol model property or counterexample, or the run record that covers
+the case, and "planned" marks a run that does not exist yet.
 
 The findings are listed below.
 
@@ -42,8 +42,8 @@ R4    The ganged CRC checker and decoder ended one  high      Nothing after the 
       of 59 beats of the sustained mix, a 3.4%                ends per beat as the smallest packets allow.
       stall against 0.75% spare read rate, so the
       deskew FIFOs overflowed.
-R5    A nonposted or response packet with PassPW    high      Nonposted and response entries carry the      bench run ``passpw``, message
-      clear could pass an earlier posted write                count of posted packets ahead of them and     model
+R5    A nonposted or response packet with PassPW    high      Nonposted and response entries carry the      bench run ``passpw``; message
+      clear could pass an earlier posted write                count of posted packets ahead of them and     model, PassPW property
       while the fabric held no posted credit.                 wait for them. The message model checks
                                                               PassPW across VCs.
 R6    A reset of one domain alone cleared one Gray  high      Either side's reset clears both pointers,     bench run ``resets``, each reset
@@ -67,10 +67,10 @@ R10   At ``BIT_TIMES`` 2 the plan narrowed the      medium    The streams stay 1
       required 128, and 3 does not divide an 8-bit                                                          interface specification
       PHY word.
 R11   The 1,024-beat retry buffer holds far more    medium    At most 128 packets are outstanding.          bench run ``seqwrap``,
-      small packets than an 8-bit sequence number                                                           acknowledges held back, and the
-      tells apart, so acknowledges could alias.                                                             message model
-S1    A link credit was released when the packet's  high      A link credit is released only when the       bench run ``credits``, far end
-      CRC passed, although the packet still sat in            packet has left its buffer and its CRC, or    sending at full rate
+      small packets than an 8-bit sequence number                                                           acknowledges held back; message
+      tells apart, so acknowledges could alias.                                                             model, counterexample C6
+S1    A link credit was released when the packet's  high      A link credit is released only when the       bench run ``credits``; message
+      CRC passed, although the packet still sat in            packet has left its buffer and its CRC, or    model, counterexample C1
       its buffer. With the fabric returning no                every window covering it, has passed.
       posted credits, the far end could send a
       33rd write into a full buffer and overwrite
@@ -91,12 +91,12 @@ S4    In unganged mode a packet for a retraining    high      Each sublink has i
       whole retraining, and alternating traffic               reserved in that buffer.
       reached about half rate.
 S5    Credits carried by a NOP that arrived         high      At every connect and reconnect the far-end    bench run ``skew``, a corrupted
-      corrupted were lost for good, because NOPs              credit counters restart at 0 and the          credit NOP, message model
-      are not replayed. Re-advertising every                  receiver advertises its free space. Credits
+      corrupted were lost for good, because NOPs              credit counters restart at 0 and the          credit NOP; message model,
+      are not replayed. Re-advertising every                  receiver advertises its free space. Credits   counterexamples C3 to C5
       buffer after the reconnect would instead                already granted to the fabric stay reserved.
       double the fabric's credits.
 S6    Good packets behind a failed packet in the    high      After a receive error the failing packet and  bench run ``small``, a failing
-      same beat were committed and then replayed,             every later one are discarded, and the        packet beside a good one, message
-      giving a duplicate and an order error, or,              acknowledge stays put until the link has      model
+      same beat were committed and then replayed,             every later one are discarded, and the        packet beside a good one; message
+      giving a duplicate and an order error, or,              acknowledge stays put until the link has      model, counterexample C2
       if the acknowledge advanced, a lost packet.             retrained.
 ====  ============================================  ========  ============================================  ==================================
