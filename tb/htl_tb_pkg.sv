@@ -382,6 +382,9 @@ package htl_tb_pkg;
     bit [31:0] tx_window_crc[4];
     bit [31:0] tx_window_last[4];
     bit        corrupt_window;
+    bit        corrupt_credit_nop_tx;
+    bit        corrupt_first_nop_tx;
+    bit        first_nop_tx;
     bit [7:0]  out_lane[32];
     bit [7:0]  out_ctl[4];
     bit [32:0] tx_queue[$];
@@ -587,8 +590,9 @@ package htl_tb_pkg;
         if (word_count < train_words) begin
           word_count++;
         end else begin
-          marker_sent = 1;
-          tx_payload  = 1;
+          marker_sent  = 1;
+          tx_payload   = 1;
+          first_nop_tx = 1;
           tx_time     = 0;
           tx_pos      = 0;
           tx_dword_index = 0;
@@ -745,7 +749,17 @@ package htl_tb_pkg;
       tx_queue_busy.push_back(useful);
       tx_queue_packet.push_back(null);
       if (retry) begin
-        tx_queue.push_back({1'b0, ~crc_dword(32'hFFFF_FFFF, nop)});
+        bit [31:0] crc;
+        crc = ~crc_dword(32'hFFFF_FFFF, nop);
+        if ((corrupt_credit_nop_tx && credits != 0) || (corrupt_first_nop_tx && first_nop_tx)) begin
+          crc[0] = !crc[0];
+          corrupt_credit_nop_tx = 0;
+          corrupt_first_nop_tx  = 0;
+          forced_errors++;
+          $display("[%0t] far end %s: nop %h sent with a bad crc", $time, name, nop);
+        end
+        first_nop_tx = 0;
+        tx_queue.push_back({1'b0, crc});
         tx_queue_busy.push_back(useful);
         tx_queue_packet.push_back(null);
       end

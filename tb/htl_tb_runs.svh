@@ -394,7 +394,15 @@ task automatic run_small();
   far_end.link[0].new_queue.push_back(second);
   for (int i = 0; i < 20; i++) far_send(0, CMD_TGT_DONE);
   drain();
-  check_counters(1, 1);
+  wait_up(0);
+
+  // and with the good packets in the beats after the failing one
+  first = make_packet(CMD_RD_REQUEST, 0, 0, 0);
+  first.corrupt = 1;
+  far_end.link[0].new_queue.push_back(first);
+  for (int i = 0; i < 20; i++) far_send(0, CMD_TGT_DONE);
+  drain();
+  check_counters(2, 2);
 
   // four one-dword packets a beat in non-retry mode
   link_disable();
@@ -413,12 +421,16 @@ task automatic run_seqwrap();
   for (int i = 0; i < 200; i++) fab_send(0, CMD_TGT_DONE);
   for (int i = 0; i < 150; i++) far_send(0, CMD_RD_REQUEST);
   core_wait(800);
+
+  // An old acknowledge is only honest until the next training, so the
+  // forced replay comes with the release.
   far_end.link[0].hold_ack = 0;
+  far_end.link[0].corrupt_rx_packet = 1;
   for (int i = 0; i < 200; i++) fab_send(0, CMD_RD_REQUEST);
   for (int i = 0; i < 200; i++) far_send(0, CMD_TGT_DONE);
   drain();
   check_credits_home(0);
-  check_counters(0, 0);
+  check_counters(0, -1);
 endtask
 
 // ============================================================================
@@ -512,14 +524,34 @@ task automatic run_skew();
   random_traffic(0, 60);
   drain();
 
-  // the block's NOP with credits arrives corrupted: the credits return after the reconnect
-  far_end.link[0].corrupt_credit_nop = 1;
-  random_traffic(0, 40);
+  // The block's NOP with credits arrives corrupted: the credits return after
+  // the reconnect, and repeated losses leak nothing.
+  for (int round = 0; round < 4; round++) begin
+    far_end.link[0].corrupt_credit_nop = 1;
+    random_traffic(0, 15);
+    drain();
+    wait_up(0);
+  end
+  check_credits_home(0);
+  check_counters(0, -1);
+  if (far_end.link[0].forced_errors != 4) report_error("a credit NOP was not corrupted");
+
+  // The far end's first NOP after its marker, then a NOP with credits while the
+  // block may still be training, reach the block corrupted.
+  far_end.link[0].corrupt_rx_packet = 1;
+  far_end.link[0].corrupt_first_nop_tx = 1;
+  random_traffic(0, 15);
+  drain();
+  wait_up(0);
+  far_end.link[0].corrupt_rx_packet = 1;
+  far_end.link[0].corrupt_credit_nop_tx = 1;
+  random_traffic(0, 15);
   drain();
   wait_up(0);
   check_credits_home(0);
-  check_counters(0, -1);
-  if (far_end.link[0].forced_errors != 1) report_error("no credit NOP was corrupted");
+  if (far_end.link[0].forced_errors != 8) begin
+    report_error($sformatf("%0d of 8 forced errors happened", far_end.link[0].forced_errors));
+  end
 
   // and again on a 16-lane link with other skews
   link_disable();
