@@ -296,8 +296,9 @@ specification.
   beat, because acknowledges are cumulative. Release and replay start then
   share one table read a cycle.
 * The release takes the new head from the table entry of ACK + 1, or from the
-  tail when ACK + 1 is the next number. The pointers carry a wrap bit, so a
-  release of every beat of a full buffer is told from a release of none.
+  tail when ACK + 1 is the next number. A count of used beats, or a wrap bit
+  on the pointers, tells a release of every beat of a full buffer from a
+  release of none.
 * NOP slots during a replay are chosen at the read in cycle 7, at packet
   boundaries, because the read pipeline has no hold.
 * A failure in the cycle in which a replay would start cancels it, and
@@ -322,9 +323,9 @@ are from that run.
 =================  ===========  ============  =======  =====================
 Model              States       Rules fired   Seconds  Result
 =================  ===========  ============  =======  =====================
-message model      7,453,035    31,137,716    202      no error, all 7 cover
+message model      7,453,035    31,137,716    201      no error, all 7 cover
                                                        points reached
-pipeline model     82,752       1,377,168     13       no error, all 7 cover
+pipeline model     82,752       1,377,168     12       no error, all 7 cover
                                                        points reached
 =================  ===========  ============  =======  =====================
 
