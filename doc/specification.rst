@@ -414,7 +414,8 @@ of the replay, and the pipeline model found each of them necessary.
 
 * New packets stop from the cycle in which decode passes the first ACK after
   training, not from the replay start one cycle later. Otherwise a new
-  packet's write meets the replay read on the single-port retry macros.
+  packet can start in the cycle in which the replay starts and go ahead of
+  the replayed packets.
 * New packets resume only when the last replayed beat has passed the replay
   select, three cycles after the last replay read. Otherwise a new packet
   overtakes replayed beats that are still in the SRAM output stages.
