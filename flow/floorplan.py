@@ -31,6 +31,15 @@ HOLD_BUFFERS_PER_PIN = 5
 HOLD_BUFFER_AREA     = 0.0875
 CHANNEL_DENSITY      = 0.60
 
+# Macro pins are 24 nm squares on M4 at the macro's west edge (east when
+# mirrored), 144 nm apart in one column. A pin centred on an M5 track puts
+# every pin of the column on that one track; centred between two tracks,
+# each pin leaves on M4 and turns up on its own track in the channel.
+M5_PITCH        = 0.048
+M5_OFFSET       = 0.012
+MACRO_PIN_WIDTH = 0.024
+PIN_TRACK_SHIFT = 0.024
+
 PIN_LAYER    = "M5"
 PIN_PITCH    = 0.048
 PIN_OFFSET   = 0.012
@@ -132,6 +141,12 @@ def snap(value, grid, up=False):
 
 def pin_track(x):
     return round(PIN_OFFSET + round((x - PIN_OFFSET) / PIN_PITCH) * PIN_PITCH, 4)
+
+
+def on_track(x, width, orient):
+    pin_center = x + (MACRO_PIN_WIDTH / 2 if orient == "R0" else width - MACRO_PIN_WIDTH / 2)
+    track = M5_OFFSET + PIN_TRACK_SHIFT + round((pin_center - M5_OFFSET) / M5_PITCH) * M5_PITCH
+    return round(x + track - pin_center, 4)
 
 
 def channel_width(signal_pins, data_inputs, macro_height):
@@ -258,12 +273,22 @@ def macro_row(pairs, x_start, x_end, y):
     slots = []
     x = x_start + gap
     for kind, width, channel in pairs:
-        left = snap(x, SITE_WIDTH)
-        right = snap(x + width + channel, SITE_WIDTH)
+        left = on_track(x, width, "MY")
+        right = on_track(x + width + channel, width, "R0")
         slots.append((kind, left, y, "MY"))
         slots.append((kind, right, y, "R0"))
         x += 2 * width + channel + gap
     return slots, gap
+
+
+def mirror(slots, axis, widths):
+    # sublink 1 mirrors sublink 0 about the die's centre line
+    mirrored = []
+    for kind, x, y, orient in slots:
+        width = widths[kind]
+        flipped = "R0" if orient == "MY" else "MY"
+        mirrored.append((kind, on_track(axis - x - width, width, flipped), y, flipped))
+    return mirrored
 
 
 # ============================================================================
@@ -335,15 +360,13 @@ def main():
     half = [("retry_data", data_w, data_channel), ("retry_data", data_w, data_channel),
             ("retry_side", side_w, side_channel)]
     west, retry_gap = macro_row(half, x0, center, retry_y)
-    east = [(kind, round(x0 + x1 - x - (data_w if kind == "retry_data" else side_w), 4),
-             y, "R0" if orient == "MY" else "MY") for kind, x, y, orient in west]
+    east = mirror(west, x0 + x1, {"retry_data": data_w, "retry_side": side_w})
     retry_slots = [(0,) + slot for slot in west] + [(1,) + slot for slot in east]
 
     # Receive row: eight regfiles a sublink in four pairs
     rx_half = [("rx_buffer", rx_w, rx_channel)] * 4
     west, rx_gap = macro_row(rx_half, x0, center, rx_y)
-    east = [(kind, round(x0 + x1 - x - rx_w, 4), y, "R0" if orient == "MY" else "MY")
-            for kind, x, y, orient in west]
+    east = mirror(west, x0 + x1, {"rx_buffer": rx_w})
     rx_slots = [(0,) + slot for slot in west] + [(1,) + slot for slot in east]
 
     # Pins

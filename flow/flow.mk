@@ -33,7 +33,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DEF = HTL_DB_IN=$(1) HTL_DEF_OUT=$(2) $(PNR_EXE) -no_init -exit flow/write_def.tcl
 
 .PHONY: floorplan place cts route final gds picture early-def layout-inputs
-.PHONY: floorplan-check floorplan-check-test
+.PHONY: floorplan-check floorplan-check-test layout-script
 
 # ============================================================================
 # Inputs
@@ -97,6 +97,11 @@ final: route
 gds: final
 	$(LAYOUT_FLOW) gds
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_HOME)/final/$(TOP).gds
+
+# A script of one's own in a stage's environment, for reports:
+# make layout-script SCRIPT=path/to/report.tcl
+layout-script:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(SCRIPT))
 
 # ============================================================================
 # Picture of the latest DEF

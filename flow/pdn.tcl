@@ -41,7 +41,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 
 # The SRAMs' supply pins run east-west on M4; M5 straps cross them and meet
-# the core grid's M6.
+# the core grid's M6. The grid ends at the macro's edge, because a strap in
+# the halo lands beside the signal pins of a mirrored macro and blocks their
+# escape to M5.
 set sram_masters {}
 foreach inst [find_macros] {
   lappend sram_masters [[$inst getMaster] getName]
@@ -49,7 +51,7 @@ foreach inst [find_macros] {
 set sram_masters [lsort -unique $sram_masters]
 
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
-  -halo {0.54 0.54 0.54 0.54} -grid_over_boundary
+  -halo {0 0 0 0} -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 1.00
 add_pdn_connect -grid sram -layers {M4 M5}

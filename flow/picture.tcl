@@ -25,6 +25,10 @@ proc htl_picture {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
-  save_image -width 1200 $::env(HTL_PICTURE)
+  if {[info exists ::env(HTL_PICTURE_AREA)]} {
+    save_image -area $::env(HTL_PICTURE_AREA) -width 1200 $::env(HTL_PICTURE)
+  } else {
+    save_image -width 1200 $::env(HTL_PICTURE)
+  }
 }
 gui::show htl_picture false
