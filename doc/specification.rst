@@ -370,8 +370,9 @@ credits of the window's packets stay held.
 
 Sequence numbers and acknowledges exist in retry mode only. Packets are
 numbered implicitly. Both ends count every packet other than a NOP, modulo
-256. At the first training after reset both ends start at 0, so the first
-packet is number 1 and ACK 0 means that nothing has been accepted. A replayed
+256. A first training is one after a core reset or after ``LINK_CTRL.ENABLE``
+was cleared. At a first training both ends start at 0, so the first packet is
+number 1 and ACK 0 means that nothing has been accepted. A replayed
 packet keeps its number, and the numbering of new packets continues after the
 last packet sent.
 
@@ -672,17 +673,18 @@ Cycle    Stage
 5        decode: CRC compare, cut at the first failure, commit, buffer write
 6        head readiness, VC choice and buffer read address
 7        SRAM output
-8        beat assembly, the station towards the north edge
-9        ``fab_rx_`` output register
+8        beat assembly from the SRAM outputs into the ``fab_rx_`` output
+         register
 =======  ===================================================================
 
-A packet therefore reaches ``fab_rx_`` 9 cycles after its last word when
-nothing is ahead of it. Two cases take one cycle more, because the head
-logic sees a packet one cycle after its commit: a packet whose command and
-commit fall in the same beat (a short command with its CRC dword), and a
-packet with PASSPW 0 whose earlier posted packets have just left. Queueing
-behind other packets, a missing fabric credit or ``fab_rx_ready`` at 0 add
-their own wait.
+A packet therefore reaches ``fab_rx_`` 8 cycles after its last word when
+nothing is ahead of it. The receive macros lie next to the fabric port, so the
+assembled beat needs no station between them. Two cases take one cycle more,
+because the head logic sees a packet one cycle after its commit: a packet
+whose command and commit fall in the same beat (a short command with its CRC
+dword), and a packet with PASSPW 0 whose earlier posted packets have just
+left. Queueing behind other packets, a missing fabric credit or
+``fab_rx_ready`` at 0 add their own wait.
 
 5.4  Replay latency
 ===================
@@ -896,8 +898,8 @@ Bus                          Width (bits)    Length (um)  Registers at its ends
 receive lanes to gearbox     4 x 36          up to 120    deskew read (lane band), gearbox
                                                           entry station
 gearbox to receive buffers   about 140       up to 110    decode, buffer write
-receive buffers to           about 150       up to 140    SRAM output, north station,
-``fab_rx_``                                               ``fab_rx_`` output
+receive buffers to           about 150       up to 150    SRAM output, ``fab_rx_``
+``fab_rx_``                                               output register
 ``fab_tx_`` to framers       about 150       up to 120    ingress FIFO, framer
 framer to retry macros       160             up to 50     framer, SRAM input
 retry macros to framer       160             up to 50     SRAM output, replay select
