@@ -238,14 +238,14 @@ in the same word, which holds while their skew is under 8 bit-times.
 
 Byte lanes may be skewed against each other by up to 3 words. Each byte lane
 writes its aligned words into its own deskew FIFO of 8 entries, each entry
-holding 64 CAD bits, 8 CTL bits and a marker flag. The write side never
-stops, because the PHY cannot be held, and the depth covers 3 words of skew
-and the pointer crossing. After a training starts, the link's FIFOs are
-flushed for 31 cycles, and then entries before the marker are discarded. When every byte lane of the link has its marker entry at the
-head of its FIFO, all of them are read in lockstep from the entry after the
-marker, 4 bit-times per core cycle (the first half of an entry, then the
-second half). In any cycle in which one byte lane of a link is empty, no byte
-lane of that link is read.
+holding 64 CAD bits, 8 CTL bits and a marker flag. The write side never stops,
+because the PHY cannot be held, and the depth covers 3 words of skew and the
+pointer crossing. After a training starts, the link's FIFOs are flushed for 31
+cycles, and then entries before the marker are discarded. When every byte lane
+of the link has its marker entry at the head of its FIFO, all of them are read
+in lockstep from the entry after the marker, 4 bit-times per core cycle (the
+first half of an entry, then the second half). In any cycle in which one byte
+lane of a link is empty, no byte lane of that link is read.
 
 4.4  Scrambling
 ===============
@@ -308,7 +308,7 @@ A NOP carries the flow-control fields below. This block fixes their layout.
 Bits        Field           Meaning
 ==========  ==============  ================================================
 [5:0]       CMD             6'b000000
-[6]         DISCON          1 when the sender is disconnecting (4.11)
+[6]         DISCON          1 when the sender is disconnecting (section 4.11)
 [7]         zero
 [9:8]       POST_CMD        posted command credits returned (0 to 3)
 [11:10]     POST_DATA       posted data credits returned
@@ -317,8 +317,8 @@ Bits        Field           Meaning
 [17:16]     RESP_CMD        response command credits returned
 [19:18]     RESP_DATA       response data credits returned
 [23:20]     zero
-[31:24]     ACK             retry mode: sequence number of the last packet
-                            accepted; non-retry mode: 0
+[31:24]     ACK             in retry mode the number of the last packet
+                            accepted, in non-retry mode 0
 ==========  ==============  ================================================
 
 A packet's dwords are contiguous. This block fixes that no command is
@@ -531,8 +531,8 @@ FREQ                TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycl
 
 FATAL and TIMEOUT are left only through OFF, by clearing ENABLE. A PHY reset
 acts like a cleared ENABLE, except that the link remembers that it has been
-ACTIVE. A restart after 8192 cycles samples ``LINK_CTRL`` again. Events in OFF, FREQ,
-FATAL and TIMEOUT are ignored.
+ACTIVE. A restart after 8192 cycles samples ``LINK_CTRL`` again. Events in
+OFF, FREQ, FATAL and TIMEOUT are ignored.
 
 In non-retry mode a framing error or an unknown command does not disconnect
 the link. It is counted in ``CRC_ERRORS``, and the receiver discards that
