@@ -57,6 +57,7 @@ HTL_FLOORPLAN_MK        ?= $(HTL_ROOT)/build/htl/floorplan/htl_outline.mk
 export FOOTPRINT_TCL       = $(HTL_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(HTL_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HTL_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HTL_FLOW)/regions.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -97,6 +98,6 @@ export MAX_ROUTING_LAYER = M7
 HTL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 
 $(HTL_RESULTS)/2_1_floorplan.odb: $(HTL_FLOORPLAN_TCL) $(HTL_FLOW)/scan_swap.tcl
-$(HTL_RESULTS)/2_2_floorplan_macro.odb: $(HTL_FLOORPLAN_TCL)
+$(HTL_RESULTS)/2_2_floorplan_macro.odb: $(HTL_FLOORPLAN_TCL) $(HTL_FLOW)/regions.tcl
 $(HTL_RESULTS)/3_3_place_gp.odb: $(HTL_FLOW)/scan_stitch.tcl
 $(HTL_RESULTS)/4_1_cts.odb: $(HTL_FLOW)/cts_pre.tcl $(HTL_FLOW)/cts_post.tcl

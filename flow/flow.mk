@@ -107,7 +107,7 @@ layout-script:
 # Picture of the latest DEF
 # ============================================================================
 
-PICTURE_DEF ?= $(lastword $(wildcard $(foreach stage,floorplan place cts route final,$(LAYOUT_HOME)/$(stage)/$(TOP).def)))
+PICTURE_DEF ?= $(firstword $(shell ls -t $(wildcard $(foreach stage,floorplan place cts route final,$(LAYOUT_HOME)/$(stage)/$(TOP).def)) 2>/dev/null))
 
 picture:
 	QT_QPA_PLATFORM=offscreen HTL_DEF_IN=$(PICTURE_DEF) \

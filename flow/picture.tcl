@@ -12,8 +12,8 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
 }
 read_def $::env(HTL_DEF_IN)
 
-# Supply straps and taps hide the cells, so the picture shows cells,
-# macros, pins and signal wires.
+# Wires and taps hide the floorplan, so the picture shows cells, macros and
+# pins.
 proc htl_picture {} {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -24,6 +24,7 @@ proc htl_picture {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   if {[info exists ::env(HTL_PICTURE_AREA)]} {
     save_image -area $::env(HTL_PICTURE_AREA) -width 1200 $::env(HTL_PICTURE)
