@@ -347,9 +347,9 @@ In non-retry mode the CRC covers windows of 512 payload bit-times. This block
 fixes the window layout below.
 
 * Window n covers payload bit-times 512n to 512n + 511.
-* Each byte lane of the link has its own window CRC over the bits that its
-  lanes carry in the window, bit-time by bit-time and lanes in ascending order
-  within a bit-time. A link of fewer than 8 lanes has one such CRC over its W
+* Each byte lane of the link has its own window CRC over the payload bits,
+  before scrambling, that its lanes carry in the window, bit-time by bit-time
+  and lanes in ascending order within a bit-time. A link of fewer than 8 lanes has one such CRC over its W
   lanes. The bit-times of a CRC slot are left out.
 * The CRC of window n is sent in the slot of window n + 1, which starts at
   bit-time 512(n + 1) + 64 and lasts 32 / Wb bit-times, where Wb is the number
@@ -422,7 +422,7 @@ of the replay, and the pipeline model found each of them necessary.
   overtakes replayed beats that are still in the SRAM output stages.
 * A receive error in the cycle in which a replay would start cancels it, and
   replayed beats in flight are dropped while the link is down. The next
-  replay starts from the next first ACK.
+  replay starts from the first ACK after the next training.
 
 A NOP with DISCON 1 returns no credits, and its ACK is not used.
 
