@@ -83,12 +83,12 @@ The sizes of the model against the block are listed below.
 =======================  =========  =========  ================================
 Quantity                 Block      Model      Reason it suffices
 =======================  =========  =========  ================================
-VCs                      3          2          The response VC follows the
-                                               same PassPW rule as the
-                                               nonposted VC.
-command entries per VC   32         2          Two packets of a VC can be in
-                                               flight while a third waits in
-                                               the buffer.
+VCs                      3          2          The response VC has its own
+                                               credits and the same PassPW
+                                               rule as the nonposted VC.
+command entries per VC   32         2          Both entries of a VC fill while
+                                               the fabric holds back, and the
+                                               far end runs out of credits.
 data credits             32 per VC  none       They are counted like command
                                                credits, and a packet needs
                                                both.
@@ -126,6 +126,8 @@ Property                                        Kind         Covers
 packet lost, duplicated or out of order         assertion    order within a VC, replay, row S6
 nonposted packet passed an earlier posted       assertion    PassPW rule across VCs, row R5
 packet
+packet accepted between a receive error and     assertion    row S6
+the replay
 packet accepted without a free entry            assertion    row S1
 link credits within the free entries            invariant    row S1, the credits that A holds or
                                                              will receive plus the packets that
@@ -224,9 +226,9 @@ Cycle    Stage                       Model
                                      table entry are set at the first beat
 =======  ==========================  ==========================================
 
-The retry data and sideband macros share one address and one enable, so the
-model holds them as one single-port memory whose word is the beat's sequence
-number, beat index and last flag. The far end may acknowledge any packet from
+The retry data and sideband macros are read and written together at one
+address, so the model holds them as one single-port memory whose word is the
+beat's sequence number, beat index and last flag. The far end may acknowledge any packet from
 the last acknowledged one up to the last one transmitted. After a failure its
 first acknowledge names any packet in that range, and it comes only when the
 pipeline is empty and the framer idle, because training takes far longer than
@@ -323,16 +325,16 @@ are from that run.
 =================  ===========  ============  =======  =====================
 Model              States       Rules fired   Seconds  Result
 =================  ===========  ============  =======  =====================
-message model      7,453,035    31,137,716    201      no error, all 7 cover
+message model      7,453,035    31,137,716    202      no error, all 7 cover
                                                        points reached
-pipeline model     82,752       1,377,168     12       no error, all 7 cover
+pipeline model     82,752       1,377,168     13       no error, all 7 cover
                                                        points reached
 =================  ===========  ============  =======  =====================
 
 Most of the message model's time goes into the liveness proof. Its state
 search alone took 72 s in an earlier run of the same model. The nine models
-of section 5 ran with ``make model-counterexamples`` in 110 s, compilation
-included, and each failed with its own property.
+of section 5 ran with ``make model-counterexamples`` in about 105 s,
+compilation included, and each failed with its own property.
 
 -------------------------------
 5  Counterexamples
@@ -341,36 +343,36 @@ included, and each failed with its own property.
 Each counterexample below came from a run of a model with one rule changed
 to the rule stated, and each is a testbench case. ``make
 model-counterexamples`` writes the models of rows C1 to C7, C10 and C11 from
-the models as they stand (``model/counterexamples.py``), runs them, and fails
-unless each reports its own failure. The figures and excerpts below are from
-that run. The number of states before the first counterexample changes from
-run to run, because two threads search side by side. Rows C8 and C9 came from
-the first version of the message model, which sent one marker per end instead
-of training both ends together, and were not run again. The excerpts leave
-out most variables and the rule parameters that do not matter.
+the models as they stand (``model/counterexamples.py``), runs each on one
+thread, so that its first counterexample repeats, and fails unless each
+reports its own failure. The figures and excerpts below are from that run.
+Rows C8 and C9 came from the first version of the message model, which sent
+one marker per end instead of training both ends together, and were not run
+again. The excerpts leave out most variables and the rule parameters that do
+not matter.
 
 ====  ======================================  =====================================  ===========
 No.   Rule run                                Property that failed                   States
 ====  ======================================  =====================================  ===========
-C1    credit released at CRC pass             link credits within the free entries   574
-C2    good packets after a failed one         packet lost, duplicated or out of      1,242
+C1    credit released at CRC pass             link credits within the free entries   351
+C2    good packets after a failed one         packet lost, duplicated or out of      2,376
       committed                               order
-C3    no credit reload at reconnect           deadlock (reservation invariant        4,922
+C3    no credit reload at reconnect           deadlock (reservation invariant        2,747
                                               taken out, else it fails first)
-C4    fabric granted the reloaded credits     fabric credits within the receive      370
+C4    fabric granted the reloaded credits     fabric credits within the receive      2,140
       again                                   entries
-C5    fabric grants without the replay's      fabric credits within the receive      1,983
+C5    fabric grants without the replay's      fabric credits within the receive      12,139
       needs                                   entries
-C6    outstanding limit of all 4 numbers      reservations covered by far-end        1,276,357
+C6    outstanding limit of all 4 numbers      reservations covered by far-end        1,334,491
                                               credits
-C7    the specification's TRAIN rules         deadlock                               513,393
+C7    the specification's TRAIN rules         deadlock                               387,231
 C8    one marker per end, failure on the      deadlock                               1,993
       first NOP after the marker
 C9    one marker per end, failure during      deadlock                               47,460
       DISCONNECT
 C10   new packets stop at the replay start    new packet sent ahead of replayed      83
                                               packets
-C11   new packets resume after the last       new packet sent ahead of replayed      879
+C11   new packets resume after the last       new packet sent ahead of replayed      520
       replay read                             packets
 ====  ======================================  =====================================  ===========
 
@@ -386,15 +388,17 @@ entries.
    Rule "B receives", corrupt: false fired.  b_buffer[0].count:1  b_advertise[0]:1
    invariant "link credits within the free entries" failed
 
-C2. Packets 0 and 1 of the posted VC are on the wire. Packet 0 arrives
-corrupted and packet 1 intact. Packet 1 is committed and reaches the fabric
-ahead of the replayed packet 0.
+C2. Posted packets 0 and 1 are on the wire. Packet 0 arrives corrupted and
+packet 1 intact. B commits packet 1 under the number of packet 0, and it
+reaches the fabric ahead of the replayed packet 0. The assertion on acceptance
+during a disconnect is taken out of this run, so that the fault itself shows.
 
 .. code-block:: text
 
-   Rule "A sends a new packet" fired.        a_sent_count:2
+   Rule "A sends a new packet" fired.        wire[1].packet.ghost:1
    Rule "B receives", corrupt: true fired.   b_link:DISCONNECT
    Rule "B receives", corrupt: false fired.  b_buffer[0].entry[0].packet.ghost:1
+                                             b_last:1
    Rule "fabric takes a packet", vc: 0 fired.
    Assertion failed: packet lost, duplicated or out of order
 
@@ -412,32 +416,30 @@ packet can ever be sent.
    Rule "B link up" fired.
    deadlock
 
-C4. The fabric holds 2 nonposted credits across a reconnect. The reconnect
-forgets them, so A grants both reloaded credits again and the fabric holds 3
+C4. The fabric holds 2 posted credits across a reconnect. The reconnect
+forgets them, so A grants a reloaded credit again and the fabric holds 3
 against 2 entries.
 
 .. code-block:: text
 
-   Rule "link retrains" fired.               a_reserved[1]:0
-   Rule "A receives", corrupt: false fired.  a_far[1]:2
-   Rule "A grants a fabric credit", vc: 1 fired.
-                                             a_reserved[1]:1  fabric_grants[1]:2
-   Rule "A grants a fabric credit", vc: 1 fired.
-                                             a_reserved[1]:2  fabric_grants[1]:3
+   Rule "link retrains" fired.               a_reserved[0]:0
+   Rule "A receives", corrupt: false fired.  a_far[0]:2
+   Rule "A grants a fabric credit", vc: 0 fired.
+                                             a_reserved[0]:1  fabric_grants[0]:3
    invariant "fabric credits within the receive entries" failed
 
-C5. One nonposted packet waits for replay, and the fabric holds one
-nonposted credit. After the reconnect A has 2 nonposted credits and grants
-the fabric a second one, so the replayed packet and the 2 credits held by the
-fabric stand against 2 entries.
+C5. One posted packet waits for replay, and the fabric holds one posted
+credit. After the reconnect A has 2 posted credits and grants the fabric a
+second one, so the replayed packet and the 2 credits held by the fabric stand
+against 2 entries.
 
 .. code-block:: text
 
-   Rule "A sends a new packet" fired.        a_retry[0].vc:1  a_reserved[1]:1
+   Rule "A sends a new packet" fired.        a_retry[0].vc:0  a_reserved[0]:1
    Rule "link retrains" fired.
-   Rule "A receives", corrupt: false fired.  a_far[1]:2  a_sent_count:0
-   Rule "A grants a fabric credit", vc: 1 fired.
-                                             a_reserved[1]:2  fabric_grants[1]:2
+   Rule "A receives", corrupt: false fired.  a_far[0]:2  a_sent_count:0
+   Rule "A grants a fabric credit", vc: 0 fired.
+                                             a_reserved[0]:2  fabric_grants[0]:2
    invariant "fabric credits within the receive entries" failed
 
 C6. With 4 packets outstanding and 4 numbers, B accepts all 4 and

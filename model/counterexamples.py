@@ -23,6 +23,8 @@ CHANGES = [
          "  end;\nend;"),
     ]),
     ("c2_commit_after_failure", "link_messages", "packet lost, duplicated or out of order", [
+        ('  assert b_link != DISCONNECT "packet accepted between a receive error and the replay";\n',
+         ""),
         ("      -- this packet and every later one are dropped until replay\n"
          "      b_disconnect();",
          "      b_disconnect();\n"

@@ -586,6 +586,7 @@ end;
 procedure b_accept(p : packet_t);
 var e : entry_t;
 begin
+  assert b_link != DISCONNECT "packet accepted between a receive error and the replay";
   assert b_buffer[p.vc].count < ENTRIES "packet accepted without a free entry";
   e.packet := p;
   if p.vc = 1 then

@@ -50,7 +50,8 @@ $(MODELS:%=model-%): model-%: $(MODEL_DIR)/%.verifier
 # ============================================================================
 
 # Each model with one rule changed must fail with its own message, so that
-# the properties are seen to catch the faults which the rules prevent.
+# the properties are seen to catch the faults which the rules prevent. One
+# thread searches, so the first counterexample and its trace repeat.
 COUNTER_DIR := $(MODEL_DIR)/counterexamples
 
 .PHONY: model-counterexamples
@@ -61,7 +62,7 @@ model-counterexamples:
 	@failed=0; \
 	for name in $$(cat $(COUNTER_DIR)/names); do \
 	  base=$(COUNTER_DIR)/$$name; \
-	  if ! $(RUMUR) --quiet --threads $(MODEL_THREADS) --pack-state off \
+	  if ! $(RUMUR) --quiet --threads 1 --pack-state off \
 	        --deadlock-detection stuck --output $$base.c $$base.m \
 	     || ! $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.verifier $$base.c -lpthread; then \
 	    echo "$$name: verifier not built"; failed=1; continue; \
