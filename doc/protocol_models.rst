@@ -332,7 +332,8 @@ pipeline model     82,752       1,377,168     13       no error, all 7 cover
 =================  ===========  ============  =======  =====================
 
 Most of the message model's time goes into the liveness proof. Its state
-search alone took 72 s in an earlier run of the same model. The nine models
+search alone took 72 s in an earlier run, before the assertion on acceptance
+during a disconnect was added, which changes no state. The nine models
 of section 5 ran with ``make model-counterexamples`` in about 105 s,
 compilation included, and each failed with its own property.
 
