@@ -47,6 +47,7 @@ module htl_fabric (
   htl_packet_queue tx_source[6];
   int              tx_credit[6];
   int              tx_credit_max[6];
+  int              tx_granted[6];
   htl_packet       tx_current;
   int              tx_position;
   int              tx_next_vc[2];
@@ -132,10 +133,13 @@ module htl_fabric (
 
     // no transfer and no credit while the core is in reset
     if (!core_rst_n) begin
+      // the domain enters reset on the third edge after the port falls
       in_reset_cycles++;
-      if (fab_rx_valid === 1'b1) report_error("fab_rx_valid high during core reset");
-      if (fab_tx_ready === 1'b1) report_error("fab_tx_ready high during core reset");
-      if (fab_tx_credit !== 6'b0) report_error("fab_tx_credit pulse during core reset");
+      if (in_reset_cycles > 4) begin
+        if (fab_rx_valid === 1'b1) report_error("fab_rx_valid high during core reset");
+        if (fab_tx_ready === 1'b1) report_error("fab_tx_ready high during core reset");
+        if (fab_tx_credit !== 6'b0) report_error("fab_tx_credit pulse during core reset");
+      end
       for (int i = 0; i < 6; i++) begin
         credit_pending[i] = 0;
         credit_held[i]    = 0;
@@ -153,6 +157,7 @@ module htl_fabric (
       // The core leaves reset on the third edge after the port rises: credits
       // are returned from that cycle, and fab_tx_ready rises one cycle later.
       edges_out_of_reset++;
+      in_reset_cycles = 0;
       if (edges_out_of_reset == 3) begin
         credits_armed = 1;
         for (int i = 0; i < 6; i++) credit_pending[i] += initial_credits;
@@ -191,6 +196,18 @@ module htl_fabric (
   initial begin
     foreach (tx_source[i]) tx_source[i] = new();
   end
+
+  function automatic string state_text();
+    string text;
+    htl_packet_queue queue;
+    text = "";
+    for (int i = 0; i < 6; i++) begin
+      queue = tx_source[i];
+      text = {text, $sformatf("[%0d] %0d waiting %0d credits %0d granted; ", i, queue.items.size(),
+                              tx_credit[i], tx_granted[i])};
+    end
+    return {text, $sformatf("current %s", tx_current == null ? "none" : tx_current.show())};
+  endfunction
 
   function automatic void send(htl_packet packet);
     htl_packet_queue queue;
@@ -238,6 +255,7 @@ module htl_fabric (
     for (int i = 0; i < 6; i++) begin
       if (fab_tx_credit[i] === 1'b1) begin
         tx_credit[i]++;
+        tx_granted[i]++;
         if (tx_credit[i] > tx_credit_max[i]) tx_credit_max[i] = tx_credit[i];
         if (tx_credit[i] > BUFFER_CREDITS) begin
           report_error($sformatf("fab_tx_credit: fabric holds %0d credits for index %0d, more than the far end's buffer",

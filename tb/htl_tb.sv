@@ -292,6 +292,8 @@ module htl_tb;
         htl_link_end link;
         int used_cmd[3];
         int used_data[3];
+        used_cmd  = '{0, 0, 0};
+        used_data = '{0, 0, 0};
         link = far_end.link[l];
         if (link == null || !link.enabled) continue;
         for (int v = 0; v < 3; v++) begin
@@ -305,8 +307,9 @@ module htl_tb;
           end
           if (link.credit_cmd[v] + used_cmd[v] > BUFFER_CREDITS
               || link.credit_data[v] + used_data[v] > BUFFER_CREDITS) begin
-            report_error($sformatf("sublink %0d vc %0d: far end holds %0d/%0d credits with %0d/%0d entries occupied",
-                                   l, v, link.credit_cmd[v], link.credit_data[v], used_cmd[v], used_data[v]));
+            report_error($sformatf("sublink %0d vc %0d: far end holds %0d/%0d credits with %0d/%0d entries occupied (%0d delivered; far end %s)",
+                                   l, v, link.credit_cmd[v], link.credit_data[v], used_cmd[v], used_data[v],
+                                   scoreboard.rx_delivered_vc[3 * l + v], link.state_text()));
             check_credits = 0;
           end
         end
@@ -423,6 +426,10 @@ module htl_tb;
         report_error($sformatf("traffic not drained after %0d cycles: %0d to fab_rx, %0d to far end, %0d at fabric, %0d at far end",
                                limit, scoreboard.rx_pending(), scoreboard.tx_pending(), fabric.tx_waiting(),
                                far_end.link[0].new_queue.size() + far_end.link[1].new_queue.size()));
+        for (int l = 0; l < 2; l++) begin
+          if (far_end.link[l].enabled) $display("  far end %0d: %s", l, far_end.link[l].state_text());
+        end
+        $display("  fabric: %s, fab_tx_ready %b", fabric.state_text(), fab_tx_ready);
         return;
       end
     end

@@ -411,6 +411,8 @@ package htl_tb_pkg;
     bit        last_was_nop;
     bit        send_packets = 1;
     int        sent_packets;
+    int        sent_vc[3];
+    int        credits_received[3];
     int        replayed_packets;
 
     // receive coding
@@ -432,6 +434,9 @@ package htl_tb_pkg;
     bit [7:0]  rx_last_accepted;
     bit        first_nop;
     bit        corrupt_credit_nop;
+    bit        ack_reported;
+    bit        rx_item_busy;
+    bit [7:0]  rx_last_nop_ack;
     bit        corrupt_rx_packet;
     bit        hold_ack;
     bit        expect_window_fail;
@@ -457,6 +462,15 @@ package htl_tb_pkg;
         free_data[v] = BUFFER_CREDITS;
       end
       state = FS_QUIET;
+    endfunction
+
+    function string state_text();
+      return $sformatf("state %0d credits cmd %0d/%0d/%0d data %0d/%0d/%0d, since training sent %0d/%0d/%0d got %0d/%0d/%0d credits, to advertise %0d/%0d/%0d, free %0d/%0d/%0d, %0d queued, %0d outstanding",
+                       state, credit_cmd[0], credit_cmd[1], credit_cmd[2], credit_data[0], credit_data[1],
+                       credit_data[2], sent_vc[0], sent_vc[1], sent_vc[2], credits_received[0],
+                       credits_received[1], credits_received[2], advertise_cmd[0], advertise_cmd[1],
+                       advertise_cmd[2], free_cmd[0], free_cmd[1], free_cmd[2], new_queue.size(),
+                       retry_queue.size());
     endfunction
 
     function int lanes_per_group();
@@ -520,6 +534,9 @@ package htl_tb_pkg;
       if (next_width != 0) width = next_width;
       next_width    = 0;
       state         = FS_TRAIN;
+      sent_vc          = '{0, 0, 0};
+      ack_reported     = 0;
+      credits_received = '{0, 0, 0};
       word_count    = 0;
       marker_sent   = 0;
       tx_payload    = 0;
@@ -708,6 +725,7 @@ package htl_tb_pkg;
     endfunction
 
     function void take_credit(htl_packet packet);
+      sent_vc[packet.vc]++;
       credit_cmd[packet.vc]--;
       if (packet.dw.size() > cmd_dwords(packet.dw[0][5:0])) credit_data[packet.vc]--;
     endfunction
@@ -981,6 +999,12 @@ package htl_tb_pkg;
           return;
         end
         rx_need = packet_dwords(dword) + (retry ? 1 : 0);
+        if (cmd != CMD_NOP) begin
+          rx_item_busy = 1;
+        end else begin
+          rx_item_busy = dword[19:8] != 0 || (retry && dword[31:24] != rx_last_nop_ack);
+          rx_last_nop_ack = dword[31:24];
+        end
       end else begin
         int commands;
         commands = cmd_dwords(rx_packet[0][5:0]);
@@ -990,6 +1014,7 @@ package htl_tb_pkg;
         end
       end
       rx_packet.push_back({ctl, dword});
+      if (measure && rx_item_busy) rx_busy_bit_times += 32 / width;
       if (rx_packet.size() < rx_need) return;
 
       rx_complete();
@@ -1059,7 +1084,6 @@ package htl_tb_pkg;
         end
       end
       received_packets++;
-      if (measure) rx_busy_bit_times += rx_packet.size() * 32 / width;
       if (mirror) scoreboard.rx_got(sublink, vc, dws);
       else scoreboard.tx_got(sublink, dws);
       consume(vc, data_dwords > 0);
@@ -1104,9 +1128,6 @@ package htl_tb_pkg;
         return;
       end
       ack = nop[31:24];
-      if (measure && (nop[19:8] != 0 || (retry && ack != peer_ack))) begin
-        rx_busy_bit_times += (retry ? 2 : 1) * 32 / width;
-      end
       if (nop[23:20] != 0 || nop[7] != 0) begin
         report_error($sformatf("far end %s: nop %h has reserved bits set", name, nop));
       end
@@ -1115,6 +1136,7 @@ package htl_tb_pkg;
         report_error($sformatf("far end %s: nop %h carries an ack in non-retry mode", name, nop));
       end
       for (int v = 0; v < 3; v++) begin
+        credits_received[v] += int'(nop[8 + 4 * v +: 2]);
         credit_cmd[v]  += int'(nop[8 + 4 * v +: 2]);
         credit_data[v] += int'(nop[10 + 4 * v +: 2]);
       end
@@ -1127,6 +1149,8 @@ package htl_tb_pkg;
       bit [7:0] distance;
       distance = last_seq - ack;
       if (distance > retry_queue.size()) begin
+        if (ack_reported) return;
+        ack_reported = 1;
         report_error($sformatf("far end %s: ack %0d outside the outstanding range (last sent %0d, %0d outstanding)",
                                name, ack, last_seq, retry_queue.size()));
         return;

@@ -140,12 +140,12 @@ task automatic run_nonretry();
   random_traffic(0, 40);
   drain();
   for (int i = 0; i < 20; i++) far_send(0, random_cmd(), $urandom_range(0, 15), $urandom_range(0, 1));
-  core_wait(30);
-  far_end.link[0].corrupt_window = 1;
-  core_wait(20);
-  while (far_end.link[0].corrupt_window) core_wait(1);
+
+  // the last packets are on the link before the window that fails
+  while (far_end.link[0].new_queue.size() != 0) core_wait(1);
   far_end.link[0].send_packets = 0;
-  far_end.link[0].new_queue.delete();
+  far_end.link[0].corrupt_window = 1;
+  while (far_end.link[0].corrupt_window) core_wait(1);
   far_end.link[0].quiet_rx = 1;
   core_wait(400);
   drain();
