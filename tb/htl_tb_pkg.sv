@@ -978,7 +978,7 @@ package htl_tb_pkg;
       crc_failures++;
       rx_failed = 1;
       if (!quiet_rx) begin
-        report_error($sformatf("far end %s: %s", name, reason));
+        report_error($sformatf("far end %s: %s (payload bit-time %0d)", name, reason, rx_time));
       end
       if (retry) enter_discon(reason);
     endfunction
