@@ -248,15 +248,16 @@ width and returns to OFF when it loses lock at its sampled width. A frequency ch
 
 #. Sublink 0's controller sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` when
    it enters FREQ.
-#. Once every link is quiet and ``phy_sb_freq_ack`` is 0, it raises
-   ``phy_sb_freq_req``.
+#. Once every link has been quiet for 256 core cycles and
+   ``phy_sb_freq_ack`` is 0, it raises ``phy_sb_freq_req``.
 #. The PHY relocks and raises ``phy_sb_freq_ack``. It may stop
    ``phy_tx_clk`` meanwhile.
 #. The block lowers ``phy_sb_freq_req`` and the links enter TRAIN.
 
-If the acknowledge is not seen within 4096 core cycles, counted from entering
-FREQ and counted again from the request, the links enter TIMEOUT and the
-request is lowered.
+If the acknowledge is not seen within 4096 core cycles of the request, the
+links enter TIMEOUT and the request is lowered. If ``phy_sb_freq_ack`` is
+still high from an earlier change and stays high for 4096 cycles before the
+request, the links enter TIMEOUT as well.
 
 -------------------------------
 5  Register ring

@@ -383,10 +383,10 @@ accepted packet.
 
 The transmitter keeps every packet other than a NOP, with its CRC, in the
 retry buffer until an acknowledge covers it. An acknowledge is taken only from
-a NOP whose own CRC passed. At most 128 packets are outstanding (sent and not
-acknowledged), which is the most that an 8-bit number tells apart. The framer
-starts no new packet while 128 are outstanding or while the retry buffer lacks
-room for the packet.
+a NOP whose own CRC passed. At most 128 packets may be outstanding (sent and
+not acknowledged), which is the most that an 8-bit number tells apart, and
+the block itself keeps at most 127 outstanding. The framer starts no new
+packet while the retry buffer has fewer than 20 free beats.
 
 An ACK covers the packets from the oldest outstanding one up to the packet it
 names. An ACK that names a packet older than the oldest outstanding one, or
@@ -405,9 +405,13 @@ training. Every receive error after the marker starts a retry disconnect, in
 TRAIN as in ACTIVE, so that no NOP carrying credits can be lost without the
 credits being loaded again at the next training (section 4.9).
 
-After the reconnect the transmitter takes the ACK of the first good NOP that
-it receives after training. It replays from the retry buffer, in order, every
-packet after that ACK, and then continues with new packets. A replay reads
+After the reconnect the transmitter takes the first good ACK that it
+receives after entering TRAIN, the first that lies within the outstanding
+packets. It replays from the retry buffer, in order, every packet after that
+ACK, and then continues with new packets. If that ACK covers every
+outstanding packet, there is no replay. Replayed packets are sent once the
+link is ACTIVE and the far end's NOPs have returned credits for them. A first
+training empties the retry buffer and replays nothing. A replay reads
 each packet with its stored CRC, so it does not pass through the CRC
 generator. NOPs are never stored, and the framer inserts fresh NOPs during a
 replay, only between replayed packets. The rules below keep new packets out
@@ -461,9 +465,23 @@ Together with the disconnect on every receive error (section 4.8), this rule
 loses no credit to a corrupted NOP.
 
 Credits that the block has granted to the fabric on ``fab_tx_credit`` stay
-valid across a reconnect. The transmitter keeps them as reserved, and it makes
-new fabric grants only from far-end credits in excess of the reserved credits
-and of what the packets waiting for replay need.
+valid across a reconnect. The transmitter keeps them as reserved, one command
+and one data credit for every granted packet that the framer has not yet
+started, whatever the packet. It grants a fabric credit of a VC only while all
+of the following hold:
+
+* the link is ACTIVE, not disconnecting, and no replay is pending or active,
+  which covers the credits that the replayed packets need,
+* the VC's reserved credits are below both its far-end command and data
+  credits,
+* the sublink's ingress buffer has room for a largest packet (18 dwords) for
+  every granted packet that has not fully arrived, one more, and 12 dwords
+  besides, and
+* the VC has fewer than 3 granted packets that have not arrived, or fewer
+  than 1 if none of its packets has arrived for 63 cycles.
+
+At most one grant is made per sublink and cycle, round robin over the VCs.
+The last rule keeps idle VCs from holding the ingress room of a busy one.
 
 4.10  Ordering
 ==============
@@ -527,6 +545,7 @@ DISCONNECT          FREQ            a frequency change, once the DISCON NOPs and
 DISCONNECT          TRAIN           otherwise, at the same point
 FREQ                TRAIN           ``phy_sb_freq_ack`` is seen
 FREQ                TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycles
+                                    of the request
 ==================  ==============  ==============================================
 
 FATAL and TIMEOUT are left only through OFF, by clearing ENABLE. A PHY reset
@@ -563,11 +582,15 @@ sublinks. This block fixes that sublink 0's controller owns every frequency
 change, in ganged and in unganged mode. In unganged mode it first brings both
 sublinks into DISCONNECT, or straight into FREQ from TRAIN, and waits until
 both are quiet. It sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` when it
-enters FREQ and raises ``phy_sb_freq_req`` once the other sublink is quiet and
-``phy_sb_freq_ack`` is 0. When the synchronized ``phy_sb_freq_ack`` is seen it
+enters FREQ. It raises ``phy_sb_freq_req`` only after 256 cycles in FREQ in
+which every sublink was quiet, and while ``phy_sb_freq_ack`` is 0. The 256
+cycles let the last DISCON NOPs leave the transmit FIFOs before the PHY may
+stop the clock. When the synchronized ``phy_sb_freq_ack`` is seen it
 lowers the request, and both sublinks enter TRAIN at the new rate. If the
-acknowledge does not come, the request is lowered, ``phy_sb_freq_sel`` keeps
-the new code and both sublinks enter TIMEOUT. A sublink in OFF stays in OFF
+acknowledge does not come within 4096 cycles of the request, the request is
+lowered, ``phy_sb_freq_sel`` keeps the new code and both sublinks enter
+TIMEOUT. An acknowledge that stays high for 4096 cycles before the request
+also ends in TIMEOUT. A sublink in OFF stays in OFF
 until the change has ended, and then trains.
 
 The ``phy_sb_`` outputs are registered on ``core_clk`` with reset value 0,
@@ -584,6 +607,25 @@ sublink is an independent link of ``WIDTH0`` or ``WIDTH1`` lanes (at most 16)
 with its own training, CRC, sequence numbers, acknowledges, credits, buffers
 and link state. The retry buffer is split in halves, and the receive buffers
 of each sublink are its own.
+
+4.14  Transmit framing
+======================
+
+The transmitter starts a packet only when all of its dwords have arrived from
+the fabric, so every packet is sent without a gap, and no NOP is placed inside
+a packet. It starts at most one new packet in each beat, and a packet that
+starts after another has ended in the same beat does not end in that beat.
+Every other dword slot carries a NOP.
+
+The first NOP of a beat is the credit NOP. It carries in each field the
+smaller of 3 and the credits still to advertise, and it goes ahead of the
+next packet start whenever a credit is to be advertised or the ACK has changed
+since the last credit NOP. Credit NOPs are never sent in two consecutive
+cycles, and every other NOP carries no credits. In retry mode every NOP
+carries the ACK of the last accepted packet, and in non-retry mode ACK 0.
+Before the link is ACTIVE the transmitter sends NOPs only. While it
+disconnects it starts no packet, finishes the one in flight, and sets DISCON
+in every NOP until 8 have been sent, and then sends zeros.
 
 -------------------------------
 5  Units and pipeline
@@ -615,6 +657,8 @@ Module                  Count  Clock                 Function
 ``htl_retry``           2      core                  retry buffer, release on ACK, replay
 ``htl_tx_crc``          1      core                  window CRC insertion
 ``htl_tx_gearbox``      1      core                  beats onto 2 to 32 lanes
+``htl_tx_lane_ctrl``    1      core, ``phy_tx_clk``  common write and read control of the four
+                                                     transmit FIFOs
 ``htl_tx_lane``         4      core, ``phy_tx_clk``  transmit FIFO, training words, scrambler,
                                                      output registers
 ``htl_link_ctrl``       2      core                  link states, training, frequency change,
@@ -633,11 +677,18 @@ lanes 2, at 8 lanes 1, at 4 lanes 1 every 2 cycles and at 2 lanes 1 every 4.
 Packet starts and ends are found from CTL and the command length in the first
 CRC stage, which then has whole dwords at every width.
 
-The four transmit lanes read their FIFOs under one common read control in the
-``phy_tx_clk`` domain, fed by one synchronized write pointer per link. That
-control starts the training words, the scrambler and the first payload word
-on every byte lane of a link in the same ``phy_tx_clk`` cycle, so no byte
-lane can start one word late.
+Each transmit FIFO entry is one PHY word of a byte lane: 64 CAD bits, 8 CTL
+bits, the kind of word (zeros, PATTERN, MARKER or payload) and a lane mask.
+The four transmit lanes are written and read under one common control
+(``htl_tx_lane_ctrl``), which holds the one write pointer on the core side
+and the one read pointer on the ``phy_tx_clk`` side, each crossing once
+through a Gray-coded synchronizer. All four FIFOs are written and read at the
+same address in the same cycle, so no byte lane can start one word late. Both
+sublinks share the control, because both run on ``phy_tx_clk``. Each FIFO has
+16 entries. The core starts an entry while at most 9 are stored, so at most
+12 are ever stored, and the read side starts once 3 are visible. The scrambler
+is loaded with its seed by the MARKER word and advances 8 steps per payload
+word.
 
 5.2  Commit and presentation
 ============================
@@ -689,28 +740,37 @@ left. Queueing behind other packets, a missing fabric credit or
 5.4  Replay latency
 ===================
 
-The replay latency is measured on a 32-lane link. It runs from the deskew
-read of the first post-retraining word that carries the far end's
-acknowledge (the first NOP after MARKER) to the first replayed beat written
-into the transmit FIFOs. The limit is 16 cycles, and the plan below uses 13.
-The acknowledge is trusted only after the CRC of its NOP passes.
+The replay latency is measured on a 32-lane ganged link in retry mode. It
+runs from the cycle in which the deskew FIFO read delivers the first
+post-retraining word that carries the far end's acknowledge (the first NOP
+after its marker) to the cycle in which the first replayed beat is written
+into the transmit FIFOs, and it is the difference of the two cycle numbers.
+The acknowledge is trusted only after the CRC of its NOP passes. The limit is
+16 cycles, and the plan allows 13. The stages are listed below.
 
 =======  ===================================================================
 Cycle    Stage
 =======  ===================================================================
 0 to 4   as the receive path, through the CRC
-5        decode, acknowledged number to ``htl_retry``
-6        replay start address from the sequence table
-7        retry SRAM read
-8        retry SRAM output register
-9        replay select in the framer
-10       transmit gearbox
-11       station at the lane band
-12       transmit FIFO write
+5        decode passes the ACK to ``htl_retry``, start table read
+6        ACK register with the table entry, first retry SRAM read request
+7        retry SRAM output, appended to the replay window
+8        replay window, read by the beat planner
+9        plan register, placement
+10       placed beat, per-packet CRC fill (replayed dwords pass unchanged)
+11       frame register
+12       transmit gearbox half-word register
+13       window CRC register, written into the transmit FIFOs
 =======  ===================================================================
 
-The sequence table holds, for every outstanding sequence number, the retry
-buffer address of that packet's first beat, and is read in one cycle.
+The first replayed beat is therefore written 13 cycles after the
+acknowledge's word, as long as the link is ACTIVE and the far end has
+returned credits by cycle 8. A later link-up delays the replay by the
+difference. At narrower widths a beat leaves the transmit gearbox only every
+32 / W cycles, so the replay takes longer there, and the 16-cycle limit
+applies to 32 lanes only. The start table holds, for every outstanding
+sequence number, the retry buffer address and dword slot of that packet's
+first dword, and is read in one cycle.
 
 -------------------------------
 6  Memories
@@ -726,8 +786,8 @@ Function          Count  Macro                    Size (um)     Organisation
 retry data        8      ``fakeram_256x64``       16.72 x 42.0  4 banks of 2 macros, 1,024 beats of
                                                                 128 bits, banks 0 and 1 for sublink 0
                                                                 and 2 and 3 for sublink 1 when unganged
-retry sideband    4      ``fakeram7_256x32``      8.36 x 42.0   one 32-bit word per retry beat (start,
-                                                                end, sequence number, VC)
+retry sideband    4      ``fakeram7_256x32``      8.36 x 42.0   one 32-bit word per retry beat (CTL,
+                                                                first and last dwords, VC, count)
 receive data      12     ``fakeregfile_128x64``   8.36 x 33.6   one pair (128 entries of 128 bits) per
                                                                 VC per sublink
 receive commands  4      ``fakeregfile_128x64``   8.36 x 33.6   one pair per sublink, split statically
@@ -744,6 +804,31 @@ Macro                   Count  Area each (um2)  Area (um2)
 ``fakeregfile_128x64``  16     280.9            4,494.3
 total                   28                      11,516.7
 ======================  =====  ===============  ===============
+
+A retry beat holds 4 dwords of the dense stream of packets and their CRC
+dwords, never NOPs, packed across the framer's beats. Dwords 0 and 1 lie in
+the bank's low data macro and dwords 2 and 3 in its high one, and the
+sideband word of the beat is laid out as below.
+
+=========  =====================================================
+Bits       Field
+=========  =====================================================
+[3:0]      CTL of each dword
+[7:4]      dword is a packet's first dword
+[11:8]     dword is a packet's last dword, its CRC dword
+[15:12]    packet carries data, valid on a first dword
+[23:16]    VC of each dword, 2 bits each, valid on a first dword
+[26:24]    dwords in the beat, 1 to 4
+[31:27]    0
+=========  =====================================================
+
+A beat with fewer than 4 dwords is written only when the framer has no new
+packet dword to add, so a packet ends a partial beat at most. In unganged
+mode each sublink's retry unit owns its 2 banks, 512 beats. In ganged mode
+sublink 0's unit owns all 4 banks, 1,024 beats, and reaches the other unit's
+banks through it. The start table has 128 entries, indexed by the low 7 bits
+of the sequence number, which suffices because at most 127 packets are
+outstanding.
 
 The retry macros are single-port, and a new packet's write and a replay read
 never meet (section 4.8). Every macro reads in the cycle after its request.
