@@ -192,11 +192,19 @@ the VCs that may go, the block picks round robin.
 The fabric may start a packet on ``fab_tx_`` only for a sublink and VC for
 which it holds a credit that the block granted on ``fab_tx_credit``, and it
 uses one credit per packet. In ganged mode only the sublink 0 bits are used.
-Each bit that is 1 in a cycle grants one credit. The grants follow the far
-end's link credits, so the fabric offers only packets that the link can send,
-and a credit already granted stays valid across a retrain (section 4.9 of the
-specification). ``fab_tx_ready`` depends only on the space in the block's
-ingress buffer.
+Each bit that is 1 in a cycle grants one credit, and at most one bit per
+sublink is 1 in a cycle. The grants follow the far end's link credits, so the
+fabric offers only packets that the link can send. Grants are made only while
+the link is ACTIVE, not disconnecting and not replaying, and a credit already
+granted stays valid across a retrain (section 4.9 of the specification).
+
+``fab_tx_ready`` is a register, 1 while every ingress buffer in use (sublink
+0's alone in ganged mode) has room for 12 dwords, and 0 during a core reset
+and in the first cycle after it. Grants always leave that room, so a fabric
+that sends only granted packets never sees ``fab_tx_ready`` fall, and a
+blocked sublink never stops the other one. The block derives each dword's CTL
+from the packet's command, so the fabric must offer only commands of the
+specification's table, with lengths that agree with them.
 
 2.4  Timing
 ===========
@@ -416,9 +424,11 @@ Case                             Outcome
 receive buffer read and write    The buffer control never reads an entry in the cycle in
 at one entry                     which it is written. The macro would return the old
                                  contents.
-retry buffer write and replay    They never meet. The framer starts no new packet during a
-read                             replay, so the single-port macros see either writes of new
-                                 packets or replay reads.
+retry buffer write and replay    They never meet, because no new packet starts from the first
+read                             ACK after training until the replay has passed the replay
+                                 select, and the last partial beat is written when training
+                                 starts. If they did, the write would go first and the read
+                                 would wait a cycle.
 ring write and hardware update   The ring write wins for the fields it writes, and the
 of one register                  hardware update applies to the other fields.
 counter clear and counted event  The clear is applied first and the event counted after it,
@@ -427,10 +437,11 @@ fabric credit returned and used  Both take effect. The count rises by one and fa
 in one cycle
 far-end credit returned and      Both take effect. The credits of the NOP are added and the
 used in one cycle                packet's credits subtracted.
-acknowledge as a replay starts   The replay starts after the ACK of the first good NOP
-                                 received after training. Later acknowledges release
-                                 replayed packets as they are covered, and an acknowledge
-                                 in the same cycle as the replay start is the one used.
+acknowledge as a replay starts   Only the first good ACK after TRAIN entry sets the replay
+                                 start. Later acknowledges, one a cycle, only release
+                                 packets. A later ACK can cover only replayed packets that
+                                 have already been read, so a release never frees a beat
+                                 that the replay still needs.
 receive error and good packets   Packets before the failing one in the beat are accepted,
 in one beat                      and it and every packet after it are discarded.
 ===============================  =========================================================
@@ -449,7 +460,9 @@ Reset                         Ports
 ``core_rst_n``                ``fab_tx_ready``, ``fab_rx_valid`` and
                               ``fab_tx_credit`` are 0, and ``fab_rx_credit``
                               pulses are ignored. The transmit lanes send
-                              zeros and the ``phy_sb_`` outputs are 0. Ring
+                              zeros from at most 8 core cycles after
+                              ``core_rst_n`` falls, and the ``phy_sb_``
+                              outputs are 0. Ring
                               requests to this node get STATUS 1 and data 0.
                               The core leaves reset on the third ``core_clk``
                               edge after the port rises. From that cycle
