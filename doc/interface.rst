@@ -10,11 +10,11 @@ htl interface specification
 1  Ports
 -------------------------------
 
-The block ``htl`` has the ports below. Inputs and outputs on a clock are
-registered inside the block at that clock unless the table says otherwise.
-The reset value is the value of an output while the logic behind it is in
-reset and in the first cycle after. "Undefined" means that the output has no
-reset value and is qualified by the valid signal of its group.
+The block ``htl`` has the ports below. Every output except ``scan_out`` is
+driven straight from a register on its clock. The reset value is the value of
+an output while the logic behind it is in reset and in the first cycle after.
+"Undefined" means that the output has no reset value and is qualified by the
+valid signal of its group.
 
 1.1  Clocks, resets and test
 ============================
@@ -92,12 +92,12 @@ Port                    Dir    Width  Meaning                                   
 ``fab_rx_valid``        out    1      the beat is valid                                     0
 ``fab_rx_ready``        in     1      the fabric takes the beat
 ``fab_rx_data``         out    128    four dwords                                           undefined
-``fab_rx_dw_valid``     out    4      bit j: dword j carries packet content                 0
-``fab_rx_dw_start``     out    4      bit j: dword j is a packet's first dword              0
-``fab_rx_dw_end``       out    4      bit j: dword j is a packet's last dword               0
-``fab_rx_dw_vc``        out    8      bits [2j+1:2j]: VC of the packet that starts at       0
+``fab_rx_dw_valid``     out    4      bit j: dword j carries packet content                 undefined
+``fab_rx_dw_start``     out    4      bit j: dword j is a packet's first dword              undefined
+``fab_rx_dw_end``       out    4      bit j: dword j is a packet's last dword               undefined
+``fab_rx_dw_vc``        out    8      bits [2j+1:2j]: VC of the packet that starts at       undefined
                                       dword j, valid with ``fab_rx_dw_start[j]``
-``fab_rx_sublink``      out    1      sublink of every packet in the beat                   0
+``fab_rx_sublink``      out    1      sublink of every packet in the beat                   undefined
 ``fab_rx_credit``       in     6      bit 3s + v: the fabric returns one packet credit
                                       of sublink s and VC v
 ======================  =====  =====  ====================================================  =========
@@ -135,7 +135,7 @@ Port                    Dir    Width  Meaning                                   
 ``ring_in_valid``       in     1      ``ring_in_data`` holds a frame byte
 ``ring_in_data``        in     8      frame byte from the previous node
 ``ring_out_valid``      out    1      ``ring_out_data`` holds a frame byte                  0
-``ring_out_data``       out    8      frame byte to the next node                           undefined
+``ring_out_data``       out    8      frame byte to the next node                           0
 ======================  =====  =====  ====================================================  =========
 
 -------------------------------
