@@ -297,30 +297,30 @@ The node delays every byte, valid included, by exactly 8 ``ring_clk``
 cycles. A read or write request whose NODE equals ``ring_node_id`` becomes a
 response as it passes, and every other frame, responses included, passes
 unchanged. In the response the TYPE is 11 and the other header bits stay. The
-DATA is the read data for a read and stays unchanged for a write. The STATUS
-is given by the table below.
+DATA of a write stays unchanged in every case. The STATUS, and the DATA of a
+read, are given by the table below. A write of a read-only register (``ID``,
+``LINK_STATUS``) has no effect and gets STATUS 0.
 
-=========================================================  ======  ===========
+=========================================================  ======  ============
 Request                                                    STATUS  Read DATA
-=========================================================  ======  ===========
-read or write of a register in the map                     0       register
-write of a read-only register (``ID``, ``LINK_STATUS``)    0       (write)
+=========================================================  ======  ============
+read or write of a register in the map                     0       the register
 read or write of an address outside the map                1       0
 read or write while the core is in reset                   1       0
 read whose answer is not back when its DATA bytes leave    1       0
-=========================================================  ======  ===========
+=========================================================  ======  ============
 
 A frame is a request to this node when its TYPE is 01 or 10 and its NODE
 equals ``ring_node_id``. Header bits [5:4] are not checked. The node passes a
 read to the core one ``ring_clk`` cycle after the ADDR byte has entered and a
 write one cycle after byte 5 has entered, and it has one request at a time in
-the core. In normal
-operation the answer is back before the DATA bytes leave, so back-to-back
-frames to the node are all answered. A write takes effect in the core within
-8 ``ring_clk`` cycles after byte 5 has entered the node, and a write to a core
-in reset has no effect. A frame must not contain a cycle with valid 0. If one
-does, the node abandons the frame and takes the next valid byte as a header.
-The ring ports are timed with 2.0 ns of delay outside the block.
+the core. In normal operation the answer is back before the DATA bytes leave,
+so back-to-back frames to the node are all answered. A write takes effect in
+the core within 8 ``ring_clk`` cycles after byte 5 has entered the node, and a
+write to a core in reset has no effect. A frame must not contain a cycle with
+valid 0. If one does, the node abandons the frame and takes the next valid
+byte as a header. The ring ports are timed with 2.0 ns of delay outside the
+block.
 
 -------------------------------
 6  Registers
