@@ -722,10 +722,9 @@ Cycle    Stage
 3        CRC stage 1: framing, CRC terms for every dword
 4        CRC stage 2: the CRC register after every dword
 5        decode: CRC compare, cut at the first failure, commit, buffer write
-6        head readiness, VC choice and buffer read address
-7        SRAM output
-8        beat assembly from the SRAM outputs into the ``fab_rx_`` output
-         register
+6        VC choice, beat plan and buffer read address
+7        SRAM output, beat assembly into the ``fab_rx_`` output register
+8        ``fab_rx_`` output register
 =======  ===================================================================
 
 A packet therefore reaches ``fab_rx_`` 8 cycles after its last word when
