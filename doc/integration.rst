@@ -34,9 +34,10 @@ wires with its forwarded clock in the middle, so the PHY's wires reach the
 block without crossing. Signal pins are on M5, 24 nm wide and 480 nm deep, on
 the 48 nm M5 track grid. Each byte-lane group spans a share of the edge in
 proportion to the area of its lane unit, and the 21 sideband pins sit between
-TX1 and RX2 at a 0.96 um pitch. The pin coordinates are in the block's LEF. The PHY must deliver each receive byte lane with its
-own clock and keep the skew between the bit lanes of one byte lane under 8
-bit-times. Byte lanes may be skewed by up to 3 words against each other.
+TX1 and RX2 at a 0.96 um pitch. The pin coordinates are in the block's LEF.
+The PHY must deliver each receive byte lane with its own clock and keep the
+skew between the bit lanes of one byte lane under 8 bit-times. Byte lanes may
+be skewed by up to 3 words against each other.
 
 Receive inputs are timed against ``phy_rx_clk{k}`` at the pin and transmit
 outputs against ``phy_tx_clk`` at the pin, each with 500 ps outside the block.
@@ -57,13 +58,16 @@ forwarding they cannot shift.
 The north edge holds, from west to east, the ring pins in the first 8% of
 its length, the ``fab_rx_`` pins, ``core_clk`` and ``core_rst_n`` within
 4 um of the centre, the ``fab_tx_`` pins, and the scan and test pins in the
-last 10%. ``core_clk`` enters at the centre of the north edge. The block's tree reaches
-every flop and SRAM clock pin within 380 ps, with at most 60 ps of skew at
-every corner. The fabric builds its own tree to 380 ps, and the ``fab_``
-ports are synchronous with it. The block's ``fab_`` port registers are
-clocked between 340 and 380 ps after the root, so every stream input has at
-least 285 ps of the cycle outside the block and every output is valid 285 ps
-before the capturing edge.
+last 10%.
+
+``core_clk`` enters at the centre of the north edge. The block's tree
+reaches every flop and SRAM clock pin within 380 ps, with at most 60 ps of
+skew at every corner. The fabric builds its own tree to 380 ps, and the
+``fab_`` ports are synchronous with it. Each ``fab_`` port has 285 ps of the
+cycle outside the block, input and output, counted from the mean clock
+arrival at the block's port registers. Those registers are clocked between
+340 and 380 ps after the root, so no port loses more than 40 ps against the
+fabric's registers.
 
 The figures below are to be measured. Each comes from the run named beside
 it.
@@ -79,8 +83,9 @@ replay latency                         at most 16 cycles   to be measured (susta
 =====================================  ==================  ===============================
 
 The receive latency is counted from the deskew FIFO read of a packet's last
-word to its first beat valid at ``fab_rx_``, and the replay latency as the
-specification, section 5.4, states.
+word on the link, its CRC dword in retry mode, to its first beat valid at
+``fab_rx_``, and the replay latency as the specification, section 5.4,
+states.
 
 -------------------------------
 4  Register ring
@@ -131,7 +136,7 @@ the sign-off run.
 7  Hand-off views
 -------------------------------
 
-The Makefile builds the views below from a clean checkout.
+The hand-off consists of the views below, built from a clean checkout.
 
 ==================  ==============================================================
 View                Content
