@@ -1116,9 +1116,13 @@ Ports                              Budget
 =================================  ==========================================
 
 The setup uncertainty is 21 ps and the hold uncertainty 8 ps on the core
-clock, and hold also closes at the fast corner. Every crossing keeps a bound
-with a maximum delay that ignores clock latency (at most the faster clock's
-period) and a false path for hold. There are no clock groups, and every
+clock (43 ps and 8 ps on the PHY clocks, 120 ps and 8 ps on the ring clock),
+and hold also closes at the fast corner. Cell and net delays are derated by
+5% each way for on-chip variation, and the SRAMs by 10%, because their
+timing views are typical only. Every crossing keeps a bound with a maximum
+delay that ignores clock latency, 709 ps (the faster clock's period), and a
+false path for hold. The same bound holds the resets, the lock and
+acknowledge inputs and the ``phy_sb_`` outputs, which are levels. There are no clock groups, and every
 exception carries a comment that gives its reason. The sign-off modes set the
 test inputs by case analysis. The flow's SDC leaves them free, so that shift
 paths behind clock gates get hold repair.
