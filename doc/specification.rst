@@ -988,7 +988,8 @@ receive buffers to           about 150       up to 150    SRAM output, ``fab_rx_
 framer to retry macros       160             up to 50     framer, SRAM input
 retry macros to framer       160             up to 50     SRAM output, replay select
 acknowledge to retry         9 per sublink   up to 60     decode, sequence table
-transmit gearbox to lanes    4 x 36          up to 120    gearbox, lane band station
+transmit gearbox to lanes    4 x 36          up to 120    window CRC register, transmit
+                                                          FIFO write
 ===========================  ==============  ===========  ================================
 
 No bus runs more than 150 um between two registers, so the stations of the
