@@ -28,8 +28,10 @@ RTL_FILES   ?= $(filter-out rtl/macros/%,$(shell $(PYTHON) -c "import json; prin
 # Synthesis
 # ============================================================================
 
+# The netlist is named by its absolute path, as the flow's include names it,
+# so that a layout stage rebuilds it when the RTL has changed.
 SYNTH_DIR     := $(BUILD)/$(TOP)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/htl.v
+SYNTH_NETLIST := $(abspath $(SYNTH_DIR)/htl.v)
 SYNTH_SDC     ?= constraints/$(TOP)_func.sdc
 
 .PHONY: synth equiv
