@@ -79,13 +79,18 @@ def read_lef_sizes(paths):
     return sizes, pins
 
 
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+
+
 def read_instances(netlist):
-    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);",
+                         re.M | re.S)
     keywords = {"module", "input", "output", "inout", "wire", "assign", "reg"}
     text = Path(netlist).read_text()
-    for master, name in pattern.findall(text):
+    for master, name, body in pattern.findall(text):
         if master not in keywords:
-            yield master, name.lstrip("\\")
+            pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+            yield master, name.lstrip("\\"), pins
 
 
 def scan_master(master):
@@ -99,24 +104,47 @@ def unit_of(name):
     return name.split(".")[0].split("/")[0]
 
 
+def attribute(cells, sizes):
+    # Synthesis keeps unit names on registers and macros only. Each other
+    # cell joins the unit of the nearest register or macro that it feeds.
+    driver = {}
+    for index, (master, name, pins) in enumerate(cells):
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                driver[net] = index
+    unit = [None] * len(cells)
+    queue = []
+    for index, (master, name, pins) in enumerate(cells):
+        if name.startswith("u_") and (master.startswith(("DFF", "SDF", "ICG"))
+                                      or sizes[master][2] == "BLOCK"):
+            unit[index] = unit_of(name)
+            queue.append(index)
+    for index in queue:
+        for pin, net in cells[index][2].items():
+            if pin in OUTPUT_PINS:
+                continue
+            source = driver.get(net)
+            if source is not None and unit[source] is None:
+                unit[source] = unit[index]
+                queue.append(source)
+    return unit
+
+
 def tally(netlist, sizes):
     areas = {"lane": 0.0, "south": 0.0, "middle": 0.0, "north": 0.0}
     lanes = {}
     cells = macros = 0.0
-    macro_list = []
-    for master, name in read_instances(netlist):
-        if master not in sizes:
-            continue
+    netlist_cells = [cell for cell in read_instances(netlist) if cell[0] in sizes]
+    units = attribute(netlist_cells, sizes)
+    for (master, name, _), unit in zip(netlist_cells, units):
         width, height, kind = sizes[master]
         if kind == "BLOCK":
             macros += width * height
-            macro_list.append((master, name))
             continue
-        scanned = scan_master(master)
-        width, height, _ = sizes.get(scanned, sizes[master])
+        width, height, _ = sizes.get(scan_master(master), sizes[master])
         area = width * height
         cells += area
-        unit = unit_of(name)
+        unit = unit or "top"
         if unit.startswith(LANE_UNITS):
             areas["lane"] += area
             lanes[unit] = lanes.get(unit, 0.0) + area
@@ -126,7 +154,7 @@ def tally(netlist, sizes):
             areas["middle"] += area
         else:
             areas["north"] += area
-    return cells, macros, areas, lanes, macro_list
+    return cells, macros, areas, lanes
 
 
 # ============================================================================
@@ -220,10 +248,12 @@ def spread(names, x_start, x_end):
 
 
 def south_pins(die_width, lanes):
+    # A lane that the netlist lacks gets the mean area of those it has.
+    mean = sum(lanes.values()) / len(lanes) if lanes else 1.0
     groups = []
     for lane in range(4):
-        groups.append((f"RX{lane}", rx_group(lane), lanes.get(f"u_rx_lane{lane}", 1.0)))
-        groups.append((f"TX{lane}", tx_group(lane), lanes.get(f"u_tx_lane{lane}", 1.0)))
+        groups.append((f"RX{lane}", rx_group(lane), lanes.get(f"u_rx_lane{lane}", mean)))
+        groups.append((f"TX{lane}", tx_group(lane), lanes.get(f"u_tx_lane{lane}", mean)))
     order = ["RX0", "TX0", "RX1", "TX1", "SB", "RX2", "TX2", "RX3", "TX3"]
     named = {group[0]: group for group in groups}
     sideband_span = len(SIDEBAND) * SOUTH_SB_PITCH
@@ -307,7 +337,7 @@ def main():
 
     # Cell area, with every flop as the scan flop it becomes
     if args.netlist:
-        cells, macros, areas, lanes, macro_list = tally(args.netlist, sizes)
+        cells, macros, areas, lanes = tally(args.netlist, sizes)
         if areas["lane"] == 0.0:
             sys.exit("floorplan.py: no u_rx_lane or u_tx_lane cells in the netlist")
         core_width, core_height, taps = outline(cells, macros)
@@ -379,6 +409,9 @@ def main():
         if label == "SB":
             continue
         unit = ("u_rx_lane" if label.startswith("RX") else "u_tx_lane") + label[2]
+        if unit not in lanes:
+            print(f"no cells of {unit}: its slice of the lane band has no region")
+            continue
         regions.append((unit, snap(max(left, x0), SITE_WIDTH), y0,
                         snap(min(right, x1), SITE_WIDTH), round(y0 + lane_band, 4)))
 

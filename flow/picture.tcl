@@ -25,7 +25,7 @@ proc htl_picture {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Detailed view" visible true
   if {[info exists ::env(HTL_PICTURE_AREA)]} {
     save_image -area $::env(HTL_PICTURE_AREA) -width 1200 $::env(HTL_PICTURE)
   } else {

@@ -295,3 +295,160 @@ dict for {number chain} $chains {
   puts [format "Chain %2d: %5d flops on %s" $number [llength $chain] \
     [dict get $chain_clock $number]]
 }
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# scan_en reaches every scan flop and clock gate. It gets a tree of its own:
+# the sinks are split into quadrants at their medians until a leaf buffer
+# drives at most 32 pins, and each buffer above drives up to four. Buffers
+# and inverters that synthesis or placement put on the net are taken out
+# first.
+
+set flavour [lindex [split $::env(TAP_CELL_NAME) _] end]
+set leaf_master   [$db findMaster BUFx4_ASAP7_75t_$flavour]
+set branch_master [$db findMaster BUFx8_ASAP7_75t_$flavour]
+set leaf_size 32
+
+# Walks the net through buffers and inverters; each sink comes with the
+# count of inversions above it, modulo two.
+proc htl_enable_sinks {net} {
+  set sinks {}
+  set repeaters {}
+  set pending [list $net 0]
+  while {[llength $pending] > 0} {
+    lassign $pending current parity
+    set pending [lrange $pending 2 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        lappend repeaters $inst
+        set below [expr {[string match *INV* $master] ? 1 - $parity : $parity}]
+        lappend pending [[$inst findITerm Y] getNet] $below
+      } else {
+        lappend sinks [list $iterm $parity]
+      }
+    }
+  }
+  return [list $sinks $repeaters]
+}
+
+proc htl_centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Cuts items into parts of equal count: quadrants at the medians, or for two
+# or three parts, slices along the wider side.
+proc htl_split {items parts} {
+  if {$parts == 4} {
+    set by_x [lsort -integer -index 0 $items]
+    set half [expr {[llength $by_x] / 2}]
+    set result {}
+    foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
+      lappend result {*}[htl_split $side 2]
+    }
+    return $result
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index $wide $items]
+  set count [llength $sorted]
+  set result {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last  [expr {($part + 1) * $count / $parts - 1}]
+    if {$last >= $first} {
+      lappend result [lrange $sorted $first $last]
+    }
+  }
+  return $result
+}
+
+# Each item is {x y iterm}; returns the input pin of the buffer that drives
+# them, with its place.
+proc htl_enable_branch {block items leaf_master branch_master leaf_size} {
+  global htl_enable_count
+  set count [llength $items]
+  if {$count <= $leaf_size} {
+    set master $leaf_master
+    set loads $items
+  } else {
+    set parts [expr {min(4, int(ceil(double($count) / $leaf_size)))}]
+    set loads [lmap part [htl_split $items $parts] {
+      htl_enable_branch $block $part $leaf_master $branch_master $leaf_size
+    }]
+    set master $branch_master
+  }
+  incr htl_enable_count
+  set buffer [odb::dbInst_create $block $master "scan_enable_buffer_$htl_enable_count"]
+  set net [odb::dbNet_create $block "scan_enable_net_$htl_enable_count"]
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    [lindex $load 2] connect $net
+  }
+  lassign [htl_centre $loads] x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return [list [expr {int($x)}] [expr {int($y)}] [$buffer findITerm A]]
+}
+
+set enable_port [$block findBTerm scan_en]
+set enable_net  [$enable_port getNet]
+lassign [htl_enable_sinks $enable_net] sinks old_repeaters
+foreach repeater $old_repeaters {
+  set output [[$repeater findITerm Y] getNet]
+  odb::dbInst_destroy $repeater
+  if {$output ne "NULL" && $output ne $enable_net} {
+    odb::dbNet_destroy $output
+  }
+}
+set items {0 {} 1 {}}
+foreach sink $sinks {
+  lassign $sink iterm parity
+  $iterm disconnect
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  dict lappend items $parity [list $x $y $iterm]
+}
+
+# Sinks that saw scan_en inverted keep that through one inverter at the
+# root of their own tree.
+set ::htl_enable_count 0
+foreach parity {0 1} {
+  set group [dict get $items $parity]
+  if {[llength $group] == 0} {
+    continue
+  }
+  set root [htl_enable_branch $block $group $leaf_master $branch_master $leaf_size]
+  if {$parity == 0} {
+    [lindex $root 2] connect $enable_net
+  } else {
+    set inverter [odb::dbInst_create $block [$db findMaster INVx4_ASAP7_75t_$flavour] \
+      scan_enable_inverter]
+    set inverted [odb::dbNet_create $block scan_enable_inverted]
+    [$inverter findITerm A] connect $enable_net
+    [$inverter findITerm Y] connect $inverted
+    [lindex $root 2] connect $inverted
+    $inverter setLocation [lindex $root 0] [lindex $root 1]
+    $inverter setPlacementStatus PLACED
+  }
+}
+puts "scan_en: [llength $sinks] pins under $::htl_enable_count buffers,\
+  [llength $old_repeaters] earlier buffers and inverters removed,\
+  [llength [dict get $items 1]] pins inverted"
