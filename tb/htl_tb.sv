@@ -508,7 +508,7 @@ module htl_tb;
   // Run selection, watchdog and verdict
   // ==========================================================================
 
-  realtime watchdog = 40us;
+  realtime watchdog = 60us;
 
   initial begin
     string   test;

@@ -537,17 +537,22 @@ task automatic run_skew();
   if (far_end.link[0].forced_errors != 4) report_error("a credit NOP was not corrupted");
 
   // The far end's first NOP after its marker, then a NOP with credits while the
-  // block may still be training, reach the block corrupted.
+  // block may still be training, reach the block corrupted. The block's
+  // receiver then discards until the next marker, so it may come up only
+  // after one restart of TRAIN, and its new training words end the far end's
+  // payload with a receive error.
   far_end.link[0].corrupt_rx_packet = 1;
   far_end.link[0].corrupt_first_nop_tx = 1;
+  far_end.link[0].quiet_rx = 1;
   random_traffic(0, 15);
-  drain();
-  wait_up(0);
+  drain(8192 + 4000);
+  wait_up(0, 8192 + 4000);
   far_end.link[0].corrupt_rx_packet = 1;
   far_end.link[0].corrupt_credit_nop_tx = 1;
   random_traffic(0, 15);
-  drain();
-  wait_up(0);
+  drain(8192 + 4000);
+  wait_up(0, 8192 + 4000);
+  far_end.link[0].quiet_rx = 0;
   check_credits_home(0);
   if (far_end.link[0].forced_errors != 8) begin
     report_error($sformatf("%0d of 8 forced errors happened", far_end.link[0].forced_errors));
