@@ -347,8 +347,9 @@ Address  Register         Access                      Reset
 controller samples ``WIDTH1`` when it enters TRAIN. Both sublinks run in the
 mode that sublink 0 sampled, so a change of ``RETRY`` reaches sublink 1 only
 when sublink 0 next enters TRAIN. A width code above the link's widest
-(32 lanes ganged, 16 for a sublink) is taken as the widest. ``GANGED`` must
-be changed only while ``ENABLE`` is 0. The fields are below.
+(32 lanes ganged, 16 for a sublink) is taken as the widest. ``GANGED`` and
+``RETRY`` must be changed only while ``ENABLE`` is 0, because the retry
+buffer's layout depends on them. The fields are below.
 
 =======  ==========  ======================================================
 Bits     Field       Meaning
@@ -421,9 +422,10 @@ address or resource in one cycle, or states that their order is free.
 ===============================  =========================================================
 Case                             Outcome
 ===============================  =========================================================
-receive buffer read and write    The buffer control never reads an entry in the cycle in
-at one entry                     which it is written. The macro would return the old
-                                 contents.
+receive buffer read and write    The macro returns the old contents. The buffer control may
+at one entry                     read an entry in the cycle in which it is written, but it
+                                 uses no dword read that way, so the packets at ``fab_rx_``
+                                 are the same whatever the order.
 retry buffer write and replay    They never meet, because no new packet starts from the first
 read                             ACK after training until the replay has passed the replay
                                  select, and the last partial beat is written when training
@@ -433,10 +435,13 @@ ring write and hardware update   The ring write wins for the fields it writes, a
 of one register                  hardware update applies to the other fields.
 counter clear and counted event  The clear is applied first and the event counted after it,
 in one cycle                     so the counter reads 1.
-fabric credit returned and used  Both take effect. The count rises by one and falls by one.
-in one cycle
-far-end credit returned and      Both take effect. The credits of the NOP are added and the
-used in one cycle                packet's credits subtracted.
+fabric credit returned and used  Both take effect, and the count rises by one and falls by
+in one cycle                     one. A credit returned in a cycle can be used from the next
+                                 cycle on.
+far-end credit returned and      Both take effect. The packet is checked against the credits
+used in one cycle                as they stood before the NOP's, the NOP's credits are added
+                                 and the packet's subtracted. A returned credit can be used
+                                 from the next cycle on.
 acknowledge as a replay starts   Only the first good ACK after TRAIN entry sets the replay
                                  start. Later acknowledges, one a cycle, only release
                                  packets. A later ACK can cover only replayed packets that

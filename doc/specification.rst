@@ -389,8 +389,9 @@ the block itself keeps at most 127 outstanding. The framer starts no new
 packet while the retry buffer has fewer than 20 free beats.
 
 An ACK covers the packets from the oldest outstanding one up to the packet it
-names. An ACK that names a packet older than the oldest outstanding one, or
-one that has not been sent, releases nothing.
+names. An ACK outside that range, older than the last ACK taken or naming a
+packet not yet sent, releases nothing and is read as the last ACK taken. A
+correct far end never sends one.
 
 4.8  Retry
 ==========
@@ -406,9 +407,9 @@ TRAIN as in ACTIVE, so that no NOP carrying credits can be lost without the
 credits being loaded again at the next training (section 4.9).
 
 After the reconnect the transmitter takes the first good ACK that it
-receives after entering TRAIN, the first that lies within the outstanding
-packets. It replays from the retry buffer, in order, every packet after that
-ACK, and then continues with new packets. If that ACK covers every
+receives after entering TRAIN, read as in section 4.7. It replays from the
+retry buffer, in order, every packet after that ACK, and then continues with
+new packets. If that ACK covers every
 outstanding packet, there is no replay. Replayed packets are sent once the
 link is ACTIVE and the far end's NOPs have returned credits for them. A first
 training empties the retry buffer and replays nothing. A replay reads
@@ -833,8 +834,9 @@ The retry macros are single-port, and a new packet's write and a replay read
 never meet (section 4.8). Every macro reads in the cycle after its request.
 The receive macros have a write port and a read port, both on ``core_clk``.
 A read of an address in the cycle in which that address is written returns
-the old contents. The receive control never reads an entry before its write
-has taken effect, so this outcome is not used. The receive write masks are
+the old contents. A receive read can meet a write of the same entry, but no
+dword read that way is used. A packet starts only when its data is already in
+the memory, and a command row is read only a cycle after its write. The receive write masks are
 tied to all ones, and the contents of every macro are unknown after reset.
 
 Each VC of a sublink stores its data dwords densely, packet after packet, in
