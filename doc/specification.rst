@@ -402,9 +402,16 @@ failing packet and every later packet, including later packets in the same
 beat. It stops accepting, leaves its acknowledge count where it is, and has
 link control start a retry disconnect (section 4.11). The receiver discards
 everything from then until the first payload after the marker of the next
-training. Every receive error after the marker starts a retry disconnect, in
-TRAIN as in ACTIVE, so that no NOP carrying credits can be lost without the
-credits being loaded again at the next training (section 4.9).
+training.
+
+A receive error in TRAIN starts no disconnect. The receiver discards until
+the next marker, so the link can come up only after the 8192-cycle restart of
+TRAIN, and that restart loads the credits again (section 4.9). A NOP lost in
+TRAIN, with or without credits, therefore costs one restart and no credit.
+The message model found that without such a reload a credit NOP lost in
+TRAIN leaves its channel without credits for good (protocol models,
+counterexample C7). It leaves the restart out, so it checks this rule only in
+the form of a disconnect.
 
 After the reconnect the transmitter takes the first good ACK that it
 receives after entering TRAIN, read as in section 4.7. It replays from the
@@ -458,12 +465,13 @@ This block fixes the credit state at every connect and reconnect. When a link
 enters TRAIN, its transmitter sets its counters of far-end credits to 0, and
 its receiver sets its counts of credits to advertise to the free space of its
 buffers at that moment (the credits not held by committed packets). After its
-MARKER the transmitter sends a NOP before any packet, and the first NOP after
-the MARKER starts advertising the reloaded credits. The block adds the credit
-fields of every good NOP that it receives after the far end's marker.
-Replayed packets consume the new far-end credits exactly as new packets do.
-Together with the disconnect on every receive error (section 4.8), this rule
-loses no credit to a corrupted NOP.
+MARKER the transmitter sends NOPs only, with no credits, until the link is
+ACTIVE, and from then on its credit NOPs advertise the reloaded credits. The
+block adds the credit fields of every good NOP that it receives after it
+entered TRAIN. Replayed packets consume the new far-end credits exactly as
+new packets do. With the reload at every TRAIN entry, the disconnect on every
+receive error in ACTIVE and the restart after an error in TRAIN
+(section 4.8), no credit is lost to a corrupted NOP.
 
 Credits that the block has granted to the fabric on ``fab_tx_credit`` stay
 valid across a reconnect. The transmitter keeps them as reserved, one command
@@ -533,8 +541,6 @@ TRAIN, ACTIVE,      OFF             the link's PHY lanes are not all locked
 DISCONNECT
 OFF                 TRAIN           the link's PHY lanes are locked
 TRAIN               FREQ            a frequency change
-TRAIN               DISCONNECT      after the far end's marker, a receive error
-                                    (retry mode) or a good NOP with DISCON 1
 TRAIN               ACTIVE          the receiver has had 4 consecutive good NOPs
                                     and the transmitter has sent its MARKER
 TRAIN               TRAIN           not ACTIVE within 8192 core cycles (restart)
@@ -551,7 +557,8 @@ FREQ                TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycl
 
 FATAL and TIMEOUT are left only through OFF, by clearing ENABLE. A PHY reset
 acts like a cleared ENABLE, except that the link remembers that it has been
-ACTIVE. A restart after 8192 cycles samples ``LINK_CTRL`` again. Events in
+ACTIVE. In TRAIN a receive error in retry mode sets the count of good NOPs
+back to 0, and a restart after 8192 cycles samples ``LINK_CTRL`` again. Events in
 OFF, FREQ, FATAL and TIMEOUT are ignored.
 
 In non-retry mode a framing error or an unknown command does not disconnect
@@ -619,14 +626,14 @@ starts after another has ended in the same beat does not end in that beat.
 Every other dword slot carries a NOP.
 
 The first NOP of a beat is the credit NOP. It carries in each field the
-smaller of 3 and the credits still to advertise, and it goes ahead of the
-next packet start whenever a credit is to be advertised or the ACK has changed
+smaller of 3 and the credits still to advertise, and it goes ahead of the next
+packet start whenever a credit is to be advertised or the ACK has changed
 since the last credit NOP. Credit NOPs are never sent in two consecutive
 cycles, and every other NOP carries no credits. In retry mode every NOP
 carries the ACK of the last accepted packet, and in non-retry mode ACK 0.
-Before the link is ACTIVE the transmitter sends NOPs only. While it
-disconnects it starts no packet, finishes the one in flight, and sets DISCON
-in every NOP until 8 have been sent, and then sends zeros.
+Before the link is ACTIVE the transmitter sends NOPs only, with no credits.
+While it disconnects it starts no packet, finishes the one in flight, and sets
+DISCON in every NOP until 8 have been sent, and then sends zeros.
 
 -------------------------------
 5  Units and pipeline
