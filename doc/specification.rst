@@ -558,23 +558,24 @@ FREQ                TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycl
 FATAL and TIMEOUT are left only through OFF, by clearing ENABLE. A PHY reset
 acts like a cleared ENABLE, except that the link remembers that it has been
 ACTIVE. In TRAIN a receive error in retry mode sets the count of good NOPs
-back to 0, and a restart after 8192 cycles samples ``LINK_CTRL`` again. Events in
-OFF, FREQ, FATAL and TIMEOUT are ignored.
+back to 0, and a restart after 8192 cycles samples ``LINK_CTRL`` again. Events
+in OFF, FREQ, FATAL and TIMEOUT are ignored.
 
 In non-retry mode a framing error or an unknown command does not disconnect
 the link. It is counted in ``CRC_ERRORS``, and the receiver discards that
 packet and everything after it until the next training, which software starts
 with ``LINK_CMD.RETRAIN``. A failing window leaves the credits of the packets
 that it covered held, and they stay held after FATAL is left through OFF,
-until a core reset. In ganged mode sublink 1's controller stays in OFF, and
-it leaves OFF only while ``GANGED`` is 0 both in ``LINK_CTRL`` and in the
-value that sublink 0 sampled, and no frequency change is in progress.
+until a core reset.
 
 A good NOP is a NOP whose CRC passed in retry mode, or any NOP in non-retry
 mode. Sublink 0's controller samples ``LINK_CTRL.GANGED``, ``RETRY`` and
 ``WIDTH0`` when it enters TRAIN, and sublink 1's controller samples
 ``WIDTH1``. Both sublinks run in the retry mode that sublink 0 sampled. The
-sampled values hold until the next TRAIN entry.
+sampled values hold until the next TRAIN entry. In ganged mode sublink 1's
+controller stays in OFF. It leaves OFF only while ``GANGED`` is 0 both in
+``LINK_CTRL`` and in the value that sublink 0 sampled, and no frequency
+change is in progress.
 
 Every training after the link has once been ACTIVE is a reconnect, whatever
 its cause (retry, retrain, frequency change, loss of lock or a PHY reset).
@@ -585,21 +586,20 @@ Clearing ENABLE ends this, and the next training is a first training.
 ====================================================
 
 A frequency change is requested by writing ``LINK_CMD.FREQ_CHANGE``. The PHY
-may stop ``phy_tx_clk`` while it relocks, and that clock serves both
-sublinks. This block fixes that sublink 0's controller owns every frequency
-change, in ganged and in unganged mode. In unganged mode it first brings both
-sublinks into DISCONNECT, or straight into FREQ from TRAIN, and waits until
-both are quiet. It sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` when it
-enters FREQ. It raises ``phy_sb_freq_req`` only after 256 cycles in FREQ in
-which every sublink was quiet, and while ``phy_sb_freq_ack`` is 0. The 256
-cycles let the last DISCON NOPs leave the transmit FIFOs before the PHY may
-stop the clock. When the synchronized ``phy_sb_freq_ack`` is seen it
-lowers the request, and both sublinks enter TRAIN at the new rate. If the
-acknowledge does not come within 4096 cycles of the request, the request is
-lowered, ``phy_sb_freq_sel`` keeps the new code and both sublinks enter
-TIMEOUT. An acknowledge that stays high for 4096 cycles before the request
-also ends in TIMEOUT. A sublink in OFF stays in OFF
-until the change has ended, and then trains.
+may stop ``phy_tx_clk`` while it relocks, and that clock serves both sublinks.
+This block fixes that sublink 0's controller owns every frequency change, in
+ganged and in unganged mode. In unganged mode it first brings both sublinks
+into DISCONNECT, or straight into FREQ from TRAIN, and waits until both are
+quiet. It sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` when it enters FREQ.
+It raises ``phy_sb_freq_req`` only after 256 cycles in FREQ in which every
+sublink was quiet, and while ``phy_sb_freq_ack`` is 0. The 256 cycles let the
+last DISCON NOPs leave the transmit FIFOs before the PHY may stop the clock.
+When the synchronized ``phy_sb_freq_ack`` is seen it lowers the request, and
+both sublinks enter TRAIN at the new rate. If the acknowledge does not come
+within 4096 cycles of the request, the request is lowered, ``phy_sb_freq_sel``
+keeps the new code and both sublinks enter TIMEOUT. An acknowledge that stays
+high for 4096 cycles before the request also ends in TIMEOUT. A sublink in OFF
+stays in OFF until the change has ended, and then trains.
 
 The ``phy_sb_`` outputs are registered on ``core_clk`` with reset value 0,
 because ``phy_tx_clk`` may stop. They are levels, and the PHY synchronizes
@@ -839,12 +839,13 @@ outstanding.
 
 The retry macros are single-port, and a new packet's write and a replay read
 never meet (section 4.8). Every macro reads in the cycle after its request.
-The receive macros have a write port and a read port, both on ``core_clk``.
-A read of an address in the cycle in which that address is written returns
-the old contents. A receive read can meet a write of the same entry, but no
-dword read that way is used. A packet starts only when its data is already in
-the memory, and a command row is read only a cycle after its write. The receive write masks are
-tied to all ones, and the contents of every macro are unknown after reset.
+The receive macros have a write port and a read port, both on ``core_clk``. A
+read of an address in the cycle in which that address is written returns the
+old contents. A receive read can meet a write of the same entry, but no dword
+read that way is used. A packet starts only when its data is already in the
+memory, and a command row is read only a cycle after its write. The receive
+write masks are tied to all ones, and the contents of every macro are unknown
+after reset.
 
 Each VC of a sublink stores its data dwords densely, packet after packet, in
 its own macro pair of 128 entries of 4 dwords, and command dwords are not
