@@ -650,9 +650,10 @@ Module                  Count  Clock                 Function
 ``htl_rx_lane``         4      ``phy_rx_clk{k}``,    capture, bit alignment, pattern detection,
                                core                  descrambling, deskew FIFO
 ``htl_rx_deskew``       1      core                  byte-lane alignment, common read enable
-``htl_rx_gearbox``      1      core                  2 to 32 lanes into beats, packet ends,
-                                                     partial beats
-``htl_rx_crc``          1      core                  four window checkers, two per-packet checkers
+``htl_rx_gearbox``      1      core                  2 to 32 lanes into dword slots, window
+                                                     CRC bits per byte lane
+``htl_rx_crc``          1      core                  framing, per-packet CRC of every packet end
+                                                     in a beat, four window checkers
 ``htl_rx_decode``       2      core                  framing, VC sort, NOP fields, sequence count
 ``htl_rx_buffer``       2      core                  command and data buffers, ordering tags,
                                                      commit, discard, credit release
