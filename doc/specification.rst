@@ -73,9 +73,30 @@ non-retry mode four (four one-dword commands).
 The estimate is 80,000 cells and 28 SRAM macros. Sign-off fits about 110,000
 synthesized cells of one ASAP7 level on the build machine, and the clock tree,
 hold and repair cells come on top of the synthesized count. The first
-synthesis with scan flops and clock gates decides ``BIT_TIMES``. Its cell
-count at each value is recorded in the run record of that synthesis. The
-macros are fixed by the requirements and do not scale with ``BIT_TIMES``.
+synthesis with scan flops and clock gates decides ``BIT_TIMES``, and its
+cell count is recorded in the run record of that synthesis. The macros are
+fixed by the requirements and do not scale with ``BIT_TIMES``.
+
+To stay within what sign-off fits, the block is held to about 100,000
+synthesized cells, counted with scan flops at ``BIT_TIMES`` = 4, by the
+budgets below. Storage belongs in the SRAM macros, not in flops beside them.
+
+==========================================================  ===========
+Units                                                       Cells
+==========================================================  ===========
+``htl_rx_lane``, each of 4                                  5,000
+``htl_rx_deskew`` and ``htl_rx_gearbox``                    2,500
+``htl_rx_crc``                                              10,000
+``htl_rx_decode``, each of 2                                2,000
+``htl_rx_buffer``, each of 2                                6,000
+``htl_rx_stream``                                           3,500
+``htl_tx_stream``                                           8,000
+``htl_tx_framer``, each of 2                                6,000
+``htl_retry``, each of 2                                    4,000
+transmit gearbox, window CRC, FIFO control and lanes        14,000
+link control, ring node, registers, synchronizers           4,000
+total                                                       about 100,000
+==========================================================  ===========
 
 -------------------------------
 3  Clocks, resets and modes
