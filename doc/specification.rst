@@ -893,7 +893,7 @@ brings at most 4 command dwords. Posted and nonposted commands are 2 dwords a
 row and responses 1 dword, two to a row, so the rows completed per beat
 average at most 2, which the two write ports take every cycle. In retry mode
 every packet has a CRC dword as well, so a beat completes at most 2 rows. A
-row that finds both ports busy waits in a queue of 4 rows, which only
+row that finds both ports busy waits in a queue of 2 rows, which only
 non-retry mode can use.
 
 Every macro obstructs M1 to M4 only and has its signal pins on M4 along its
