@@ -1042,7 +1042,11 @@ faces the fabric. From west to east it carries the ring ports, the
 -------------------------------
 
 The core clock enters at the north centre and is built as a balanced tree to
-every flop and SRAM clock pin, with the SRAM clock pins on the register tree.
+every flop and SRAM clock pin. The SRAM clock pins are taken off the tree
+builder, which would give the macros a tree of their own clocked well before
+the registers, and each is hung afterwards on its own buffer beside the
+nearest register leaf. ``scan_en`` gets its own buffer tree, one branch per
+quadrant.
 The insertion delay is at most 380 ps and the skew within 60 ps at every
 corner. The farthest sinks, in the south corners of the lane band, lie about
 125 + 156 = 281 um of route from the root, so the trunk runs on M7 and M6.
