@@ -160,6 +160,13 @@ module htl_far_end (
              rx_skew[0], rx_skew[1], rx_skew[2], rx_skew[3]);
   endfunction
 
+  bit        check_pattern_count = 1;
+  int        rx_last_run[36];
+
+  function automatic int rx_run_before_marker(int k);
+    return rx_last_run[8 * k];
+  endfunction
+
   // index 32 + k is the CTL lane of byte lane k
   function automatic void align_lane(int i, bit [7:0] raw, int delay, bit search);
     bit [7:0]  delayed;
@@ -169,6 +176,7 @@ module htl_far_end (
     joined = {delayed, rx_prev_delayed[i]};
     rx_prev_delayed[i] = delayed;
     if (i < 32) begin
+      rx_last_run[i] = rx_run[i][rx_rotation[i]];
       for (int r = 0; r < 8; r++) begin
         if (joined[r +: 8] == PATTERN) rx_run[i][r]++;
         else rx_run[i][r] = 0;
@@ -179,6 +187,25 @@ module htl_far_end (
       end
     end
     aligned[i] = joined[rx_rotation[i] +: 8];
+  endfunction
+
+  bit lane_zero_reported;
+
+  function automatic bit all_active();
+    for (int l = 0; l < 2; l++) begin
+      if (link[l].enabled && !(l == 1 && ganged) && link[l].state != FS_ACTIVE) return 0;
+    end
+    return 1;
+  endfunction
+
+  // bit lanes of a byte lane beyond a link of fewer than 8 lanes
+  function automatic bit [63:0] unused_bits(int k);
+    bit [63:0] mask;
+    int        l;
+    l = owner[k];
+    mask = '0;
+    for (int b = lanes_in(l, k); b < 8; b++) mask[8 * b +: 8] = 8'hFF;
+    return rx_cad[k] & mask;
   endfunction
 
   function automatic int lanes_in(int l, int k);
@@ -241,6 +268,12 @@ module htl_far_end (
       bit [71:0] aligned_word;
       if (link[0] != null) begin
         check_config();
+        if (all_active() && (owner[k] < 0 ? {rx_ctl[k], rx_cad[k]} != '0 : unused_bits(k) != '0)) begin
+          if (!lane_zero_reported) begin
+            report_error($sformatf("far end: byte lane %0d outside the link carries %h %h", k, rx_ctl[k], rx_cad[k]));
+          end
+          lane_zero_reported = 1;
+        end
         rx_fifo[k].push_back({rx_ctl[k], rx_cad[k]});
         word = rx_fifo[k].pop_front();
         l = owner[k];
@@ -264,6 +297,10 @@ module htl_far_end (
             if (marker) begin
               rx_marker[k] = 1;
               rx_deskew[k].delete();
+              if (check_pattern_count && rx_run_before_marker(k) != 64) begin
+                report_error($sformatf("far end: byte lane %0d saw %0d PATTERN words before MARKER, expected 64",
+                                       k, rx_run_before_marker(k)));
+              end
             end else if (k == link[l].base && rx_locked[8 * k]
                          && rx_run[8 * k][rx_rotation[8 * k]] >= 4) begin
               link[l].peer_pattern_seen();

@@ -370,7 +370,30 @@ module htl_tb;
     end
     // the block needs the far end's NOPs too
     core_wait(60);
+    check_lane_enables();
   endtask
+
+  // byte lanes of every link in use, as the interface's table gives them
+  function automatic bit [3:0] link_lanes(int sublink);
+    int width;
+    width = far_end.link[sublink].width;
+    if (sublink == 1) return width > 8 ? 4'b1100 : 4'b0100;
+    return width > 16 ? 4'b1111 : (width > 8 ? 4'b0011 : 4'b0001);
+  endfunction
+
+  function automatic void check_lane_enables();
+    bit [3:0] expected;
+    expected = link_lanes(0);
+    if (!far_end.ganged && far_end.link[1].state == FS_ACTIVE) expected |= link_lanes(1);
+    if (far_end.ganged && (sb_rx_en !== expected || sb_tx_en !== expected)) begin
+      report_error($sformatf("phy_sb_rx_en %b, phy_sb_tx_en %b with the link up, expected %b",
+                             sb_rx_en, sb_tx_en, expected));
+    end
+    if ((sb_rx_en & expected) !== expected || (sb_tx_en & expected) !== expected) begin
+      report_error($sformatf("phy_sb_rx_en %b, phy_sb_tx_en %b leave out byte lanes of %b", sb_rx_en,
+                             sb_tx_en, expected));
+    end
+  endfunction
 
   task automatic expect_state(int sublink, int state);
     bit [31:0] status;
