@@ -20,6 +20,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 # ============================================================================
 # Sign-off
