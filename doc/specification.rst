@@ -507,11 +507,14 @@ of the following hold:
 * the sublink's ingress buffer has room for a largest packet (18 dwords) for
   every granted packet that has not fully arrived, one more, and 12 dwords
   besides, and
-* the VC has fewer than 3 granted packets that have not arrived, or fewer
-  than 1 if none of its packets has arrived for 63 cycles.
+* the VC has fewer than 2 granted packets that have not arrived, or none if
+  none of its packets has arrived for 63 cycles.
 
 At most one grant is made per sublink and cycle, round robin over the VCs.
-The last rule keeps idle VCs from holding the ingress room of a busy one.
+The last rule keeps idle VCs from holding the ingress room of a busy one. Two
+VCs holding two unused grants each and the asking VC one need 18 x 6 + 12 =
+120 of the 128 dwords of an ingress buffer, so a VC that asks is never locked
+out.
 
 4.10  Ordering
 ==============
@@ -892,9 +895,13 @@ The command memories keep up with the smallest packets by count. A beat
 brings at most 4 command dwords. Posted and nonposted commands are 2 dwords a
 row and responses 1 dword, two to a row, so the rows completed per beat
 average at most 2, which the two write ports take every cycle. In retry mode
-every packet has a CRC dword as well, so a beat completes at most 2 rows. A
-row that finds both ports busy waits in a queue of 2 rows, which only
-non-retry mode can use.
+every packet has a CRC dword as well, so a beat completes at most 2 rows. In
+non-retry mode a row that finds both ports busy waits in a one-row queue.
+Every row takes two command dwords, and only one held first dword and one
+held even response can come from before a run of busy beats, so n busy beats
+complete at most 2n + 1 rows against the 2n written, and the queue never
+holds more than one row. A row is written in the cycle after its last command
+dword arrives, and it is read only after that.
 
 Every macro obstructs M1 to M4 only and has its signal pins on M4 along its
 west edge (139 pins on a 256x64, 75 on a 256x32 and 210 on a 128x64), so M5
