@@ -940,7 +940,11 @@ die (um)                        244.9 x 153.1    250.2 x 156.4    255.4 x 159.6
 
 The plan takes a die near 250 x 156 um, which holds about 12,000 um2 of cells
 beside the 11,517 um2 of macros. The macros take 30% of the core, so their
-arrangement decides congestion.
+arrangement decides congestion. The first placement of the full netlist (run
+001, 166,233 cells before the cell budgets of section 2.2) had 28,197 um2 of
+cells, 2.2 times the estimate, and the same derivation gave a die of
+324.9 x 202.5 um. The outline is derived again from the netlist at RTL
+freeze.
 
 7.2  Arrangement
 ================
