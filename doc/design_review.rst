@@ -54,14 +54,14 @@ R7    The sideband outputs were registered on       high      The sideband outpu
       ``phy_tx_clk``, which the PHY stops during a            ``core_clk`` with reset values, and the lock  never comes, and the four-state
       frequency change, so a failed relock left               inputs are synchronized into the core.        check after reset (planned)
       them stuck and a reset could not clear them.
-R8    The macro wings, 67.5 x 128 um, could not     high      Macros are placed in pin pairs with channels  floorplan run record (planned)
-      hold their macros with the pin edges towards            sized from their pins, buses may cross
-      the centre: 151 um of height was needed                 macros on M5 to M7, and the arrangement is
+R8    The macro wings, 67.5 x 128 um, could not     high      Macros are placed in pin pairs with channels  run 001 (first placement, macros
+      hold their macros with the pin edges towards            sized from their pins, buses may cross        in pin pairs) and run 004 (router
+      the centre: 151 um of height was needed                 macros on M5 to M7, and the arrangement is    markers at the SRAM pin edges)
       before channels.                                        chosen at placement before the outline is
                                                               frozen.
-R9    A 25 um lane band left each receive group     medium    The band height comes from the lane logic's   placed density map of the lane
-      83% full before taps, trees and hold                    area at about 60% local density.              band, placement run record
-      buffers.                                                                                              (planned)
+R9    A 25 um lane band left each receive group     medium    The band height comes from the lane logic's   run 001, lane regions sized at 60%
+      83% full before taps, trees and hold                    area at about 60% local density.              density with every lane register
+      buffers.                                                                                              in its own slice
 R10   At ``BIT_TIMES`` 2 the plan narrowed the      medium    The streams stay 128 bits at either value,    first synthesis run record
       fabric streams to 64 bits against the                   and 3 is excluded.                            (planned) and the port list in the
       required 128, and 3 does not divide an 8-bit                                                          interface specification

@@ -14,8 +14,9 @@ The bridge carries one HyperTransport link per processor socket, so ``htl`` is
 placed twice from the same views. Each instance abuts its own link PHY with
 its south edge and faces the fabric with its north edge. The outline is a
 1.6:1 rectangle that matches the PHY's width. Its final size is fixed at RTL
-freeze and stated in the README. The planned size is near 250 x 156 um
-(specification, section 7.1).
+freeze and stated in the README. The plan was near 250 x 156 um, and the
+first placement of the full netlist derived 324.9 x 202.5 um (specification,
+section 7.1).
 
 The two instances differ only in their connections. Each gets its own PHY
 pins, its own ``fab_rx_`` and ``fab_tx_`` streams, a distinct
