@@ -787,22 +787,25 @@ Cycle    Stage
 5        decode passes the ACK to ``htl_retry``, start table read
 6        ACK register with the table entry, first retry SRAM read request
 7        retry SRAM output, appended to the replay window
-8        replay window, read by the beat planner
+8        replay window, read by the beat planner once the link is ACTIVE
 9        plan register, placement
 10       placed beat, per-packet CRC fill (replayed dwords pass unchanged)
-11       frame register
-12       transmit gearbox half-word register
-13       window CRC register, written into the transmit FIFOs
+11       frame register, lane mapping and window CRC logic
+12       window CRC register, written into the transmit FIFOs
 =======  ===================================================================
 
-The first replayed beat is therefore written 13 cycles after the
-acknowledge's word, as long as the link is ACTIVE and the far end has
-returned credits by cycle 8. A later link-up delays the replay by the
-difference. At narrower widths a beat leaves the transmit gearbox only every
-32 / W cycles, so the replay takes longer there, and the 16-cycle limit
-applies to 32 lanes only. The start table holds, for every outstanding
-sequence number, the retry buffer address and dword slot of that packet's
-first dword, and is read in one cycle.
+The first replayed beat is therefore written 12 cycles after the
+acknowledge's word when the link is ACTIVE by cycle 8. The planner waits for
+ACTIVE, because only NOPs may be sent before link-up. Link-up needs 4 good
+NOPs, which the receiver counts at most one a cycle, so on a reconnect ACTIVE
+can come after cycle 8, and the replay then leaves later by the difference.
+At narrower widths a beat leaves the transmit gearbox only every 32 / W
+cycles, so the replay takes longer there, and the 16-cycle limit applies to
+32 lanes only.
+
+The start table holds, for every outstanding sequence number, the retry
+buffer address and dword slot of that packet's first dword, and is read in
+one cycle.
 
 -------------------------------
 6  Memories
