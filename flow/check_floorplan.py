@@ -175,7 +175,8 @@ def check_macros(report, design, sizes, halo):
         if orient != "FN":
             continue
         partners = [other for other, (ox0, oy0, _, oy1, oorient) in boxes.items()
-                    if oorient == "N" and oy0 == by0 and ox0 > bx1
+                    if oorient == "N" and min(oy1, by1) - max(oy0, by0) > 0.9 * (by1 - by0)
+                    and ox0 > bx1
                     and not any(mx0 > bx1 and mx0 < ox0 and my0 < oy1 and my1 > oy0
                                 for mx0, my0, _, my1, _ in boxes.values())]
         if not partners:

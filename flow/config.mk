@@ -31,6 +31,11 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(HTL_MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(HTL_MACRO_LIBS)
 
+# The platform sets DONT_USE_CELLS after this file, so the list overrides it.
+# DFFHQx4 has no scan twin; SDF and ICG cells come only from the scan swap
+# and the RTL's clock gates.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
 # The fake SRAMs have no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -91,6 +96,8 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export POST_DETAIL_ROUTE_TCL = $(HTL_FLOW)/route_post.tcl
+
 # ============================================================================
 # Stage dependencies on the hooks the flow does not track
 # ============================================================================
@@ -101,3 +108,4 @@ $(HTL_RESULTS)/2_1_floorplan.odb: $(HTL_FLOORPLAN_TCL) $(HTL_FLOW)/scan_swap.tcl
 $(HTL_RESULTS)/2_2_floorplan_macro.odb: $(HTL_FLOORPLAN_TCL) $(HTL_FLOW)/regions.tcl
 $(HTL_RESULTS)/3_3_place_gp.odb: $(HTL_FLOW)/scan_stitch.tcl
 $(HTL_RESULTS)/4_1_cts.odb: $(HTL_FLOW)/cts_pre.tcl $(HTL_FLOW)/cts_post.tcl
+$(HTL_RESULTS)/5_2_route.odb: $(HTL_FLOW)/route_post.tcl

@@ -30,6 +30,7 @@ ESCAPE_TRACKS_PER_UM = (1 / 0.048 + 1 / 0.064) * 0.70
 HOLD_BUFFERS_PER_PIN = 5
 HOLD_BUFFER_AREA     = 0.0875
 CHANNEL_DENSITY      = 0.60
+CHANNEL_SHARE        = 0.50     # of a macro row's spare width
 
 # Macro pins are 24 nm squares on M4 at the macro's west edge (east when
 # mirrored), 144 nm apart in one column. A pin centred on an M5 track puts
@@ -39,6 +40,7 @@ M5_PITCH        = 0.048
 M5_OFFSET       = 0.012
 MACRO_PIN_WIDTH = 0.024
 PIN_TRACK_SHIFT = 0.024
+
 
 PIN_LAYER    = "M5"
 PIN_PITCH    = 0.048
@@ -295,11 +297,16 @@ def north_pins(die_width):
 
 def macro_row(pairs, x_start, x_end, y):
     # pairs: list of (class, width, channel); each pair is a left macro MY,
-    # the channel with both pin edges, and a right macro R0
+    # the channel with both pin edges, and a right macro R0. Half of the
+    # row's spare width widens the channels, the rest is left between pairs.
+    total = sum(2 * width + channel for _, width, channel in pairs)
+    spare = (x_end - x_start) - total
+    if spare < 0:
+        sys.exit(f"floorplan.py: macro row needs {total:.1f} um, has {x_end - x_start:.1f}")
+    widen = snap(CHANNEL_SHARE * spare / len(pairs), SITE_WIDTH)
+    pairs = [(kind, width, channel + widen) for kind, width, channel in pairs]
     total = sum(2 * width + channel for _, width, channel in pairs)
     gap = ((x_end - x_start) - total) / (len(pairs) + 1)
-    if gap < 0:
-        sys.exit(f"floorplan.py: macro row needs {total:.1f} um, has {x_end - x_start:.1f}")
     slots = []
     x = x_start + gap
     for kind, width, channel in pairs:
@@ -308,7 +315,7 @@ def macro_row(pairs, x_start, x_end, y):
         slots.append((kind, left, y, "MY"))
         slots.append((kind, right, y, "R0"))
         x += 2 * width + channel + gap
-    return slots, gap
+    return slots, gap, widen
 
 
 def mirror(slots, axis, widths):
@@ -389,13 +396,13 @@ def main():
     center = (x0 + x1) / 2
     half = [("retry_data", data_w, data_channel), ("retry_data", data_w, data_channel),
             ("retry_side", side_w, side_channel)]
-    west, retry_gap = macro_row(half, x0, center, retry_y)
+    west, retry_gap, retry_widen = macro_row(half, x0, center, retry_y)
     east = mirror(west, x0 + x1, {"retry_data": data_w, "retry_side": side_w})
     retry_slots = [(0,) + slot for slot in west] + [(1,) + slot for slot in east]
 
     # Receive row: eight regfiles a sublink in four pairs
     rx_half = [("rx_buffer", rx_w, rx_channel)] * 4
-    west, rx_gap = macro_row(rx_half, x0, center, rx_y)
+    west, rx_gap, rx_widen = macro_row(rx_half, x0, center, rx_y)
     east = mirror(west, x0 + x1, {"rx_buffer": rx_w})
     rx_slots = [(0,) + slot for slot in west] + [(1,) + slot for slot in east]
 
@@ -454,7 +461,8 @@ def main():
     print(f"areas lane {areas['lane']:8.1f}  south {areas['south']:8.1f}"
           f"  middle {areas['middle']:8.1f}  north {areas['north']:8.1f} um2")
     print(f"channels retry data {data_channel:5.2f}  retry side {side_channel:5.2f}"
-          f"  receive {rx_channel:5.2f} um; row gaps retry {retry_gap:5.2f} receive {rx_gap:5.2f} um")
+          f"  receive {rx_channel:5.2f} um, widened by {retry_widen:5.2f} and {rx_widen:5.2f} um;"
+          f" gaps between pairs retry {retry_gap:5.2f} receive {rx_gap:5.2f} um")
 
 
 if __name__ == "__main__":

@@ -13,10 +13,6 @@ FLOORPLAN_MK    = $(FLOORPLAN_DIR)/htl_outline.mk
 ASAP7_LEF       = $(FLOW_HOME)/platforms/asap7/lef
 OPENROAD       ?= openroad
 
-# The platform overwrites DONT_USE_CELLS from a design's settings, so it is
-# given on make's command line. DFFHQx4 has no scan twin.
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-
 # The netlist and constraints are copied in by the rules below; -o keeps the
 # flow from trying to synthesize them again.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -24,7 +20,6 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(LAYOUT_WORK) \
   NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(PNR_EXE) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   HTL_FLOORPLAN_TCL=$(FLOORPLAN_TCL) \
   HTL_FLOORPLAN_MK=$(FLOORPLAN_MK) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v \

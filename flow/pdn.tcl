@@ -41,19 +41,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 
 # The SRAMs' supply pins run east-west on M4; M5 straps cross them and meet
-# the core grid's M6. The grid ends at the macro's edge, because a strap in
-# the halo lands beside the signal pins of a mirrored macro and blocks their
-# escape to M5.
+# the core grid's M6. Every strap keeps 4 um from the macro's edges: one
+# pair on an 8.36 um macro, two on a 16.72 um one. A strap beside the
+# signal pins takes the M5 tracks that the pins escape on, so the core
+# grid's straps also keep off the keep-out on the pin edge (west for R0, east when
+# mirrored) through the grid's halo on that side only.
 set sram_masters {}
 foreach inst [find_macros] {
   lappend sram_masters [[$inst getMaster] getName]
 }
 set sram_masters [lsort -unique $sram_masters]
 
-define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
-  -halo {0 0 0 0} -grid_over_boundary
+define_pdn_grid -name sram_west -macro -cells $sram_masters -orient {R0 MX} \
+  -voltage_domains CORE -halo {1.08 0 0 0} -grid_over_boundary
+define_pdn_grid -name sram_east -macro -cells $sram_masters -orient {MY R180} \
+  -voltage_domains CORE -halo {0 0 1.08 0} -grid_over_boundary
 
-add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 1.00
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+foreach grid {sram_west sram_east} {
+  add_pdn_stripe -grid $grid -layer M5 -width 0.120 -spacing 0.072 -pitch 8.36 -offset 4.02
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+}
