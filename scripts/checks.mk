@@ -17,7 +17,20 @@ CHECK_THREADS  ?= 4
 # top module, then the files and plusargs.
 CHECK_SIM_RUN  ?= $(SIM_RUN)
 
-.PHONY: check-slvt test-check-slvt check-scan test-check-scan
+.PHONY: check-clock test-check-clock check-slvt test-check-slvt check-scan test-check-scan
+
+# ============================================================================
+# Core clock insertion and skew, every corner
+# ============================================================================
+
+# Parasitics are extracted once from the DEF; each corner then has an
+# openroad session of its own.
+check-clock:
+	python3 scripts/check_clock.py --def $(CHECK_DEF) --sdc $(CHECK_SDC) \
+	  --corners $(CHECK_CORNERS) --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/clock
+
+test-check-clock:
+	python3 tests/checks/test_clock.py --layout-report $(CHECKS_DIR)/clock/slow.sinks
 
 # ============================================================================
 # SLVT share of cells
