@@ -17,7 +17,12 @@ CHECK_THREADS  ?= 4
 # top module, then the files and plusargs.
 CHECK_SIM_RUN  ?= $(SIM_RUN)
 
+# The workload is compared on the routed netlist by default; the synthesized
+# one can be named instead.
+CHECK_LATENCY_NETLIST ?= $(CHECK_NETLIST)
+
 .PHONY: check-clock test-check-clock check-slvt test-check-slvt check-scan test-check-scan
+.PHONY: check-latency-netlist test-check-latency-netlist check-all test-checks
 
 # ============================================================================
 # Core clock insertion and skew, every corner
@@ -52,3 +57,32 @@ check-scan:
 
 test-check-scan:
 	python3 tests/scan_shift/test_bad_chains.py $(CHECK_NETLIST) --sim-run "$(CHECK_SIM_RUN)"
+
+# ============================================================================
+# Receive latency at the ports, RTL against netlist
+# ============================================================================
+
+check-latency-netlist:
+	python3 scripts/check_latency_netlist.py --netlist $(CHECK_LATENCY_NETLIST) \
+	  --sim-run "$(CHECK_SIM_RUN)" --build $(CHECKS_DIR)/latency
+
+test-check-latency-netlist:
+	python3 tests/checks/test_latency.py --sim-run "$(CHECK_SIM_RUN)"
+
+# ============================================================================
+# All of them
+# ============================================================================
+
+# Every check runs and is reported; the target fails if any failed.
+CHECK_TARGETS = check-clock check-slvt check-scan check-latency-netlist
+TEST_TARGETS  = test-check-clock test-check-slvt test-check-scan test-check-latency-netlist
+
+check-all:
+	@failed=0; for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; failed=1; }; \
+	done; exit $$failed
+
+test-checks:
+	@failed=0; for target in $(TEST_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; failed=1; }; \
+	done; exit $$failed
