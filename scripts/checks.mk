@@ -22,7 +22,7 @@ CHECK_SIM_RUN  ?= $(SIM_RUN)
 CHECK_LATENCY_NETLIST ?= $(CHECK_NETLIST)
 
 .PHONY: check-clock test-check-clock check-slvt test-check-slvt check-scan test-check-scan
-.PHONY: check-latency-netlist test-check-latency-netlist check-all test-checks
+.PHONY: check-latency-netlist test-check-latency-netlist check-layout check-all test-checks
 
 # ============================================================================
 # Core clock insertion and skew, every corner
@@ -70,19 +70,26 @@ test-check-latency-netlist:
 	python3 tests/checks/test_latency.py --sim-run "$(CHECK_SIM_RUN)"
 
 # ============================================================================
-# All of them
+# Groups
 # ============================================================================
 
-# Every check runs and is reported; the target fails if any failed.
-CHECK_TARGETS = check-clock check-slvt check-scan check-latency-netlist
-TEST_TARGETS  = test-check-clock test-check-slvt test-check-scan test-check-latency-netlist
+# Every check of a group runs and is reported; the group fails if any did.
+LAYOUT_CHECKS = check-clock check-slvt check-scan
+ALL_CHECKS    = $(LAYOUT_CHECKS) check-latency-netlist
+CHECK_TESTS   = test-check-clock test-check-slvt test-check-scan test-check-latency-netlist
+
+define run_each
+	@failed=0; for target in $(1); do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; failed=1; }; \
+	done; exit $$failed
+endef
+
+# The layout's own checks, without the workload runs
+check-layout:
+	$(call run_each,$(LAYOUT_CHECKS))
 
 check-all:
-	@failed=0; for target in $(CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; failed=1; }; \
-	done; exit $$failed
+	$(call run_each,$(ALL_CHECKS))
 
 test-checks:
-	@failed=0; for target in $(TEST_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; failed=1; }; \
-	done; exit $$failed
+	$(call run_each,$(CHECK_TESTS))
