@@ -2,13 +2,11 @@
 # ----------------------------------------------------------------------------
 # check_scan_shift.py             shift simulation through every scan chain
 # ----------------------------------------------------------------------------
-"""Trace each scan chain of the layout's netlist from scan_out[n] back to
-scan_in[n], then shift random bits through all chains at once in the
-simulator, with the kit's cell models and the project's macro models, and
-check that each chain returns its input after exactly its length.
+"""Shift random bits through every scan chain of the layout's netlist.
 
-ASAP7's scan flops have only QN, so a chain inverts once for each flop and
-each inverter on it; the expected polarity comes from the trace.
+Each chain must return its input after exactly its traced length. ASAP7's
+scan flops have only QN, so a chain inverts once for each flop and each
+inverter on it, and the expected polarity comes from the trace.
 """
 
 import argparse
