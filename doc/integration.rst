@@ -70,18 +70,21 @@ arrival at the block's port registers. Those registers are clocked between
 340 and 380 ps after the root, so no port loses more than 40 ps against the
 fabric's registers.
 
-The figures below are to be measured. Each comes from the run named beside
-it.
+The figures below are to be measured on the routed design. Each comes from
+the make target named beside it.
 
-=====================================  ==================  ===============================
+=====================================  ==================  ====================================
 Figure                                 Target              Measured
-=====================================  ==================  ===============================
-core insertion delay, worst corner     at most 380 ps      to be measured (clock tree run)
-core skew, worst corner                at most 60 ps       to be measured (clock tree run)
-``fab_`` port register clock arrival   340 to 380 ps       to be measured (clock tree run)
-receive latency                        at most 12 cycles   to be measured (sustained run)
-replay latency                         at most 16 cycles   to be measured (sustained run)
-=====================================  ==================  ===============================
+=====================================  ==================  ====================================
+core insertion delay, worst corner     at most 380 ps      to be measured (``make check-clock``)
+core skew, worst corner                at most 60 ps       to be measured (``make check-clock``)
+``fab_`` port register clock arrival   340 to 380 ps       to be measured (``make check-clock``)
+receive latency                        at most 12 cycles   to be measured (``make latency``)
+replay latency                         at most 16 cycles   to be measured (``make latency``)
+=====================================  ==================  ====================================
+
+``make check-latency-netlist`` compares the receive latency at the ports
+between the RTL and a netlist in the sustained run.
 
 The receive latency is counted from the deskew FIFO read of a packet's last
 word on the link, its CRC dword in retry mode, to its first beat valid at

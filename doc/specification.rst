@@ -1237,8 +1237,23 @@ Figure                    Share of link bit-times that carry
 Idle time and NOPs that carry nothing count against both figures. One forced
 CRC error with replay follows the saturated window, in the same run.
 
-The project's own scripts measure the receive and replay latencies (from the
-gearbox probe and the transmit FIFO write probe), the clock insertion and
-skew, utilization, the scan shift through every chain, the SLVT share (at
-most 32% of cells) and the four-state check that no control output is
-unknown after reset.
+The project's own scripts cover the targets that sign-off does not measure.
+They are listed below with their make targets, and each has a test that
+feeds it a bad input and expects it to fail.
+
+=================================  ===========================================================
+Target                             Check
+=================================  ===========================================================
+``latency``                        receive and replay latencies in the sustained run, from the
+                                   gearbox probe and the transmit FIFO write probe
+``check-latency-netlist``          receive latency at the ports, RTL against a netlist
+``check-clock``                    core clock arrival at every register and SRAM clock pin per
+                                   corner, skew, and the ``fab_`` port registers at 340 to 380 ps
+``check-scan``                     scan shift through all 14 chains traced from the netlist
+``check-slvt``                     SLVT share of cells, at most 32%
+``reset-x``                        four-state run in which no control output is unknown after
+                                   reset
+``floorplan-check``                utilization, keep-outs, pin sides and order, macro
+                                   orientation, chains and routing layers of the placed design
+``model``                          both protocol models
+=================================  ===========================================================
