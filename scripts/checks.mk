@@ -21,7 +21,7 @@ CHECK_SIM_RUN  ?= $(SIM_RUN)
 # one can be named instead.
 CHECK_LATENCY_NETLIST ?= $(CHECK_NETLIST)
 
-.PHONY: check-clock test-check-clock check-slvt test-check-slvt check-scan test-check-scan
+.PHONY: test-check-utilization check-clock test-check-clock check-slvt test-check-slvt check-scan test-check-scan
 .PHONY: check-latency-netlist test-check-latency-netlist check-layout check-all test-checks
 
 # ============================================================================
@@ -36,6 +36,16 @@ check-clock:
 
 test-check-clock:
 	python3 tests/checks/test_clock.py --layout-report $(CHECKS_DIR)/clock/slow.sinks
+
+# ============================================================================
+# Utilization at placement start
+# ============================================================================
+
+# The floorplan check of the flow measures it; this only shows that check
+# failing on a crowded core.
+test-check-utilization:
+	python3 tests/checks/test_utilization.py --floorplan-def $(CHECK_LAYOUT)/floorplan/$(TOP).def \
+	  --placed-def $(CHECK_LAYOUT)/place/$(TOP).def
 
 # ============================================================================
 # SLVT share of cells
@@ -76,7 +86,7 @@ test-check-latency-netlist:
 # Every check of a group runs and is reported; the group fails if any did.
 LAYOUT_CHECKS = check-clock check-slvt check-scan
 ALL_CHECKS    = $(LAYOUT_CHECKS) check-latency-netlist
-CHECK_TESTS   = test-check-clock test-check-slvt test-check-scan test-check-latency-netlist
+CHECK_TESTS   = test-check-utilization test-check-clock test-check-slvt test-check-scan test-check-latency-netlist
 
 define run_each
 	@failed=0; for target in $(1); do \
