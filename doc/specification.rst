@@ -1238,8 +1238,9 @@ Idle time and NOPs that carry nothing count against both figures. One forced
 CRC error with replay follows the saturated window, in the same run.
 
 The project's own scripts cover the targets that sign-off does not measure.
-They are listed below with their make targets, and each has a test that
-feeds it a bad input and expects it to fail.
+They are listed below with their make targets. ``make test-checks`` feeds the
+floorplan, clock, scan, SLVT and netlist latency checks a bad input each and
+expects each to fail.
 
 =================================  ===========================================================
 Target                             Check
