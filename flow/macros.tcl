@@ -74,3 +74,27 @@ if {$placed != $total} {
   utl::error FLW 903 "$placed of $total macros placed"
 }
 puts "Placed $placed macros in pin pairs"
+
+# ============================================================================
+# Room in front of the pin edges
+# ============================================================================
+
+# Each SRAM edge carries up to 212 pins whose wires leave on M4 and turn up
+# to M5 just outside it. A soft blockage keeps the placer's cells 3 um off
+# each pin edge, so those turns have the strip's tracks to themselves; the
+# row-end taps in it stay, and legalisation may still use it.
+set dbu   [$block getDbUnitsPerMicron]
+set depth [expr {round(3.0 * $dbu)}]
+foreach inst [find_macros] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x0 [expr {[$box xMin] - $depth}]
+    set x1 [$box xMin]
+  } else {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $depth}]
+  }
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setSoft
+}
+puts "Soft blockages 3 um deep in front of [llength [find_macros]] pin edges"

@@ -1,0 +1,10 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+001,86c0983,place,-212.6,-2297862,,,,42500
+002,86c0983,place,-344.5,-11841154,-2.4,,,41422
+003a,86c0983,cts,-425.7,-4108727,0.8,,,42572
+003b,86c0983,cts,-403.2,-5743368,1.0,,,42498
+004a,86c0983,route,,,,2008,63,42839
+004b,86c0983,route,,,,857,99,42685
+004c,86c0983,route,-408.5,-4111780,1.0,1202,49,42522
+004d,dd5c89e,route,-375.0,-4207890,1.4,1542,81,42889
+004e,dd5c89e,route,-373.7,-2900560,0.9,808,41,42664
