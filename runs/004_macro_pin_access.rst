@@ -70,16 +70,6 @@ macros the last pair stood 3 um from it.
 3  Fixes tried after C
 -------------------------------
 
-A closer look at the markers of C showed the signal wires of those pins
-reaching 84 nm into the macro on M4 and touching its supply stripes: the
-router had turned them up on the M5 track inside the edge, because the
-track outside it was taken.
-
-.. code-block:: text
-
-   Short net:_039045_ net:VSS 71.1120 113.9510 71.1480 113.9530 M4
-   Metal Spacing net:_039045_ inst:u_rx_buffer0.g_data\[0\].u_data_low.u_macro 71.1480 113.9520 71.1640 113.9760 M4
-
 .. list-table::
    :header-rows: 1
 
@@ -98,11 +88,22 @@ track outside it was taken.
      - 808
      - 70, 49, 41
 
-D did not lower the count; its straps were kept, since they take nothing
-from the pins. E kept the placer's cells off the strip where the pins' wires
-turn up and gave the lowest overflow and count so far. The first try of E
-used hard blockages, which covered the taps at the row ends and failed
-detailed placement:
+D did not lower the count. Its markers showed the signal wires of those
+pins reaching 84 nm into the macro on M4 and touching its supply stripes:
+the router had turned them up on the M5 track inside the edge, because the
+track outside it was taken, also by the pins of cells placed just beyond
+the keep-out.
+
+.. code-block:: text
+
+   Short net:_039045_ net:VSS 71.1120 113.9510 71.1480 113.9530 M4
+   Metal Spacing net:_039045_ inst:u_rx_buffer0.g_data\[0\].u_data_low.u_macro 71.1480 113.9520 71.1640 113.9760 M4
+
+E therefore kept the placer's cells off the strip where the pins' wires turn
+up, and gave the lowest overflow and count so far. D's straps were kept,
+since they take nothing from the pins. The first try of E used hard
+blockages, which covered the taps at the row ends and failed detailed
+placement:
 
 .. code-block:: text
 
