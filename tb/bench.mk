@@ -21,7 +21,7 @@ CORE_PERIOD := 0.709
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 -Itb
 
-.PHONY: bench bench-sim loopback latency reset-x
+.PHONY: bench bench-sim loopback latency latency-test reset-x reset-x-test
 
 # ============================================================================
 # Bench runs in Verilator, as sign-off builds them
@@ -83,9 +83,21 @@ loopback:
 latency:
 	python3 tests/latency/run_latency.py --build $(BENCH_DIR)/latency
 
+# the latency check must fail on a figure over its limit or missing
+latency-test:
+	python3 tests/latency/test_run_latency.py
+
 reset-x:
 	@test -n "$(SIM_RUN)" || { echo "reset-x: SIM_RUN is not set by the tools include"; exit 1; }
 	@mkdir -p $(BENCH_DIR)/reset_x
 	$(SIM_RUN) htl_reset_x_tb $(abspath $(BENCH_RTL) tests/reset_x/htl_reset_x_tb.sv) \
 	  > $(BENCH_DIR)/reset_x/run.log 2>&1; tail -n 2 $(BENCH_DIR)/reset_x/run.log
 	@grep -q "^RESET X PASS$$" $(BENCH_DIR)/reset_x/run.log
+
+# checked once before any clock edge, the outputs must show unknowns
+reset-x-test:
+	@test -n "$(SIM_RUN)" || { echo "reset-x-test: SIM_RUN is not set by the tools include"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/reset_x
+	$(SIM_RUN) htl_reset_x_tb $(abspath $(BENCH_RTL) tests/reset_x/htl_reset_x_tb.sv) +before_reset \
+	  > $(BENCH_DIR)/reset_x/before.log 2>&1; tail -n 2 $(BENCH_DIR)/reset_x/before.log
+	@grep -q "^RESET X FAIL$$" $(BENCH_DIR)/reset_x/before.log
