@@ -84,7 +84,7 @@ export POST_GLOBAL_PLACE_TCL = $(HTL_FLOW)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(HTL_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(HTL_FLOW)/cts_post.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
