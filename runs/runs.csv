@@ -8,4 +8,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 004c,86c0983,route,-408.5,-4111780,1.0,1202,49,42522
 004d,dd5c89e,route,-375.0,-4207890,1.4,1542,81,42889
 004e,dd5c89e,route,-373.7,-2900560,0.9,808,41,42664
-005,8d790a4,cts,-352.5,-3965292,1.1,,,42121
+005,024f080,cts,-352.5,-3965292,1.1,,,42121
