@@ -2,10 +2,12 @@
 # ----------------------------------------------------------------------------
 # check_latency_netlist.py        port receive latency, RTL against netlist
 # ----------------------------------------------------------------------------
-"""Run the testbench's sustained workload on the RTL and on a netlist in the
-simulator, and compare the receive latency that the bench measures at the
-ports. The netlist's must not exceed the RTL's, since the latency probe of
-the RTL run has no internal names to follow in a netlist.
+"""Receive latency at the ports in the workload, RTL against a netlist.
+
+The bench's latency probe follows internal names, which a netlist does not
+keep, so the netlist is held to the RTL's figures at the ports instead: the
+receive latency that the bench prints, and the times of the far end's
+events, which include the link coming up again after the replay.
 """
 
 import argparse
@@ -24,6 +26,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import check_scan_shift  # noqa: E402
 
 LATENCY = re.compile(r"^receive latency at the ports.*: max (\S+), mean (\S+) core cycles", re.M)
+EVENT   = re.compile(r"^\[(\d+)\] (far end .*)$", re.M)
 
 
 # ============================================================================
@@ -85,6 +88,25 @@ def figures(name, log):
         return None
 
 
+def event_delays(rtl_log, netlist_log):
+    # The far end's events (training, disconnect, link up after a replay) are
+    # seen at the ports, so a slower netlist shows in their times. Packet
+    # words are masked, since the bench's random corruption may pick others.
+    def events(log):
+        return [(int(time), re.sub(r"\b[0-9a-f]{8}\b", "WORD", text))
+                for time, text in EVENT.findall(Path(log).read_text())]
+
+    rtl, netlist = events(rtl_log), events(netlist_log)
+    if not rtl:
+        return None, "the RTL run printed no far end events"
+    if [text for _, text in rtl] != [text for _, text in netlist]:
+        index = next((i for i, (a, b) in enumerate(zip(rtl, netlist)) if a[1] != b[1]),
+                     min(len(rtl), len(netlist)))
+        shown = netlist[index][1] if index < len(netlist) else "nothing"
+        return None, f"far end event {index + 1} differs: {shown}"
+    return [late[0] - early[0] for early, late in zip(rtl, netlist)], None
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -143,8 +165,17 @@ def main():
     # The bench prints one decimal.
     longer = [label for label, index in (("max", 0), ("mean", 1))
               if netlist_figures[index] > rtl_figures[index] + 0.05]
+    delays, problem = event_delays(rtl_log, netlist_log)
+    if problem:
+        print(f"latency: FAIL, {problem}")
+    else:
+        print(f"latency: {len(delays)} far end events, the netlist's from {min(delays)} to "
+              f"{max(delays)} ps after the RTL's")
     if longer:
         print(f"LATENCY FAIL: the netlist's {' and '.join(longer)} receive latency exceeds the RTL's")
+        return 1
+    if problem or max(delays) > 0:
+        print("LATENCY FAIL: the netlist's far end events come later than the RTL's")
         return 1
     print("LATENCY PASS: the netlist's receive latency at the ports is no larger than the RTL's")
     return 0

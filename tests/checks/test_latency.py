@@ -71,6 +71,15 @@ def main():
             failed.write_text(text.replace("BENCH PASS", "BENCH FAIL workload: 1 errors"))
             code, output = check(["--rtl-log", str(rtl_log), "--netlist-log", str(failed)])
             expect("failed netlist run fails", code == 1 and "did not pass" in output, f"exit {code}")
+            # the link comes up one core cycle later after the replay's training
+            events = re.findall(r"^\[(\d+)\] far end .*link up.*$", text, re.M)
+            slow = folder / "slow.log"
+            if events:
+                later = f"[{int(events[-1]) + 709}]"
+                slow.write_text(text.replace(f"[{events[-1]}]", later, 1))
+            code, output = check(["--rtl-log", str(rtl_log), "--netlist-log", str(slow)])
+            expect("link up one cycle later after the replay fails",
+                   bool(events) and code == 1 and "events come later" in output, f"exit {code}")
             silent = folder / "silent.log"
             silent.write_text(re.sub(r"^receive latency at the ports.*$", "", text, flags=re.M))
             code, output = check(["--rtl-log", str(rtl_log), "--netlist-log", str(silent)])
