@@ -370,7 +370,6 @@ def main():
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--halo", type=float, default=1.08)
     args = parser.parse_args()
 
     sizes = read_lef(args.lef)
@@ -378,8 +377,11 @@ def main():
     start = read_def(args.floorplan_def)
     placed = read_def(args.placed_def)
 
+    settings = dict(re.findall(r"^export (\w+)\s*=\s*(.*?)\s*$", Path(args.config).read_text(), re.M))
+    halo = min(float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]))
+
     check_utilization(report, start, sizes)
-    check_macros(report, placed, sizes, args.halo)
+    check_macros(report, placed, sizes, halo)
     check_pins(report, placed)
     check_routing_layers(report, placed, args.config)
     check_scan(report, placed)

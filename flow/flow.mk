@@ -102,11 +102,12 @@ layout-script:
 # Picture of the latest DEF
 # ============================================================================
 
-PICTURE_DEF ?= $(firstword $(shell ls -t $(wildcard $(foreach stage,floorplan place cts route final,$(LAYOUT_HOME)/$(stage)/$(TOP).def)) 2>/dev/null))
+PICTURE_WIDTH ?= 1200
+PICTURE_DEF   ?= $(firstword $(shell ls -t $(wildcard $(foreach stage,floorplan place cts route final,$(LAYOUT_HOME)/$(stage)/$(TOP).def)) 2>/dev/null))
 
 picture:
 	QT_QPA_PLATFORM=offscreen HTL_DEF_IN=$(PICTURE_DEF) \
-	  HTL_PICTURE=$(LAYOUT_HOME)/layout.png ASAP7_LEF=$(ASAP7_LEF) \
+	  HTL_PICTURE=$(LAYOUT_HOME)/layout.png HTL_PICTURE_WIDTH=$(PICTURE_WIDTH) ASAP7_LEF=$(ASAP7_LEF) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 # ============================================================================

@@ -26,10 +26,11 @@ proc htl_picture {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Detailed view" visible true
+  set width [expr {[info exists ::env(HTL_PICTURE_WIDTH)] ? $::env(HTL_PICTURE_WIDTH) : 1200}]
   if {[info exists ::env(HTL_PICTURE_AREA)]} {
-    save_image -area $::env(HTL_PICTURE_AREA) -width 1200 $::env(HTL_PICTURE)
+    save_image -area $::env(HTL_PICTURE_AREA) -width $width $::env(HTL_PICTURE)
   } else {
-    save_image -width 1200 $::env(HTL_PICTURE)
+    save_image -width $width $::env(HTL_PICTURE)
   }
 }
 gui::show htl_picture false
