@@ -1063,7 +1063,12 @@ nearest register leaf. ``scan_en`` gets its own buffer tree, one branch per
 quadrant.
 The insertion delay is at most 380 ps and the skew within 60 ps at every
 corner. The farthest sinks, in the south corners of the lane band, lie about
-125 + 156 = 281 um of route from the root, so the trunk runs on M7 and M6.
+125 + 156 = 281 um of route from the root on the planned die, so the trunk
+runs on M7 and M6. The tree is built from SLVT buffers. On the first full
+netlist's larger die the trunk was over 300 um, and LVT buffers gave 352 to
+395 ps of insertion delay at the slow corner, against 281 to 325 ps with
+SLVT buffers (run 005). The tree's buffers are about 1.5% of the cells, well
+inside the 32% SLVT ceiling.
 
 The fabric builds its own tree to 380 ps, and the ``fab_`` ports are timed
 with 285 ps of delay outside the block. The ``fab_`` port registers are
