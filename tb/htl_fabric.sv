@@ -36,7 +36,7 @@ module htl_fabric (
   // ==========================================================================
 
   int          ready_pct   = 100;
-  int          initial_credits = 8;
+  int          initial_credits = 32;
   bit          withhold[6];
   bit          offer       = 1;
   bit          measure;

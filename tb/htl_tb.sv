@@ -544,6 +544,10 @@ module htl_tb;
     #1ps;
     far_end.set_skew(seed * 7919 + 13, 3, 1, 1);
     $display("run %s seed %0d", test, seed);
+
+    // Plenty of fabric credits keep the receive latency free of credit waits;
+    // the credit and PassPW runs need few, so that credits run short.
+    fabric.initial_credits = (test == "credits" || test == "passpw") ? 4 : 32;
     power_up();
     case (test)
       "workload": run_workload();

@@ -276,8 +276,8 @@ task automatic core_reset_test();
   link_bringup(1, 1, 3);
   far_send(0, CMD_WR_POSTED, 3);
   drain();
-  fabric.initial_credits = 8;
-  for (int i = 0; i < 6; i++) fabric.credit_pending[i] += 7;
+  fabric.initial_credits = 32;
+  for (int i = 0; i < 6; i++) fabric.credit_pending[i] += 31;
 endtask
 
 task automatic run_resets();
