@@ -3,12 +3,16 @@
 # ----------------------------------------------------------------------------
 
 # A detailed route that stops with markers left goes on from its own wires
-# when called again, so the route is called up to twice more.
-for {set call 0} {$call < 2} {incr call} {
-  set markers [detailed_route_num_drvs]
-  if {$markers == 0} {
-    break
-  }
+# when called again. It is called again while the count falls, four times
+# at most.
+set markers [detailed_route_num_drvs]
+for {set call 0} {$call < 4 && $markers > 0} {incr call} {
   puts "Detailed route left $markers markers; routing again"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  set previous $markers
+  set markers [detailed_route_num_drvs]
+  if {$markers >= $previous} {
+    break
+  }
 }
+puts "Detailed route ends with $markers markers"

@@ -109,13 +109,21 @@ placement:
 
    [WARNING DPL-9532] 3872 of them are fixed and lie under a placement blockage
 
+Run F repeated E after the clock tree of run 005, with the router called
+again while its count falls (at most four more calls): 34 markers after the
+first call, and a second call did not lower them. Every one of the 34 is on
+an ``rdata_out`` pin of a receive memory, eight of them M4 shorts to the
+memory's own stripes (``rdata_out[8]``, ``[16]``, ``[24]``, ``[48]``,
+``[56]``), the rest spacing and M6 shorts beside them.
+
 -------------------------------
 4  Open
 -------------------------------
 
-41 markers remain after three router calls, all within 100 nm of receive
-memory pin edges (M4 shorts and spacing to the memories' own supply
-stripes, a few on M6). The final report stops on the shorts (RCX-0577), so
-this netlist has no routed database that extracts yet. The router's own
-repair of markers on a routed design, which left 30 of A's 63, is a step
-for the flow's tool hooks.
+34 markers remain, all within 100 nm of receive memory pin edges. The final
+report stops on the shorts (RCX-0577), so this netlist has no routed
+database that extracts yet. The router's own repair of markers on a routed
+design left 30 of A's 63 and all 34 of F's. Pins that share an M4 track
+with a supply stripe can only leave the memory outwards; what has not been
+tried is to route those nets first, or a run-time copy of the memory's
+abstract whose stripes start further from the pin edge.

@@ -9,3 +9,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 004d,dd5c89e,route,-375.0,-4207890,1.4,1542,81,42889
 004e,dd5c89e,route,-373.7,-2900560,0.9,808,41,42664
 005,024f080,cts,-352.5,-3965292,1.1,,,42121
+004f,024f080,route,-319.7,-2985510,1.1,634,34,42451
