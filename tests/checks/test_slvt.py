@@ -39,8 +39,11 @@ def main():
     failures = 0
 
     # Cells forced to SLVT, in file order, until 40% of them are
-    cells = len(re.findall(r"_ASAP7_75t_(?:L|R|SL|SRAM)\s+\S+\s*\(", text))
-    wanted = int(0.40 * cells) - len(re.findall(r"_ASAP7_75t_SL\s+\S+\s*\(", text))
+    def count(flavours):
+        return len(re.findall(rf"^\s*(?!TAPCELL|FILLER|DECAP)\w+_ASAP7_75t_(?:{flavours})\s+\S+\s*\(",
+                              text, re.M))
+
+    wanted = int(0.40 * count("L|R|SL|SRAM")) - count("SL")
     swapped = [0]
 
     def to_slvt(match):
