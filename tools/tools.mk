@@ -9,6 +9,7 @@
 SYNTH     ?= gatesyn
 PNR_EXE   ?= $(shell command -v laypnr)
 SIM       ?= poppy
+SIM_RUN   ?= $(SIM) sim --top
 EQUIV     ?= eqcheck
 PYTHON    ?= python3
 FLOW_HOME ?= /opt/orfs/flow
