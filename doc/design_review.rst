@@ -66,8 +66,8 @@ R10   At ``BIT_TIMES`` 2 the plan narrowed the      medium    The streams stay 1
       fabric streams to 64 bits against the                   and 3 is excluded.                            (planned) and the port list in the
       required 128, and 3 does not divide an 8-bit                                                          interface specification
       PHY word.
-R11   The 1,024-beat retry buffer holds far more    medium    At most 128 packets are outstanding.          bench run ``seqwrap``,
-      small packets than an 8-bit sequence number                                                           acknowledges held back; message
+R11   The 1,024-beat retry buffer holds far more    medium    At most 128 packets may be outstanding, and   bench run ``seqwrap``,
+      small packets than an 8-bit sequence number             the block keeps at most 64.                   acknowledges held back; message
       tells apart, so acknowledges could alias.                                                             model, counterexample C6
 S1    A link credit was released when the packet's  high      A link credit is released only when the       bench run ``credits``; message
       CRC passed, although the packet still sat in            packet has left its buffer and its CRC, or    model, counterexample C1

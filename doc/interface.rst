@@ -198,11 +198,11 @@ fabric offers only packets that the link can send. Grants are made only while
 the link is ACTIVE, not disconnecting and not replaying, and a credit already
 granted stays valid across a retrain (section 4.9 of the specification).
 
-``fab_tx_ready`` is a register, 1 while every ingress buffer in use (sublink
-0's alone in ganged mode) has room for 12 dwords, and 0 during a core reset
-and in the first cycle after it. Grants always leave that room, so a fabric
-that sends only granted packets never sees ``fab_tx_ready`` fall, and a
-blocked sublink never stops the other one. The block derives each dword's CTL
+``fab_tx_ready`` is a register, 0 during a core reset and in the first
+cycle after it and 1 at every other time. Every grant keeps room for a
+largest packet until that packet has arrived, so a fabric that sends only
+granted packets always finds room, and a blocked sublink never stops the
+other one. The block derives each dword's CTL
 from the packet's command, so the fabric must offer only commands of the
 specification's table, with lengths that agree with them.
 

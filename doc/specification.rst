@@ -406,7 +406,7 @@ The transmitter keeps every packet other than a NOP, with its CRC, in the
 retry buffer until an acknowledge covers it. An acknowledge is taken only from
 a NOP whose own CRC passed. At most 128 packets may be outstanding (sent and
 not acknowledged), which is the most that an 8-bit number tells apart, and
-the block itself keeps at most 127 outstanding. The framer starts no new
+the block itself keeps at most 64 outstanding. The framer starts no new
 packet while the retry buffer has fewer than 20 free beats.
 
 An ACK covers the packets from the oldest outstanding one up to the packet it
@@ -504,17 +504,19 @@ of the following hold:
   which covers the credits that the replayed packets need,
 * the VC's reserved credits are below both its far-end command and data
   credits,
-* the sublink's ingress buffer has room for a largest packet (18 dwords) for
-  every granted packet that has not fully arrived, one more, and 12 dwords
-  besides, and
+* the ingress buffer, beside the dwords it holds, has room for a largest
+  packet (18 dwords) for every granted packet that has not fully arrived, for
+  the new one, and for one more for each other VC that has no such packet,
+  and
 * the VC has fewer than 2 granted packets that have not arrived, or none if
   none of its packets has arrived for 63 cycles.
 
 At most one grant is made per sublink and cycle, round robin over the VCs.
-The last rule keeps idle VCs from holding the ingress room of a busy one. Two
-VCs holding two unused grants each and the asking VC one need 18 x 6 + 12 =
-120 of the 128 dwords of an ingress buffer, so a VC that asks is never locked
-out.
+Each sublink's ingress buffer holds 56 dwords, room for three largest
+packets, and the ganged link uses both, 112 dwords. The room rule keeps a
+largest packet free for every VC, so a VC that asks is never locked out by
+grants that others hold unused, and the last rule keeps idle VCs from
+holding the room of a busy one.
 
 4.10  Ordering
 ==============
@@ -718,10 +720,10 @@ and the one read pointer on the ``phy_tx_clk`` side, each crossing once
 through a Gray-coded synchronizer. All four FIFOs are written and read at the
 same address in the same cycle, so no byte lane can start one word late. Both
 sublinks share the control, because both run on ``phy_tx_clk``. Each FIFO has
-16 entries. The core starts an entry while at most 9 are stored, so at most
-12 are ever stored, and the read side starts once 3 are visible. The scrambler
-is loaded with its seed by the MARKER word and advances 8 steps per payload
-word.
+8 entries. The core starts an entry while at most 7 are counted, and the read
+side starts once 2 are visible and reads each entry straight into the
+scrambler. The scrambler is loaded with its seed by the MARKER word and
+advances 8 steps per payload word.
 
 5.2  Commit and presentation
 ============================
@@ -861,8 +863,8 @@ A beat with fewer than 4 dwords is written only when the framer has no new
 packet dword to add, so a packet ends a partial beat at most. In unganged
 mode each sublink's retry unit owns its 2 banks, 512 beats. In ganged mode
 sublink 0's unit owns all 4 banks, 1,024 beats, and reaches the other unit's
-banks through it. The start table has 128 entries, indexed by the low 7 bits
-of the sequence number, which suffices because at most 127 packets are
+banks through it. The start table has 64 entries, indexed by the low 6 bits
+of the sequence number, which suffices because at most 64 packets are
 outstanding.
 
 The retry macros are single-port, and a new packet's write and a replay read
