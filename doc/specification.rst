@@ -65,7 +65,11 @@ Nothing after the deskew FIFO may therefore stall it, and every receive stage
 accepts one beat in every cycle for any packet mix. The CRC checkers and the
 decoders take as many packet ends in one beat as the smallest packets allow.
 In retry mode that is two (a one-dword command and its CRC dword), and in
-non-retry mode four (four one-dword commands).
+non-retry mode four (four one-dword commands). The receive buffers absorb
+every beat. At ``fab_rx_`` the block starts one packet a beat, so a dense run
+of one-dword packets at 32 lanes leaves more slowly than it arrives, waits in
+the buffers, and is throttled by the link credits, without loss and without
+stalling the deskew FIFOs.
 
 2.2  Cells
 ==========
@@ -746,7 +750,10 @@ difference of the two cycle numbers. In retry mode the packet's last word on
 the link is the word that carries its CRC dword, because the packet may not
 be presented before its CRC has passed. In non-retry mode it is the word with
 the packet's last dword. The limit is 12 cycles at every width and in both
-modes, and the plan allows 10. The stages are listed below.
+modes for a packet that finds nothing ahead of it in its buffer and at
+``fab_rx_``, with a fabric credit held and ``fab_rx_ready`` at 1, and it holds
+for every packet over the saturated window of the sustained workload. The
+plan allows 10. The stages are listed below.
 
 =======  ===================================================================
 Cycle    Stage
