@@ -41,6 +41,10 @@ M5_OFFSET       = 0.012
 MACRO_PIN_WIDTH = 0.024
 PIN_TRACK_SHIFT = 0.024
 
+# The west-facing macro of each pair sits one M4 track higher than its
+# partner, so that the two edges' pins do not share M4 tracks.
+PAIR_TRACK_SHIFT = 0.048
+
 
 PIN_LAYER    = "M5"
 PIN_PITCH    = 0.048
@@ -399,12 +403,16 @@ def main():
     west, retry_gap, retry_widen = macro_row(half, x0, center, retry_y)
     east = mirror(west, x0 + x1, {"retry_data": data_w, "retry_side": side_w})
     retry_slots = [(0,) + slot for slot in west] + [(1,) + slot for slot in east]
+    retry_slots = [(sublink, kind, x, round(y + PAIR_TRACK_SHIFT, 4) if orient == "R0" else y, orient)
+                   for sublink, kind, x, y, orient in retry_slots]
 
     # Receive row: eight regfiles a sublink in four pairs
     rx_half = [("rx_buffer", rx_w, rx_channel)] * 4
     west, rx_gap, rx_widen = macro_row(rx_half, x0, center, rx_y)
     east = mirror(west, x0 + x1, {"rx_buffer": rx_w})
     rx_slots = [(0,) + slot for slot in west] + [(1,) + slot for slot in east]
+    rx_slots = [(sublink, kind, x, round(y + PAIR_TRACK_SHIFT, 4) if orient == "R0" else y, orient)
+                for sublink, kind, x, y, orient in rx_slots]
 
     # Pins
     south, spans = south_pins(die_width, lanes)
