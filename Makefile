@@ -8,7 +8,7 @@ THREADS  ?= 8
 SIGNOFF  ?= signoff
 CONFIG   := signoff/$(TOP).toml
 
-.PHONY: all ci signoff signoff-early lock-check help
+.PHONY: all ci ci-signoff-function signoff signoff-early lock-check help
 
 all: synth
 
@@ -33,14 +33,19 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
 
 signoff-early:
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(BUILD)/signoff/early -j $(THREADS)
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
+# Bench, coverage and mutants on every landing
+ci-signoff-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+
+# Steps and their pending keys stand in scripts/ci_checks.py.
 ci:
-	python3 scripts/ci_checks.py
+	python3 scripts/ci_checks.py --logs $(BUILD)/ci
 
 help:
 	@echo "make ci | synth | floorplan | place | cts | route | final | bench | model | signoff"
