@@ -3,15 +3,19 @@
 # ----------------------------------------------------------------------------
 
 # Inputs follow the layout stages of flow.mk; each can be named on the make
-# command line (CHECK_DEF=..., CHECK_NETLIST=...).
+# command line (CHECK_DEF=..., CHECK_NETLIST=...). CI stops after routing
+# and sets CHECK_STAGE=route.
 
 CHECKS_DIR     ?= $(BUILD)/checks
 CHECK_LAYOUT   ?= $(BUILD)/$(TOP)
-CHECK_DEF      ?= $(CHECK_LAYOUT)/final/$(TOP).def
-CHECK_NETLIST  ?= $(CHECK_LAYOUT)/final/$(TOP).v
+CHECK_STAGE    ?= final
+CHECK_DEF      ?= $(CHECK_LAYOUT)/$(CHECK_STAGE)/$(TOP).def
+CHECK_NETLIST  ?= $(abspath $(CHECK_LAYOUT)/$(CHECK_STAGE)/$(TOP).v)
 CHECK_SDC      ?= constraints/$(TOP)_func.sdc
 CHECK_CORNERS  ?= slow typical fast
 CHECK_THREADS  ?= 4
+CHECK_RESULTS  ?= $(CHECK_LAYOUT)/work/results/asap7/$(TOP)/base
+CHECK_REPORTS  ?= $(CHECK_LAYOUT)/work/reports/asap7/$(TOP)/base
 
 # The simulator's command line comes from the tools include; it takes the
 # top module, then the files and plusargs.
@@ -23,6 +27,21 @@ CHECK_LATENCY_NETLIST ?= $(CHECK_NETLIST)
 
 .PHONY: test-check-utilization check-clock test-check-clock check-slvt test-check-slvt check-scan test-check-scan
 .PHONY: check-latency-netlist test-check-latency-netlist check-layout check-all test-checks
+.PHONY: check-route
+
+# ============================================================================
+# Netlist of the routed stage
+# ============================================================================
+
+# The flow writes a netlist only when it finishes, so the routed stage's is
+# written here from its database, without taps, fill and decaps.
+ROUTED_NETLIST     = $(abspath $(CHECK_LAYOUT)/route/$(TOP).v)
+CHECK_NETLIST_RULE = $(filter $(ROUTED_NETLIST),$(CHECK_NETLIST))
+
+$(ROUTED_NETLIST): $(CHECK_RESULTS)/5_route.odb scripts/write_routed_netlist.tcl
+	mkdir -p $(dir $@)
+	HTL_DB_IN=$< HTL_NETLIST_OUT=$@ $(PNR_EXE) -no_init -exit scripts/write_routed_netlist.tcl \
+	  > $(dir $@)write_netlist.log 2>&1 || { tail -5 $(dir $@)write_netlist.log; exit 1; }
 
 # ============================================================================
 # Core clock insertion and skew, every corner
@@ -51,7 +70,7 @@ test-check-utilization:
 # SLVT share of cells
 # ============================================================================
 
-check-slvt:
+check-slvt: $(CHECK_NETLIST_RULE)
 	python3 scripts/check_slvt.py $(CHECK_NETLIST)
 
 test-check-slvt:
@@ -61,7 +80,7 @@ test-check-slvt:
 # Scan shift through every chain
 # ============================================================================
 
-check-scan:
+check-scan: $(CHECK_NETLIST_RULE)
 	python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) \
 	  --sim-run "$(CHECK_SIM_RUN)" --build $(CHECKS_DIR)/scan
 
@@ -80,11 +99,22 @@ test-check-latency-netlist:
 	python3 tests/checks/test_latency.py --sim-run "$(CHECK_SIM_RUN)"
 
 # ============================================================================
+# Routed layout against the CI rules
+# ============================================================================
+
+# Always the routed stage, in the flow's corners and constraints; an item
+# that signoff/pending lists is reported open.
+check-route:
+	python3 scripts/check_route.py --db $(CHECK_RESULTS)/5_route.odb \
+	  --drc-report $(CHECK_REPORTS)/5_route_drc.rpt --pnr "$(PNR_EXE)" \
+	  --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/route
+
+# ============================================================================
 # Groups
 # ============================================================================
 
 # Every check of a group runs and is reported; the group fails if any did.
-LAYOUT_CHECKS = check-clock check-slvt check-scan
+LAYOUT_CHECKS = check-route check-clock check-slvt check-scan
 ALL_CHECKS    = $(LAYOUT_CHECKS) check-latency-netlist
 CHECK_TESTS   = test-check-utilization test-check-clock test-check-slvt test-check-scan test-check-latency-netlist
 
