@@ -154,7 +154,7 @@ def judge(args, figures, items, markers):
     routed = number(figures, "design_is_routed")
     detail = list(items.get("unrouted_nets", []))
     if routed == 0:
-        detail.append("the router's test finds unrouted or open nets, see the layout log")
+        detail.append(f"the router's test finds unrouted or open nets, see {args.build / 'layout.log'}")
     add("ci_unrouted_nets", "unrouted or open nets",
         f"{count:g} unrouted, {'routed' if routed == 1 else 'NOT routed'}",
         count > 0 or routed != 1, not math.isnan(count + routed), detail)

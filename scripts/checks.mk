@@ -27,7 +27,7 @@ CHECK_LATENCY_NETLIST ?= $(CHECK_NETLIST)
 
 .PHONY: test-check-utilization check-clock test-check-clock check-slvt test-check-slvt check-scan test-check-scan
 .PHONY: check-latency-netlist test-check-latency-netlist check-layout check-all test-checks
-.PHONY: check-route
+.PHONY: check-route test-check-route
 
 # ============================================================================
 # Netlist of the routed stage
@@ -109,6 +109,11 @@ check-route:
 	  --drc-report $(CHECK_REPORTS)/5_route_drc.rpt --pnr "$(PNR_EXE)" \
 	  --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/route
 
+test-check-route:
+	python3 tests/checks/test_route.py --db $(CHECK_RESULTS)/5_route.odb \
+	  --def $(CHECK_LAYOUT)/route/$(TOP).def --drc-report $(CHECK_REPORTS)/5_route_drc.rpt \
+	  --pnr "$(PNR_EXE)" --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/route_test
+
 # ============================================================================
 # Groups
 # ============================================================================
@@ -116,7 +121,8 @@ check-route:
 # Every check of a group runs and is reported; the group fails if any did.
 LAYOUT_CHECKS = check-route check-clock check-slvt check-scan
 ALL_CHECKS    = $(LAYOUT_CHECKS) check-latency-netlist
-CHECK_TESTS   = test-check-utilization test-check-clock test-check-slvt test-check-scan test-check-latency-netlist
+CHECK_TESTS   = test-check-utilization test-check-clock test-check-slvt test-check-scan test-check-latency-netlist \
+                test-check-route
 
 define run_each
 	@failed=0; for target in $(1); do \
