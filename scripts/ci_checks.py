@@ -30,17 +30,20 @@ ROOT = Path(__file__).resolve().parent.parent
 ROUTED       = ["CHECK_STAGE=route"]
 EQUIV_ROUTED = "EQUIV_NETLIST=$(abspath $(BUILD)/$(TOP)/route/$(TOP).v)"
 
+# Each limit lies above the step's time in one run on a loaded machine with
+# three cores, and together they stay within the 180 minutes that .ci/run
+# allows.
 STEPS = [
-    ("signoff-function",     ["ci-signoff-function"],  "ci_signoff_function", 40),
-    ("latency",              ["latency"],              "ci_latency",          15),
-    ("reset-x",              ["reset-x"],              "ci_reset_x",          15),
-    ("synthesis",            ["synth"],                "ci_synthesis",        20),
-    ("layout",               ["route"],                "ci_layout",           60),
+    ("signoff-function",     ["ci-signoff-function"],  "ci_signoff_function", 30),
+    ("latency",              ["latency"],              "ci_latency",          10),
+    ("reset-x",              ["reset-x"],              "ci_reset_x",           5),
+    ("synthesis",            ["synth"],                "ci_synthesis",        10),
+    ("layout",               ["route"],                "ci_layout",           35),
     ("floorplan-check",      ["floorplan-check"],      "ci_floorplan_check",   5),
-    ("floorplan-check-test", ["floorplan-check-test"], "ci_floorplan_fault",  10),
-    ("signoff-early",        ["signoff-early"],        "ci_signoff_early",    20),
-    ("layout-checks",        ["check-layout"] + ROUTED, "ci_layout_checks",   30),
-    ("equivalence",          ["equiv", EQUIV_ROUTED],  "ci_equivalence",     20),
+    ("floorplan-check-test", ["floorplan-check-test"], "ci_floorplan_fault",   5),
+    ("signoff-early",        ["signoff-early"],        "ci_signoff_early",    30),
+    ("layout-checks",        ["check-layout"] + ROUTED, "ci_layout_checks",   35),
+    ("equivalence",          ["equiv", EQUIV_ROUTED],  "ci_equivalence",     10),
 ]
 
 # Make prints these when a target or a command is missing.
