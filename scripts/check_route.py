@@ -48,9 +48,10 @@ def run_session(args, step, figures):
                                 stderr=subprocess.STDOUT)
     print(f"route: {step} session took {time.time() - start:.0f} s, log {log}")
     if result.returncode != 0:
-        print(f"route: the {step} session ended with {result.returncode}")
+        print(f"route: FAIL, the {step} session ended with {result.returncode}")
         for line in log.read_text(errors="replace").splitlines()[-8:]:
             print(f"  | {line}")
+    return result.returncode == 0
 
 
 # FIGURE name value [detail] and ITEM name text; the detail of a figure
@@ -198,6 +199,7 @@ def main():
 
     args.build = args.build.resolve()
     args.build.mkdir(parents=True, exist_ok=True)
+    crashed = 0
     if args.figures:
         constraint_figures, layout_figures = args.figures
     else:
@@ -214,8 +216,8 @@ def main():
         print(f"route: {layout_input}, written {time.ctime(layout_input.stat().st_mtime)}")
         constraint_figures = args.build / "constraints.figures"
         layout_figures = args.build / "layout.figures"
-        run_session(args, "constraints", constraint_figures)
-        run_session(args, "layout", layout_figures)
+        for step, figures in (("constraints", constraint_figures), ("layout", layout_figures)):
+            crashed += not run_session(args, step, figures)
 
     figures, items = read_figures(layout_figures)
     more_figures, more_items = read_figures(constraint_figures)
@@ -230,7 +232,7 @@ def main():
     markers = count_markers(args.drc_report, routed_after)
 
     listed = pending_keys(args.pending)
-    failed = opened = 0
+    failed, opened = crashed, 0
     print(f"{'item':<30} {'figure':<46} verdict  key")
     for key, title, value, failing, measured, detail in judge(args, figures, items, markers):
         if not measured:
