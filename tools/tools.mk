@@ -51,9 +51,11 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
 # Equivalence
 # ============================================================================
 
-# The last netlist of the flow, or the synthesized one. The flow's include
-# sets EQUIV_NETLIST to its own final netlist.
+# The synthesized netlist by default; CI names the routed one.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+
+# Layout may give flops the SLVT view, which synthesis never reads.
+EQUIV_EXTRA_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 EQUIV_DIR     := $(BUILD)/$(TOP)/equiv
 EQUIV_CLOCKS  := core_clk phy_rx_clk0 phy_rx_clk1 phy_rx_clk2 phy_rx_clk3 phy_tx_clk ring_clk
 EQUIV_THREADS ?= 4
@@ -62,10 +64,11 @@ EQUIV_THREADS ?= 4
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
+	{ cat $(SYNTH_DIR)/libraries.txt; printf '%s\n' $(EQUIV_EXTRA_LIBS); } > $(EQUIV_DIR)/libraries.txt
 	$(SYNTH) ref --top $(TOP) $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	$(PYTHON) tools/eqcheck/prepare.py --run-dir $(EQUIV_DIR) --top $(TOP) --netlist $(EQUIV_NETLIST) \
-	  --hints $(SYNTH_DIR)/hints --libraries $(SYNTH_DIR)/libraries.txt --findings $(EQUIV_DIR)/in/ref.found \
+	  --hints $(SYNTH_DIR)/hints --libraries $(EQUIV_DIR)/libraries.txt --findings $(EQUIV_DIR)/in/ref.found \
 	  --remove-port scan_out \
 	  $(addprefix --clock ,$(EQUIV_CLOCKS)) --threads $(EQUIV_THREADS)
 	cd $$(readlink -f $(EQUIV_DIR)) && /usr/bin/time -f "eqcheck took %e s" $(EQUIV) --config job.yaml
