@@ -454,9 +454,10 @@ of the replay, and the pipeline model found each of them necessary.
   training, not from the replay start one cycle later. Otherwise a new
   packet can start in the cycle in which the replay starts and go ahead of
   the replayed packets.
-* New packets resume only when the last replayed beat has passed the replay
-  select, three cycles after the last replay read. Otherwise a new packet
-  overtakes replayed beats that are still in the SRAM output stages.
+* New packets resume only when the framer has taken the last replayed dword
+  and has fed back the new dwords that it parked when the replay began.
+  Otherwise a new packet overtakes replayed dwords that are still on their
+  way from the retry buffer.
 * A receive error in the cycle in which a replay would start cancels it, and
   replayed beats in flight are dropped while the link is down. The next
   replay starts from the first ACK after the next training.
@@ -795,8 +796,8 @@ Cycle    Stage
 0 to 4   as the receive path, through the CRC
 5        decode passes the ACK to ``htl_retry``, start table read
 6        ACK register with the table entry, first retry SRAM read request
-7        retry SRAM output, appended to the replay window
-8        replay window, read by the beat planner once the link is ACTIVE
+7        retry SRAM output, appended to the framer's staging
+8        framer's staging, read by the beat planner once the link is ACTIVE
 9        plan register, placement
 10       placed beat, per-packet CRC fill (replayed dwords pass unchanged)
 11       frame register, lane mapping and window CRC logic
@@ -876,6 +877,10 @@ outstanding.
 
 The retry macros are single-port, and a new packet's write and a replay read
 never meet (section 4.8). Every macro reads in the cycle after its request.
+A retry macro keeps its read data at its outputs until its next access. A
+beat read for a replay waits there until the framer has room for four more
+dwords among the twelve of its staging, and the next read goes out in the
+cycle in which the framer takes the beat.
 The receive macros have a write port and a read port, both on ``core_clk``. A
 read of an address in the cycle in which that address is written returns the
 old contents. A receive read can meet a write of the same entry, but no dword
@@ -1041,7 +1046,7 @@ receive buffers to           about 150       up to 150    SRAM output, ``fab_rx_
 ``fab_rx_``                                               output register
 ``fab_tx_`` to framers       about 150       up to 120    ingress FIFO, framer
 framer to retry macros       160             up to 50     framer, SRAM input
-retry macros to framer       160             up to 50     SRAM output, replay select
+retry macros to framer       160             up to 50     SRAM output, framer staging
 acknowledge to retry         9 per sublink   up to 60     decode, sequence table
 transmit gearbox to lanes    4 x 36          up to 120    window CRC register, transmit
                                                           FIFO write
