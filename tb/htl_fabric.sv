@@ -36,6 +36,7 @@ module htl_fabric (
   // ==========================================================================
 
   int          ready_pct   = 100;
+  int          sparse_pct;
   int          initial_credits = 32;
   bit          withhold[6];
   bit          offer       = 1;
@@ -251,6 +252,7 @@ module htl_fabric (
     bit [7:0]   vcs;
     int         s;
     int         count;
+    int         limit;
 
     for (int i = 0; i < 6; i++) begin
       if (fab_tx_credit[i] === 1'b1) begin
@@ -273,6 +275,11 @@ module htl_fabric (
     ends   = '0;
     vcs    = '0;
     count  = 0;
+
+    // The fabric may send short beats and idle cycles inside a packet.
+    limit  = 4;
+    if (sparse_pct != 0 && $urandom_range(0, 99) < sparse_pct) limit = $urandom_range(0, 3);
+
     if (tx_current != null) begin
       s = tx_current.sublink;
     end else begin
@@ -288,7 +295,7 @@ module htl_fabric (
       tx_next_sublink = 1 - s;
     end
 
-    while (count < 4 && tx_current != null) begin
+    while (count < limit && tx_current != null) begin
       data[32 * count +: 32] = tx_current.dw[tx_position];
       valid[count] = 1'b1;
       if (tx_position == 0) begin

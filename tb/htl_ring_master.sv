@@ -128,6 +128,62 @@ module htl_ring_master (
     status = response[6];
   endtask
 
+  // request frame as one word, byte i in bits [8i+7:8i]
+  function automatic bit [55:0] request(bit write, bit [3:0] node, bit [7:0] address, bit [31:0] wdata);
+    return {8'h00, write ? wdata : 32'h0, address, write ? 2'b10 : 2'b01, 2'b00, node};
+  endfunction
+
+  // frames back to back with no idle cycle, after the first bytes of a
+  // broken frame and one idle cycle
+  task automatic send_train(bit [55:0] frames[$], bit [55:0] broken_frame, int broken,
+                            output bit [55:0] responses[$]);
+    int guard;
+    int total;
+    out_bytes.delete();
+    responses.delete();
+    for (int i = 0; i < broken; i++) begin
+      @(posedge ring_clk);
+      #100ps;
+      ring_in_valid = 1'b1;
+      ring_in_data  = broken_frame[8 * i +: 8];
+    end
+    if (broken != 0) begin
+      @(posedge ring_clk);
+      #100ps;
+      ring_in_valid = 1'b0;
+    end
+    foreach (frames[f]) begin
+      for (int i = 0; i < 7; i++) begin
+        @(posedge ring_clk);
+        #100ps;
+        ring_in_valid = 1'b1;
+        ring_in_data  = frames[f][8 * i +: 8];
+      end
+    end
+    @(posedge ring_clk);
+    #100ps;
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'h00;
+
+    total = broken + 7 * frames.size();
+    guard = 0;
+    while (out_bytes.size() < total && guard < 40) begin
+      @(posedge ring_clk);
+      guard++;
+    end
+    if (out_bytes.size() < total) begin
+      report_error($sformatf("ring: %0d of %0d bytes back from a train of frames", out_bytes.size(), total));
+      return;
+    end
+    for (int f = 0; f < frames.size(); f++) begin
+      bit [55:0] response;
+      for (int i = 0; i < 7; i++) response[8 * i +: 8] = out_bytes[broken + 7 * f + i];
+      responses.push_back(response);
+    end
+    out_bytes.delete();
+    frames_checked += frames.size();
+  endtask
+
   task automatic read(bit [7:0] address, output bit [31:0] data, output bit [7:0] status);
     access(0, ring_node_id, address, 0, data, status);
   endtask

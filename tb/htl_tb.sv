@@ -93,8 +93,8 @@ module htl_tb;
   logic [3:0]       sb_freq_sel;
   logic             sb_freq_req;
   logic             sb_freq_ack = 0;
-  logic [3:0]       sb_rx_lock = '0;
-  logic             sb_tx_lock = 0;
+  logic [3:0]       sb_rx_lock;
+  logic             sb_tx_lock;
 
   logic         fab_rx_valid;
   logic         fab_rx_ready;
@@ -239,15 +239,24 @@ module htl_tb;
   bit [3:0] expected_freq;
   realtime relock_time = 200ns;
 
-  // locks follow the enables after a short settling time
+  // locks follow the enables after a short settling time, and a run may
+  // take a lock away
+  logic [3:0] rx_lock_settled = '0;
+  logic       tx_lock_settled = 0;
+  bit   [3:0] rx_lock_lost;
+  bit         tx_lock_lost;
+
+  assign sb_rx_lock = rx_lock_settled & ~rx_lock_lost;
+  assign sb_tx_lock = tx_lock_settled & !tx_lock_lost;
+
   always @(sb_rx_en or sb_tx_en) begin
     fork
       begin
         automatic logic [3:0] rx_en = sb_rx_en;
         automatic logic [3:0] tx_en = sb_tx_en;
         #50ns;
-        if (sb_rx_en === rx_en) sb_rx_lock = rx_en;
-        if (sb_tx_en === tx_en) sb_tx_lock = |tx_en;
+        if (sb_rx_en === rx_en) rx_lock_settled = rx_en;
+        if (sb_tx_en === tx_en) tx_lock_settled = |tx_en;
       end
     join_none
   end
@@ -277,6 +286,25 @@ module htl_tb;
     #20ns;
     sb_freq_ack = 0;
   end
+
+  // ==========================================================================
+  // Training starts on the transmit lanes
+  // ==========================================================================
+
+  // Four PATTERN words in a row on bit lanes 0 and 1 mark a training start,
+  // recorded in core cycles.
+  int     pattern_run;
+  longint pattern_starts[$];
+
+  always @(posedge phy_tx_clk) begin
+    if (tx_cad[0][7:0] == PATTERN && tx_cad[0][15:8] == PATTERN) begin
+      pattern_run++;
+      if (pattern_run == 4) pattern_starts.push_back(core_cycle);
+    end else begin
+      pattern_run = 0;
+    end
+  end
+
 
   // ==========================================================================
   // Continuous checks

@@ -438,6 +438,7 @@ package htl_tb_pkg;
     bit        rx_item_busy;
     bit [7:0]  rx_last_nop_ack;
     bit        corrupt_rx_packet;
+    bit        inject_unknown;
     bit        hold_ack;
     bit        expect_window_fail;
 
@@ -808,6 +809,24 @@ package htl_tb_pkg;
       last_was_nop = 0;
     endfunction
 
+    // a command code outside the table, with a good CRC in retry mode
+    function void push_unknown();
+      bit [31:0] dword;
+      dword = {packet_id[19:0], 6'b0, 6'b111111};
+      tx_queue.push_back({1'b1, dword});
+      tx_queue_busy.push_back(1);
+      tx_queue_packet.push_back(null);
+      if (retry) begin
+        tx_queue.push_back({1'b0, ~crc_dword(32'hFFFF_FFFF, dword)});
+        tx_queue_busy.push_back(1);
+        tx_queue_packet.push_back(null);
+      end
+      inject_unknown = 0;
+      forced_errors++;
+      last_was_nop = 0;
+      $display("[%0t] far end %s: unknown command %h sent", $time, name, dword);
+    endfunction
+
     function void build_item();
       htl_packet packet;
       bit        blocked[3];
@@ -817,6 +836,11 @@ package htl_tb_pkg;
         push_nop(1);
         discon_sent++;
         if (discon_sent >= 8) discon_done = 1;
+        return;
+      end
+
+      if (state == FS_ACTIVE && inject_unknown) begin
+        push_unknown();
         return;
       end
 
