@@ -58,7 +58,39 @@ endtask
 // ============================================================================
 
 task automatic run_widths();
-  link_bringup(1, 1, 0);
+  longint    interval;
+  int        cycles;
+  bit [31:0] status;
+
+  // The far end stays silent at first, so the first training at 2 lanes
+  // restarts after 8192 cycles. The far end then answers the restart. The
+  // lanes show the restart up to a transmit FIFO's depth later, 8 words of
+  // 2 core cycles, than the first start.
+  far_end.link[0].hold_quiet = 1;
+  far_end.link[0].quiet_rx   = 1;
+  pattern_starts.delete();
+  link_setup(1, 1, 0, 0);
+  cycles = 0;
+  while (pattern_starts.size() < 2 && cycles < 12000) begin
+    core_wait(10);
+    cycles += 10;
+  end
+  if (pattern_starts.size() < 2) begin
+    report_error("no restart of TRAIN at 2 lanes with a silent far end");
+  end else begin
+    interval = pattern_starts[1] - pattern_starts[0];
+    $display("[%0t] TRAIN restarted after %0d cycles", $time, interval);
+    if (interval < 8192 - 24 || interval > 8192 + 24) begin
+      report_error($sformatf("TRAIN restarted after %0d cycles, expected 8192", interval));
+    end
+  end
+  expect_state(0, ST_TRAIN);
+  far_end.link[0].go_quiet();
+  far_end.link[0].hold_quiet = 0;
+  wait_up(0);
+  far_end.link[0].quiet_rx = 0;
+  expect_state(0, ST_ACTIVE);
+
   for (int code = 0; code < 4; code++) begin
     if (code > 0) begin
       link_ctrl = ctrl_value(1, 1, 1, code, 0);
@@ -79,6 +111,30 @@ task automatic run_widths();
   end
   check_credits_home(0);
   check_counters(0, 0);
+
+  // A window that fails while the link disconnects is still fatal. At 2
+  // lanes in non-retry mode the far end's 8 DISCON NOPs take 128 bit-times,
+  // and the bad slot lies among them.
+  $display("[%0t] non-retry window failure in DISCONNECT", $time);
+  link_disable();
+  link_bringup(1, 0, 0);
+  random_traffic(0, 8);
+  drain();
+  while (far_end.link[0].tx_time < WINDOW || far_end.link[0].tx_time % WINDOW < 8
+         || far_end.link[0].tx_time % WINDOW >= 40) begin
+    core_wait(1);
+  end
+  far_end.link[0].quiet_rx = 1;
+  far_end.link[0].corrupt_window = 1;
+  far_end.link[0].enter_discon("window test");
+  core_wait(400);
+  reg_read(REG_LINK_STATUS, status);
+  if (status[2:0] != 3'(ST_FATAL) || !status[16]) begin
+    report_error($sformatf("LINK_STATUS %h after a bad window in DISCONNECT, expected FATAL", status));
+  end
+  check_counters(1, 0);
+  link_disable();
+  expect_state(0, ST_OFF);
 endtask
 
 // ============================================================================
@@ -86,7 +142,8 @@ endtask
 // ============================================================================
 
 task automatic run_unganged();
-  int delivered_before;
+  int        delivered_before;
+  bit [31:0] status;
 
   link_bringup(0, 1, 3, 2);
   random_traffic(0, 20);
@@ -127,6 +184,50 @@ task automatic run_unganged();
   if (freq_changes != 1) report_error($sformatf("%0d frequency requests, expected 1", freq_changes));
   check_credits_home(0);
   check_credits_home(1);
+
+  // no relock: sublink 1 follows sublink 0 into TIMEOUT
+  $display("[%0t] unganged frequency change without relock", $time);
+  freq_ack_enable = 0;
+  expected_freq = 4'd5;
+  link_ctrl = ctrl_value(1, 0, 1, 3, 2, 5);
+  reg_write(REG_LINK_CTRL, link_ctrl);
+  far_end.link[0].quiet_rx = 1;
+  far_end.link[1].quiet_rx = 1;
+  reg_write(REG_LINK_CMD, 32'h1);
+  wait (sb_freq_req === 1'b1);
+  core_wait(4096 + 300);
+  reg_read(REG_LINK_STATUS, status);
+  if (status[2:0] != 3'(ST_TIMEOUT) || status[6:4] != 3'(ST_TIMEOUT)) begin
+    report_error($sformatf("LINK_STATUS %h, expected TIMEOUT on both sublinks", status));
+  end
+  if (sb_freq_req !== 1'b0) report_error("phy_sb_freq_req still high in TIMEOUT");
+  link_disable();
+  freq_ack_enable = 1;
+  expect_state(0, ST_OFF);
+  expect_state(1, ST_OFF);
+
+  // Width codes above 16 lanes are taken as 16 on both sublinks, here in
+  // non-retry mode, with short fabric beats.
+  $display("[%0t] unganged non-retry, width codes 4 and 7", $time);
+  far_end.configure(0, 0, 16, 16);
+  far_end.link[0].cold_reset();
+  far_end.link[1].cold_reset();
+  expected_freq = 4'd0;
+  link_ctrl = ctrl_value(1, 0, 0, 4, 7);
+  reg_write(REG_LINK_CTRL, link_ctrl);
+  wait_up(0);
+  wait_up(1);
+  expect_state(0, ST_ACTIVE);
+  expect_state(1, ST_ACTIVE);
+  if (sb_rx_en !== 4'b1111) report_error($sformatf("phy_sb_rx_en %b with two 16-lane sublinks", sb_rx_en));
+  ring.expect_read(REG_LINK_CTRL, 32'hFFFF_FFFF, link_ctrl);
+  fabric.sparse_pct = 30;
+  random_traffic(0, 25);
+  random_traffic(1, 25);
+  drain();
+  fabric.sparse_pct = 0;
+  check_credits_home(0);
+  check_credits_home(1);
 endtask
 
 // ============================================================================
@@ -158,6 +259,54 @@ task automatic run_nonretry();
   // FATAL is left only through OFF
   link_disable();
   expect_state(0, ST_OFF);
+
+  // A core reset starts the next part from a clean block.
+  core_reset_quiet();
+  far_end.link[0].send_packets = 1;
+
+  // An unknown command is counted and discards the rest until a retrain,
+  // and the link stays ACTIVE meanwhile. The retrain is a reconnect, and
+  // the link must then stay ACTIVE with no error sent.
+  $display("[%0t] non-retry unknown command", $time);
+  link_bringup(1, 0, 4);
+  random_traffic(0, 20);
+  drain();
+  far_end.link[0].send_packets   = 0;
+  far_end.link[0].inject_unknown = 1;
+  core_wait(300);
+  if (far_end.link[0].forced_errors != 1) report_error("the unknown command was never sent");
+  expect_state(0, ST_ACTIVE);
+  check_counters(1, 0);
+  reg_write(REG_LINK_CMD, 32'h2);
+  core_wait(100);
+  wait_up(0);
+  far_end.link[0].quiet_rx = 1;
+  core_wait(400);
+  reg_read(REG_LINK_STATUS, status);
+  if (status[2:0] != 3'(ST_ACTIVE)) begin
+    report_error($sformatf("LINK_STATUS %h: non-retry link left ACTIVE within 400 cycles of a reconnect with no error sent",
+                           status));
+    link_disable();
+    return;
+  end
+  far_end.link[0].quiet_rx     = 0;
+  far_end.link[0].send_packets = 1;
+  random_traffic(0, 30);
+  drain();
+  check_credits_home(0);
+  check_counters(1, 0);
+endtask
+
+// core reset with the link down and nothing in flight
+task automatic core_reset_quiet();
+  core_rst_n = 0;
+  scoreboard.flush();
+  far_end.link[0].cold_reset();
+  far_end.link[1].cold_reset();
+  core_wait(8);
+  core_rst_n = 1;
+  wait (fab_tx_ready === 1'b1);
+  link_ctrl = 0;
 endtask
 
 // ============================================================================
@@ -178,6 +327,28 @@ task automatic run_freq();
   wait_up(0, 8000);
   drain();
   if (freq_changes != 1) report_error($sformatf("%0d frequency requests, expected 1", freq_changes));
+
+  // A frequency change is taken in TRAIN as well. The far end stays silent
+  // after a retrain, so the link waits in TRAIN, and it answers the training
+  // that follows the relock.
+  $display("[%0t] frequency change in TRAIN", $time);
+  far_end.link[0].hold_quiet = 1;
+  far_end.link[0].quiet_rx   = 1;
+  reg_write(REG_LINK_CMD, 32'h2);
+  core_wait(300);
+  expect_state(0, ST_TRAIN);
+  expected_freq = 4'd7;
+  link_ctrl = ctrl_value(1, 1, 1, 3, 0, 7);
+  reg_write(REG_LINK_CTRL, link_ctrl);
+  reg_write(REG_LINK_CMD, 32'h1);
+  wait (sb_freq_req === 1'b1);
+  far_end.link[0].go_quiet();
+  far_end.link[0].hold_quiet = 0;
+  wait_up(0, 8000);
+  far_end.link[0].quiet_rx = 0;
+  random_traffic(0, 20);
+  drain();
+  if (freq_changes != 2) report_error($sformatf("%0d frequency requests, expected 2", freq_changes));
 
   // no acknowledge: TIMEOUT within 4096 cycles of the request
   $display("[%0t] frequency change without relock", $time);
@@ -301,6 +472,82 @@ task automatic run_resets();
   random_traffic(0, 20);
   drain();
   check_credits_home(0);
+
+  lock_loss_test();
+endtask
+
+// A link that loses lock goes to OFF from ACTIVE, TRAIN and DISCONNECT, and
+// trains again once the lock is back. At 2 lanes DISCONNECT lasts long enough
+// for the far end to see it begin.
+task automatic lock_loss_test();
+  bit [31:0] status;
+  bit        written;
+  int        cycles;
+
+  link_disable();
+  link_bringup(1, 1, 0);
+
+  $display("[%0t] lock lost in ACTIVE", $time);
+  random_traffic(0, 10);
+  core_wait(100);
+  far_end.link[0].quiet_rx = 1;
+  rx_lock_lost = 4'b0001;
+  core_wait(40);
+  reg_read(REG_LINK_STATUS, status);
+  if (status[2:0] != 3'(ST_OFF) || status[12:9] != 4'b0000 || !status[8]) begin
+    report_error($sformatf("LINK_STATUS %h with receive lock lost, expected OFF and RX_LOCK 0", status));
+  end
+  rx_lock_lost = 4'b0000;
+  wait_up(0, 8000);
+  far_end.link[0].quiet_rx = 0;
+  drain();
+
+  $display("[%0t] lock lost in TRAIN", $time);
+  far_end.link[0].hold_quiet = 1;
+  far_end.link[0].quiet_rx   = 1;
+  reg_write(REG_LINK_CMD, 32'h2);
+  core_wait(300);
+  expect_state(0, ST_TRAIN);
+  tx_lock_lost = 1;
+  core_wait(40);
+  reg_read(REG_LINK_STATUS, status);
+  if (status[2:0] != 3'(ST_OFF) || status[8] || status[12:9] != 4'b0001) begin
+    report_error($sformatf("LINK_STATUS %h with transmit lock lost, expected OFF and TX_LOCK 0", status));
+  end
+  far_end.link[0].go_quiet();
+  far_end.link[0].hold_quiet = 0;
+  tx_lock_lost = 0;
+  wait_up(0, 8000);
+  far_end.link[0].quiet_rx = 0;
+
+  $display("[%0t] lock lost in DISCONNECT", $time);
+  random_traffic(0, 10);
+  drain();
+  far_end.link[0].quiet_rx = 1;
+  written = 0;
+  fork
+    begin
+      reg_write(REG_LINK_CMD, 32'h2);
+      written = 1;
+    end
+  join_none
+  cycles = 0;
+  while (far_end.link[0].state != FS_DISCON && cycles < 400) begin
+    core_wait(1);
+    cycles++;
+  end
+  if (far_end.link[0].state != FS_DISCON) report_error("far end saw no DISCON NOP after a retrain");
+  rx_lock_lost = 4'b0001;
+  wait (written);
+  core_wait(20);
+  expect_state(0, ST_OFF);
+  rx_lock_lost = 4'b0000;
+  wait_up(0, 8000);
+  far_end.link[0].quiet_rx = 0;
+  random_traffic(0, 10);
+  drain();
+  check_credits_home(0);
+  check_counters(-1, 0);
 endtask
 
 // ============================================================================
@@ -367,7 +614,8 @@ task automatic run_passpw();
   drain();
 
   // posted credits back but trickling, with mixed PassPW on every VC
-  fabric.ready_pct = 60;
+  fabric.ready_pct  = 60;
+  fabric.sparse_pct = 40;
   random_traffic(0, 60);
   drain();
   check_credits_home(0);
@@ -384,6 +632,35 @@ task automatic run_small();
   link_bringup(1, 1, 4);
   for (int i = 0; i < 300; i++) far_send(0, CMD_TGT_DONE);
   drain();
+
+  // A response commits in the beat in which the next packet fails: its last
+  // data dword completes an entry, so the rollback keeps that entry. No
+  // response has carried data yet, so the response data starts at entry 0.
+  first  = make_packet(CMD_RD_RESPONSE, 3, 0, 0);
+  second = make_packet(CMD_TGT_DONE, 0, 0, 0);
+  first.align_beat = 1;
+  second.corrupt   = 1;
+  far_end.link[0].new_queue.push_back(first);
+  far_end.link[0].new_queue.push_back(second);
+  for (int i = 0; i < 10; i++) far_send(0, CMD_TGT_DONE);
+  drain();
+  wait_up(0);
+
+  // Long packets fail after their data has filled entries. They are 18
+  // dwords with the CRC, so the stream stays at an even dword for the
+  // beat-aligned packets below.
+  first = make_packet(CMD_WR_NONPOSTED, 14, 0, 0);
+  first.corrupt = 1;
+  far_end.link[0].new_queue.push_back(first);
+  for (int i = 0; i < 5; i++) far_send(0, CMD_TGT_DONE);
+  drain();
+  wait_up(0);
+  first = make_packet(CMD_WR_POSTED, 14, 0, 0);
+  first.corrupt = 1;
+  far_end.link[0].new_queue.push_back(first);
+  for (int i = 0; i < 5; i++) far_send(0, CMD_TGT_DONE);
+  drain();
+  wait_up(0);
 
   // packet n fails and n + 1 passes in the same beat: both are replayed once
   first  = make_packet(CMD_TGT_DONE, 0, 0, 0);
@@ -402,13 +679,30 @@ task automatic run_small();
   far_end.link[0].new_queue.push_back(first);
   for (int i = 0; i < 20; i++) far_send(0, CMD_TGT_DONE);
   drain();
-  check_counters(2, 2);
+  check_counters(5, 5);
 
-  // four one-dword packets a beat in non-retry mode
+  // an unknown command with a good CRC is a receive error too
+  far_end.link[0].inject_unknown = 1;
+  for (int i = 0; i < 20; i++) far_send(0, CMD_TGT_DONE);
+  drain();
+  wait_up(0);
+  check_counters(-1, 6);
+
+  // four one-dword packets a beat in non-retry mode, then one- and two-dword
+  // commands mixed, which can complete three command rows in one beat
   link_disable();
   link_bringup(1, 0, 4);
   for (int i = 0; i < 400; i++) far_send(0, CMD_TGT_DONE);
   drain();
+  for (int i = 0; i < 400; i++) begin
+    case ($urandom_range(0, 3))
+      0:       far_send(0, CMD_RD_REQUEST);
+      1:       far_send(0, CMD_WR_POSTED, 0);
+      default: far_send(0, CMD_TGT_DONE);
+    endcase
+  end
+  drain();
+  check_credits_home(0);
 endtask
 
 // ============================================================================
@@ -436,6 +730,62 @@ endtask
 // ============================================================================
 // Register ring: every register, unknown addresses, write against event
 // ============================================================================
+
+// Frames back to back are all answered, after a broken write that has no
+// effect. The expected responses follow the register model below.
+task automatic ring_train_test();
+  bit [55:0] frames[$];
+  bit [55:0] responses[$];
+  bit [55:0] broken;
+  bit [31:0] scratch;
+
+  broken = ring.request(1, NODE, REG_SCRATCH, 32'hBAD0_0BAD);
+  frames.push_back(ring.request(0, NODE, REG_SCRATCH, 0));
+  frames.push_back(ring.request(1, NODE, REG_SCRATCH, 32'h0123_4567));
+  frames.push_back(ring.request(0, NODE, REG_SCRATCH, 0));
+  frames.push_back(ring.request(0, NODE, REG_ID, 0));
+  frames.push_back(ring.request(1, NODE + 1, REG_SCRATCH, 32'hFFFF_0000));
+  frames.push_back(ring.request(1, NODE, REG_SCRATCH, 32'h89AB_CDEF));
+  frames.push_back(ring.request(1, NODE, 8'h2C, 32'h5555_AAAA));
+  frames.push_back(ring.request(0, NODE, REG_SCRATCH, 0));
+  frames.push_back(ring.request(0, NODE, 8'h1A, 0));
+  frames.push_back(ring.request(0, NODE, REG_LINK_CMD, 0));
+  ring.send_train(frames, broken, 4, responses);
+  if (responses.size() != frames.size()) return;
+
+  scratch = 0;
+  foreach (frames[f]) begin
+    bit [55:0] expected;
+    bit        write;
+    bit        ours;
+    bit        known;
+    bit [7:0]  address;
+    write    = frames[f][7:6] == 2'b10;
+    ours     = frames[f][3:0] == NODE;
+    address  = frames[f][15:8];
+    known    = address inside {REG_ID, REG_LINK_CTRL, REG_LINK_CMD, REG_LINK_STATUS, REG_CRC_ERRORS,
+                               REG_RETRY_COUNT, REG_SCRATCH};
+    expected = frames[f];
+    if (ours) begin
+      expected[7:6]   = 2'b11;
+      expected[55:48] = known ? 8'd0 : 8'd1;
+      if (!write) begin
+        case (address)
+          REG_ID:      expected[47:16] = ID_VALUE;
+          REG_SCRATCH: expected[47:16] = scratch;
+          default:     expected[47:16] = 0;
+        endcase
+      end else if (address == REG_SCRATCH) begin
+        scratch = frames[f][47:16];
+      end
+    end
+    if (responses[f] != expected) begin
+      report_error($sformatf("ring: frame %0d of a train %h came back as %h, expected %h", f, frames[f],
+                             responses[f], expected));
+    end
+  end
+  ring.expect_read(REG_SCRATCH, 32'hFFFF_FFFF, scratch);
+endtask
 
 task automatic run_ring();
   bit [31:0] data;
@@ -473,6 +823,7 @@ task automatic run_ring();
   ring.access(0, NODE + 1, REG_ID, 0, rdata, status);
   ring.access(1, NODE + 2, REG_SCRATCH, 32'h1357_9BDF, rdata, status);
   ring.expect_read(REG_SCRATCH, 32'hFFFF_FFFF, 0);
+  ring_train_test();
 
   // lock status follows the PHY once the link is enabled
   link_bringup(1, 1, 4);
