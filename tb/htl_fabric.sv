@@ -37,6 +37,7 @@ module htl_fabric (
 
   int          ready_pct   = 100;
   int          sparse_pct;
+  int          beat_plan[$];
   int          initial_credits = 32;
   bit          withhold[6];
   bit          offer       = 1;
@@ -276,9 +277,14 @@ module htl_fabric (
     vcs    = '0;
     count  = 0;
 
-    // The fabric may send short beats and idle cycles inside a packet.
+    // The fabric may send short beats and idle cycles inside a packet. A
+    // beat plan gives the dwords of each coming beat that carries any.
     limit  = 4;
-    if (sparse_pct != 0 && $urandom_range(0, 99) < sparse_pct) limit = $urandom_range(0, 3);
+    if (beat_plan.size() != 0) begin
+      limit = beat_plan[0];
+    end else if (sparse_pct != 0 && $urandom_range(0, 99) < sparse_pct) begin
+      limit = $urandom_range(0, 3);
+    end
 
     if (tx_current != null) begin
       s = tx_current.sublink;
@@ -311,6 +317,7 @@ module htl_fabric (
       count++;
     end
 
+    if (count != 0 && beat_plan.size() != 0) void'(beat_plan.pop_front());
     fab_tx_valid    <= count != 0;
     fab_tx_data     <= data;
     fab_tx_dw_valid <= valid;

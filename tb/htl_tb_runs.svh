@@ -613,6 +613,16 @@ task automatic run_passpw();
   fabric.withhold[0] = 0;
   drain();
 
+  // Posted writes of 6 dwords reach the block in a full beat and two
+  // one-dword beats. None may start on the link before its last dword.
+  for (int i = 0; i < 8; i++) begin
+    fab_send(0, CMD_WR_POSTED, 3);
+    fabric.beat_plan.push_back(4);
+    fabric.beat_plan.push_back(1);
+    fabric.beat_plan.push_back(1);
+  end
+  drain();
+
   // posted credits back but trickling, with mixed PassPW on every VC
   fabric.ready_pct  = 60;
   fabric.sparse_pct = 40;
