@@ -36,6 +36,8 @@ module htl_fabric (
   // ==========================================================================
 
   int          ready_pct   = 100;
+  int          sparse_pct;
+  int          beat_plan[$];
   int          initial_credits = 32;
   bit          withhold[6];
   bit          offer       = 1;
@@ -251,6 +253,7 @@ module htl_fabric (
     bit [7:0]   vcs;
     int         s;
     int         count;
+    int         limit;
 
     for (int i = 0; i < 6; i++) begin
       if (fab_tx_credit[i] === 1'b1) begin
@@ -273,6 +276,16 @@ module htl_fabric (
     ends   = '0;
     vcs    = '0;
     count  = 0;
+
+    // The fabric may send short beats and idle cycles inside a packet. A
+    // beat plan gives the dwords of each coming beat that carries any.
+    limit  = 4;
+    if (beat_plan.size() != 0) begin
+      limit = beat_plan[0];
+    end else if (sparse_pct != 0 && $urandom_range(0, 99) < sparse_pct) begin
+      limit = $urandom_range(0, 3);
+    end
+
     if (tx_current != null) begin
       s = tx_current.sublink;
     end else begin
@@ -288,7 +301,7 @@ module htl_fabric (
       tx_next_sublink = 1 - s;
     end
 
-    while (count < 4 && tx_current != null) begin
+    while (count < limit && tx_current != null) begin
       data[32 * count +: 32] = tx_current.dw[tx_position];
       valid[count] = 1'b1;
       if (tx_position == 0) begin
@@ -304,6 +317,7 @@ module htl_fabric (
       count++;
     end
 
+    if (count != 0 && beat_plan.size() != 0) void'(beat_plan.pop_front());
     fab_tx_valid    <= count != 0;
     fab_tx_data     <= data;
     fab_tx_dw_valid <= valid;
