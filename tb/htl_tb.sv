@@ -577,19 +577,25 @@ module htl_tb;
     // the credit and PassPW runs need few, so that credits run short.
     fabric.initial_credits = (test == "credits" || test == "passpw") ? 4 : 32;
     power_up();
+
+    // Each run is forked, so that the C++ from Verilator holds it as a
+    // function of its own. Called directly, every run was inlined here, into
+    // one coroutine that took over 20 minutes to compile. In the four-state
+    // simulator the fork gets a random generator of its own, so the run's
+    // draws differ there from a direct call.
     case (test)
-      "workload": run_workload();
-      "widths":   run_widths();
-      "unganged": run_unganged();
-      "nonretry": run_nonretry();
-      "freq":     run_freq();
-      "resets":   run_resets();
-      "credits":  run_credits();
-      "passpw":   run_passpw();
-      "small":    run_small();
-      "seqwrap":  run_seqwrap();
-      "ring":     run_ring();
-      "skew":     run_skew();
+      "workload": fork run_workload(); join
+      "widths":   fork run_widths(); join
+      "unganged": fork run_unganged(); join
+      "nonretry": fork run_nonretry(); join
+      "freq":     fork run_freq(); join
+      "resets":   fork run_resets(); join
+      "credits":  fork run_credits(); join
+      "passpw":   fork run_passpw(); join
+      "small":    fork run_small(); join
+      "seqwrap":  fork run_seqwrap(); join
+      "ring":     fork run_ring(); join
+      "skew":     fork run_skew(); join
       default:    report_error($sformatf("unknown test %s", test));
     endcase
     finish_run();
