@@ -372,6 +372,10 @@ In non-retry mode the CRC covers windows of 512 payload bit-times. This block
 fixes the window layout below.
 
 * Window n covers payload bit-times 512n to 512n + 511.
+* Every training starts the payload again at bit-time 0. Window 0 and every
+  window CRC therefore start afresh, from 32'hFFFF_FFFF, at the first
+  bit-time after each MARKER. A window whose slot has not arrived when the
+  link enters TRAIN is never checked.
 * Each byte lane of the link has its own window CRC over the payload bits,
   before scrambling, that its lanes carry in the window, bit-time by bit-time
   and lanes in ascending order within a bit-time. A link of fewer than 8 lanes has one such CRC over its W
@@ -1223,7 +1227,8 @@ Run             Content
 ``unganged``    traffic on both sublinks, sublink 0 blocked while sublink 1
                 goes on, a frequency change while sublink 1 is busy
 ``nonretry``    a corrupted window is fatal and loses nothing, and FATAL is
-                left only through OFF
+                left only through OFF. An unknown command discards until a
+                retrain, and the link then stays ACTIVE and passes its windows
 ``freq``        training, a frequency change, a relock that never comes
 ``resets``      each reset alone in mid-traffic, and an access in the first
                 cycle after it
