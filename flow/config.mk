@@ -85,6 +85,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(HTL_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(HTL_FLOW)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+
+# The arguments replace the flow's own, which are repeated here. Skew is
+# bounded below the specification's 60 ps, since the SRAMs join the leaves
+# after the tree is built.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list $(CTS_BUF_LIST) -max_skew 44
+
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
