@@ -452,3 +452,6 @@ foreach parity {0 1} {
 puts "scan_en: [llength $sinks] pins under $::htl_enable_count buffers,\
   [llength $old_repeaters] earlier buffers and inverters removed,\
   [llength [dict get $items 1]] pins inverted"
+
+# Cells made here join the supply nets like the rest.
+global_connect
