@@ -108,6 +108,10 @@ def judge(corner, path, args):
     print(f"  {corner}: latest   {late[-1][0]:7.1f} ps  {late[-1][1]}")
     print(f"  {corner}: earliest {late[0][0]:7.1f} ps  {late[0][1]}")
     print(f"  {corner}: early-to-late spread {figures['spread']:.1f} ps (not judged)")
+    for kind, label in (("register", "registers"), ("macro", "SRAM clock pins")):
+        arrivals = [sink[2] for sink in sinks if sink[0] == kind]
+        if arrivals:
+            print(f"  {corner}: {label} from {min(arrivals):.1f} to {max(arrivals):.1f} ps")
     ok = True
     if macros != args.macros:
         print(f"  {corner}: FAIL, {macros} SRAM clock pins where {args.macros} are expected")
@@ -125,9 +129,13 @@ def judge(corner, path, args):
         figures["port_min"], figures["port_max"] = ports[0][0], ports[-1][0]
         print(f"  {corner}: {len(ports)} fabric port registers from {ports[0][0]:.1f} "
               f"to {ports[-1][0]:.1f} ps")
+        # The fabric's 380 ps is a slow-corner figure; at the faster corners
+        # both trees scale alike, so the window is judged at the slow one.
         low, high = PORT_WINDOW
         outside = [item for item in ports if not low <= item[0] <= high]
-        if outside:
+        if corner != "slow":
+            print(f"  {corner}: fabric port register window not judged at this corner")
+        elif outside:
             print(f"  {corner}: FAIL, {len(outside)} fabric port registers outside "
                   f"{low:g} to {high:g} ps, such as {outside[0][1]} at {outside[0][0]:.1f}")
             ok = False

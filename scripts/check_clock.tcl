@@ -121,5 +121,27 @@ dict for {name pin} $sinks {
   puts $report "SINK $kind $port $late $early $name"
 }
 close $report
+
+# ============================================================================
+# Parasitics on the clock network
+# ============================================================================
+
+# A clock net without parasitics would be timed as an ideal wire.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set bare 0
+foreach line [split $text "\n"] {
+  set name [string trim $line]
+  if {![string match "*/*" $name] || [llength [get_pins -quiet $name]] != 1} {
+    continue
+  }
+  if {[sta::is_clock [get_pins $name]]} {
+    puts "CHECK ERROR clock driver $name has no parasitics"
+    incr bare
+  }
+}
+if {$bare > 0} {
+  exit 1
+}
+
 puts "CHECK SINKS [dict size $sinks] written to $::env(HTL_CHECK_SINKS)"
 exit 0

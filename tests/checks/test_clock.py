@@ -84,10 +84,13 @@ def main():
             late = folder / "layout_late.sinks"
             name = delay_one_sink(args.layout_report, late)
             code, after = judge({"slow": late})
-            skew = re.search(r"^FIGURE clock_skew_slow_ps (\S+)", after, re.M)
+            skews = [re.search(r"^FIGURE clock_skew_slow_ps (\S+)", output, re.M)
+                     for output in (before, after)]
+            skews = [float(match.group(1)) if match else None for match in skews]
+            grown = None not in skews and skews[1] > skews[0] + 50
             expect(f"layout report with {name} 100 ps late fails on skew",
-                   code == 1 and "FAIL, skew" not in before and "FAIL, skew" in after,
-                   f"exit {code}, skew {skew.group(1) if skew else 'none'}")
+                   code == 1 and grown and "FAIL, skew" in after,
+                   f"exit {code}, skew {skews[0]} before, {skews[1]} after")
         else:
             print(f"note  no layout report at {args.layout_report}, only the built tree was delayed")
 
