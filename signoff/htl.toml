@@ -6,10 +6,14 @@ include = "signoff/htl.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The build folder can be named on the command line (-D build=FOLDER).
+[vars]
+build = "build"
+
 [files]
-synth = "build/htl/synth/htl.v"
-def   = "build/htl/final/htl.def"
-gds   = "build/htl/final/htl.gds"
+synth = "$build/htl/synth/htl.v"
+def   = "$build/htl/final/htl.def"
+gds   = "$build/htl/final/htl.gds"
 
 # ============================================================================
 # Modes
