@@ -10,3 +10,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 004e,dd5c89e,route,-373.7,-2900560,0.9,808,41,42664
 005,024f080,cts,-352.5,-3965292,1.1,,,42121
 004f,024f080,route,-319.7,-2985510,1.1,634,34,42451
+006a,52a1826,final,-231.0,-1238974,,958,0,35828
+006b,918d1e4,final,-5.0,-18.9,4.6,431,0,36021
+007a,d2e5f3c,final,-42.0,-8713,,630,,
+007b,d2e5f3c,final,-44.8,-22316,,629,,
+007c,d2e5f3c,final,-15.2,-322,,618,0,34231
+007d,d2e5f3c,final,-11.8,-210,,569,3,34271
