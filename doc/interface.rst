@@ -206,6 +206,15 @@ other one. The block derives each dword's CTL
 from the packet's command, so the fabric must offer only commands of the
 specification's table, with lengths that agree with them.
 
+The VC that a packet uses on the link, and whose link and fabric credits it
+consumes, is also taken from its command. The block reads ``fab_tx_dw_vc``
+only at the dword whose ``fab_tx_dw_start`` bit is 1, and there it must equal
+the VC of the packet's command in that table, because the block counts the
+packet's arrival against the grants of that VC. A packet offered under
+another VC is counted against the wrong grant, which can give away the room
+kept for another granted packet. The VC bits of every other dword are not
+used.
+
 2.4  Timing
 ===========
 
