@@ -14,8 +14,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only faults that they could
 show. A second reading of the plan gave six more cases, which are entered
-below from row S1. Every case held for the plan as it then stood, and every
-fix is part of the specification. The last column names the testbench run,
+below from row S1. Every case of rows R and S held for the plan as it then
+stood, and every fix is part of the specification. Rows from D1 are cases
+found later in the RTL, by the testbench or by reasoning, and D3 is still
+open. The last column names the testbench run,
 the protocol model property or counterexample, or the run record that covers
 the case, and "planned" marks a run that does not exist yet.
 
@@ -99,4 +101,24 @@ S6    Good packets behind a failed packet in the    high      After a receive er
       same beat were committed and then replayed,             every later one are discarded, and the        packet beside a good one; message
       giving a duplicate and an order error, or,              acknowledge stays put until the link has      model, counterexample C2
       if the acknowledge advanced, a lost packet.             retrained.
+D1    A 6-dword posted write that reached the       high      The framer starts a packet whose last dword   bench run ``passpw``, its beat
+      block as a full beat and two one-dword                  is still in the ingress FIFO only when its    plan step
+      beats started on the link early, ran out of             staging and the FIFO head hold at least
+      dwords in its second beat and was padded                eight dwords together.
+      with a zero dword.
+D2    In non-retry mode, after an unknown command   high      Receive window 0 starts from the initial      bench run ``nonretry``, its
+      and a retrain, the receive window CRC                   value at every payload start (specification,  reconnect step
+      registers kept the partial value of the                 section 4.6).
+      window that the retrain cut short, so the
+      first window after the reconnect failed and
+      the link went FATAL.
+D3    In non-retry mode the packets committed in a  medium    None yet, open. The packets have left their   none, no bench run covers it
+      window that a retrain cuts short are never              buffers, so no buffer can overflow, but the
+      checked, and their credits wait under that              release breaks the rule of specification
+      window's 2-bit number. After the reconnect              section 4.9 and depends on later traffic.
+      the window numbers restart at 0, so those
+      credits can be released when a new window
+      of the same number passes, although a
+      credit may go back only after every window
+      that covers its packet has passed.
 ====  ============================================  ========  ============================================  ==================================
