@@ -70,18 +70,19 @@ arrival at the block's port registers. Those registers are clocked between
 340 and 380 ps after the root, so no port loses more than 40 ps against the
 fabric's registers.
 
-The figures below are to be measured on the routed design. Each comes from
-the make target named beside it.
+The figures below come from the make target named beside each. The clock
+figures are to be measured on the routed design. The latencies are counted
+in core cycles in the sustained run of the testbench on the RTL.
 
-=====================================  ==================  ====================================
+=====================================  ==================  ==============================================
 Figure                                 Target              Measured
-=====================================  ==================  ====================================
+=====================================  ==================  ==============================================
 core insertion delay, worst corner     at most 380 ps      to be measured (``make check-clock``)
 core skew, worst corner                at most 60 ps       to be measured (``make check-clock``)
 ``fab_`` port register clock arrival   340 to 380 ps       to be measured (``make check-clock``)
-receive latency                        at most 12 cycles   to be measured (``make latency``)
-replay latency                         at most 16 cycles   to be measured (``make latency``)
-=====================================  ==================  ====================================
+receive latency                        at most 12 cycles   9 cycles (``make latency``, commit b4224a2)
+replay latency                         at most 16 cycles   15 cycles (``make latency``, commit b4224a2)
+=====================================  ==================  ==============================================
 
 ``make check-latency-netlist`` compares the receive latency at the ports
 between the RTL and a netlist in the sustained run.

@@ -758,7 +758,7 @@ the packet's last dword. The limit is 12 cycles at every width and in both
 modes for a packet that finds nothing ahead of it in its buffer and at
 ``fab_rx_``, with a fabric credit held and ``fab_rx_ready`` at 1, and it holds
 for every packet over the saturated window of the sustained workload. The
-plan allows 10. The stages are listed below.
+stages are listed below.
 
 =======  ===================================================================
 Cycle    Stage
@@ -781,7 +781,9 @@ because the head logic sees a packet one cycle after its commit: a packet
 whose command and commit fall in the same beat (a short command with its CRC
 dword), and a packet with PASSPW 0 whose earlier posted packets have just
 left. Queueing behind other packets, a missing fabric credit or
-``fab_rx_ready`` at 0 add their own wait.
+``fab_rx_ready`` at 0 add their own wait. Over the saturated window of the
+sustained run the largest receive latency was 9 cycles against the limit of
+12 (``make latency`` at commit b4224a2).
 
 5.4  Replay latency
 ===================
@@ -792,34 +794,49 @@ post-retraining word that carries the far end's acknowledge (the first NOP
 after its marker) to the cycle in which the first replayed beat is written
 into the transmit FIFOs, and it is the difference of the two cycle numbers.
 The acknowledge is trusted only after the CRC of its NOP passes. The limit is
-16 cycles, and the plan allows 13. The stages are listed below.
+16 cycles. The stages of a reconnect are listed below.
 
-=======  ===================================================================
-Cycle    Stage
-=======  ===================================================================
-0 to 4   as the receive path, through the CRC
-5        decode passes the ACK to ``htl_retry``, start table read
-6        ACK register with the table entry, first retry SRAM read request
-7        retry SRAM output, appended to the framer's staging
-8        framer's staging, read by the beat planner once the link is ACTIVE
-9        plan register, placement
-10       placed beat, per-packet CRC fill (replayed dwords pass unchanged)
-11       frame register, lane mapping and window CRC logic
-12       window CRC register, written into the transmit FIFOs
-=======  ===================================================================
+==========  ================================================================
+Cycle       Stage
+==========  ================================================================
+0 to 4      as the receive path, through the CRC
+5           decode: CRC compare, good NOP register
+6           decode's ACK register to ``htl_retry``, ACK range check and start
+            table read
+7           ACK register with the table entry, first retry SRAM read request
+8           retry SRAM output, taken by the framer. The new dwords in its
+            staging are parked and the replayed dwords written in their place
+9 and 10    replayed dwords in the framer's staging, planner waiting for
+            ACTIVE
+11          beat planner, link ACTIVE
+12          plan register, placement of the dwords
+13          placed beat, per-packet CRC fill (replayed dwords and their stored
+            CRC dwords pass unchanged)
+14          frame register, gearbox lane mapping
+15          ``htl_tx_crc`` output register, written into the transmit FIFOs
+==========  ================================================================
 
-The first replayed beat is therefore written 12 cycles after the
-acknowledge's word when the link is ACTIVE by cycle 8. The planner waits for
+The replay path itself takes 13 cycles, and the planner adds the wait for
 ACTIVE, because only NOPs may be sent before link-up. Link-up needs 4 good
-NOPs, which the receiver counts at most one a cycle, so on a reconnect ACTIVE
-can come after cycle 8, and the replay then leaves later by the difference.
-At narrower widths a beat leaves the transmit gearbox only every 32 / W
-cycles, so the replay takes longer there, and the 16-cycle limit applies to
-32 lanes only.
+NOPs. Decode reports the first in cycle 6 and link control counts at most one
+a cycle, so on a reconnect the link is ACTIVE in cycle 11 at the earliest, and
+later if the far end's NOPs have gaps or the block's own MARKER has not yet
+been sent. The first replayed beat is therefore written 15 cycles after the
+acknowledge's word at best. The sustained run measured 15 cycles against the
+limit of 16 (``make latency`` at commit b4224a2). At narrower widths a beat
+leaves the transmit gearbox only every 32 / W cycles, so the replay takes
+longer there, and the 16-cycle limit applies to 32 lanes only.
+
+The retry SRAM output is held until the framer has room for four more dwords
+among the twelve of its staging, and the next read goes out in the cycle in
+which the framer takes the beat (section 6). The framer feeds the parked
+dwords back after the last replayed dword, before any new packet starts
+(section 4.8).
 
 The start table holds, for every outstanding sequence number, the retry
 buffer address and dword slot of that packet's first dword, and is read in
-one cycle.
+one cycle. Its entries are written a row of four at a time, and the entries
+of the row still being filled are read from their staging registers.
 
 -------------------------------
 6  Memories
