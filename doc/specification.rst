@@ -721,6 +721,15 @@ lanes 2, at 8 lanes 1, at 4 lanes 1 every 2 cycles and at 2 lanes 1 every 4.
 Packet starts and ends are found from CTL and the command length in the first
 CRC stage, which then has whole dwords at every width.
 
+The transmit gearbox maps each framer beat onto the lanes in halves of 4
+bit-times, and the output register of ``htl_tx_crc`` is the station between
+the gearbox and the transmit FIFOs. It takes each half unchanged, or in a
+slot half the CRC of the window before. The window CRC of each byte lane runs
+one cycle behind the halves, from registered copies of them, so that the
+gearbox's lane selection and the CRC tree are timed in separate cycles. The
+extra cycle delays no data, because a window's CRC is still complete 15
+halves before its slot.
+
 Each transmit FIFO entry is one PHY word of a byte lane: 64 CAD bits, 8 CTL
 bits, the kind of word (zeros, PATTERN, MARKER or payload) and a lane mask.
 The four transmit lanes are written and read under one common control
