@@ -84,23 +84,43 @@ fixed by the requirements and do not scale with ``BIT_TIMES``.
 To stay within what sign-off fits, the block is held to about 100,000
 synthesized cells, counted with scan flops at ``BIT_TIMES`` = 4, by the
 budgets below. Storage belongs in the SRAM macros, not in flops beside them.
+The measured column gives the standard cells of each unit in one synthesis of
+commit b4224a2 with the project's synthesis script and settings, in which
+every unit of the table was kept as a level of hierarchy of its own. That run
+gave 118,374 cells, of which 27,692 are registers and 28 are macros. Where a
+unit has several instances, the figures are given in instance order.
 
-==========================================================  ===========
-Units                                                       Cells
-==========================================================  ===========
-``htl_rx_lane``, each of 4                                  5,000
-``htl_rx_deskew`` and ``htl_rx_gearbox``                    2,500
-``htl_rx_crc``                                              10,000
-``htl_rx_decode``, each of 2                                2,000
-``htl_rx_buffer``, each of 2                                6,000
-``htl_rx_stream``                                           3,500
-``htl_tx_stream``                                           8,000
-``htl_tx_framer``, each of 2                                6,000
-``htl_retry``, each of 2                                    4,000
-transmit gearbox, window CRC, FIFO control and lanes        14,000
-link control, ring node, registers, synchronizers           4,000
-total                                                       about 100,000
-==========================================================  ===========
+==========================================================  ===========  ===================
+Units                                                       Budget       Measured
+==========================================================  ===========  ===================
+``htl_rx_lane``, each of 4                                  5,000        2,538, 2,340, 2,479
+                                                                         and 2,339
+``htl_rx_deskew`` and ``htl_rx_gearbox``                    2,500        1,794
+``htl_rx_crc``                                              10,000       10,593
+``htl_rx_decode``, each of 2                                2,000        1,623 and 1,456
+``htl_rx_buffer``, each of 2                                6,000        17,437 and 17,427
+``htl_rx_stream``                                           3,500        2,634
+``htl_tx_stream``                                           8,000        9,097
+``htl_tx_framer``, each of 2                                6,000        11,563 and 11,425
+``htl_retry``, each of 2                                    4,000        4,471 and 4,615
+transmit gearbox, window CRC, FIFO control and lanes        14,000       12,298
+link control, ring node, registers, synchronizers           4,000        2,217
+total                                                       about        118,346
+                                                            100,000
+==========================================================  ===========  ===================
+
+The last unit row includes the 267 cells that stay at the top level, which
+are the synchronizers and buffers between the units. The receive buffers are
+the largest outlier, at about 17,400 cells each against 6,000, and they have
+not been rewritten. The framers come next at about 11,500 each, and the
+transmit stream, the retry units and the CRC checker are over their budgets
+by 470 to 1,100 cells each. Together the overruns come to 36,600 cells. The
+receive lanes, at half their budget, and the other units below theirs give
+back 16,300, so the units add up to 118,346 standard cells, 20,300 over the
+sum of the budgets. The flat synthesis of the same commit optimizes across
+the unit borders and gave 114,067 cells (27,692 registers, 28 macros), about
+4,300 fewer. That is still above both the 100,000 of the budgets and the
+110,000 that sign-off fits.
 
 -------------------------------
 3  Clocks, resets and modes
