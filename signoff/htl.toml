@@ -106,3 +106,17 @@ reason = "register response held from the acknowledge toggle until the next requ
 scheme = "static"
 from   = ["ring_node_id"]
 reason = "the node's ring address is a strap, constant while the block runs"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["phy_rx_ctl1", "phy_rx_ctl3"]
+reason = "the receiver samples CTL only on the base byte lane of each sublink (byte lanes 0 and 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is part of the test interface and held at 1 in shift, but scan needs only scan_en here: the clock gates take scan_en on their test enable and no flop has an asynchronous reset to bypass"
