@@ -209,9 +209,24 @@ set endpoints {}
 set handle [open $report]
 foreach line [split [read $handle] \n] {
   set name [string trim $line]
-  if {$name ne "" && [llength [concat [get_pins -quiet $name] [get_ports -quiet $name]]] > 0} {
-    lappend endpoints $name
+  if {$name eq "" || [llength [concat [get_pins -quiet $name] [get_ports -quiet $name]]] == 0} {
+    continue
   }
+  # An input port that drives nothing is no endpoint; sign-off lists unread
+  # inputs with their reasons.
+  set object [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+  set net [get_nets -quiet -of_objects $object]
+  if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] == 0} {
+    continue
+  }
+  # check_setup also lists endpoints reached only through set_max_delay from
+  # an unclocked input, such as the first stage of a reset synchronizer. A
+  # path that find_timing_paths returns has a required time, so the bound
+  # applies.
+  if {[llength [find_timing_paths -to $object -path_delay max]] > 0} {
+    continue
+  }
+  lappend endpoints $name
 }
 close $handle
 figure unconstrained_endpoints [llength $endpoints]

@@ -145,6 +145,22 @@ def main():
                f"ci_unrouted_nets {verdicts.get('ci_unrouted_nets')}, exit {code}")
         path.unlink()
 
+    # The stage's constraints without the bound on the asynchronous inputs, so
+    # that the reset synchronizers' first stages are unconstrained
+    statements = re.split(r"(?<=\n)(?=\S)", sdc.read_text())
+    kept = [item for item in statements
+            if not (item.startswith("set_max_delay") and "core_rst_n" in item)]
+    unbound = args.build / "unbound.sdc"
+    unbound.write_text("".join(kept))
+    code, verdicts, output = check(args, args.build / "unbound", "--db", args.db, "--sdc", unbound,
+                                   "--source-sdc", args.source_sdc, "--drc-report", args.drc_report)
+    named = re.search(r"^\s+u_core_reset_sync\.stage1_reg\S*/D$", output, re.M)
+    expect("constraints without the asynchronous bound leave reset synchronizers unconstrained",
+           len(kept) == len(statements) - 1 and code == 1
+           and verdicts.get("ci_unconstrained_endpoints") == "FAIL" and bool(named),
+           f"{len(statements) - len(kept)} statements removed, "
+           f"ci_unconstrained_endpoints {verdicts.get('ci_unconstrained_endpoints')}, exit {code}")
+
     print(f"ROUTE CHECK TEST {'FAIL' if failures else 'PASS'}: {failures} expectations missed")
     return 1 if failures else 0
 
