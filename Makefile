@@ -48,4 +48,4 @@ ci:
 	python3 scripts/ci_checks.py --logs $(BUILD)/ci
 
 help:
-	@echo "make ci | synth | floorplan | place | cts | route | final | bench | model | signoff"
+	@echo "make ci | synth | floorplan | place | cts | route | final | gds | handoff | bench | model | signoff"

@@ -13,8 +13,9 @@ htl integration notes
 The bridge carries one HyperTransport link per processor socket, so ``htl`` is
 placed twice from the same views. Each instance abuts its own link PHY with
 its south edge and faces the fabric with its north edge. The outline is a
-1.6:1 rectangle that matches the PHY's width. Its final size is fixed at RTL
-freeze and stated in the README. The plan was near 250 x 156 um, and the
+1.6:1 rectangle that matches the PHY's width. Its size was fixed at RTL
+freeze from the frozen netlist at 61.9% starting utilization, and is
+288.684 x 179.820 um (51,911 um2). The plan was near 250 x 156 um, and the
 first placement of the full netlist derived 324.9 x 202.5 um (specification,
 section 7.1).
 
@@ -66,20 +67,22 @@ reaches every flop and SRAM clock pin within 380 ps, with at most 60 ps of
 skew at every corner. The fabric builds its own tree to 380 ps, and the
 ``fab_`` ports are synchronous with it. Each ``fab_`` port has 285 ps of the
 cycle outside the block, input and output, counted from the mean clock
-arrival at the block's port registers. Those registers are clocked between
-340 and 380 ps after the root, so no port loses more than 40 ps against the
-fabric's registers.
+arrival at the block's port registers. Those registers are to be clocked
+between 340 and 380 ps after the root, so that no port loses more than 40 ps
+against the fabric's registers. Run 008 clocks them 280 to 309 ps after the
+root, so a port can lose up to 100 ps against the fabric until this is
+closed.
 
 The figures below come from the make target named beside each. The clock
-figures are to be measured on the routed design. The latencies are counted
+figures were measured on the routed design of run 008. The latencies are counted
 in core cycles in the sustained run of the testbench on the RTL.
 
 =====================================  ==================  ==============================================
 Figure                                 Target              Measured
 =====================================  ==================  ==============================================
-core insertion delay, worst corner     at most 380 ps      to be measured (``make check-clock``)
-core skew, worst corner                at most 60 ps       to be measured (``make check-clock``)
-``fab_`` port register clock arrival   340 to 380 ps       to be measured (``make check-clock``)
+core insertion delay, worst corner     at most 380 ps      325.5 ps at SS (``make check-clock``, run 008)
+core skew, worst corner                at most 60 ps       55.7 ps at SS (``make check-clock``, run 008)
+``fab_`` port register clock arrival   340 to 380 ps       280 to 309 ps at SS, not met (run 008)
 receive latency                        at most 12 cycles   9 cycles (``make latency``, commit b4224a2)
 replay latency                         at most 16 cycles   15 cycles (``make latency``, commit b4224a2)
 =====================================  ==================  ==============================================
@@ -141,18 +144,27 @@ the sign-off run.
 7  Hand-off views
 -------------------------------
 
-The hand-off consists of the views below, built from a clean checkout.
+The hand-off views are written by ``make handoff`` into
+``build/htl/handoff`` from the final stage of the layout, and are listed
+below. Each Liberty model is written in a session of its own, with only that
+corner's libraries loaded, from constraints without the port driving cells,
+so that no arc carries a driver's delay.
 
 ==================  ==============================================================
 View                Content
 ==================  ==============================================================
-GDS                 routed layout, merged with the kit's cells and the macros
-LEF                 abstract with pins, obstructions on M1 to M7 and the M8 and
-                    M9 straps
-Liberty             timing model of the block, one per corner
-netlist             routed Verilog netlist
-SPEF                extracted parasitics, one per corner
-SDC                 constraints of the ``func`` and ``shift`` modes
+GDS                 ``htl.gds``, routed layout merged with the kit's cells and the
+                    macros
+LEF                 ``htl.lef``, abstract with pins and obstructions
+Liberty             ``htl_slow.lib``, ``htl_typical.lib`` and ``htl_fast.lib``
+netlist             ``htl.v``, routed Verilog netlist
+SPEF                ``htl.spef``, extracted parasitics. The kit's extraction
+                    rules have one corner, which serves all three models.
+SDC                 ``htl.sdc``, the ``func`` constraints as signed off
 PHY pin order       interface specification, section 9
 bus plan            specification, section 7.3, with the measured latencies
 ==================  ==============================================================
+
+The timing models leave out the exceptions that end at ports, which are the
+bounds on the ``phy_sb_`` outputs, so the top must constrain those outputs
+itself.

@@ -34,15 +34,15 @@ EQUIV_ROUTED = "EQUIV_NETLIST=$(abspath $(BUILD)/$(TOP)/route/$(TOP).v)"
 # three cores, and together they stay within the 180 minutes that .ci/run
 # allows.
 STEPS = [
-    ("signoff-function",     ["ci-signoff-function"],  "ci_signoff_function", 30),
+    ("signoff-function",     ["ci-signoff-function"],  "ci_signoff_function", 45),
     ("latency",              ["latency"],              "ci_latency",          10),
     ("reset-x",              ["reset-x"],              "ci_reset_x",           5),
     ("synthesis",            ["synth"],                "ci_synthesis",        10),
-    ("layout",               ["route"],                "ci_layout",           35),
+    ("layout",               ["route"],                "ci_layout",           30),
     ("floorplan-check",      ["floorplan-check"],      "ci_floorplan_check",   5),
     ("floorplan-check-test", ["floorplan-check-test"], "ci_floorplan_fault",   5),
-    ("signoff-early",        ["signoff-early"],        "ci_signoff_early",    30),
-    ("layout-checks",        ["check-layout"] + ROUTED, "ci_layout_checks",   35),
+    ("signoff-early",        ["signoff-early"],        "ci_signoff_early",    25),
+    ("layout-checks",        ["check-layout"] + ROUTED, "ci_layout_checks",   30),
     ("equivalence",          ["equiv", EQUIV_ROUTED],  "ci_equivalence",     10),
 ]
 
