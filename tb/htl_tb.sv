@@ -306,6 +306,17 @@ module htl_tb;
   end
 
 
+  // MARKER after PATTERN on bit lane 0 of each byte lane
+  realtime  marker_time[4];
+  bit [7:0] tx_last_word[4];
+
+  always @(posedge phy_tx_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (tx_last_word[k] == PATTERN && tx_cad[k][7:0] == MARKER) marker_time[k] = $realtime;
+      tx_last_word[k] = tx_cad[k][7:0];
+    end
+  end
+
   // ==========================================================================
   // Continuous checks
   // ==========================================================================
@@ -524,6 +535,70 @@ module htl_tb;
     far_end.link[0].quiet_rx = 0;
     far_end.link[1].quiet_rx = 0;
   endtask
+
+  // ==========================================================================
+  // Outputs fixed in every cycle
+  // ==========================================================================
+
+  int core_in_reset_cycles;
+  int core_out_cycles;
+  int phy_in_reset_edges;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_in_reset_cycles++;
+      core_out_cycles = 0;
+    end else begin
+      core_in_reset_cycles = 0;
+      core_out_cycles++;
+    end
+    if (scan_out !== 14'b0) report_error($sformatf("scan_out %b in functional mode", scan_out));
+    if (sb_rx_en !== sb_tx_en) report_error($sformatf("phy_sb_rx_en %b and phy_sb_tx_en %b differ", sb_rx_en, sb_tx_en));
+    if (core_in_reset_cycles > 4 && {sb_rx_en, sb_tx_en, sb_freq_sel, sb_freq_req} !== '0) begin
+      report_error("phy_sb_ outputs not 0 during core reset");
+    end
+    if (core_out_cycles > 4) begin
+      if (fab_tx_ready !== 1'b1) report_error("fab_tx_ready not 1 out of core reset");
+      if (fab_rx_valid !== 1'b0 && fab_rx_valid !== 1'b1) report_error("fab_rx_valid unknown");
+      if (^fab_tx_credit === 1'bx) report_error("fab_tx_credit unknown");
+      if ($countones(fab_tx_credit[2:0]) > 1 || $countones(fab_tx_credit[5:3]) > 1) begin
+        report_error($sformatf("fab_tx_credit %b grants two credits of one sublink in a cycle", fab_tx_credit));
+      end
+      if (far_end.ganged && fab_tx_credit[5:3] != 3'b0) begin
+        report_error($sformatf("fab_tx_credit %b grants a sublink 1 credit in ganged mode", fab_tx_credit));
+      end
+    end
+  end
+
+  // bit lanes of a link of the given width from its base byte lane
+  function automatic bit [31:0] width_lanes(bit ganged, int width0, int width1);
+    bit [31:0] mask;
+    if (ganged) return (64'd1 << (width0 > 32 ? 32 : width0)) - 1;
+    mask = (32'd1 << (width0 > 16 ? 16 : width0)) - 1;
+    mask |= ((32'd1 << (width1 > 16 ? 16 : width1)) - 1) << 16;
+    return mask;
+  endfunction
+
+  // Lanes outside every link send zeros. A link's lanes are those of the far
+  // end's width or of LINK_CTRL, which differ only around a retrain.
+  always @(posedge phy_tx_clk) begin
+    bit [31:0] allowed;
+    if (!phy_rst_n) phy_in_reset_edges++;
+    else phy_in_reset_edges = 0;
+    allowed = width_lanes(far_end.ganged, far_end.link[0].width, far_end.link[1].width)
+            | width_lanes(link_ctrl[1], lanes(link_ctrl[6:4]), lanes(link_ctrl[10:8]));
+    if (core_in_reset_cycles > 10 || phy_in_reset_edges > 4) allowed = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (!allowed[8 * k + i] && tx_cad[k][8 * i +: 8] !== 8'h00) begin
+          report_error($sformatf("phy_tx_cad%0d lane %0d sends %h outside every link", k, i, tx_cad[k][8 * i +: 8]));
+        end
+      end
+      if (!allowed[8 * k] && tx_ctl[k] !== 8'h00) begin
+        report_error($sformatf("phy_tx_ctl%0d sends %h outside every link", k, tx_ctl[k]));
+      end
+    end
+  end
 
   // ==========================================================================
   // Bring-up

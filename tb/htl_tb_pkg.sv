@@ -137,6 +137,7 @@ package htl_tb_pkg;
     bit        corrupt;
     bit        align_beat;
     realtime   sent_time;
+    longint    end_bit_time;
 
     function bit [31:0] crc();
       bit [31:0] state;
@@ -431,6 +432,8 @@ package htl_tb_pkg;
     bit [32:0] rx_packet[$];
     int        rx_need;
     bit        rx_failed;
+    bit        counting_discon;
+    int        discon_nops_rx;
     bit [7:0]  rx_last_accepted;
     bit        first_nop;
     bit        corrupt_credit_nop;
@@ -484,6 +487,7 @@ package htl_tb_pkg;
 
     // first training of both ends, or after a reset of the far end
     function void cold_reset();
+      counting_discon = 0;
       new_queue.delete();
       retry_queue.delete();
       held_queue.delete();
@@ -565,8 +569,10 @@ package htl_tb_pkg;
       discon_sent = 0;
       discon_done = 0;
       link_up     = 0;
-      rx_payload  = 0;
-      rx_epoch++;
+      if (!counting_discon) begin
+        rx_payload = 0;
+        rx_epoch++;
+      end
       disconnects++;
       $display("[%0t] far end %s: disconnect (%s)", $time, name, reason);
     endfunction
@@ -715,7 +721,10 @@ package htl_tb_pkg;
       {tx_ctl, tx_dword} = tx_queue.pop_front();
       tx_queue_busy_now  = tx_queue_busy.pop_front();
       packet             = tx_queue_packet.pop_front();
-      if (packet != null) packet.sent_time = $realtime;
+      if (packet != null) begin
+        packet.sent_time    = $realtime;
+        packet.end_bit_time = tx_time + 32 / width - 1;
+      end
       tx_dword_index++;
     endfunction
 
@@ -920,6 +929,7 @@ package htl_tb_pkg;
     // ------------------------------------------------------------------------
 
     function void rx_start_payload();
+      if (counting_discon) end_discon_count(0);
       rx_payload      = 1;
       rx_time         = 0;
       rx_pos          = 0;
@@ -998,7 +1008,28 @@ package htl_tb_pkg;
     // Receive link layer
     // ------------------------------------------------------------------------
 
+    function void end_discon_count(bit restart = 1);
+      int limit;
+      counting_discon = 0;
+      if (restart) begin
+        rx_payload = 0;
+        rx_epoch++;
+      end
+      // Beyond the 8 the block sends the NOPs of the beats that its framer
+      // had built when the eighth left it, up to four beats.
+      limit = 8 + 4 * (retry ? 2 : 4);
+      $display("[%0t] far end %s: %0d DISCON NOPs received", $time, name, discon_nops_rx);
+      if (discon_nops_rx < 8 || discon_nops_rx > limit) begin
+        report_error($sformatf("far end %s: %0d DISCON NOPs before the zeros, expected 8 to %0d",
+                               name, discon_nops_rx, limit));
+      end
+    endfunction
+
     function void rx_fail(string reason);
+      if (counting_discon) begin
+        end_discon_count();
+        return;
+      end
       crc_failures++;
       rx_failed = 1;
       if (!quiet_rx) begin
@@ -1088,6 +1119,11 @@ package htl_tb_pkg;
         rx_nop(dws[0]);
         return;
       end
+      if (counting_discon) begin
+        report_error($sformatf("far end %s: packet %h after a DISCON NOP", name, dws[0]));
+        end_discon_count();
+        return;
+      end
 
       good_nops = 0;
       vc = cmd_vc(cmd);
@@ -1147,8 +1183,22 @@ package htl_tb_pkg;
     function void rx_nop(bit [31:0] nop);
       bit [7:0] ack;
       received_nops++;
+      // The block's DISCON NOPs are counted up to the zeros that follow them.
       if (nop[6]) begin
+        if (counting_discon) begin
+          discon_nops_rx++;
+          return;
+        end
+        if (state == FS_ACTIVE && !quiet_rx) begin
+          counting_discon = 1;
+          discon_nops_rx  = 1;
+        end
         enter_discon("disconnect nop received");
+        return;
+      end
+      if (counting_discon) begin
+        report_error($sformatf("far end %s: nop %h without DISCON after a DISCON NOP", name, nop));
+        end_discon_count();
         return;
       end
       ack = nop[31:24];

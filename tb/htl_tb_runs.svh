@@ -40,6 +40,7 @@ task automatic run_workload();
            core_cycle - start_cycle, far_end.link[0].total_bit_times, far_end.link[0].rx_total_bit_times);
   $display("FIGURE rx_link_busy_pct %0.2f", rx_busy);
   $display("FIGURE tx_link_busy_pct %0.2f", tx_busy);
+  if (rx_busy < 95.0 || tx_busy < 95.0) report_error("a link busy figure of the saturated window is under 95");
 
   // one forced CRC error after the window: the far end discards a packet of
   // the block's, so the block replays from the far end's acknowledge
@@ -228,6 +229,236 @@ task automatic run_unganged();
   fabric.sparse_pct = 0;
   check_credits_home(0);
   check_credits_home(1);
+  window_hold_test();
+
+  unganged_narrow_test();
+  unganged_replay_test();
+  sublink_turn_test();
+  far_retrain_test();
+endtask
+
+// A failing window on sublink 1 in non-retry mode. The one response that it
+// covers takes slot 3 of its buffer, after responses in earlier windows have
+// filled the slots up to 2, and a posted write follows it. After FATAL and
+// OFF the next training advertises every credit except those of the packets
+// in the failing window, which stay held until a core reset.
+task automatic window_hold_test();
+  htl_link_end link;
+  htl_packet   tail[$];
+  int          leading;
+  int          window;
+  int          held_cmd[3];
+  int          held_data[3];
+  bit [31:0]   status;
+
+  $display("[%0t] failing window on sublink 1 holds its credits", $time);
+  link = far_end.link[1];
+  leading = (3 - scoreboard.rx_delivered_vc[5]) & 31;
+  if (leading < 3) leading += 32;
+  for (int i = 0; i < leading; i++) far_send(1, CMD_TGT_DONE);
+  drain();
+
+  // start past the slot of a new window
+  window = int'(link.tx_time / WINDOW) + 1;
+  while (link.tx_time < longint'(window) * WINDOW + 100) core_wait(1);
+  tail.push_back(make_packet(CMD_TGT_DONE, 0, 0, 1));
+  tail.push_back(make_packet(CMD_WR_POSTED, 1, 0, 1));
+  foreach (tail[i]) link.new_queue.push_back(tail[i]);
+  while (link.new_queue.size() != 0 || tail[1].end_bit_time == 0) core_wait(1);
+  link.send_packets = 0;
+  window = int'(tail[0].end_bit_time / WINDOW);
+  if (tail[1].end_bit_time / WINDOW != window) report_error("the packets of the window test span two windows");
+  link.corrupt_window = 1;
+  while (link.corrupt_window) core_wait(1);
+  link.quiet_rx = 1;
+  core_wait(400);
+  drain();
+  reg_read(REG_LINK_STATUS, status);
+  if (status[6:4] != 3'(ST_FATAL) || !status[17]) begin
+    report_error($sformatf("LINK_STATUS %h after a bad window on sublink 1, expected FATAL and FATAL_WINDOW1", status));
+  end
+
+  // the packets whose last dword lies in the failing window keep theirs
+  held_cmd  = '{0, 0, 0};
+  held_data = '{0, 0, 0};
+  foreach (tail[i]) begin
+    if (tail[i].end_bit_time / WINDOW >= window) begin
+      held_cmd[tail[i].vc]++;
+      if (tail[i].dw.size() > cmd_dwords(tail[i].dw[0][5:0])) held_data[tail[i].vc]++;
+    end
+  end
+  link_disable();
+  link.send_packets = 1;
+  link_setup(0, 0, 3, 3);
+  wait_up(0);
+  wait_up(1);
+  core_wait(200);
+  for (int v = 0; v < 3; v++) begin
+    int expected_cmd;
+    int expected_data;
+    expected_cmd  = BUFFER_CREDITS - held_cmd[v];
+    expected_data = BUFFER_CREDITS - held_data[v];
+    if (link.credit_cmd[v] != expected_cmd || link.credit_data[v] != expected_data) begin
+      report_error($sformatf("sublink 1 vc %0d after a failing window: far end holds %0d/%0d credits, expected %0d/%0d",
+                             v, link.credit_cmd[v], link.credit_data[v], expected_cmd, expected_data));
+    end
+  end
+
+  // only a core reset returns the held credits
+  link_disable();
+  core_reset_quiet();
+endtask
+
+// retrain one sublink at a new width code, as the far end is told
+task automatic retrain_width(int sublink, int code);
+  int cycles;
+  if (sublink == 0) link_ctrl[6:4] = 3'(code);
+  else link_ctrl[10:8] = 3'(code);
+  reg_write(REG_LINK_CTRL, link_ctrl);
+  far_end.link[sublink].next_width = lanes(code);
+  reg_write(REG_LINK_CMD, sublink == 0 ? 32'h2 : 32'h4);
+  cycles = 0;
+  while (far_end.link[sublink].state == FS_ACTIVE && cycles < 2000) begin
+    core_wait(1);
+    cycles++;
+  end
+  wait_up(sublink);
+endtask
+
+// Sublink 1 at 4 and 2 lanes, reached by its own retrains, with a receive
+// error on sublink 1 at each width
+task automatic unganged_narrow_test();
+  htl_packet failing;
+
+  $display("[%0t] sublink 1 at 4 and 2 lanes", $time);
+  link_disable();
+  reg_write(REG_CRC_ERRORS, 0);
+  reg_write(REG_RETRY_COUNT, 0);
+  link_bringup(0, 1, 3, 1);
+  random_traffic(0, 10);
+  random_traffic(1, 16);
+  drain();
+  for (int code = 1; code >= 0; code--) begin
+    if (code == 0) retrain_width(1, 0);
+    far_send(1, CMD_RD_RESPONSE, 2);
+    far_send(1, CMD_TGT_DONE);
+    failing = make_packet(CMD_TGT_DONE, 0, 0, 1);
+    failing.corrupt = 1;
+    far_end.link[1].new_queue.push_back(failing);
+    random_traffic(1, 10);
+    random_traffic(0, 4);
+    drain();
+    wait_up(1);
+    random_traffic(1, 10);
+    drain();
+  end
+  check_credits_home(0);
+  check_credits_home(1);
+  check_counters(0, 0, 2, 2);
+endtask
+
+// Replays on sublink 1 from deep in its half of the retry buffer: each round
+// sends about 95 beats and loses an early packet, so six rounds replay from
+// every part of the 512 beats.
+task automatic unganged_replay_test();
+  $display("[%0t] sublink 1 replays through its retry half", $time);
+  retrain_width(1, 3);
+  far_end.link[1].forced_errors = 0;
+  for (int round = 0; round < 6; round++) begin
+    for (int i = 0; i < 20; i++) fab_send(1, CMD_WR_POSTED, 15);
+    fab_send(0, CMD_RD_REQUEST);
+    core_wait(25);
+    far_end.link[1].corrupt_rx_packet = 1;
+    drain();
+    wait_up(1);
+  end
+  if (far_end.link[1].forced_errors != 6) begin
+    report_error($sformatf("%0d of 6 forced errors on sublink 1", far_end.link[1].forced_errors));
+  end
+  check_credits_home(1);
+endtask
+
+// With fab_rx_ held, both sublinks fill their buffers. Once it is released,
+// the block must serve both in turn, not empty one first.
+int  turn_record;
+int  turn_starts[$];
+
+always @(posedge core_clk) begin
+  if (turn_record && fab_rx_valid === 1'b1 && fab_rx_ready && fab_rx_dw_start != 4'b0) begin
+    turn_starts.push_back(fab_rx_sublink);
+  end
+end
+
+// The far end disconnects sublink 1 and trains again at once with the
+// fewest PATTERN words, so that its NOPs reach the block while the block is
+// still sending its own PATTERN words. LINK_STATUS, read back to back, must
+// not show ACTIVE again until the block's MARKER is out, less the transmit
+// FIFO and its stations.
+task automatic far_retrain_test();
+  bit [55:0] frames[$];
+  bit [55:0] responses[$];
+  realtime   start;
+  realtime   sample;
+  bit        left_active;
+
+  $display("[%0t] far end retrains sublink 1 first", $time);
+  far_end.link[1].initiator   = 1;
+  far_end.link[1].train_words = 32;
+  for (int f = 0; f < 8; f++) frames.push_back(ring.request(0, NODE, REG_LINK_STATUS, 0));
+  marker_time[2] = 0;
+  far_end.link[1].enter_discon("far end retrain");
+  start = $realtime;
+  ring.send_train(frames, '0, 0, responses);
+  wait_up(1);
+  far_end.link[1].initiator   = 0;
+  far_end.link[1].train_words = 64;
+  if (marker_time[2] == 0) begin
+    report_error("no MARKER on byte lane 2 after the far end's retrain");
+    return;
+  end
+
+  // the ADDR byte of frame f enters the node at ring edge 7f + 3 at the latest
+  left_active = 0;
+  foreach (responses[f]) begin
+    bit [2:0] state;
+    state  = responses[f][22:20];
+    sample = start + (7 * f + 4) * ring_period + 4 * core_period;
+    if (responses[f][55:48] != 0) report_error($sformatf("ring: LINK_STATUS read %0d status %0d", f, responses[f][55:48]));
+    if (state != 3'(ST_ACTIVE)) left_active = 1;
+    if (left_active && state == 3'(ST_ACTIVE) && sample < marker_time[2] - 30 * core_period) begin
+      report_error($sformatf("LINK_STATUS shows sublink 1 ACTIVE by %0t, its MARKER left at %0t", sample,
+                             marker_time[2]));
+    end
+  end
+  random_traffic(1, 10);
+  drain();
+endtask
+
+task automatic sublink_turn_test();
+  int count[2];
+
+  $display("[%0t] fab_rx_ turns between sublinks", $time);
+  // Packets held in the output stage have left their buffer entries and
+  // may have their credits back, which the occupancy check does not know.
+  check_credits = 0;
+  fabric.ready_pct = 0;
+  for (int i = 0; i < 16; i++) begin
+    far_send(0, CMD_WR_POSTED, 3);
+    far_send(1, CMD_WR_POSTED, 3);
+  end
+  core_wait(600);
+  turn_starts.delete();
+  turn_record = 1;
+  fabric.ready_pct = 100;
+  drain();
+  turn_record = 0;
+  check_credits = 1;
+  count = '{0, 0};
+  for (int i = 0; i < 16 && i < turn_starts.size(); i++) count[turn_starts[i]]++;
+  if (count[0] < 5 || count[1] < 5) begin
+    report_error($sformatf("fab_rx_: the first 16 packets after a stall took %0d from sublink 0 and %0d from sublink 1",
+                           count[0], count[1]));
+  end
 endtask
 
 // ============================================================================
@@ -672,16 +903,36 @@ task automatic run_small();
   drain();
   wait_up(0);
 
-  // packet n fails and n + 1 passes in the same beat: both are replayed once
-  first  = make_packet(CMD_TGT_DONE, 0, 0, 0);
-  second = make_packet(CMD_TGT_DONE, 0, 0, 0);
-  first.align_beat = 1;
-  first.corrupt    = 1;
-  far_end.link[0].new_queue.push_back(first);
-  far_end.link[0].new_queue.push_back(second);
-  for (int i = 0; i < 20; i++) far_send(0, CMD_TGT_DONE);
-  drain();
-  wait_up(0);
+  // Packet n fails and n + 1 passes in the same beat: both are replayed
+  // once. In the later rounds fab_rx_ is held until the replay is over, so
+  // that the responses before the failing one are still in the buffer when
+  // the replay writes their command rows again, and 11 or 12 responses go
+  // first, so that the failing one meets both parities of those rows.
+  for (int round = 0; round < 3; round++) begin
+    int cycles;
+    if (round > 0) begin
+      check_credits = 0;
+      fabric.ready_pct = 0;
+      for (int i = 0; i < 10 + round; i++) far_send(0, CMD_TGT_DONE);
+    end
+    first  = make_packet(CMD_TGT_DONE, 0, 0, 0);
+    second = make_packet(CMD_TGT_DONE, 0, 0, 0);
+    first.align_beat = 1;
+    first.corrupt    = 1;
+    far_end.link[0].new_queue.push_back(first);
+    far_end.link[0].new_queue.push_back(second);
+    for (int i = 0; i < 20; i++) far_send(0, CMD_TGT_DONE);
+    cycles = 0;
+    while (far_end.link[0].state == FS_ACTIVE && cycles < 2000) begin
+      core_wait(1);
+      cycles++;
+    end
+    wait_up(0);
+    core_wait(200);
+    fabric.ready_pct = 100;
+    drain();
+    check_credits = 1;
+  end
 
   // and with the good packets in the beats after the failing one
   first = make_packet(CMD_RD_REQUEST, 0, 0, 0);
@@ -689,14 +940,14 @@ task automatic run_small();
   far_end.link[0].new_queue.push_back(first);
   for (int i = 0; i < 20; i++) far_send(0, CMD_TGT_DONE);
   drain();
-  check_counters(5, 5);
+  check_counters(7, 7);
 
   // an unknown command with a good CRC is a receive error too
   far_end.link[0].inject_unknown = 1;
   for (int i = 0; i < 20; i++) far_send(0, CMD_TGT_DONE);
   drain();
   wait_up(0);
-  check_counters(-1, 6);
+  check_counters(-1, 8);
 
   // four one-dword packets a beat in non-retry mode, then one- and two-dword
   // commands mixed, which can complete three command rows in one beat
@@ -925,5 +1176,27 @@ task automatic run_skew();
   link_bringup(1, 1, 3);
   random_traffic(0, 40);
   drain();
+  check_credits_home(0);
+
+  // byte lane 1 three words behind byte lane 0, so that it runs empty first
+  link_disable();
+  reg_write(REG_CRC_ERRORS, 0);
+  far_end.tx_skew = '{0, 3, 1, 2};
+  far_end.refill();
+  link_bringup(1, 1, 3);
+  random_traffic(0, 30);
+  drain();
+  check_counters(0, -1);
+
+  // every bit lane of byte lane 0 aligned at every bit delay
+  $display("[%0t] bit delays swept on byte lane 0", $time);
+  for (int shift = 0; shift < 8; shift++) begin
+    link_disable();
+    for (int i = 0; i < 8; i++) far_end.tx_delay[i] = (i + shift) % 8;
+    link_bringup(1, 1, 2);
+    random_traffic(0, 3);
+    drain();
+  end
+  check_counters(0, -1);
   check_credits_home(0);
 endtask
