@@ -52,6 +52,43 @@ task automatic run_workload();
   check_credits_home(0);
   if (far_end.link[0].forced_errors != 1) report_error("the forced CRC error never happened");
   $display("far end replayed %0d packets after the forced error", far_end.link[0].replayed_packets);
+  backlog_test();
+endtask
+
+// committed posted writes of sublink 0 not yet at fab_rx_
+function automatic int posted_backlog();
+  htl_packet_queue queue;
+  int          count;
+  queue = scoreboard.rx_expected[0];
+  foreach (queue.items[i]) count += queue.items[i].accepted;
+  return count;
+endfunction
+
+// A backlog of 64-byte writes, built while fab_rx_ is held and fed while it
+// drains, leaves fab_rx_ packed with no idle cycle.
+task automatic backlog_test();
+  int gaps;
+  int cycles;
+
+  $display("[%0t] posted backlog drains without gaps", $time);
+  check_credits = 0;
+  fabric.ready_pct = 0;
+  for (int i = 0; i < 100; i++) far_send(0, CMD_WR_POSTED, 15);
+  core_wait(600);
+  fabric.ready_pct = 100;
+  core_wait(2);
+  gaps   = 0;
+  cycles = 0;
+  while (pending_traffic() != 0 && cycles < 4000) begin
+    @(posedge core_clk);
+    cycles++;
+    if (posted_backlog() >= 3 && fab_rx_valid !== 1'b1) gaps++;
+  end
+  drain();
+  check_credits = 1;
+  $display("fab_rx_: %0d idle cycles with a backlog", gaps);
+  if (gaps != 0) report_error($sformatf("fab_rx_ idle in %0d cycles with 3 or more committed writes waiting", gaps));
+  check_credits_home(0);
 endtask
 
 // ============================================================================
