@@ -266,17 +266,24 @@ task automatic run_unganged();
   fabric.sparse_pct = 0;
   check_credits_home(0);
   check_credits_home(1);
-  window_hold_test();
 
   unganged_narrow_test();
   unganged_replay_test();
   sublink_turn_test();
   far_retrain_test();
+
+  // non-retry again for a failing window on sublink 1
+  link_disable();
+  link_setup(0, 0, 3, 3);
+  wait_up(0);
+  wait_up(1);
+  window_hold_test();
 endtask
 
 // A failing window on sublink 1 in non-retry mode. The one response that it
-// covers takes slot 3 of its buffer, after responses in earlier windows have
-// filled the slots up to 2, and a posted write follows it. After FATAL and
+// covers takes slot 2 of its buffer and ends a beat after its start, after
+// such responses in earlier windows have filled the slots up to 1, and a
+// posted write follows it. After FATAL and
 // OFF the next training advertises every credit except those of the packets
 // in the failing window, which stay held until a core reset.
 task automatic window_hold_test();
@@ -290,15 +297,15 @@ task automatic window_hold_test();
 
   $display("[%0t] failing window on sublink 1 holds its credits", $time);
   link = far_end.link[1];
-  leading = (3 - scoreboard.rx_delivered_vc[5]) & 31;
+  leading = (2 - scoreboard.rx_delivered_vc[5]) & 31;
   if (leading < 3) leading += 32;
-  for (int i = 0; i < leading; i++) far_send(1, CMD_TGT_DONE);
+  for (int i = 0; i < leading; i++) far_send(1, CMD_RD_RESPONSE, 3);
   drain();
 
   // start past the slot of a new window
   window = int'(link.tx_time / WINDOW) + 1;
   while (link.tx_time < longint'(window) * WINDOW + 100) core_wait(1);
-  tail.push_back(make_packet(CMD_TGT_DONE, 0, 0, 1));
+  tail.push_back(make_packet(CMD_RD_RESPONSE, 3, 0, 1));
   tail.push_back(make_packet(CMD_WR_POSTED, 1, 0, 1));
   foreach (tail[i]) link.new_queue.push_back(tail[i]);
   while (link.new_queue.size() != 0 || tail[1].end_bit_time == 0) core_wait(1);
