@@ -54,7 +54,7 @@ R6    A reset of one domain alone cleared one Gray  high      Either side's rese
       after reset.                                            reset pattern while the core is in reset.
 R7    The sideband outputs were registered on       high      The sideband outputs are registered on        bench run ``freq``, a relock that
       ``phy_tx_clk``, which the PHY stops during a            ``core_clk`` with reset values, and the lock  never comes, and the four-state
-      frequency change, so a failed relock left               inputs are synchronized into the core.        check after reset (planned)
+      frequency change, so a failed relock left               inputs are synchronized into the core.        check after reset (``reset-x``)
       them stuck and a reset could not clear them.
 R8    The macro wings, 67.5 x 128 um, could not     high      Macros are placed in pin pairs with channels  run 001 (first placement, macros
       hold their macros with the pin edges towards            sized from their pins, buses may cross        in pin pairs) and run 004 (router

@@ -30,7 +30,7 @@ Port                Dir    Width  Clock             Meaning                     
 ``scan_en``         in     1      static in func    scan shift enable, 0 in ``func``
 ``test_mode``       in     1      static in func    test mode, 0 in ``func``
 ``scan_in``         in     14                       scan chain inputs (section 10)
-``scan_out``        out    14                       scan chain outputs (section 10)           0
+``scan_out``        out    14                       scan chain outputs (section 10)           undefined
 ==================  =====  =====  ================  ========================================  =========
 
 1.2  PHY receive byte lanes
@@ -563,7 +563,8 @@ Chain      Clock               Content
 =========  ==================  =========================================
 
 In the RTL ``scan_out`` is tied to 0, and the chains are stitched in the
-layout. In shift mode (``scan_en`` and ``test_mode`` 1) every clock runs at
+layout, so in the routed netlist each ``scan_out`` bit follows the last flop
+of its chain in both modes. In shift mode (``scan_en`` and ``test_mode`` 1) every clock runs at
 10 ns from its own port, and the scan ports are timed at 40% of that period.
 The PHY forwards the tester's clock on ``phy_rx_clk0`` to ``phy_rx_clk3`` and
 ``phy_tx_clk`` in shift mode, so every chain is clocked through its own port.

@@ -29,10 +29,16 @@ module htl_ring_master (
   int        frames_checked;
   bit        drop_expected;
 
+  // The node enters reset on the third edge after ring_rst_n falls, and its
+  // output register clears on the fourth, so the output is judged from the
+  // fifth edge on.
+  int        reset_edges;
+
   always @(posedge ring_clk) begin
     edge_count++;
+    reset_edges = ring_rst_n ? 0 : reset_edges + 1;
     if (!ring_rst_n) begin
-      if (ring_out_valid === 1'b1) report_error("ring_out_valid high during ring reset");
+      if (reset_edges > 4 && ring_out_valid === 1'b1) report_error("ring_out_valid high during ring reset");
       in_edges.delete();
       in_bytes.delete();
     end else begin

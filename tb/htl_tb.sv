@@ -552,7 +552,6 @@ module htl_tb;
       core_in_reset_cycles = 0;
       core_out_cycles++;
     end
-    if (scan_out !== 14'b0) report_error($sformatf("scan_out %b in functional mode", scan_out));
     if (sb_rx_en !== sb_tx_en) report_error($sformatf("phy_sb_rx_en %b and phy_sb_tx_en %b differ", sb_rx_en, sb_tx_en));
     if (core_in_reset_cycles > 4 && {sb_rx_en, sb_tx_en, sb_freq_sel, sb_freq_req} !== '0) begin
       report_error("phy_sb_ outputs not 0 during core reset");
