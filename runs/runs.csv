@@ -16,3 +16,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 007b,d2e5f3c,final,-44.8,-22316,,629,,
 007c,d2e5f3c,final,-15.2,-322,,618,0,34231
 007d,d2e5f3c,final,-11.8,-210,,569,3,34271
+008,01c2ac4,final,-29.2,-9307,4.2,698,0,34039
+008b,01c2ac4,final,-29.1,-5643,8.8,698,0,34259
+008c,01c2ac4,synth,,,,,,
