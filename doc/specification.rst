@@ -1010,8 +1010,19 @@ beside the 11,517 um2 of macros. The macros take 30% of the core, so their
 arrangement decides congestion. The first placement of the full netlist (run
 001, 166,233 cells before the cell budgets of section 2.2) had 28,197 um2 of
 cells, 2.2 times the estimate, and the same derivation gave a die of
-324.9 x 202.5 um. The outline is derived again from the netlist at RTL
-freeze.
+324.9 x 202.5 um.
+
+The outline was fixed at RTL freeze from the frozen netlist of 114,067
+cells (run 008), whose 19,743 um2 of cells with scan flops, 258 um2 of taps
+and 11,517 um2 of macros give the figures below.
+
+==============================  ===========================================
+Quantity                        Frozen outline
+==============================  ===========================================
+die (um)                        288.684 x 179.820
+core (um)                       286.524 x 177.660
+utilization at the start        61.9%
+==============================  ===========================================
 
 7.2  Arrangement
 ================
