@@ -132,7 +132,8 @@ The worst hold slack was +14.1 ps at SS, +9.2 ps at TT and +4.2 ps at FF,
 and ``shift`` had +5.38 ns of setup at SS. The DRC deck ran on 105 of the
 die's 522 windows, and the LVS check traced the GDS's metal to the cells'
 pins, since the kit has no LVS deck. Power on the workload came to 294.4 mW.
-The run wrote its main figures into ``runs/signoff.csv``.
+The run was made with ``--record``, which wrote its main figures into
+``runs/signoff.csv``.
 
 Every gate-level run failed on one bench check only. It judged
 ``ring_out_valid`` from the first ``ring_clk`` edge after ``ring_rst_n``
