@@ -12,7 +12,11 @@ replay through the framers' staging, the framer's start rule for packets
 that arrive in short beats, the window CRC restart at every training, the
 SRAM clock balance of run 007 and the setup ECO on the routed design. The
 sign-off command then ran on the layout in full, at commit ``1bae503``,
-which adds only the listed unread inputs to the sign-off configuration.
+which adds only the listed unread inputs to the sign-off configuration. The
+stages up to global routing ran at ``b4224a2``, whose inputs to them are
+the same, and the route stage ran again at ``01c2ac4`` when the ECO was
+added. A CI run on a clean clone of ``83e9c71`` built the layout again to
+detailed routing and gave the same clock, SLVT and route check figures.
 
 -------------------------------
 1  Flow
