@@ -24,6 +24,8 @@ module htl_latency_probe;
   int       got[2];
   longint   rx_max;
   int       rx_count;
+  longint   held_from = -1;
+  int       rx_held;
 
   bit     replay_armed;
   bit     replay_started;
@@ -64,6 +66,10 @@ module htl_latency_probe;
       end
     end
 
+    // Timing stops when the fabric first holds fab_rx_ after packets have
+    // flowed: from then on packets wait on the fabric or on the backlog it
+    // leaves, and that wait is not the block's latency.
+    if (htl_tb.fab_rx_ready !== 1'b1 && rx_count > 0 && held_from < 0) held_from = cycle;
     if (htl_tb.fab_rx_valid === 1'b1) begin
       for (int j = 0; j < 4; j++) begin
         if (htl_tb.fab_rx_dw_valid[j] && htl_tb.fab_rx_dw_start[j]) begin
@@ -73,8 +79,12 @@ module htl_latency_probe;
             longint latency;
             presented[dword] = 1;
             latency = cycle - last_read[dword];
-            rx_count++;
-            if (latency > rx_max) rx_max = latency;
+            if (held_from >= 0) begin
+              rx_held++;
+            end else begin
+              rx_count++;
+              if (latency > rx_max) rx_max = latency;
+            end
           end
         end
       end
@@ -105,7 +115,8 @@ module htl_latency_probe;
   end
 
   function automatic void report();
-    $display("probe: %0d packets timed from the deskew FIFO to fab_rx", rx_count);
+    $display("probe: %0d packets timed from the deskew FIFO to fab_rx, %0d left out after fab_rx was held",
+             rx_count, rx_held);
     if (rx_count > 0) $display("FIGURE rx_latency_max_cycles %0d", rx_max);
     if (replay_done) $display("FIGURE replay_latency_cycles %0d", replay_latency);
   endfunction
