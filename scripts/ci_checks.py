@@ -30,9 +30,10 @@ ROOT = Path(__file__).resolve().parent.parent
 ROUTED       = ["CHECK_STAGE=route"]
 EQUIV_ROUTED = "EQUIV_NETLIST=$(abspath $(BUILD)/$(TOP)/route/$(TOP).v)"
 
-# Each limit lies above the step's time in one run on a loaded machine with
-# three cores, and together they stay within the 180 minutes that .ci/run
-# allows.
+# Each limit lies above the step's time in two runs on a clean clone of a
+# loaded machine (layout checks 19 and 28 minutes, function checks 15 and 19,
+# early sign-off 11 and 13), and together they stay within the 180 minutes
+# that .ci/run allows.
 STEPS = [
     ("signoff-function",     ["ci-signoff-function"],  "ci_signoff_function", 45),
     ("latency",              ["latency"],              "ci_latency",          10),
@@ -41,8 +42,8 @@ STEPS = [
     ("layout",               ["route"],                "ci_layout",           30),
     ("floorplan-check",      ["floorplan-check"],      "ci_floorplan_check",   5),
     ("floorplan-check-test", ["floorplan-check-test"], "ci_floorplan_fault",   5),
-    ("signoff-early",        ["signoff-early"],        "ci_signoff_early",    25),
-    ("layout-checks",        ["check-layout"] + ROUTED, "ci_layout_checks",   30),
+    ("signoff-early",        ["signoff-early"],        "ci_signoff_early",    20),
+    ("layout-checks",        ["check-layout"] + ROUTED, "ci_layout_checks",   40),
     ("equivalence",          ["equiv", EQUIV_ROUTED],  "ci_equivalence",     10),
 ]
 
