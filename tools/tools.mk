@@ -35,11 +35,20 @@ SYNTH_DIR     := $(BUILD)/$(TOP)/synth
 SYNTH_NETLIST := $(abspath $(SYNTH_DIR)/htl.v)
 SYNTH_SDC     ?= constraints/$(TOP)_func.sdc
 
-.PHONY: synth equiv
+.PHONY: synth equiv content-check
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+# Synthesis reruns when its inputs' content changes, not their dates: the
+# stamp is rewritten only when a checksum differs.
+SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
+
+$(SYNTH_STAMP): content-check
+	@mkdir -p $(@D)
+	@sha256sum tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
