@@ -106,13 +106,28 @@ export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(HTL_FLOW)/route_post.tcl
 
 # ============================================================================
-# Stage dependencies on the hooks the flow does not track
+# Hooks, rerun on changed content
 # ============================================================================
 
+# The stages read copies of the hooks, and a copy is rewritten only when its
+# content differs, so a checkout that leaves a hook equal reruns nothing.
+HTL_HOOKS     = $(WORK_HOME)/hooks
+HTL_HOOK_VARS = FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL \
+                TAPCELL_TCL PDN_TCL POST_GLOBAL_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL \
+                POST_DETAIL_ROUTE_TCL
+$(foreach name,$(HTL_HOOK_VARS),$(eval export $(name) := $(HTL_HOOKS)/$(notdir $($(name)))))
+
+.PHONY: htl-content-check
+
+$(HTL_HOOKS)/%.tcl: $(HTL_FLOW)/%.tcl htl-content-check
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# The flow tracks the floorplan, macro, tap and grid hooks itself.
 HTL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 
-$(HTL_RESULTS)/2_1_floorplan.odb: $(HTL_FLOORPLAN_TCL) $(HTL_FLOW)/scan_swap.tcl
-$(HTL_RESULTS)/2_2_floorplan_macro.odb: $(HTL_FLOORPLAN_TCL) $(HTL_FLOW)/regions.tcl
-$(HTL_RESULTS)/3_3_place_gp.odb: $(HTL_FLOW)/scan_stitch.tcl
-$(HTL_RESULTS)/4_1_cts.odb: $(HTL_FLOW)/cts_pre.tcl $(HTL_FLOW)/cts_post.tcl
-$(HTL_RESULTS)/5_2_route.odb: $(HTL_FLOW)/route_post.tcl
+$(HTL_RESULTS)/2_1_floorplan.odb: $(HTL_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
+$(HTL_RESULTS)/2_2_floorplan_macro.odb: $(HTL_FLOORPLAN_TCL) $(POST_MACRO_PLACE_TCL)
+$(HTL_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(HTL_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(HTL_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)

@@ -34,15 +34,15 @@ LAYOUT_DEF = HTL_DB_IN=$(1) HTL_DEF_OUT=$(2) $(PNR_EXE) -no_init -exit flow/writ
 # Inputs
 # ============================================================================
 
+# A copy that equals the layout's own input is left alone, so that the
+# stages rerun on changed content only.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(LAYOUT_RESULTS)
-	cp $< $@
-	rm -f $(LAYOUT_RESULTS)/1_synth.*
+	cmp -s $< $@ || { cp $< $@ && rm -f $(LAYOUT_RESULTS)/1_synth.*; }
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 	mkdir -p $(LAYOUT_RESULTS)
-	cp $< $@
-	rm -f $(LAYOUT_RESULTS)/1_synth.*
+	cmp -s $< $@ || { cp $< $@ && rm -f $(LAYOUT_RESULTS)/1_synth.*; }
 
 $(FLOORPLAN_TCL): $(LAYOUT_NETLIST) flow/floorplan.py
 	mkdir -p $(FLOORPLAN_DIR)
@@ -53,7 +53,10 @@ $(FLOORPLAN_TCL): $(LAYOUT_NETLIST) flow/floorplan.py
 	        $(ASAP7_LEF)/fakeram_256x64.lef \
 	        $(ASAP7_LEF)/fakeram7_256x32.lef \
 	        $(ASAP7_LEF)/fakeregfile_128x64.lef \
-	  --tcl $@ --mk $(FLOORPLAN_MK) | tee $(FLOORPLAN_DIR)/derivation.txt
+	  --tcl $@.new --mk $(FLOORPLAN_MK).new | tee $(FLOORPLAN_DIR)/derivation.txt
+	cmp -s $@.new $@ || mv $@.new $@
+	cmp -s $(FLOORPLAN_MK).new $(FLOORPLAN_MK) || mv $(FLOORPLAN_MK).new $(FLOORPLAN_MK)
+	rm -f $@.new $(FLOORPLAN_MK).new
 
 layout-inputs: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_TCL)
 
