@@ -80,10 +80,16 @@ loopback:
 # Latency probe and the four-state check after reset
 # ============================================================================
 
-latency:
-	python3 tests/latency/run_latency.py --build $(BENCH_DIR)/latency
+# Every width and mode in the simulator of the tools include, four runs at
+# a time.
+LATENCY_JOBS ?= 4
 
-# the latency check must fail on a figure over its limit or missing
+latency:
+	@test -n "$(SIM_RUN)" || { echo "latency: SIM_RUN is not set by the tools include"; exit 1; }
+	python3 tests/latency/run_latency.py --sim-run "$(SIM_RUN)" --jobs $(LATENCY_JOBS) \
+	  --build $(BENCH_DIR)/latency
+
+# the latency check must fail on a missing case or a figure over its limit
 latency-test:
 	python3 tests/latency/test_run_latency.py
 

@@ -628,6 +628,9 @@ module htl_tb;
   // ==========================================================================
 
   `include "htl_tb_runs.svh"
+`ifdef HTL_LATENCY_PROBE
+  `include "htl_tb_latency.svh"
+`endif
 
   // ==========================================================================
   // Run selection, watchdog and verdict
@@ -658,6 +661,9 @@ module htl_tb;
     // simulator the fork gets a random generator of its own, so the run's
     // draws differ there from a direct call.
     case (test)
+`ifdef HTL_LATENCY_PROBE
+      "latency":  fork run_latency(); join
+`endif
       "workload": fork run_workload(); join
       "widths":   fork run_widths(); join
       "unganged": fork run_unganged(); join

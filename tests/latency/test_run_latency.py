@@ -2,36 +2,72 @@
 # ----------------------------------------------------------------------------
 # test_run_latency.py             the latency check fails on bad logs
 # ----------------------------------------------------------------------------
-"""Feed run_latency.py logs that must pass or fail and check its verdicts."""
+"""Feed run_latency.py sets of logs that must pass or fail and check its
+verdicts."""
 
-import os
 import subprocess
 import sys
 import tempfile
+from pathlib import Path
 
-HERE = os.path.dirname(os.path.abspath(__file__))
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE))
 
-CASES = [
-    ("within both limits", "FIGURE rx_latency_max_cycles 9\nFIGURE replay_latency_cycles 16\nBENCH PASS\n", 0),
-    ("receive latency over", "FIGURE rx_latency_max_cycles 13\nFIGURE replay_latency_cycles 12\nBENCH PASS\n", 1),
-    ("replay latency over", "FIGURE rx_latency_max_cycles 9\nFIGURE replay_latency_cycles 17\nBENCH PASS\n", 1),
-    ("replay figure missing", "FIGURE rx_latency_max_cycles 9\nBENCH PASS\n", 1),
-    ("workload failed", "FIGURE rx_latency_max_cycles 9\nFIGURE replay_latency_cycles 12\nBENCH FAIL workload\n", 1),
+import run_latency  # noqa: E402
+
+
+def good_log(name):
+    lines = ["FIGURE rx_latency_max_cycles 8"]
+    if name.startswith("unganged"):
+        lines = ["FIGURE rx_latency_max_cycles 14", "FIGURE rx_latency_clear_max_cycles 8"]
+    if name == "ganged-32-retry":
+        lines.append("FIGURE replay_latency_cycles 15")
+    lines.append("receive latency at the ports, link end to fab_rx first dword: max 29.0, mean 28.0 core cycles")
+    return "\n".join(lines + ["BENCH PASS", ""])
+
+
+def write_logs(folder, change=None):
+    for name in run_latency.CASES:
+        text = good_log(name)
+        if change:
+            text = change(name, text)
+        if text is None:
+            continue
+        (folder / name).mkdir(parents=True, exist_ok=True)
+        (folder / name / "run.log").write_text(text)
+
+
+TESTS = [
+    ("every case within its limits", None, 0),
+    ("a case without a log", lambda name, text: None if name == "ganged-4-nonretry" else text, 1),
+    ("receive latency 13 at 2 lanes", lambda name, text: text.replace("max_cycles 8", "max_cycles 13")
+     if name == "ganged-2-retry" else text, 1),
+    ("unganged packet with nothing ahead at 13", lambda name, text: text.replace("clear_max_cycles 8",
+     "clear_max_cycles 13") if name == "unganged-8-nonretry" else text, 1),
+    ("unganged without a packet that had nothing ahead", lambda name, text: text.replace(
+     "FIGURE rx_latency_clear_max_cycles 8\n", "") if name == "unganged-16-retry" else text, 1),
+    ("replay latency 17", lambda name, text: text.replace("replay_latency_cycles 15", "replay_latency_cycles 17"), 1),
+    ("replay figure missing", lambda name, text: text.replace("FIGURE replay_latency_cycles 15\n", ""), 1),
+    ("a run that failed", lambda name, text: text.replace("BENCH PASS", "BENCH FAIL latency: 1 errors")
+     if name == "unganged-2-retry" else text, 1),
+    ("a figure that is not a number", lambda name, text: text.replace("max_cycles 8", "max_cycles x")
+     if name == "ganged-16-retry" else text, 1),
 ]
 
 
 def main():
     failed = 0
-    with tempfile.TemporaryDirectory() as folder:
-        for name, text, expected in CASES:
-            log = os.path.join(folder, "workload.log")
-            with open(log, "w") as handle:
-                handle.write(text)
-            result = subprocess.run([sys.executable, os.path.join(HERE, "run_latency.py"), "--log", log],
+    for title, change, expected in TESTS:
+        with tempfile.TemporaryDirectory() as folder:
+            folder = Path(folder)
+            write_logs(folder, change)
+            result = subprocess.run([sys.executable, str(HERE / "run_latency.py"), "--logs", str(folder)],
                                     stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            verdict = "ok" if result.returncode == expected else "WRONG"
-            failed += verdict != "ok"
-            print(f"{name:24s} exit {result.returncode}, expected {expected}: {verdict}")
+        verdict = "ok" if result.returncode == expected else "WRONG"
+        failed += verdict != "ok"
+        print(f"{title:<50} exit {result.returncode}, expected {expected}: {verdict}")
+        if verdict != "ok":
+            print(result.stdout.rstrip())
     print("LATENCY CHECK TEST FAIL" if failed else "LATENCY CHECK TEST PASS")
     return 1 if failed else 0
 
