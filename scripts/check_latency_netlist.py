@@ -1,111 +1,108 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_latency_netlist.py        port receive latency, RTL against netlist
+# check_latency_netlist.py        receive and replay latency on a netlist
 # ----------------------------------------------------------------------------
-"""Receive latency at the ports in the workload, RTL against a netlist.
+"""Receive and replay latency on a netlist, every case, beside the RTL.
 
-The bench's latency probe follows internal names, which a netlist does not
-keep, so the netlist is held to the RTL's figures at the ports instead: the
-receive latency that the bench prints, and the times of the far end's
-events, which include the link coming up again after the replay.
+The probe reads the gearbox beat register and the transmit FIFO write
+register through a tap. For a netlist the tap is written from the flops that
+keep those registers' names, read at their outputs.
 """
 
 import argparse
-import json
 import os
 import re
-import shlex
-import subprocess
 import sys
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
+sys.path.insert(0, str(ROOT / "tests" / "latency"))
 
 import check_scan_shift  # noqa: E402
-
-LATENCY = re.compile(r"^receive latency at the ports.*: max (\S+), mean (\S+) core cycles", re.M)
-EVENT   = re.compile(r"^\[(\d+)\] (far end .*)$", re.M)
-
+import run_latency  # noqa: E402
 
 # ============================================================================
-# Runs
+# Tap
 # ============================================================================
 
-def bench_files():
-    design = json.loads((ROOT / "design.json").read_text())
-    bench = design["bench"]
-    rtl = [ROOT / path for path in design["files"]]
-    macros = sorted((ROOT / "rtl" / "macros").glob("*.v"))
-    tb = [ROOT / path for path in bench["files"]]
-    includes = [f"-I{ROOT / path}" for path in bench.get("inc", [])]
-    period = design["clocks"][0]["period_ns"]
-    return bench["top"], rtl, macros, tb, includes, period
+# tap signal, register it comes from, width
+TAP_SIGNALS = [
+    ("beat_valid",       "u_rx_gearbox.probe_valid",            1),
+    ("beat_dword_valid", "u_rx_gearbox.probe_dword_valid",      4),
+    ("beat_ctl",         "u_rx_gearbox.probe_ctl",              4),
+    ("beat_sublink",     "u_rx_gearbox.probe_sublink_of_dword", 4),
+    ("beat_dword",       "u_rx_gearbox.probe_dword",          128),
+    ("lane_valid",       "u_tx_crc.lane_valid",                 1),
+    ("lane_cad",         "u_tx_crc.lane_cad",                 128),
+    ("lane_ctl",         "u_tx_crc.lane_ctl",                  16),
+]
+
+# a flop instance: cell, register name and bit, then its pins
+INSTANCE = re.compile(r"^\s*(\w+)\s+\\(u_\w+\.\w+)(?:\[(\d+)\])?\$\S*\s+\((.*?)\);", re.M | re.S)
+PIN      = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[\w\[\]]+)\s*\)")
 
 
-def run(args, name, design_files, build):
-    top, _, macros, tb, includes, period = bench_files()
-    command = shlex.split(args.sim_run) + [top] + includes
-    command += [str(Path(path).resolve()) for path in list(design_files) + macros + tb]
-    command += [f"+test={args.test}", f"+seed={args.seed}", f"+period_ns={period}"]
-    (build / f"{name}.cmd").write_text(" ".join(shlex.quote(part) for part in command) + "\n")
-    log = build / f"{name}.log"
-    start = time.time()
-    with open(log, "w") as handle:
-        try:
-            code = subprocess.run(command, cwd=build, stdout=handle, stderr=subprocess.STDOUT,
-                                  timeout=args.timeout).returncode
-        except subprocess.TimeoutExpired:
-            code = None
-    seconds = time.time() - start
-    note = f"stopped after {args.timeout} s" if code is None else f"exit {code}"
-    print(f"latency: {name} run took {seconds:.0f} s ({note}), log {log}")
-    return log
+def net_reference(net):
+    net = net.strip()
+    return f"htl_tb.dut.{net} " if net.startswith("\\") else f"htl_tb.dut.{net}"
 
 
-def figures(name, log):
-    path = Path(log)
-    if not path.is_file():
-        print(f"latency: FAIL, no {name} log at {path}")
-        return None
-    text = path.read_text()
-    problems = []
-    if not re.search(r"^BENCH PASS\s*$", text, re.M):
-        failed = re.search(r"^BENCH FAIL.*$", text, re.M)
-        problems.append(f"the run did not pass ({failed.group(0) if failed else 'no verdict'})")
-    match = LATENCY.search(text)
+def flop_outputs(netlist_files):
+    """{(register, bit): expression} for every flop with a clock pin."""
+    wanted = {register for _, register, _ in TAP_SIGNALS}
+    outputs = {}
+    for path in netlist_files:
+        for cell, register, bit, pins in INSTANCE.findall(Path(path).read_text()):
+            if register not in wanted:
+                continue
+            connections = dict(PIN.findall(pins))
+            if "CLK" not in connections:
+                continue
+            if "QN" in connections:
+                expression = f"~{net_reference(connections['QN'])}"
+            elif "Q" in connections:
+                expression = net_reference(connections["Q"])
+            else:
+                continue
+            outputs[(register, int(bit) if bit else None)] = expression
+    return outputs
+
+
+def deskew_cycles():
+    text = (ROOT / "rtl" / "htl_rx_gearbox.sv").read_text()
+    match = re.search(r"PROBE_DESKEW_CYCLES\s*=\s*(\d+)", text)
     if not match:
-        problems.append("no receive latency at the ports was printed")
-    for problem in problems:
-        print(f"latency: FAIL, {name}: {problem}")
-    if problems:
-        return None
-    try:
-        return float(match.group(1)), float(match.group(2))
-    except ValueError:
-        print(f"latency: FAIL, {name}: latency not understood: {match.group(0)}")
-        return None
+        raise ValueError("PROBE_DESKEW_CYCLES not found in the gearbox")
+    return int(match.group(1))
 
 
-def event_delays(rtl_log, netlist_log):
-    # The far end's events (training, disconnect, link up after a replay) are
-    # seen at the ports, so a slower netlist shows in their times. Packet
-    # words are masked, since the bench's random corruption may pick others.
-    def events(log):
-        return [(int(time), re.sub(r"\b[0-9a-f]{8}\b", "WORD", text))
-                for time, text in EVENT.findall(Path(log).read_text())]
-
-    rtl, netlist = events(rtl_log), events(netlist_log)
-    if not rtl:
-        return None, "the RTL run printed no far end events"
-    if [text for _, text in rtl] != [text for _, text in netlist]:
-        index = next((i for i, (a, b) in enumerate(zip(rtl, netlist)) if a[1] != b[1]),
-                     min(len(rtl), len(netlist)))
-        shown = netlist[index][1] if index < len(netlist) else "nothing"
-        return None, f"far end event {index + 1} differs: {shown}"
-    return [late[0] - early[0] for early, late in zip(rtl, netlist)], None
-
+def write_tap(netlist_files, path):
+    """Write the netlist tap; returns the registers or bits not found."""
+    outputs = flop_outputs(netlist_files)
+    missing = []
+    lines = [
+        "// netlist tap, written by check_latency_netlist.py",
+        "",
+        "module htl_latency_tap;",
+        "",
+        "  localparam bit HAS_REPLAY_FLAG = 1'b0;",
+        "",
+        f"  int deskew_cycles = {deskew_cycles()};",
+        "",
+    ]
+    for signal, register, width in TAP_SIGNALS:
+        lines.append(f"  wire [{width - 1}:0] {signal};")
+        for bit in range(width):
+            key = (register, bit if width > 1 or (register, 0) in outputs else None)
+            if key not in outputs:
+                missing.append(f"{register}[{bit}]" if width > 1 else register)
+                continue
+            lines.append(f"  assign {signal}[{bit}] = {outputs[key]};")
+    lines += ["", "  wire replay_write = 1'b0;", "", "endmodule", ""]
+    Path(path).write_text("\n".join(lines))
+    return missing
 
 # ============================================================================
 # Main
@@ -119,66 +116,56 @@ def main():
     parser.add_argument("--cells", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                         / "platforms" / "asap7" / "verilog" / "stdcell")
-    parser.add_argument("--test", default="workload")
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds a run may take")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "checks" / "latency")
-    parser.add_argument("--rtl-log", type=Path, help="judge this RTL run instead of running it")
-    parser.add_argument("--netlist-log", type=Path, help="judge this netlist run instead of running it")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds a run may take")
+    parser.add_argument("--case", action="append", choices=list(run_latency.CASES), help="run only this case")
+    parser.add_argument("--no-rtl", action="store_true", help="leave out the RTL runs beside the netlist's")
+    parser.add_argument("--netlist-logs", type=Path, help="judge the netlist logs in this folder instead")
     args = parser.parse_args()
 
+    names = args.case or list(run_latency.CASES)
     args.build.mkdir(parents=True, exist_ok=True)
-    needs_run = args.rtl_log is None or args.netlist_log is None
-    if needs_run and not args.sim_run:
-        print("latency: FAIL, no simulator command (CHECK_SIM_RUN)")
-        return 2
-    if args.netlist_log is None:
+    columns = {}
+    if args.netlist_logs:
+        netlist_logs = {name: args.netlist_logs / name / "run.log" for name in names}
+    else:
+        if not args.sim_run:
+            print("latency: FAIL, no simulator command (CHECK_SIM_RUN)")
+            return 2
         missing = [path for path in args.netlist or [] if not path.is_file()]
         if not args.netlist or missing:
             print(f"latency: FAIL, no netlist at {missing[0] if missing else 'none given'}")
             return 2
-
-    # RTL
-    _, rtl, _, _, _, _ = bench_files()
-    rtl_log = args.rtl_log or run(args, "rtl", rtl, args.build)
-
-    # Netlist with the kit's cell models under every flavour's names
-    if args.netlist_log:
-        netlist_log = args.netlist_log
-    else:
         for path in args.netlist:
             print(f"latency: netlist {path}, written {time.ctime(path.stat().st_mtime)}")
+
+        # tap from the netlist's flops
+        tap = args.build / "htl_latency_tap_netlist.sv"
+        missing = write_tap(args.netlist, tap)
+        if missing:
+            print(f"latency: FAIL, {len(missing)} probe flops not found in the netlist, "
+                  f"first {', '.join(missing[:4])}")
+            return 1
+
+        # RTL, then the netlist with the kit's cell models under every flavour's names
+        start = time.time()
+        if not args.no_rtl:
+            _, rtl, _, _, _, _ = run_latency.bench_files()
+            rtl_logs = run_latency.run_all(args.sim_run, rtl, run_latency.HERE / "htl_latency_tap.sv",
+                                           args.build / "rtl", args.jobs, args.timeout, names)
+            columns["RTL"], _ = run_latency.verdicts(rtl_logs, "RTL")
         cells = check_scan_shift.flavour_models(args.cells, args.build)
-        netlist_log = run(args, "netlist", cells + args.netlist, args.build)
+        netlist_logs = run_latency.run_all(args.sim_run, cells + args.netlist, tap, args.build / "netlist",
+                                           args.jobs, args.timeout, names)
+        print(f"latency: {len(names)} cases took {time.time() - start:.0f} s")
 
-    rtl_figures = figures("RTL", rtl_log)
-    netlist_figures = figures("netlist", netlist_log)
-    if rtl_figures is None or netlist_figures is None:
-        print("LATENCY FAIL: the receive latency could not be compared")
-        return 1
-
-    print(f"{'':<8} {'max':>6} {'mean':>6}  core cycles, link end to fab_rx first dword")
-    print(f"{'RTL':<8} {rtl_figures[0]:>6.1f} {rtl_figures[1]:>6.1f}")
-    print(f"{'netlist':<8} {netlist_figures[0]:>6.1f} {netlist_figures[1]:>6.1f}")
-    print(f"FIGURE rx_port_latency_rtl_max_cycles {rtl_figures[0]:.1f}")
-    print(f"FIGURE rx_port_latency_netlist_max_cycles {netlist_figures[0]:.1f}")
-    # The bench prints one decimal.
-    longer = [label for label, index in (("max", 0), ("mean", 1))
-              if netlist_figures[index] > rtl_figures[index] + 0.05]
-    delays, problem = event_delays(rtl_log, netlist_log)
-    if problem:
-        print(f"latency: FAIL, {problem}")
-    else:
-        print(f"latency: {len(delays)} far end events, the netlist's from {min(delays)} to "
-              f"{max(delays)} ps after the RTL's")
-    if longer:
-        print(f"LATENCY FAIL: the netlist's {' and '.join(longer)} receive latency exceeds the RTL's")
-        return 1
-    if problem or max(delays) > 0:
-        print("LATENCY FAIL: the netlist's far end events come later than the RTL's")
-        return 1
-    print("LATENCY PASS: the netlist's receive latency at the ports is no larger than the RTL's")
-    return 0
+    # Only the netlist is judged: the RTL may have moved on since the netlist
+    # was made, so its column is shown for comparison.
+    columns["netlist"], failed = run_latency.verdicts(netlist_logs, "netlist")
+    run_latency.table(columns)
+    print("LATENCY FAIL" if failed else "LATENCY PASS")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

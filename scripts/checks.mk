@@ -21,8 +21,8 @@ CHECK_REPORTS  ?= $(CHECK_LAYOUT)/work/reports/asap7/$(TOP)/base
 # top module, then the files and plusargs.
 CHECK_SIM_RUN  ?= $(SIM_RUN)
 
-# The workload is compared on the routed netlist by default; the synthesized
-# one can be named instead.
+# The latency cases run on the routed netlist by default; another netlist
+# can be named instead (CHECK_LATENCY_NETLIST=...).
 CHECK_LATENCY_NETLIST ?= $(CHECK_NETLIST)
 
 .PHONY: test-check-utilization check-clock test-check-clock check-slvt test-check-slvt check-scan test-check-scan
@@ -88,15 +88,15 @@ test-check-scan:
 	python3 tests/scan_shift/test_bad_chains.py $(CHECK_NETLIST) --sim-run "$(CHECK_SIM_RUN)"
 
 # ============================================================================
-# Receive latency at the ports, RTL against netlist
+# Receive and replay latency on the netlist, every case
 # ============================================================================
 
-check-latency-netlist:
+# The RTL runs beside it for comparison; only the netlist is judged.
+check-latency-netlist: $(filter $(ROUTED_NETLIST),$(CHECK_LATENCY_NETLIST))
 	python3 scripts/check_latency_netlist.py --netlist $(CHECK_LATENCY_NETLIST) \
-	  --sim-run "$(CHECK_SIM_RUN)" --build $(CHECKS_DIR)/latency
+	  --sim-run "$(CHECK_SIM_RUN)" --jobs $(LATENCY_JOBS) --build $(CHECKS_DIR)/latency
 
-test-check-latency-netlist:
-	python3 tests/checks/test_latency.py --sim-run "$(CHECK_SIM_RUN)"
+test-check-latency-netlist: latency-test
 
 # ============================================================================
 # Routed layout against the CI rules

@@ -12,7 +12,9 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
+sys.path.insert(0, str(HERE.parents[1] / "scripts"))
 
+import check_latency_netlist  # noqa: E402
 import run_latency  # noqa: E402
 
 
@@ -55,19 +57,61 @@ TESTS = [
 ]
 
 
+# a netlist that keeps the probe registers but one bit of the beat register
+def partial_netlist(path):
+    lines = ["module htl (core_clk);", " input core_clk;"]
+    for signal, register, width in check_latency_netlist.TAP_SIGNALS:
+        for bit in range(width):
+            if register.endswith("probe_dword") and bit == 77:
+                continue
+            name = f"{register}[{bit}]" if width > 1 else register
+            lines.append(f" DFFHQNx1_ASAP7_75t_R \\{name}$_DFF_P_  (.CLK(core_clk),\n    .QN(n{len(lines)}),\n    .D(d));")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def run(command):
+    result = subprocess.run([sys.executable] + command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return result.returncode, result.stdout
+
+
 def main():
     failed = 0
+
+    def expect(title, code, expected, output, text=""):
+        nonlocal failed
+        verdict = "ok" if code == expected and text in output else "WRONG"
+        failed += verdict != "ok"
+        print(f"{title:<50} exit {code}, expected {expected}: {verdict}")
+        if verdict != "ok":
+            print(output.rstrip())
+
+    # RTL verdicts
     for title, change, expected in TESTS:
         with tempfile.TemporaryDirectory() as folder:
             folder = Path(folder)
             write_logs(folder, change)
-            result = subprocess.run([sys.executable, str(HERE / "run_latency.py"), "--logs", str(folder)],
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        verdict = "ok" if result.returncode == expected else "WRONG"
-        failed += verdict != "ok"
-        print(f"{title:<50} exit {result.returncode}, expected {expected}: {verdict}")
-        if verdict != "ok":
-            print(result.stdout.rstrip())
+            code, output = run([str(HERE / "run_latency.py"), "--logs", str(folder)])
+        expect(title, code, expected, output)
+
+    # netlist verdicts and tap
+    script = str(check_latency_netlist.__file__)
+    with tempfile.TemporaryDirectory() as folder:
+        folder = Path(folder)
+        write_logs(folder / "good")
+        code, output = run([script, "--netlist-logs", str(folder / "good"), "--build", str(folder / "build")])
+        expect("netlist: every case within its limits", code, 0, output, "LATENCY PASS")
+        write_logs(folder / "late", lambda name, text: text.replace("replay_latency_cycles 15",
+                                                                    "replay_latency_cycles 17"))
+        code, output = run([script, "--netlist-logs", str(folder / "late"), "--build", str(folder / "build")])
+        expect("netlist: replay latency 17", code, 1, output, "over its limit")
+        netlist = folder / "partial.v"
+        partial_netlist(netlist)
+        code, output = run([script, "--netlist", str(netlist), "--sim-run", "true", "--build", str(folder / "build")])
+        expect("netlist: a probe flop missing", code, 1, output, "u_rx_gearbox.probe_dword[77]")
+        code, output = run([script, "--netlist", str(folder / "none.v"), "--sim-run", "true"])
+        expect("netlist: no netlist", code, 2, output, "no netlist")
+
     print("LATENCY CHECK TEST FAIL" if failed else "LATENCY CHECK TEST PASS")
     return 1 if failed else 0
 
