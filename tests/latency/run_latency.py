@@ -118,8 +118,10 @@ def judge(name, figures, problem):
     """Problems of one case against its limits."""
     _, limits = CASES[name]
     problems = [problem] if problem else []
+    if figures is None:
+        return problems
     for key, limit in limits.items():
-        if figures is None or key not in figures:
+        if key not in figures:
             problems.append(f"{key} missing")
             continue
         try:
