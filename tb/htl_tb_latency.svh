@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 // Saturated posted writes both ways on one link setup, in retry mode a
-// forced CRC error on sublink 0 and its replay, then single packets. Built
+// forced CRC error on sublink 0 and its replay, then mixed packets. Built
 // with the latency probe only.
 task automatic run_latency();
   int lanes;
@@ -57,9 +57,13 @@ task automatic run_latency();
   feeding = 0;
   drain(40000);
 
-  // single packets, each with nothing ahead of it
-  for (int i = 0; i < 8; i++) begin
-    far_send(ganged ? 0 : i % 2, CMD_WR_POSTED, 15);
+  // Mixed commands, lengths and PassPW, streamed and then one at a time
+  // with nothing ahead, reach the cases that take a cycle more.
+  random_traffic(0, 20);
+  if (!ganged) random_traffic(1, 20);
+  drain(40000);
+  for (int i = 0; i < 16; i++) begin
+    far_send(ganged ? 0 : i % 2, random_cmd(), $urandom_range(0, 15), $urandom_range(0, 1));
     drain(8000);
   end
   check_counters(0, -1, 0, -1);

@@ -29,11 +29,11 @@ PORT   = re.compile(r"^receive latency at the ports.*: max (\S+), mean (\S+) cor
 # Cases
 # ============================================================================
 
-# The ganged 32-lane retry case is the sustained workload; every other case
-# has a short run of its own. Unganged, both sublinks run at the given width,
-# so the 16-lane case carries 32 lanes in all. Ganged, every packet is held
-# to the limit. Unganged, the two sublinks queue for fab_rx_ behind each
-# other, so only packets with nothing ahead of them are.
+# The ganged 32-lane retry case is the sustained workload, in which every
+# packet is held to the limit. Every other case has a short run of its own,
+# whose mixed packets and unganged sublinks queue behind each other, so only
+# packets with nothing ahead of them are held to it there. Unganged, both
+# sublinks run at the given width, so the 16-lane case carries 32 lanes.
 def make_cases():
     cases = {"ganged-32-retry": (["+test=workload"], {"rx_latency_max_cycles": RX_LIMIT,
                                                       "replay_latency_cycles": REPLAY_LIMIT})}
@@ -45,8 +45,7 @@ def make_cases():
                     continue
                 plusargs = ["+test=latency", f"+lanes={lanes}", f"+ganged={int(ganged == 'ganged')}",
                             f"+retry={int(mode == 'retry')}"]
-                figure = "rx_latency_max_cycles" if ganged == "ganged" else "rx_latency_clear_max_cycles"
-                cases[name] = (plusargs, {figure: RX_LIMIT})
+                cases[name] = (plusargs, {"rx_latency_clear_max_cycles": RX_LIMIT})
     return cases
 
 

@@ -19,11 +19,9 @@ import run_latency  # noqa: E402
 
 
 def good_log(name):
-    lines = ["FIGURE rx_latency_max_cycles 8"]
-    if name.startswith("unganged"):
-        lines = ["FIGURE rx_latency_max_cycles 14", "FIGURE rx_latency_clear_max_cycles 8"]
+    lines = ["FIGURE rx_latency_max_cycles 14", "FIGURE rx_latency_clear_max_cycles 8"]
     if name == "ganged-32-retry":
-        lines.append("FIGURE replay_latency_cycles 15")
+        lines = ["FIGURE rx_latency_max_cycles 8", "FIGURE replay_latency_cycles 15"]
     lines.append("receive latency at the ports, link end to fab_rx first dword: max 29.0, mean 28.0 core cycles")
     return "\n".join(lines + ["BENCH PASS", ""])
 
@@ -42,8 +40,10 @@ def write_logs(folder, change=None):
 TESTS = [
     ("every case within its limits", None, 0),
     ("a case without a log", lambda name, text: None if name == "ganged-4-nonretry" else text, 1),
-    ("receive latency 13 at 2 lanes", lambda name, text: text.replace("max_cycles 8", "max_cycles 13")
-     if name == "ganged-2-retry" else text, 1),
+    ("receive latency 13 in the workload", lambda name, text: text.replace("max_cycles 8", "max_cycles 13")
+     if name == "ganged-32-retry" else text, 1),
+    ("packet with nothing ahead at 13 at 2 lanes", lambda name, text: text.replace("clear_max_cycles 8",
+     "clear_max_cycles 13") if name == "ganged-2-retry" else text, 1),
     ("unganged packet with nothing ahead at 13", lambda name, text: text.replace("clear_max_cycles 8",
      "clear_max_cycles 13") if name == "unganged-8-nonretry" else text, 1),
     ("unganged without a packet that had nothing ahead", lambda name, text: text.replace(
