@@ -810,9 +810,8 @@ because the head logic sees a packet one cycle after its commit: a packet
 whose command and commit fall in the same beat (a short command with its CRC
 dword), and a packet with PASSPW 0 whose earlier posted packets have just
 left. Queueing behind other packets, a missing fabric credit or
-``fab_rx_ready`` at 0 add their own wait. Over the saturated window of the
-sustained run the largest receive latency was 9 cycles against the limit of
-12 (``make latency`` at commit b4224a2).
+``fab_rx_ready`` at 0 add their own wait. The measured figures are listed in
+section 5.5.
 
 5.4  Replay latency
 ===================
@@ -851,8 +850,7 @@ NOPs. Decode reports the first in cycle 6 and link control counts at most one
 a cycle, so on a reconnect the link is ACTIVE in cycle 11 at the earliest, and
 later if the far end's NOPs have gaps or the block's own MARKER has not yet
 been sent. The first replayed beat is therefore written 15 cycles after the
-acknowledge's word at best. The sustained run measured 15 cycles against the
-limit of 16 (``make latency`` at commit b4224a2). At narrower widths a beat
+acknowledge's word at best, as measured (section 5.5). At narrower widths a beat
 leaves the transmit gearbox only every 32 / W cycles, so the replay takes
 longer there, and the 16-cycle limit applies to 32 lanes only.
 
@@ -866,6 +864,87 @@ The start table holds, for every outstanding sequence number, the retry
 buffer address and dword slot of that packet's first dword, and is read in
 one cycle. Its entries are written a row of four at a time, and the entries
 of the row still being filled are read from their staging registers.
+
+5.5  Latency measurement
+========================
+
+A probe in the testbench measures both latencies in core cycles. It reads the
+gearbox beat register, which holds a word 2 cycles after its deskew FIFO
+read, the ``fab_rx_`` port, and the register that writes the transmit FIFOs.
+A packet's last word is the one with its CRC dword in retry mode and the one
+with its last dword in non-retry mode. The first replayed beat is the first
+beat at the transmit FIFO write after the reconnect that carries a command
+other than NOP, because only NOPs are sent before link-up and the replay goes
+ahead of new packets. In the RTL the replay flag of the transmit gearbox must
+mark the same beat. On a netlist the probe reads the same registers at the
+outputs of the flops that keep their names, and a netlist that lacks one of
+them fails the check.
+
+The receive latency is measured in 18 cases, ganged at 2 to 32 lanes and
+unganged at 2 to 16 lanes per sublink, each in retry and non-retry mode. In
+an unganged case both sublinks run at the case's width, so the 16-lane case
+carries 32 lanes in all. The ganged 32-lane retry case is the sustained
+workload. Every other case has a short run of its own, the ``latency`` run of
+the testbench. It brings the link up in the case's mode, sends 64-byte posted
+writes back to back in both directions until 40 packets per sublink have
+reached ``fab_rx_``, and forces one CRC error at the far end in retry mode.
+It then streams 20 packets per sublink with mixed commands, lengths and
+PassPW, and ends with 16 such packets sent one at a time. The replay latency
+is measured and held to its limit in the 32-lane ganged retry case.
+
+In the sustained workload every packet is held to the limit. In a short run
+the mixed packets, and the two sublinks of an unganged link, queue behind
+each other at ``fab_rx_``, so only packets with nothing ahead of them are
+held to it. A packet has nothing ahead of it when every packet read before
+it has left ``fab_rx_`` by the cycle of its own last word. The check fails on
+a case without a log or a figure, on a run that did not pass, and on a
+figure over its limit.
+
+The cases and the runs that measure them are listed below.
+
+=======================  =========================================================
+Case                     Run
+=======================  =========================================================
+ganged, 32, retry        ``workload``
+ganged, W, retry         ``latency +lanes=W +ganged=1 +retry=1``, W = 2, 4, 8, 16
+ganged, W, non-retry     ``latency +lanes=W +ganged=1 +retry=0``, W = 2 to 32
+unganged, W, retry       ``latency +lanes=W +ganged=0 +retry=1``, W = 2 to 16
+unganged, W, non-retry   ``latency +lanes=W +ganged=0 +retry=0``, W = 2 to 16
+=======================  =========================================================
+
+The figures below were measured at commit cd508ec, on the RTL by
+``make latency`` and on the routed netlist of run 008 by
+``make check-latency-netlist``. The last column gives the largest receive
+latency over every packet of a short run, queueing included, which no limit
+applies to.
+
+=======================  ===========  ===========  ===========  ===========  ============
+Case                     Receive,     Receive,     Replay,      Replay,      Receive,
+                         RTL          netlist      RTL          netlist      every packet
+=======================  ===========  ===========  ===========  ===========  ============
+ganged, 32, retry        8            8            15           15
+ganged, 2, retry         8            8                                      8
+ganged, 2, non-retry     9            9                                      10
+ganged, 4, retry         8            8                                      8
+ganged, 4, non-retry     9            9                                      10
+ganged, 8, retry         8            8                                      9
+ganged, 8, non-retry     9            9                                      11
+ganged, 16, retry        9            9                                      11
+ganged, 16, non-retry    10           10                                     14
+ganged, 32, non-retry    10           10                                     23
+unganged, 2, retry       8            8                                      13
+unganged, 2, non-retry   9            9                                      13
+unganged, 4, retry       8            8                                      13
+unganged, 4, non-retry   9            9                                      16
+unganged, 8, retry       8            8                                      14
+unganged, 8, non-retry   9            9                                      14
+unganged, 16, retry      9            9                                      22
+unganged, 16, non-retry  10           10                                     36
+=======================  ===========  ===========  ===========  ===========  ============
+
+In the ganged 32-lane non-retry case the packets with nothing ahead that
+took 10 cycles were read requests, two cycles more than the stages of
+section 5.3 give. The cause has not been traced.
 
 -------------------------------
 6  Memories
