@@ -14,6 +14,7 @@ CHECK_NETLIST  ?= $(abspath $(CHECK_LAYOUT)/$(CHECK_STAGE)/$(TOP).v)
 CHECK_SDC      ?= constraints/$(TOP)_func.sdc
 CHECK_CORNERS  ?= slow typical fast
 CHECK_THREADS  ?= 4
+CHECK_JOBS     ?= 1
 CHECK_RESULTS  ?= $(CHECK_LAYOUT)/work/results/asap7/$(TOP)/base
 CHECK_REPORTS  ?= $(CHECK_LAYOUT)/work/reports/asap7/$(TOP)/base
 
@@ -27,7 +28,7 @@ CHECK_LATENCY_NETLIST ?= $(CHECK_NETLIST)
 
 .PHONY: test-check-utilization check-clock test-check-clock check-slvt test-check-slvt check-scan test-check-scan
 .PHONY: check-latency-netlist test-check-latency-netlist check-layout check-all test-checks
-.PHONY: check-route test-check-route
+.PHONY: check-route test-check-route routed-netlist
 
 # ============================================================================
 # Netlist of the routed stage
@@ -43,15 +44,36 @@ $(ROUTED_NETLIST): $(CHECK_RESULTS)/5_route.odb scripts/write_routed_netlist.tcl
 	HTL_DB_IN=$< HTL_NETLIST_OUT=$@ $(PNR_EXE) -no_init -exit scripts/write_routed_netlist.tcl \
 	  > $(dir $@)write_netlist.log 2>&1 || { tail -5 $(dir $@)write_netlist.log; exit 1; }
 
+# CI writes it right after routing, since the layout checks and the
+# equivalence check read it side by side.
+routed-netlist: $(ROUTED_NETLIST)
+
 # ============================================================================
 # Core clock insertion and skew, every corner
 # ============================================================================
 
-# Parasitics are extracted once from the DEF; each corner then has an
-# openroad session of its own.
-check-clock:
-	python3 scripts/check_clock.py --def $(CHECK_DEF) --sdc $(CHECK_SDC) \
-	  --corners $(CHECK_CORNERS) --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/clock
+CLOCK_DIR     = $(CHECKS_DIR)/clock
+CLOCK_CORNERS = $(addprefix check-clock-,$(CHECK_CORNERS))
+
+# Parasitics are extracted once from the DEF, into a file named after the
+# DEF's stage so that another stage's DEF is never read with them. The file
+# appears only when extraction has finished.
+CLOCK_SPEF = $(CLOCK_DIR)/$(notdir $(patsubst %/,%,$(dir $(abspath $(CHECK_DEF))))).spef
+
+$(CLOCK_SPEF): $(CHECK_DEF) scripts/check_clock.tcl
+	mkdir -p $(@D)
+	HTL_CHECK_STEP=extract HTL_CHECK_DEF=$(CHECK_DEF) HTL_CHECK_SPEF=$@.part \
+	  $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_clock.tcl \
+	  > $(CLOCK_DIR)/extract.log 2>&1 || { tail -5 $(CLOCK_DIR)/extract.log; exit 1; }
+	mv $@.part $@
+
+# One openroad session for each corner, side by side under make -j
+.PHONY: $(CLOCK_CORNERS)
+$(CLOCK_CORNERS): check-clock-%: $(CLOCK_SPEF)
+	python3 scripts/check_clock.py --def $(CHECK_DEF) --spef $(CLOCK_SPEF) --sdc $(CHECK_SDC) \
+	  --corners $* --threads $(CHECK_THREADS) --build $(CLOCK_DIR)
+
+check-clock: $(CLOCK_CORNERS)
 
 test-check-clock:
 	python3 tests/checks/test_clock.py --layout-report $(CHECKS_DIR)/clock/slow.sinks
@@ -130,9 +152,11 @@ define run_each
 	done; exit $$failed
 endef
 
-# The layout's own checks, without the workload runs
+# The layout's own checks, without the workload runs. They are independent,
+# so CHECK_JOBS of them run at once with CHECK_THREADS threads each. Every
+# check runs (-k), and the lines of each are printed together when it ends.
 check-layout:
-	$(call run_each,$(LAYOUT_CHECKS))
+	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) --output-sync=target $(LAYOUT_CHECKS)
 
 check-all:
 	$(call run_each,$(ALL_CHECKS))
