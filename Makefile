@@ -43,7 +43,7 @@ signoff-early:
 ci-signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
 
-# Steps and their pending keys stand in scripts/ci_checks.py.
+# Steps, their groups, threads and pending keys stand in scripts/ci_checks.py.
 ci:
 	python3 scripts/ci_checks.py --logs $(BUILD)/ci
 

@@ -2,11 +2,13 @@
 # ----------------------------------------------------------------------------
 # ci_checks.py                    runs the CI steps and tallies them
 # ----------------------------------------------------------------------------
-"""Run each CI step as a make target, keep its log, and print a tally.
+"""Run the CI steps as make targets in groups side by side, keep each step's
+log, and print a tally.
 
 A step that fails is a CI failure unless signoff/pending lists its key, in
 which case it is reported as open. A step that cannot start also fails,
-whatever the pending list says.
+whatever the pending list says, and so does a step whose inputs were not
+built because a step that it needs failed.
 """
 
 import argparse
@@ -15,40 +17,81 @@ import re
 import signal
 import subprocess
 import sys
+import threading
 import time
+from collections import namedtuple
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
 # ============================================================================
-# Steps: name, make target and its variables, pending key, time limit (min)
+# Groups and their cores
 # ============================================================================
 
+# The groups run side by side and each runs its steps in order. Every step
+# pins its threads within its group's cores, so that the groups together
+# stay within the machine's 15.
+CORES = 15
+GROUPS = {
+    "layout":   8,
+    "function": 5,
+    "placed":   2,
+}
+
+# ============================================================================
+# Steps: name, group, make command, pending key, limit (min), threads, needs
+# ============================================================================
+
+Step = namedtuple("Step", "name group command key limit threads needs")
+
 # The flow stops after detailed routing, so the layout checks and the
-# equivalence check take the routed stage and its netlist. Make expands the
-# netlist's path.
-ROUTED       = ["CHECK_STAGE=route"]
+# equivalence check take the routed stage and the netlist that the layout
+# step writes from it. Make expands the netlist's path.
+ROUTED       = "CHECK_STAGE=route"
 EQUIV_ROUTED = "EQUIV_NETLIST=$(abspath $(BUILD)/$(TOP)/route/$(TOP).v)"
 
-# Each limit lies above the step's time in two runs on a clean clone of a
-# loaded machine (layout checks 19 and 28 minutes, function checks 15 and 19,
-# early sign-off 11 and 13), and together they stay within the 180 minutes
-# that .ci/run allows.
+# Routing starts from the placed stage as the placement step left it (-o
+# place), so that the placed DEF is not written again while the placed
+# group reads it.
 STEPS = [
-    ("signoff-function",     ["ci-signoff-function"],  "ci_signoff_function", 45),
-    ("latency",              ["latency"],              "ci_latency",          10),
-    ("reset-x",              ["reset-x"],              "ci_reset_x",           5),
-    ("synthesis",            ["synth"],                "ci_synthesis",        10),
-    ("layout",               ["route"],                "ci_layout",           30),
-    ("floorplan-check",      ["floorplan-check"],      "ci_floorplan_check",   5),
-    ("floorplan-check-test", ["floorplan-check-test"], "ci_floorplan_fault",   5),
-    ("signoff-early",        ["signoff-early"],        "ci_signoff_early",    20),
-    ("layout-checks",        ["check-layout"] + ROUTED, "ci_layout_checks",   40),
-    ("equivalence",          ["equiv", EQUIV_ROUTED],  "ci_equivalence",     10),
+    Step("synthesis",            "layout",   ["synth", "THREADS=8"],
+         "ci_synthesis",         10, 8, []),
+    Step("placement",            "layout",   ["place", "THREADS=8"],
+         "ci_place",             15, 8, ["synthesis"]),
+    Step("layout",               "layout",   ["route", "routed-netlist", "-o", "place", "THREADS=8"],
+         "ci_layout",            25, 8, ["placement"]),
+    Step("layout-checks",        "layout",   ["check-layout", ROUTED, "CHECK_JOBS=4", "CHECK_THREADS=2"],
+         "ci_layout_checks",     30, 8, ["layout"]),
+    Step("equivalence",          "layout",   ["equiv", EQUIV_ROUTED, "EQUIV_THREADS=4"],
+         "ci_equivalence",       10, 4, ["layout"]),
+
+    Step("signoff-function",     "function", ["ci-signoff-function", "THREADS=5"],
+         "ci_signoff_function",  45, 5, []),
+    Step("latency",              "function", ["latency"],
+         "ci_latency",           10, 3, []),
+
+    Step("reset-x",              "placed",   ["reset-x"],
+         "ci_reset_x",            5, 1, []),
+    Step("floorplan-check",      "placed",   ["floorplan-check"],
+         "ci_floorplan_check",    5, 1, ["placement"]),
+    Step("floorplan-check-test", "placed",   ["floorplan-check-test"],
+         "ci_floorplan_fault",    5, 1, ["placement"]),
+    Step("signoff-early",        "placed",   ["signoff-early", "THREADS=2"],
+         "ci_signoff_early",     35, 2, ["placement"]),
 ]
 
 # Make prints these when a target or a command is missing.
 CANNOT_START = re.compile(r"No rule to make target|Error 127|command not found")
+
+
+# The goals of a step's make command, without its variables and options
+def goals(command):
+    found = []
+    for number, word in enumerate(command):
+        if "=" in word or word.startswith("-") or (number and command[number - 1] == "-o"):
+            continue
+        found.append(word)
+    return found
 
 
 def pending_keys(path):
@@ -59,6 +102,26 @@ def pending_keys(path):
             if line and not line.startswith("#"):
                 keys.add(line.split()[0])
     return keys
+
+
+# A group's steps must fit its cores, and the groups the machine's.
+def schedule_faults(steps):
+    faults = []
+    if sum(GROUPS.values()) > CORES:
+        faults.append(f"the groups ask for {sum(GROUPS.values())} cores, {CORES} are there")
+    order = {step.name: number for number, step in enumerate(steps)}
+    for step in steps:
+        for need in step.needs:
+            if need not in order:
+                faults.append(f"{step.name} needs {need}, which is no step")
+            elif steps[order[need]].group == step.group and order[need] > order[step.name]:
+                faults.append(f"{step.name} needs {need}, which comes after it in its group")
+        if step.group not in GROUPS:
+            faults.append(f"{step.name} is in no group ({step.group})")
+        elif step.threads > GROUPS[step.group]:
+            faults.append(f"{step.name} takes {step.threads} threads, its group "
+                          f"{GROUPS[step.group]} cores")
+    return faults
 
 
 # ============================================================================
@@ -82,31 +145,114 @@ def known_targets(variables):
     return targets
 
 
+# ============================================================================
+# Running steps
+# ============================================================================
+
 # A step runs in a process group of its own, so that the tools it started
 # end with it when its time is up, or when CI itself is stopped.
-RUNNING = []
+class Runner:
+    def __init__(self, args, targets, listed):
+        self.args = args
+        self.targets = targets
+        self.listed = listed
+        self.lock = threading.Lock()
+        self.stopping = threading.Event()
+        self.running = {}
+        self.results = {}
+        self.finished = {}
 
+    def say(self, text):
+        with self.lock:
+            print(text, flush=True)
 
-def stop_running(number, frame):
-    for process in RUNNING:
-        os.killpg(process.pid, signal.SIGTERM)
-    sys.exit(128 + number)
+    def stop(self):
+        self.stopping.set()
+        with self.lock:
+            for process in self.running.values():
+                try:
+                    os.killpg(process.pid, signal.SIGTERM)
+                except ProcessLookupError:
+                    pass
 
-
-def run_step(make, handle, limit):
-    process = subprocess.Popen(make, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
-                               start_new_session=True)
-    RUNNING[:] = [process]
-    try:
-        return process.wait(timeout=limit * 60), False
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGTERM)
+    def run_make(self, name, make, handle, limit):
+        process = subprocess.Popen(make, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        with self.lock:
+            self.running[name] = process
+        if self.stopping.is_set():
+            os.killpg(process.pid, signal.SIGTERM)
         try:
-            process.wait(timeout=60)
+            code, timed_out = process.wait(timeout=limit * 60), False
         except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-        return None, True
+            timed_out = True
+            os.killpg(process.pid, signal.SIGTERM)
+            try:
+                process.wait(timeout=60)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+            code = process.returncode
+        with self.lock:
+            del self.running[name]
+        return code, timed_out
+
+    # A needed step that was chosen must have passed or be open.
+    def missing_need(self, step, chosen):
+        for need in step.needs:
+            if need not in chosen:
+                continue
+            while not self.finished[need].wait(timeout=5):
+                if self.stopping.is_set():
+                    return "CI was stopped"
+            if self.results[need][0] not in ("pass", "open"):
+                return f"{need} failed"
+        return None
+
+    def run_step(self, step, chosen):
+        log = self.args.logs / f"{step.name}.log"
+        make = ["make", "--no-print-directory", *step.command, *self.args.variables]
+        missing = self.missing_need(step, chosen)
+        start = time.time()
+        state = "FAIL"
+        if self.stopping.is_set():
+            log.write_text("CI was stopped before this step\n")
+            verdict = "FAIL (stopped)"
+        elif missing:
+            log.write_text(f"not started: {missing}\n")
+            verdict = f"FAIL (not started, {missing})"
+        elif set(goals(step.command)) - self.targets:
+            absent = " ".join(sorted(set(goals(step.command)) - self.targets))
+            log.write_text(f"make has no target {absent}\n")
+            verdict = "FAIL (could not start)"
+        else:
+            self.say(f"start  {step.name:22s} {step.group:9s} {step.threads} threads")
+            with log.open("w") as handle:
+                handle.write(" ".join(make) + "\n")
+                handle.flush()
+                code, timed_out = self.run_make(step.name, make, handle, step.limit)
+            text = log.read_text(errors="replace")
+            if code == 0:
+                state = verdict = "pass"
+            elif timed_out:
+                verdict = f"FAIL (over {step.limit} min)"
+            elif self.stopping.is_set():
+                verdict = "FAIL (stopped)"
+            elif CANNOT_START.search(text):
+                verdict = "FAIL (could not start)"
+            elif step.key in self.listed:
+                state = "open"
+                verdict = "open (listed in signoff/pending)"
+            else:
+                verdict = f"FAIL (exit {code})"
+        seconds = time.time() - start
+        self.results[step.name] = (state, verdict, seconds, log)
+        self.say(f"end    {step.name:22s} {step.group:9s} {verdict} after {seconds:.0f} s")
+        self.finished[step.name].set()
+
+    def run_group(self, steps, chosen):
+        for step in steps:
+            self.run_step(step, chosen)
 
 
 # ============================================================================
@@ -116,75 +262,97 @@ def run_step(make, handle, limit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("variables", nargs="*", metavar="NAME=VALUE",
-                        help="make variables for every step, such as BUILD=...")
+                        help="make variables for every step, after each step's own")
     parser.add_argument("--logs", type=Path, default=ROOT / "build" / "ci")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
     parser.add_argument("--steps", default=os.environ.get("CI_STEPS", ""),
                         help="comma-separated step names to run; default all (CI_STEPS)")
     parser.add_argument("--dry-run", action="store_true",
-                        help="show the steps and whether make knows each target, and run none")
+                        help="show the groups and steps and whether make knows each target, "
+                             "and run none")
     args = parser.parse_args()
 
     chosen = [name for name in args.steps.split(",") if name]
-    unknown = sorted(set(chosen) - {step[0] for step in STEPS})
+    unknown = sorted(set(chosen) - {step.name for step in STEPS})
     if unknown:
         print(f"ci: no such step: {' '.join(unknown)}")
         return 1
-    steps = [step for step in STEPS if not chosen or step[0] in chosen]
+    steps = [step for step in STEPS if not chosen or step.name in chosen]
+    chosen = {step.name for step in steps}
+
+    faults = schedule_faults(STEPS)
+    for fault in faults:
+        print(f"ci: FAIL, {fault}")
+    if faults:
+        return 1
+
+    targets = known_targets(args.variables)
+    if args.dry_run:
+        unknown = 0
+        for group, cores in GROUPS.items():
+            print(f"group {group}, {cores} cores")
+            for step in (step for step in steps if step.group == group):
+                known = set(goals(step.command)) <= targets
+                unknown += not known
+                needs = ", ".join(step.needs) or "-"
+                make = " ".join(["make", *step.command, *args.variables])
+                print(f"  {step.name:22s} {'known' if known else 'FAIL (no such target)':22s} "
+                      f"{step.threads:2d} threads {step.limit:>3} min  needs {needs:12s} {make}")
+        print(f"ci: dry run of {len(steps)} steps in {len(GROUPS)} groups on "
+              f"{sum(GROUPS.values())} of {CORES} cores, {unknown} targets unknown to make")
+        return 1 if unknown else 0
+
+    args.logs.mkdir(parents=True, exist_ok=True)
+    runner = Runner(args, targets, pending_keys(args.pending))
+    for step in steps:
+        runner.finished[step.name] = threading.Event()
+
+    caught = []
+
+    def stop_running(number, frame):
+        caught.append(number)
+        runner.stop()
 
     signal.signal(signal.SIGTERM, stop_running)
     signal.signal(signal.SIGINT, stop_running)
-    targets = known_targets(args.variables)
-    listed = pending_keys(args.pending)
-    args.logs.mkdir(parents=True, exist_ok=True)
-    passed = failed = opened = 0
-    for name, command, key, limit in steps:
-        log = args.logs / f"{name}.log"
-        make = ["make", "--no-print-directory", *command, *args.variables]
-        start = time.time()
-        started = command[0] in targets
-        timed_out = False
-        if args.dry_run:
-            verdict = "known" if started else "FAIL (no such target)"
-            failed += not started
-            print(f"{name:22s} {verdict:36s} {limit:4d} min  {' '.join(make)}")
-            continue
-        if started:
-            with log.open("w") as handle:
-                code, timed_out = run_step(make, handle, limit)
-            text = log.read_text(errors="replace")
-            started = code == 0 or not CANNOT_START.search(text)
-        else:
-            log.write_text(f"make has no target {command[0]}\n")
-            code = None
-        seconds = time.time() - start
 
-        if code == 0:
+    start = time.time()
+    workers = []
+    for group in GROUPS:
+        members = [step for step in steps if step.group == group]
+        if members:
+            worker = threading.Thread(target=runner.run_group, args=(members, chosen), name=group)
+            worker.start()
+            workers.append(worker)
+    for worker in workers:
+        while worker.is_alive():
+            worker.join(timeout=1)
+    minutes = (time.time() - start) / 60
+
+    # Tally
+    passed = failed = opened = 0
+    print(f"{'step':22s} {'group':9s} {'verdict':40s} {'time':>7s}  log")
+    for step in steps:
+        state, verdict, seconds, log = runner.results[step.name]
+        if state == "pass":
             passed += 1
-            verdict = "pass"
-        elif timed_out:
-            failed += 1
-            verdict = f"FAIL (over {limit} min)"
-        elif not started:
-            failed += 1
-            verdict = "FAIL (could not start)"
-        elif key in listed:
+        elif state == "open":
             opened += 1
-            verdict = "open (listed in signoff/pending)"
         else:
             failed += 1
-            verdict = f"FAIL (exit {code})"
-        print(f"{name:22s} {verdict:36s} {seconds:7.0f} s  {log}", flush=True)
-        if code != 0:
+        print(f"{step.name:22s} {step.group:9s} {verdict:40s} {seconds:5.0f} s  {log}")
+    for step in steps:
+        state, verdict, seconds, log = runner.results[step.name]
+        if state != "pass":
+            print(f"{step.name}, last lines of its log:")
             for line in log.read_text(errors="replace").splitlines()[-15:]:
                 print(f"    | {line}")
 
-    if args.dry_run:
-        print(f"ci: dry run of {len(steps)} steps, {failed} targets unknown to make")
-        return 1 if failed else 0
     if opened:
         print(f"{opened} steps open, each listed in signoff/pending")
-    print(f"ci: {passed} passed, {failed} failed")
+    print(f"ci: {passed} passed, {opened} open, {failed} failed in {minutes:.1f} min")
+    if caught:
+        return 128 + caught[0]
     return 1 if failed else 0
 
 
