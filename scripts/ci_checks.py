@@ -248,11 +248,19 @@ class Runner:
         seconds = time.time() - start
         self.results[step.name] = (state, verdict, seconds, log)
         self.say(f"end    {step.name:22s} {step.group:9s} {verdict} after {seconds:.0f} s")
-        self.finished[step.name].set()
 
+    # A fault of this script in one step fails that step, and the steps that
+    # wait for it are released.
     def run_group(self, steps, chosen):
         for step in steps:
-            self.run_step(step, chosen)
+            try:
+                self.run_step(step, chosen)
+            except Exception as error:
+                self.results[step.name] = ("FAIL", f"FAIL (ci: {error})", 0.0,
+                                           self.args.logs / f"{step.name}.log")
+                self.say(f"end    {step.name:22s} {step.group:9s} FAIL (ci: {error})")
+            finally:
+                self.finished[step.name].set()
 
 
 # ============================================================================
@@ -345,7 +353,8 @@ def main():
         state, verdict, seconds, log = runner.results[step.name]
         if state != "pass":
             print(f"{step.name}, last lines of its log:")
-            for line in log.read_text(errors="replace").splitlines()[-15:]:
+            text = log.read_text(errors="replace") if log.is_file() else "(no log)"
+            for line in text.splitlines()[-15:]:
                 print(f"    | {line}")
 
     if opened:
