@@ -64,10 +64,12 @@ STEPS = [
          "ci_layout_checks",     30, 8, ["layout"]),
     Step("equivalence",          "layout",   ["equiv", EQUIV_ROUTED, "EQUIV_THREADS=4"],
          "ci_equivalence",       10, 4, ["layout"]),
+    Step("latency-netlist",      "layout",   ["check-latency-netlist", ROUTED, "LATENCY_JOBS=4"],
+         "ci_latency_netlist",   10, 4, ["layout"]),
 
     Step("signoff-function",     "function", ["ci-signoff-function", "THREADS=5"],
          "ci_signoff_function",  45, 5, []),
-    Step("latency",              "function", ["latency"],
+    Step("latency",              "function", ["latency", "LATENCY_JOBS=3"],
          "ci_latency",           10, 3, []),
 
     Step("reset-x",              "placed",   ["reset-x"],
