@@ -16,8 +16,8 @@ through it, recomputed its budgets and reported only faults that they could
 show. A second reading of the plan gave six more cases, which are entered
 below from row S1. Every case of rows R and S held for the plan as it then
 stood, and every fix is part of the specification. Rows from D1 are cases
-found later in the RTL, by the testbench or by reasoning, and D3 is still
-open. The last column names the testbench run,
+found later in the RTL, by the testbench or by reasoning. The last column
+names the testbench run,
 the protocol model property or counterexample, or the run record that covers
 the case, and "planned" marks a run that does not exist yet.
 
@@ -112,12 +112,12 @@ D2    In non-retry mode, after an unknown command   high      Receive window 0 s
       window that the retrain cut short, so the
       first window after the reconnect failed and
       the link went FATAL.
-D3    In non-retry mode the packets committed in a  medium    None yet, open. The packets have left their   none, no bench run covers it
-      window that a retrain cuts short are never              buffers, so no buffer can overflow, but the
-      checked, and their credits wait under that              release breaks the rule of specification
-      window's 2-bit number. After the reconnect              section 4.9 and depends on later traffic.
-      the window numbers restart at 0, so those
-      credits can be released when a new window
+D3    In non-retry mode the packets committed in a  medium    The first payload beat after a training       bench run ``nonretry``, its
+      window that a retrain cuts short are never              ends the wait of every packet committed       window cut by a retrain and its
+      checked, and their credits wait under that              before it. Its credits go back when it has    failing window left through OFF
+      window's 2-bit number. After the reconnect              left, and those of a failing window stay
+      the window numbers restart at 0, so those               held until a core reset (specification,
+      credits can be released when a new window               section 4.9).
       of the same number passes, although a
       credit may go back only after every window
       that covers its packet has passed.

@@ -509,7 +509,17 @@ following hold:
 
 * the packet has left its receive buffer for the fabric, and
 * its own CRC (retry mode) or every CRC window that covers it (non-retry mode)
-  has passed.
+  has passed, or a training has ended those windows unchecked (below).
+
+In non-retry mode a training ends the windows of the payload before it, and a
+window whose check had not come by then is never checked (section 4.6). This
+block fixes that the first payload beat after the training's MARKER ends the
+wait of every packet committed before it. Such a packet returns its credits
+when it leaves, or at that beat if it has already left, whether its windows
+were checked or not. Holding them would shrink the advertised space at every
+retrain that cuts a window short, until a core reset. The exception is a
+packet covered by a failing window, whose credits stay held until a core reset
+(section 4.11).
 
 This block fixes the credit state at every connect and reconnect. When a link
 enters TRAIN, its transmitter sets its counters of far-end credits to 0, and

@@ -570,6 +570,105 @@ task automatic run_nonretry();
   drain();
   check_credits_home(0);
   check_counters(1, 0);
+  window_cut_test();
+endtask
+
+// ============================================================================
+// Non-retry mode: credits of windows that are never checked
+// ============================================================================
+
+// far end packets of one window, each ending in it and left at fab_rx_
+task automatic window_packets(int count, output int window, output int held_cmd[3],
+                              output int held_data[3]);
+  htl_link_end link;
+  htl_packet   sent[$];
+  link = far_end.link[0];
+  held_cmd  = '{0, 0, 0};
+  held_data = '{0, 0, 0};
+  for (int i = 0; i < count; i++) begin
+    far_send(0, random_cmd(), $urandom_range(0, 7), $urandom_range(0, 1));
+    sent.push_back(link.new_queue[$]);
+  end
+  window = int'(link.tx_time / WINDOW);
+  while (link.new_queue.size() != 0) core_wait(1);
+  link.send_packets = 0;
+  while (scoreboard.rx_pending() != 0) core_wait(1);
+  foreach (sent[i]) begin
+    if (sent[i].end_bit_time / WINDOW != window) begin
+      report_error($sformatf("window test: packet %0d ended at bit-time %0d, outside window %0d", i,
+                             sent[i].end_bit_time, window));
+    end
+    held_cmd[sent[i].vc]++;
+    if (sent[i].dw.size() > cmd_dwords(sent[i].dw[0][5:0])) held_data[sent[i].vc]++;
+  end
+  if (link.tx_time >= longint'(window + 1) * WINDOW + SLOT_OFFSET) begin
+    report_error($sformatf("window test: window %0d was checked before the test could cut it", window));
+  end
+endtask
+
+// the far end's credits against what the block must hold back
+task automatic check_credits_held(string step, int held_cmd[3], int held_data[3]);
+  htl_link_end link;
+  link = far_end.link[0];
+  for (int v = 0; v < 3; v++) begin
+    if (link.credit_cmd[v] != BUFFER_CREDITS - held_cmd[v]
+        || link.credit_data[v] != BUFFER_CREDITS - held_data[v]) begin
+      report_error($sformatf("%s: vc %0d, far end holds %0d command and %0d data credits, expected %0d and %0d",
+                             step, v, link.credit_cmd[v], link.credit_data[v], BUFFER_CREDITS - held_cmd[v],
+                             BUFFER_CREDITS - held_data[v]));
+    end
+  end
+endtask
+
+// A retrain ends the windows of the payload before it, so the credits of a
+// window that it cut short come back with the reloaded credits, before any
+// window of the new payload is checked. Window number 3 is cut, because the
+// number restarts at 0 and window 3 of the new payload passes last. A window
+// that failed keeps its packets' credits after FATAL is left through OFF.
+task automatic window_cut_test();
+  htl_link_end link;
+  int          window;
+  int          held_cmd[3];
+  int          held_data[3];
+  int          none[3];
+  link = far_end.link[0];
+  none = '{0, 0, 0};
+
+  $display("[%0t] non-retry window cut short by a retrain", $time);
+  while ((link.tx_time / WINDOW) % 4 != 3 || link.tx_time % WINDOW < SLOT_OFFSET + 8
+         || link.tx_time % WINDOW > 160) core_wait(1);
+  window_packets(4, window, held_cmd, held_data);
+  link.initiator = 1;
+  link.enter_discon("window cut test");
+  wait_up(0);
+  link.initiator    = 0;
+  link.send_packets = 1;
+  core_wait(100);
+  if (link.tx_time >= 3 * WINDOW + SLOT_OFFSET) begin
+    report_error($sformatf("window cut test: checked at bit-time %0d, after window 2 of the new payload", link.tx_time));
+  end
+  check_credits_held("window 3 cut short by a retrain", none, none);
+
+  $display("[%0t] non-retry failing window, FATAL, OFF and a new training", $time);
+  while ((link.tx_time / WINDOW) % 4 != 1 || link.tx_time % WINDOW < SLOT_OFFSET + 8
+         || link.tx_time % WINDOW > 160) core_wait(1);
+  window_packets(3, window, held_cmd, held_data);
+  link.corrupt_window = 1;
+  while (link.corrupt_window) core_wait(1);
+  link.quiet_rx = 1;
+  core_wait(100);
+  expect_state(0, ST_FATAL);
+  link_disable();
+  expect_state(0, ST_OFF);
+  link.send_packets = 1;
+  link_setup(1, 0, 4, 3);
+  wait_up(0);
+  random_traffic(0, 20);
+  drain();
+  core_wait(800);
+  check_credits_held("failing window after OFF", held_cmd, held_data);
+  link_disable();
+  core_reset_quiet();
 endtask
 
 // core reset with the link down and nothing in flight
