@@ -121,4 +121,11 @@ D3    In non-retry mode the packets committed in a  medium    The first payload 
       of the same number passes, although a
       credit may go back only after every window
       that covers its packet has passed.
+D4    In unganged mode a sublink whose packet       medium    A sublink may start a packet in the beat in   bench run ``unganged``, the wait
+      ended inside a beat started its next packet             which its previous one ends only while the    of one sublink behind the other
+      in that beat and kept ``fab_rx_``. Responses            other sublink has no packet that can leave.   with both loaded, at most 11 beats
+      of 5 and then 6 dwords never ended in the               The other then waits at most 11 beats
+      last dword of a beat, so the other sublink              (interface specification, section 2.5).
+      waited behind 38 beats, and longer with more
+      traffic.
 ====  ============================================  ========  ============================================  ==================================

@@ -89,7 +89,7 @@ All ``fab_rx_`` ports are on ``core_clk``. Dword j of a beat is
 ======================  =====  =====  ====================================================  =========
 Port                    Dir    Width  Meaning                                               Reset
 ======================  =====  =====  ====================================================  =========
-``fab_rx_valid``        out    1      the beat is valid                                     0
+``fab_rx_valid``        out    1      the beat is valid         0
 ``fab_rx_ready``        in     1      the fabric takes the beat
 ``fab_rx_data``         out    128    four dwords                                           undefined
 ``fab_rx_dw_valid``     out    4      bit j: dword j carries packet content                 undefined
@@ -181,11 +181,6 @@ for an index never outnumber the credits returned for it since reset. The
 block counts up to 127 credits for each index, and the fabric must never
 hold more than that many returned and unused.
 
-Within a sublink, packets of one VC leave in arrival order. A posted packet
-may pass packets of the other VCs. A nonposted or response packet with PASSPW
-0 leaves only after every posted packet received before it has left. Among
-the VCs that may go, the block picks round robin.
-
 2.3  Fabric transmit credits
 ============================
 
@@ -223,6 +218,43 @@ delivers it, 380 ps after the root. Every input may arrive up to 285 ps after
 the clock edge and every output is valid 285 ps before the next edge, at the
 pins. The receive latency (specification, section 5.3) is at most 12 core
 cycles.
+
+2.5  Order at ``fab_rx_``
+=========================
+
+Within a sublink, packets of one VC leave in arrival order. A posted packet
+may pass packets of the other VCs. A nonposted or response packet with PASSPW
+0 leaves only after every posted packet received before it has left. Among
+the VCs that may go, the block picks round robin.
+
+Between the sublinks no order is kept, and a packet of one sublink may leave
+before or after an earlier packet of the other. The port is granted to one
+sublink a beat. A sublink that has started a packet keeps the port until the
+packet's last beat, and otherwise the sublinks take turns. In the beat in
+which a packet ends, the same sublink may start its next packet, and so keep
+the port, only while the other sublink has no packet that can leave. A packet
+can leave once its last dword has been received (in retry mode, with its CRC
+passed), the block holds a fabric credit for its sublink and VC, and no rule
+above holds it back.
+
+From the first cycle in which a packet of one sublink can leave, at most 11
+beats of the other sublink leave before a beat of the first. The bound is
+made up as follows.
+
+==========================================================  =====
+Beats of the other sublink                                  Count
+==========================================================  =====
+pulled from its buffer earlier and held in the output           5
+register and the skid buffer, or in flight to them
+the beat that ends its open packet and starts an                1
+18-dword packet in dword 3, which the registered grant
+rule still allows in that cycle
+the rest of that packet                                         5
+total                                                          11
+==========================================================  =====
+
+While the fabric takes every beat, at most 2 beats are held in the output
+stage, and the bound is 8.
 
 -------------------------------
 3  PHY byte lanes
@@ -391,11 +423,11 @@ Bits     Field           Command
 Bits     Field            Meaning                                           Reset
 =======  ===============  ================================================  =======
 [2:0]    STATE0           state of the ganged link or sublink 0             0
-[6:4]    STATE1           state of sublink 1                                0
+[6:4]    STATE1           state of sublink 1                    0
 [8]      TX_LOCK          ``phy_sb_tx_lock``, synchronized                  input
 [12:9]   RX_LOCK          ``phy_sb_rx_lock``, synchronized                  input
-[16]     FATAL_WINDOW0    1 while sublink 0 is in FATAL                     0
-[17]     FATAL_WINDOW1    1 while sublink 1 is in FATAL                     0
+[16]     FATAL_WINDOW0    1 while sublink 0 is in FATAL         0
+[17]     FATAL_WINDOW1    1 while sublink 1 is in FATAL         0
 =======  ===============  ================================================  =======
 
 The state codes are 0 OFF, 1 TRAIN, 2 ACTIVE, 3 DISCONNECT, 4 FREQ, 5 FATAL

@@ -358,6 +358,58 @@ module htl_tb;
   end
 
   // ==========================================================================
+  // Wait of one sublink behind the other at fab_rx_
+  // ==========================================================================
+
+  // A sublink waits once it has a packet whose last dword left the far end
+  // SUBLINK_READY cycles ago, which covers the link, the deskew FIFO and the
+  // CRC check. Beats of the other sublink that leave while it waits are
+  // counted until one of its own leaves. The interface specification allows
+  // 11; +sublink_wait_bound=N sets another bound.
+  localparam int SUBLINK_READY = 40;
+
+  bit  sublink_wait_check;
+  int  sublink_wait_bound = 11;
+  int  sublink_wait_run[2];
+  int  sublink_wait_max;
+
+  initial begin
+    void'($value$plusargs("sublink_wait_bound=%d", sublink_wait_bound));
+  end
+
+  function automatic bit sublink_waiting(int sublink);
+    for (int v = 0; v < 3; v++) begin
+      htl_packet_queue queue;
+      queue = scoreboard.rx_expected[3 * sublink + v];
+      if (queue.items.size() != 0 && queue.items[0].sent_time != 0
+          && $realtime - queue.items[0].sent_time >= SUBLINK_READY * core_period) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (sublink_wait_check && fab_rx_valid === 1'b1 && fab_rx_ready === 1'b1) begin
+      int served;
+      int other;
+      served = int'(fab_rx_sublink);
+      other  = 1 - served;
+      sublink_wait_run[other] = 0;
+      if (sublink_waiting(other)) begin
+        sublink_wait_run[served]++;
+      end else begin
+        sublink_wait_run[served] = 0;
+      end
+      if (sublink_wait_run[served] > sublink_wait_max) sublink_wait_max = sublink_wait_run[served];
+      if (sublink_wait_run[served] == sublink_wait_bound + 1) begin
+        report_error($sformatf("fab_rx_: sublink %0d waited behind more than %0d beats of sublink %0d",
+                               other, sublink_wait_bound, served));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Common tasks
   // ==========================================================================
 

@@ -270,6 +270,7 @@ task automatic run_unganged();
   unganged_narrow_test();
   unganged_replay_test();
   sublink_turn_test();
+  sublink_wait_test();
   far_retrain_test();
 
   // non-retry again for a failing window on sublink 1
@@ -503,6 +504,34 @@ task automatic sublink_turn_test();
     report_error($sformatf("fab_rx_: the first 16 packets after a stall took %0d from sublink 0 and %0d from sublink 1",
                            count[0], count[1]));
   end
+endtask
+
+// Sublink 0 brings a five-dword response and then six-dword responses, so
+// that after the first each one ends inside a beat that can start the next.
+// Sublink 1 brings posted writes. Both buffers fill while the fabric holds
+// fab_rx_ and then drain under the wait check, first at once and then with
+// random traffic and a fabric that takes 70% of the beats.
+task automatic sublink_wait_test();
+  $display("[%0t] fab_rx_ wait of one sublink behind the other", $time);
+  check_credits = 0;
+  fabric.ready_pct = 0;
+  far_send(0, CMD_RD_RESPONSE, 3);
+  for (int i = 0; i < 24; i++) far_send(0, CMD_RD_RESPONSE, 4);
+  for (int i = 0; i < 12; i++) far_send(1, CMD_WR_POSTED, 7);
+  core_wait(800);
+  sublink_wait_run   = '{0, 0};
+  sublink_wait_max   = 0;
+  sublink_wait_check = 1;
+  fabric.ready_pct   = 100;
+  drain();
+  fabric.ready_pct = 70;
+  random_traffic(0, 40, 0);
+  random_traffic(1, 40, 0);
+  drain();
+  sublink_wait_check = 0;
+  fabric.ready_pct   = 100;
+  check_credits      = 1;
+  $display("FIGURE fab_rx_sublink_wait_beats %0d", sublink_wait_max);
 endtask
 
 // ============================================================================
