@@ -320,16 +320,22 @@ it), and packets of more than two beats.
 -------------------------------
 
 Both models were run with ``make model`` on two threads. The figures below
-are from that run.
+are from that run, with the run at commit a46b6cc beside them. That commit
+holds the non-retry credit rule of the specification, section 4.9, under
+which a training ends the credit wait on the windows of the payload before
+it. Neither model holds non-retry mode or its windows (section 2.5), so the
+models were not changed, and the later run, with Rumur 2025.02.02, found the
+same states and the same result.
 
-=================  ===========  ============  =======  =====================
-Model              States       Rules fired   Seconds  Result
-=================  ===========  ============  =======  =====================
-message model      7,453,035    31,137,716    202      no error, all 7 cover
-                                                       points reached
-pipeline model     82,752       1,377,168     13       no error, all 7 cover
-                                                       points reached
-=================  ===========  ============  =======  =====================
+=================  ===========  ============  =========  =========  =====================
+Model              States       Rules fired   Seconds,   Seconds,   Result
+                                              first run  a46b6cc
+=================  ===========  ============  =========  =========  =====================
+message model      7,453,035    31,137,716    202        195        no error, all 7 cover
+                                                                    points reached
+pipeline model     82,752       1,377,168     13         14         no error, all 7 cover
+                                                                    points reached
+=================  ===========  ============  =========  =========  =====================
 
 Most of the message model's time goes into the liveness proof. Its state
 search alone took 72 s in an earlier run, before the assertion on acceptance
