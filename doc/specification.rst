@@ -698,7 +698,10 @@ cycles, and every other NOP carries no credits. In retry mode every NOP
 carries the ACK of the last accepted packet, and in non-retry mode ACK 0.
 Before the link is ACTIVE the transmitter sends NOPs only, with no credits.
 While it disconnects it starts no packet, finishes the one in flight, and sets
-DISCON in every NOP until 8 have been sent, and then sends zeros.
+DISCON in every NOP until exactly 8 have been sent. The framer counts them as
+it builds each beat, so every later NOP position of its beats, with the CRC
+dword that would follow it, is sent as a zero dword with CTL 0 until the
+lanes send only zeros.
 
 -------------------------------
 5  Units and pipeline

@@ -1009,19 +1009,15 @@ package htl_tb_pkg;
     // ------------------------------------------------------------------------
 
     function void end_discon_count(bit restart = 1);
-      int limit;
       counting_discon = 0;
       if (restart) begin
         rx_payload = 0;
         rx_epoch++;
       end
-      // Beyond the 8 the block sends the NOPs of the beats that its framer
-      // had built when the eighth left it, up to four beats.
-      limit = 8 + 4 * (retry ? 2 : 4);
       $display("[%0t] far end %s: %0d DISCON NOPs received", $time, name, discon_nops_rx);
-      if (discon_nops_rx < 8 || discon_nops_rx > limit) begin
-        report_error($sformatf("far end %s: %0d DISCON NOPs before the zeros, expected 8 to %0d",
-                               name, discon_nops_rx, limit));
+      if (discon_nops_rx != 8) begin
+        report_error($sformatf("far end %s: %0d DISCON NOPs before the zeros, expected 8",
+                               name, discon_nops_rx));
       end
     endfunction
 
