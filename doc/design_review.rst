@@ -128,4 +128,9 @@ D4    In unganged mode a sublink whose packet       medium    A sublink may star
       last dword of a beat, so the other sublink              (interface specification, section 2.5).
       waited behind 38 beats, and longer with more
       traffic.
+D5    While disconnecting, the framer counted       low       The framer counts DISCON NOPs as it builds    bench, every disconnect of every
+      DISCON NOPs only as beats left it, so the               each beat, and every NOP position after the   run, exactly 8 DISCON NOPs
+      beats it had already built added 1 to 12                eighth is sent as a zero dword with CTL 0
+      more, 9 to 20 in all, where the link states             (specification, section 4.10).
+      give 8.
 ====  ============================================  ========  ============================================  ==================================
