@@ -131,6 +131,6 @@ D4    In unganged mode a sublink whose packet       medium    A sublink may star
 D5    While disconnecting, the framer counted       low       The framer counts DISCON NOPs as it builds    bench, every disconnect of every
       DISCON NOPs only as beats left it, so the               each beat, and every NOP position after the   run, exactly 8 DISCON NOPs
       beats it had already built added 1 to 12                eighth is sent as a zero dword with CTL 0
-      more, 9 to 20 in all, where the link states             (specification, section 4.10).
+      more, 9 to 20 in all, where the link states             (specification, section 4.14).
       give 8.
 ====  ============================================  ========  ============================================  ==================================
