@@ -833,9 +833,10 @@ Cycle       Stage
 6           decode's ACK register to ``htl_retry``, ACK range check and start
             table read
 7           ACK register with the table entry, first retry SRAM read request
-8           retry SRAM output, taken by the framer. The new dwords in its
-            staging are parked and the replayed dwords written in their place
-9 and 10    replayed dwords in the framer's staging, planner waiting for
+8           retry SRAM output into the replay register. The new dwords in the
+            framer's staging are parked
+9           replay register, taken by the framer into its staging
+10          replayed dwords in the framer's staging, planner waiting for
             ACTIVE
 11          beat planner, link ACTIVE
 12          plan register, placement of the dwords
@@ -845,7 +846,7 @@ Cycle       Stage
 15          ``htl_tx_crc`` output register, written into the transmit FIFOs
 ==========  ================================================================
 
-The replay path itself takes 13 cycles, and the planner adds the wait for
+The replay path itself takes 14 cycles, and the planner adds the wait for
 ACTIVE, because only NOPs may be sent before link-up. Link-up needs 4 good
 NOPs. Decode reports the first in cycle 6 and link control counts at most one
 a cycle, so on a reconnect the link is ACTIVE in cycle 11 at the earliest, and
@@ -856,11 +857,13 @@ limit of 16 (``make latency`` at commit b4224a2). At narrower widths a beat
 leaves the transmit gearbox only every 32 / W cycles, so the replay takes
 longer there, and the 16-cycle limit applies to 32 lanes only.
 
-The retry SRAM output is held until the framer has room for four more dwords
-among the twelve of its staging, and the next read goes out in the cycle in
-which the framer takes the beat (section 6). The framer feeds the parked
-dwords back after the last replayed dword, before any new packet starts
-(section 4.8).
+A replayed beat is registered after the retry SRAMs, so that the framer's
+staging choice starts from a flop and not from the SRAM's clock to output.
+It is held in that register until the framer has room for four more dwords
+among the twelve of its staging. The SRAM output moves into the register when
+the register is empty or its beat is taken, and the next read goes out in
+that cycle (section 6). The framer feeds the parked dwords back after the
+last replayed dword, before any new packet starts (section 4.8).
 
 The start table holds, for every outstanding sequence number, the retry
 buffer address and dword slot of that packet's first dword, and is read in
@@ -928,9 +931,9 @@ outstanding.
 The retry macros are single-port, and a new packet's write and a replay read
 never meet (section 4.8). Every macro reads in the cycle after its request.
 A retry macro keeps its read data at its outputs until its next access. A
-beat read for a replay waits there until the framer has room for four more
-dwords among the twelve of its staging, and the next read goes out in the
-cycle in which the framer takes the beat.
+beat read for a replay waits there while the replay register after the
+macros is full, and the next read goes out in the cycle in which the beat
+moves into that register.
 The receive macros have a write port and a read port, both on ``core_clk``. A
 read of an address in the cycle in which that address is written returns the
 old contents. A receive read can meet a write of the same entry, but no dword
