@@ -748,7 +748,12 @@ slot half the CRC of the window before. The window CRC of each byte lane runs
 one cycle behind the halves, from registered copies of them, so that the
 gearbox's lane selection and the CRC tree are timed in separate cycles. The
 extra cycle delays no data, because a window's CRC is still complete 15
-halves before its slot.
+halves before its slot. Each byte lane's width and sublink are also taken
+from registers, a cycle behind link control's sampled values, so that their
+decode stays off the CRC tree. Link control changes those values only when it
+enters TRAIN, while no payload half is in flight. An assertion in
+``htl_tx_crc`` fails the simulation if a payload half meets a width or sublink
+that changed in the cycle before.
 
 Each transmit FIFO entry is one PHY word of a byte lane: 64 CAD bits, 8 CTL
 bits, the kind of word (zeros, PATTERN, MARKER or payload) and a lane mask.
