@@ -761,7 +761,12 @@ slot half the CRC of the window before. The window CRC of each byte lane runs
 one cycle behind the halves, from registered copies of them, so that the
 gearbox's lane selection and the CRC tree are timed in separate cycles. The
 extra cycle delays no data, because a window's CRC is still complete 15
-halves before its slot.
+halves before its slot. Each byte lane's width and sublink are also taken
+from registers, a cycle behind link control's sampled values, so that their
+decode stays off the CRC tree. Link control changes those values only when it
+enters TRAIN, while no payload half is in flight. An assertion in
+``htl_tx_crc`` fails the simulation if a payload half meets a width or sublink
+that changed in the cycle before.
 
 Each transmit FIFO entry is one PHY word of a byte lane: 64 CAD bits, 8 CTL
 bits, the kind of word (zeros, PATTERN, MARKER or payload) and a lane mask.
@@ -845,9 +850,10 @@ Cycle       Stage
 6           decode's ACK register to ``htl_retry``, ACK range check and start
             table read
 7           ACK register with the table entry, first retry SRAM read request
-8           retry SRAM output, taken by the framer. The new dwords in its
-            staging are parked and the replayed dwords written in their place
-9 and 10    replayed dwords in the framer's staging, planner waiting for
+8           retry SRAM output into the replay register. The new dwords in the
+            framer's staging are parked
+9           replay register, taken by the framer into its staging
+10          replayed dwords in the framer's staging, planner waiting for
             ACTIVE
 11          beat planner, link ACTIVE
 12          plan register, placement of the dwords
@@ -857,7 +863,7 @@ Cycle       Stage
 15          ``htl_tx_crc`` output register, written into the transmit FIFOs
 ==========  ================================================================
 
-The replay path itself takes 13 cycles, and the planner adds the wait for
+The replay path itself takes 14 cycles, and the planner adds the wait for
 ACTIVE, because only NOPs may be sent before link-up. Link-up needs 4 good
 NOPs. Decode reports the first in cycle 6 and link control counts at most one
 a cycle, so on a reconnect the link is ACTIVE in cycle 11 at the earliest, and
@@ -867,11 +873,13 @@ acknowledge's word at best, as measured (section 5.5). At narrower widths a beat
 leaves the transmit gearbox only every 32 / W cycles, so the replay takes
 longer there, and the 16-cycle limit applies to 32 lanes only.
 
-The retry SRAM output is held until the framer has room for four more dwords
-among the twelve of its staging, and the next read goes out in the cycle in
-which the framer takes the beat (section 6). The framer feeds the parked
-dwords back after the last replayed dword, before any new packet starts
-(section 4.8).
+A replayed beat is registered after the retry SRAMs, so that the framer's
+staging choice starts from a flop and not from the SRAM's clock to output.
+It is held in that register until the framer has room for four more dwords
+among the twelve of its staging. The SRAM output moves into the register when
+the register is empty or its beat is taken, and the next read goes out in
+that cycle (section 6). The framer feeds the parked dwords back after the
+last replayed dword, before any new packet starts (section 4.8).
 
 The start table holds, for every outstanding sequence number, the retry
 buffer address and dword slot of that packet's first dword, and is read in
@@ -1020,9 +1028,9 @@ outstanding.
 The retry macros are single-port, and a new packet's write and a replay read
 never meet (section 4.8). Every macro reads in the cycle after its request.
 A retry macro keeps its read data at its outputs until its next access. A
-beat read for a replay waits there until the framer has room for four more
-dwords among the twelve of its staging, and the next read goes out in the
-cycle in which the framer takes the beat.
+beat read for a replay waits there while the replay register after the
+macros is full, and the next read goes out in the cycle in which the beat
+moves into that register.
 The receive macros have a write port and a read port, both on ``core_clk``. A
 read of an address in the cycle in which that address is written returns the
 old contents. A receive read can meet a write of the same entry, but no dword
