@@ -104,11 +104,12 @@ layout-script:
 
 HANDOFF_DIR      = $(LAYOUT_HOME)/handoff
 HANDOFF_CORNERS  = slow typical fast
+HANDOFF_MODES    = func shift
 HANDOFF_FINAL    = $(addprefix $(LAYOUT_RESULTS)/6_final.,odb v spef gds)
-HANDOFF_FUNC_SDC = $(abspath constraints/htl_func.sdc)
 HANDOFF_VIEW_SDC = $(LAYOUT_WORK)/handoff/htl_views.sdc
-HANDOFF_FILES    = $(addprefix $(HANDOFF_DIR)/$(TOP).,gds lef v spef sdc) \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_FILES    = $(addprefix $(HANDOFF_DIR)/$(TOP).,gds lef v) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 
 HANDOFF_SESSION = $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/handoff.tcl) HTL_HANDOFF_DIR=$(HANDOFF_DIR)
 
@@ -121,26 +122,38 @@ handoff: $(HANDOFF_FILES)
 $(HANDOFF_FINAL) &:
 	$(MAKE) --no-print-directory gds
 
-$(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef): $(HANDOFF_DIR)/$(TOP).%: $(LAYOUT_RESULTS)/6_final.%
+$(addprefix $(HANDOFF_DIR)/$(TOP).,gds v): $(HANDOFF_DIR)/$(TOP).%: $(LAYOUT_RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc &: flow/handoff.tcl flow/config.mk $(HANDOFF_FUNC_SDC) \
+# The kit's extraction rules have one corner, so each corner's SPEF is the
+# same extraction under that corner's name.
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef: flow/handoff.tcl $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	$(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_abstract HTL_VIEW=abstract
+
+# Each mode's constraints as signed off, with the port references resolved
+# to the registers of this layout.
+$(HANDOFF_DIR)/$(TOP)_%.sdc: flow/handoff.tcl constraints/htl_%.sdc \
     $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef
-	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_abstract HTL_VIEW=abstract HTL_VIEW_SDC=$(HANDOFF_FUNC_SDC)
+	mkdir -p $(@D)
+	$(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_$* HTL_VIEW=$* HTL_VIEW_SDC=$(abspath constraints/htl_$*.sdc)
 
 # The timing views are written from the functional constraints without
 # set_driving_cell, because the parent design drives the ports with its own
 # cells and write_timing_model can count the clock port's driver into every arc.
-$(HANDOFF_VIEW_SDC): $(HANDOFF_FUNC_SDC)
+$(HANDOFF_VIEW_SDC): constraints/htl_func.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: flow/handoff.tcl flow/config.mk $(HANDOFF_VIEW_SDC) \
     $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(@D)
 	$(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_$* HTL_VIEW=$* HTL_VIEW_SDC=$(HANDOFF_VIEW_SDC)
 
 # ============================================================================
