@@ -139,3 +139,47 @@ check-all:
 
 test-checks:
 	$(call run_each,$(CHECK_TESTS))
+
+# ============================================================================
+# Hand-off: view read-back, PHY pin table, bus plan and cells per unit
+# ============================================================================
+
+# The tables name the run whose layout they were measured on; a sign-off run
+# on that layout gives the port figures that the views are read against.
+LAYOUT_RUN      ?= 008
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+HANDOFF_SOURCE   = the routed layout of run $(LAYOUT_RUN)
+BUS_DIR          = $(CHECKS_DIR)/bus
+
+.PHONY: handoff-readback pin-table test-pin-table bus-plan unit-cells
+
+handoff-readback: handoff
+	python3 scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --def $(CHECK_DEF) \
+	  --signoff $(HANDOFF_SIGNOFF) --sdc constraints/htl_func.sdc --build $(CHECKS_DIR)/handoff
+
+pin-table:
+	python3 scripts/pin_table.py --def $(CHECK_DEF) --document doc/integration.rst \
+	  --source "$(HANDOFF_SOURCE)" --csv $(CHECKS_DIR)/pin_table.csv
+
+# The forwarded clock of byte lane 0 and its last CTL pin trade places in a
+# copy of the DEF's pins, which the table's check must refuse.
+test-pin-table:
+	mkdir -p $(CHECKS_DIR)
+	sed -n '1,/^END PINS/p' $(CHECK_DEF) \
+	  | sed -e 's/phy_rx_clk0 /held_name /g' -e 's/phy_rx_ctl0\[7\] /phy_rx_clk0 /g' \
+	        -e 's/held_name /phy_rx_ctl0[7] /g' > $(CHECKS_DIR)/pins_swapped.def
+	! python3 scripts/pin_table.py --def $(CHECKS_DIR)/pins_swapped.def
+
+bus-plan:
+	mkdir -p $(BUS_DIR)
+	python3 scripts/bus_plan.py --stages $(BUS_DIR)/stages.txt
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/bus_plan.tcl) RUN_LOG_NAME_STEM=bus_plan \
+	  HTL_BUS_STAGES=$(abspath $(BUS_DIR)/stages.txt) HTL_BUS_PATHS=$(abspath $(BUS_DIR)/paths.txt) \
+	  HTL_BUS_SDC=$(abspath constraints/htl_func.sdc) > $(BUS_DIR)/session.log 2>&1 \
+	  || { tail -20 $(BUS_DIR)/session.log; exit 1; }
+	python3 scripts/bus_plan.py --paths $(BUS_DIR)/paths.txt --def $(CHECK_DEF) \
+	  --document doc/specification.rst --source "$(HANDOFF_SOURCE)"
+
+unit-cells:
+	python3 scripts/unit_cells.py --synthesized $(SYNTH_NETLIST) --routed $(CHECK_NETLIST) \
+	  --lef $(LAYOUT_LEFS) --document doc/specification.rst --source "$(HANDOFF_SOURCE)"
