@@ -74,53 +74,69 @@ stalling the deskew FIFOs.
 2.2  Cells
 ==========
 
-The estimate is 80,000 cells and 28 SRAM macros. Sign-off fits about 110,000
-synthesized cells of one ASAP7 level on the build machine, and the clock tree,
-hold and repair cells come on top of the synthesized count. The first
-synthesis with scan flops and clock gates decides ``BIT_TIMES``, and its
-cell count is recorded in the run record of that synthesis. The macros are
-fixed by the requirements and do not scale with ``BIT_TIMES``.
+The plan estimated 80,000 cells and 28 SRAM macros, and held the block to
+about 100,000 synthesized cells, counted with scan flops at ``BIT_TIMES`` = 4,
+by the unit budgets below. Sign-off fits about 110,000 synthesized cells of
+one ASAP7 level on the build machine, and the clock tree, hold and repair
+cells come on top of the synthesized count. The macros are fixed by the
+requirements and do not scale with ``BIT_TIMES``, which stays at 4.
 
-To stay within what sign-off fits, the block is held to about 100,000
-synthesized cells, counted with scan flops at ``BIT_TIMES`` = 4, by the
-budgets below. Storage belongs in the SRAM macros, not in flops beside them.
-The measured column gives the standard cells of each unit in one synthesis of
-commit b4224a2 with the project's synthesis script and settings, in which
-every unit of the table was kept as a level of hierarchy of its own. That run
-gave 118,374 cells, of which 27,692 are registers and 28 are macros. Where a
-unit has several instances, the figures are given in instance order.
+The measured figures are the standard cells of each unit in run 008, in its
+synthesized netlist and in its routed netlist. Synthesis is flat and keeps
+unit names only on registers and macros, so every other cell is counted with
+the unit of the nearest register or macro that it feeds, as the floorplan
+does for its bands. Cells that feed only ports fall to the last row. The
+routed column includes the clock tree, the scan enable tree, and the repair
+and hold buffers, but no taps, fill or decaps. Where a unit has several
+instances, the figures are given in instance order. ``make unit-cells``
+rewrites the table.
 
-==========================================================  ===========  ===================
-Units                                                       Budget       Measured
-==========================================================  ===========  ===================
-``htl_rx_lane``, each of 4                                  5,000        2,538, 2,340, 2,479
-                                                                         and 2,339
-``htl_rx_deskew`` and ``htl_rx_gearbox``                    2,500        1,794
-``htl_rx_crc``                                              10,000       10,593
-``htl_rx_decode``, each of 2                                2,000        1,623 and 1,456
-``htl_rx_buffer``, each of 2                                6,000        17,437 and 17,427
-``htl_rx_stream``                                           3,500        2,634
-``htl_tx_stream``                                           8,000        9,097
-``htl_tx_framer``, each of 2                                6,000        11,563 and 11,425
-``htl_retry``, each of 2                                    4,000        4,471 and 4,615
-transmit gearbox, window CRC, FIFO control and lanes        14,000       12,298
-link control, ring node, registers, synchronizers           4,000        2,217
-total                                                       about        118,346
-                                                            100,000
-==========================================================  ===========  ===================
+.. begin cell table
 
-The last unit row includes the 267 cells that stay at the top level, which
-are the synchronizers and buffers between the units. The receive buffers are
-the largest outlier, at about 17,400 cells each against 6,000, and they have
-not been rewritten. The framers come next at about 11,500 each, and the
-transmit stream, the retry units and the CRC checker are over their budgets
-by 470 to 1,100 cells each. Together the overruns come to 36,600 cells. The
-receive lanes, at half their budget, and the other units below theirs give
-back 16,300, so the units add up to 118,346 standard cells, 20,300 over the
-sum of the budgets. The flat synthesis of the same commit optimizes across
-the unit borders and gave 114,067 cells (27,692 registers, 28 macros), about
-4,300 fewer. That is still above both the 100,000 of the budgets and the
-110,000 that sign-off fits.
+The table below is written by ``scripts/unit_cells.py`` from the synthesized and routed netlists of run 008.
+
+==============================================================  =============  ==========================  ==========================
+Units                                                           Budget         Synthesized                 Routed
+==============================================================  =============  ==========================  ==========================
+``htl_rx_lane``, each of 4                                      5,000          2,501, 2,334, 2,444, 2,336  3,276, 3,044, 3,311, 3,113
+``htl_rx_deskew`` and ``htl_rx_gearbox``                        2,500          1,643                       2,030
+``htl_rx_crc``                                                  10,000         10,322                      11,616
+``htl_rx_decode``, each of 2                                    2,000          1,661, 1,307                1,881, 1,580
+``htl_rx_buffer``, each of 2                                    6,000          15,706, 15,572              17,829, 18,195
+``htl_rx_stream``                                               3,500          3,978                       4,447
+``htl_tx_stream``                                               8,000          8,635                       11,395
+``htl_tx_framer``, each of 2                                    6,000          11,701, 11,351              14,069, 13,936
+``htl_retry``, each of 2                                        4,000          3,661, 3,647                4,836, 4,445
+transmit gearbox, window CRC, FIFO control and lanes            14,000         11,432                      13,754
+link control, ring node, registers, synchronizers and the rest  4,000          3,808                       7,237
+total                                                           about 100,000  114,039                     139,994
+==============================================================  =============  ==========================  ==========================
+
+.. end cell table
+
+Run 008 synthesized 114,039 standard cells, 27,692 of them registers, and
+ended with 139,994 after layout. The planned size is therefore corrected to
+these figures. The outline of section 7.1 was fixed from the synthesized
+count, and every later figure of this document counts from it.
+
+Two units account for most of the overrun. Each receive buffer holds about
+2,980 registers beside its SRAMs. The posted tags of the 96 slots that the
+ordering rule reads (448 flops), the slots' CRC windows and row flags (384),
+a staging of three rows of four dwords (288), the carried and marked data
+(256) and the one-hot slot allocation (96) are kept in flops, because every
+one of them is read or written in the same cycle as the SRAM access, and
+each is selected among 96 slots. That gives about 15,600 synthesized cells
+against the 6,000 of the budget, which counted the storage as SRAM alone,
+and about 18,000 after layout. A synthesis of the same RTL (commit
+``b4224a2``) with every unit as a level of its own gave 17,400, so the flat
+count moves some of that logic to the neighbouring units. Each framer holds 12 dwords of alignment staging and 12
+parked dwords for a replay (912 flops of 38 bits a dword), which are shifted
+every cycle by the number of dwords taken, and about 500 flops of planned
+sources and built beats. That gives about 11,500 synthesized cells against
+6,000, and about 14,000 after layout. The CRC checker and the two streams are
+3 to 14% over their budgets, and were not examined further. The receive
+lanes, at half their budget, and the transmit lane group give part of it
+back.
 
 -------------------------------
 3  Clocks, resets and modes
@@ -1092,29 +1108,87 @@ frozen, and the floorplan run record gives the reasons.
 7.3  Bus plan
 =============
 
-Every long bus has a register station at least every 150 um of route.
-Horizontal runs use M4 and M6 and vertical runs M5 and M7, and any bus may
-cross a macro on M5 to M7. The buses are listed below with the lengths of the
-250 x 156 um plan. The floorplan run record gives the routed lengths.
+Every long bus was planned with a register station at least every 150 um of
+route. Horizontal runs use M4 and M6 and vertical runs M5 and M7, and any bus
+may cross a macro on M5 to M7. The plan's lengths were those of the
+250 x 156 um estimate, and the stations are those of the pipeline tables in
+section 5.
 
-===========================  ==============  ===========  ================================
-Bus                          Width (bits)    Length (um)  Registers at its ends
-===========================  ==============  ===========  ================================
-receive lanes to gearbox     4 x 36          up to 120    deskew read (lane band), gearbox
-                                                          entry station
-gearbox to receive buffers   about 140       up to 110    decode, buffer write
-receive buffers to           about 150       up to 150    SRAM output, ``fab_rx_``
-``fab_rx_``                                               output register
-``fab_tx_`` to framers       about 150       up to 120    ingress FIFO, framer
-framer to retry macros       160             up to 50     framer, SRAM input
-retry macros to framer       160             up to 50     SRAM output, framer staging
-acknowledge to retry         9 per sublink   up to 60     decode, sequence table
-transmit gearbox to lanes    4 x 36          up to 120    window CRC register, transmit
-                                                          FIFO write
-===========================  ==============  ===========  ================================
+Each bus is measured on the routed layout as a chain of stages, one for each
+register station, from the registers, macros or ports of its source unit to
+those of its sink unit. ``make bus-plan`` times every endpoint of each stage
+at SS with the extracted parasitics and the functional constraints, and
+rewrites the table below. Ends is the number of register, macro or port
+endpoints that the stage reaches, which is its width in bits. Span is the
+largest distance, in x plus y, between the first and the last cell of a
+path, and Wire is the routed length of the nets of that path, branches
+included. Layers are those that carry at least a tenth of the stage's wire,
+Repeaters the most buffers and inverters on one path, and Slack the worst
+setup slack of the stage. A stage that starts in a receive lane is a
+crossing from the lane's clock, bounded by one core period, and every other
+stage is timed on ``core_clk``. Each row ends in a register station, so a bus
+has as many stations as rows, and the replay loop shares its last four
+stages with the transmit bus. The slack is that of the router's timer on the
+flow's extraction, which read -29.2 ps where sign-off read -33.8 ps.
 
-No bus runs more than 150 um between two registers, so the stations of the
-pipeline tables in section 5 are enough and none is added.
+.. begin bus table
+
+The table below is written by ``scripts/bus_plan.py`` from the routed layout of run 008.
+
+=================================  ===================================  ====  =========  =========  =================  =========  =============
+Bus                                Stage                                Ends  Span (um)  Wire (um)  Layers             Repeaters  Slack SS (ps)
+=================================  ===================================  ====  =========  =========  =================  =========  =============
+lane band to receive gearbox       ``u_rx_lane`` to ``u_rx_deskew``     156   207        259        M2 M4 M6           5          96.5
+                                   ``u_rx_deskew`` to ``u_rx_gearbox``  381   205        227        M2 M3 M4 M5 M6     4          57.6
+CRC and decode to receive buffers  ``u_rx_gearbox`` to ``u_rx_crc``     1026  148        160        M2 M3 M4 M5 M6 M7  7          -8.7
+                                   ``u_rx_crc`` to ``u_rx_decode``      647   185        236        M2 M3 M4 M5 M6     5          -15.7
+                                   ``u_rx_decode`` to ``u_rx_buffer``   3996  150        234        M2 M3 M4 M5 M6     9          -21.8
+receive buffers to ``fab_rx_``     ``u_rx_buffer`` to ``u_rx_stream``   832   264        265        M3 M4 M5 M6 M7     8          20.4
+                                   ``u_rx_stream`` to ``fab_rx_``       150   64         65         M2 M3 M4 M5 M6     2          108.3
+``fab_tx_`` to framers             ``fab_tx_`` to ``u_tx_stream``       150   123        127        M2 M4 M6           5          96.0
+                                   ``u_tx_stream`` to ``u_tx_framer``   1058  131        233        M2 M3 M4 M5 M6 M7  7          2.2
+framers to transmit lanes          ``u_tx_framer`` to ``u_retry``       1187  106        137        M2 M3 M4 M5        6          14.1
+                                   ``u_tx_framer`` to ``u_tx_gearbox``  271   72         78         M3 M4 M5 M7        3          325.1
+                                   ``u_tx_framer`` to ``u_tx_crc``      283   185        288        M2 M3 M4 M5 M6 M7  4          4.1
+                                   ``u_tx_gearbox`` to ``u_tx_crc``     315   187        213        M2 M3 M4 M5 M6     7          23.1
+                                   ``u_tx_crc`` to ``u_tx_lane``        2476  178        190        M2 M3 M4 M6        4          130.9
+replay loop                        ``u_rx_decode`` to ``u_retry``       52    88         133        M2 M3 M4 M6        4          -19.8
+                                   ``u_retry`` to ``u_tx_framer``       1092  294        300        M2 M3 M4 M6 M7     7          -29.2
+                                   ``u_tx_framer`` to ``u_tx_gearbox``  271   72         78         M3 M4 M5 M7        3          325.1
+                                   ``u_tx_framer`` to ``u_tx_crc``      283   185        288        M2 M3 M4 M5 M6 M7  4          4.1
+                                   ``u_tx_gearbox`` to ``u_tx_crc``     315   187        213        M2 M3 M4 M5 M6     7          23.1
+                                   ``u_tx_crc`` to ``u_tx_lane``        2476  178        190        M2 M3 M4 M6        4          130.9
+=================================  ===================================  ====  =========  =========  =================  =========  =============
+
+.. end bus table
+
+The routed layout does not keep to the plan's 150 um. Eight stages span
+more than 150 um between two registers on the 288.7 x 179.8 um die. The
+longest is the replay read from a retry SRAM of sublink 0, at the west end of
+the retry row, to alignment registers of the sublink 0 framer, which the
+placer put near x = 242 um on the east side (294 um). The next is the read
+from an east receive command SRAM to the ``fab_rx_`` output register near the
+west pins (264 um). Neither has a station between its ends, and both are
+driven through 7 and 8 repeaters. Five stages miss setup at SS, all after a long
+route: the retry SRAM read into the framer's slot alignment, the acknowledge
+into the retry unit, and the receive path from the gearbox through the CRC
+and the decode into the buffer write. A station in one of these stages adds a
+cycle to the replay or receive latency, which the margins of section 5 allow
+once (replay 15 of 16 cycles, receive 9 of 12). A placement fence that keeps
+each framer beside its own retry SRAMs would shorten the longest stage
+without a station. It has not been tried.
+
+The receive and replay latencies are given below. The RTL figures come from
+``make latency`` at commit ``b4224a2``, whose RTL is that of run 008. The
+routed netlist of run 008 has not been measured yet, and its column is filled
+when it is.
+
+==================  ===========  ===========  ========================
+Latency             Limit        RTL          Routed netlist (run 008)
+==================  ===========  ===========  ========================
+receive             12 cycles    9 cycles     not measured
+replay              16 cycles    15 cycles    not measured
+==================  ===========  ===========  ========================
 
 7.4  Pin edges
 ==============

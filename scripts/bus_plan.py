@@ -40,8 +40,8 @@ STAGES = {
 BUSES = [
     ("lane band to receive gearbox",        ["lane_deskew", "deskew_gearbox"]),
     ("CRC and decode to receive buffers",   ["gearbox_crc", "crc_decode", "decode_buffer"]),
-    ("receive buffers to fab_rx_",          ["buffer_stream", "stream_rx_port"]),
-    ("fab_tx_ to framers",                  ["tx_port_stream", "stream_framer"]),
+    ("receive buffers to ``fab_rx_``",      ["buffer_stream", "stream_rx_port"]),
+    ("``fab_tx_`` to framers",              ["tx_port_stream", "stream_framer"]),
     ("framers to transmit lanes",           ["framer_retry", "framer_gearbox", "framer_crc", "gearbox_tx_crc",
                                              "tx_crc_lane"]),
     ("replay loop",                         ["decode_retry", "retry_framer", "framer_gearbox", "framer_crc",
@@ -283,7 +283,7 @@ def main():
             if summary is None:
                 continue
             source, sink = STAGES[stage]
-            rows.append((bus if first else "", f"{source.rstrip('*')} to {sink.rstrip('*')}",
+            rows.append((bus if first else "", f"``{source.rstrip('*')}`` to ``{sink.rstrip('*')}``",
                          str(summary["width"]), f"{summary['span']:.0f}", f"{summary['wire']:.0f}", summary["layers"],
                          str(summary["repeaters"]), f"{summary['slack']:.1f}"))
             first = False

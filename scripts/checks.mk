@@ -182,4 +182,5 @@ bus-plan:
 
 unit-cells:
 	python3 scripts/unit_cells.py --synthesized $(SYNTH_NETLIST) --routed $(CHECK_NETLIST) \
-	  --lef $(LAYOUT_LEFS) --document doc/specification.rst --source "$(HANDOFF_SOURCE)"
+	  --lef $(LAYOUT_LEFS) --document doc/specification.rst \
+	  --source "the synthesized and routed netlists of run $(LAYOUT_RUN)"
