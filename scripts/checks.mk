@@ -151,11 +151,23 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_SOURCE   = the routed layout of run $(LAYOUT_RUN)
 BUS_DIR          = $(CHECKS_DIR)/bus
 
-.PHONY: handoff-readback pin-table test-pin-table bus-plan unit-cells
+.PHONY: handoff-readback test-handoff-readback pin-table test-pin-table bus-plan unit-cells
 
 handoff-readback: handoff
 	python3 scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --def $(CHECK_DEF) \
 	  --signoff $(HANDOFF_SIGNOFF) --sdc constraints/htl_func.sdc --build $(CHECKS_DIR)/handoff
+
+# A copy of the views whose LEF moves core_clk by 1 um, which the read-back
+# must refuse.
+test-handoff-readback: handoff
+	rm -rf $(CHECKS_DIR)/handoff_moved && mkdir -p $(CHECKS_DIR)/handoff_moved
+	for view in $(HANDOFF_FILES); do ln -s $$view $(CHECKS_DIR)/handoff_moved/; done
+	rm $(CHECKS_DIR)/handoff_moved/$(TOP).lef
+	awk '/^  PIN core_clk$$/ {moved = 1} moved && $$1 == "RECT" {$$2 += 1; $$4 += 1; moved = 0} {print}' \
+	  $(HANDOFF_DIR)/$(TOP).lef > $(CHECKS_DIR)/handoff_moved/$(TOP).lef
+	! python3 scripts/handoff_readback.py --handoff $(CHECKS_DIR)/handoff_moved --def $(CHECK_DEF) \
+	  --signoff $(HANDOFF_SIGNOFF) --sdc constraints/htl_func.sdc --corners fast \
+	  --build $(CHECKS_DIR)/handoff_moved_check
 
 pin-table:
 	python3 scripts/pin_table.py --def $(CHECK_DEF) --document doc/integration.rst \

@@ -162,6 +162,18 @@ def check_abstract(lef_path, def_path):
 # ============================================================================
 
 
+def clock_tree_arcs(model, clock="core_clk"):
+    """First entries of the clock port's min and max tree arcs, in ps."""
+    text = Path(model).read_text()
+    start = text.find(f'pin("{clock}")')
+    end = text.find("pin(", start + 10)
+    found = {}
+    for kind, values in re.findall(r"timing_type : (min|max)_clock_tree_path;\s+cell_rise\(\w+\) \{\s+values\(\"([^\"]+)\"",
+                                    text[start:end]):
+        found[kind] = float(values.split(",")[0])
+    return found
+
+
 def write_wrapper(netlist, path):
     text = Path(netlist).read_text()
     header = re.search(r"module\s+htl\s*\((.*?)\);(.*?)(?=^\s*(wire|\w+_ASAP7|fake|endmodule)\b)", text, re.S | re.M)
@@ -255,6 +267,7 @@ def main():
     # them from the mean arrival, which is added back here from its report.
     print("\nport slack in ps: the view timed in a session of its own against sign-off, with the port drivers")
     print(f"{'corner':8s} {'group':9s} {'check':5s} {'view':>8s} {'signoff':>8s} {'diff':>7s}")
+    trees = []
     for corner in args.corners:
         code = CORNER_CODES[corner]
         tsv = Path(args.signoff) / "timing" / "func" / code / "sta.tsv"
@@ -263,6 +276,11 @@ def main():
             continue
         references, signoff = signoff_figures(tsv)
         model = handoff / f"htl_{corner}.lib"
+        tree = clock_tree_arcs(model)
+        if set(tree) != {"min", "max"}:
+            faults.append(f"the {corner} view has no clock-tree arcs on core_clk")
+        else:
+            trees.append(f"{corner:8s} core_clk tree {tree['min']:.1f} to {tree['max']:.1f} ps at zero input slew")
         figures = time_view(args, corner, model, wrapper, args.sdc, groups_file, build / f"{corner}.log")
         if figures is None:
             faults.append(f"the {corner} view could not be timed")
@@ -288,6 +306,9 @@ def main():
                 if reference is None:
                     faults.append(f"{corner} {name} {check}: sign-off reports no such path")
 
+    print()
+    for line in trees:
+        print(line)
     for fault in faults:
         print(f"FAIL {fault}")
     print("PASS hand-off views read back" if not faults else "FAIL hand-off views read back")
