@@ -153,9 +153,22 @@ BUS_DIR          = $(CHECKS_DIR)/bus
 
 .PHONY: handoff-readback test-handoff-readback pin-table test-pin-table bus-plan unit-cells
 
+# The routed block is timed at its ports in the flow's timer, one session a
+# corner, so that the read-back can tell the view's own differences from
+# those between the flow's timing and sign-off's.
+READBACK_DIR = $(CHECKS_DIR)/handoff
+
 handoff-readback: handoff
+	mkdir -p $(READBACK_DIR)
+	python3 scripts/handoff_readback.py --groups $(READBACK_DIR)/groups.txt
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/port_slack.tcl) RUN_LOG_NAME_STEM=port_slack_$$corner \
+	    HTL_PORT_CORNER=$$corner HTL_PORT_GROUPS=$(abspath $(READBACK_DIR)/groups.txt) \
+	    HTL_PORT_SDC=$(abspath constraints/htl_func.sdc) > $(READBACK_DIR)/block_$$corner.log 2>&1 \
+	  || { tail -20 $(READBACK_DIR)/block_$$corner.log; exit 1; }; \
+	done
 	python3 scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --def $(CHECK_DEF) \
-	  --signoff $(HANDOFF_SIGNOFF) --sdc constraints/htl_func.sdc --build $(CHECKS_DIR)/handoff
+	  --signoff $(HANDOFF_SIGNOFF) --block $(READBACK_DIR) --sdc constraints/htl_func.sdc --build $(READBACK_DIR)
 
 # A copy of the views whose LEF moves core_clk by 1 um, which the read-back
 # must refuse.
@@ -166,7 +179,7 @@ test-handoff-readback: handoff
 	awk '/^  PIN core_clk$$/ {moved = 1} moved && $$1 == "RECT" {$$2 += 1; $$4 += 1; moved = 0} {print}' \
 	  $(HANDOFF_DIR)/$(TOP).lef > $(CHECKS_DIR)/handoff_moved/$(TOP).lef
 	! python3 scripts/handoff_readback.py --handoff $(CHECKS_DIR)/handoff_moved --def $(CHECK_DEF) \
-	  --signoff $(HANDOFF_SIGNOFF) --sdc constraints/htl_func.sdc --corners fast \
+	  --signoff $(HANDOFF_SIGNOFF) --block $(READBACK_DIR) --sdc constraints/htl_func.sdc --corners fast \
 	  --build $(CHECKS_DIR)/handoff_moved_check
 
 pin-table:

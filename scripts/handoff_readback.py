@@ -222,6 +222,14 @@ def time_view(args, corner, model, wrapper, sdc, groups_file, log):
     command = [args.sta, "-no_init", "-no_splash", "-exit", str(Path(__file__).with_suffix(".tcl"))]
     with open(log, "w") as stream:
         result = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT)
+    figures = parse_figures(log)
+    if result.returncode != 0 or figures is None or len(figures) != 2 * len(GROUPS):
+        print(f"readback: the {corner} session failed, see {log}")
+        return None
+    return figures
+
+
+def parse_figures(log):
     figures = {}
     for line in Path(log).read_text().splitlines():
         found = re.match(r"READBACK (\S+) (\d+) setup (\S*) hold (\S*)$", line)
@@ -231,22 +239,31 @@ def time_view(args, corner, model, wrapper, sdc, groups_file, log):
         if line.startswith("READBACK ERROR"):
             print(line)
             return None
-    if result.returncode != 0 or len(figures) != 2 * len(GROUPS):
-        print(f"readback: the {corner} session failed, see {log}")
-        return None
     return figures
+
+
+def write_groups(path):
+    Path(path).write_text("".join(f"{name} {direction} {{{ports}}}\n"
+                                  for name, direction, ports, _, _ in GROUPS))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
-    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the same layout")
-    parser.add_argument("--signoff", required=True, help="output folder of a sign-off run on that layout")
-    parser.add_argument("--sdc", required=True, help="functional constraints as signed off")
+    parser.add_argument("--groups", help="write the port groups for a timing session and stop")
+    parser.add_argument("--handoff", help="folder of the hand-off views")
+    parser.add_argument("--def", dest="def_path", help="routed DEF of the same layout")
+    parser.add_argument("--signoff", help="output folder of a sign-off run on that layout")
+    parser.add_argument("--block", help="folder of port_slack.tcl logs, block_CORNER.log, of that layout")
+    parser.add_argument("--sdc", help="functional constraints as signed off")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--sta", default="sta")
-    parser.add_argument("--build", required=True)
+    parser.add_argument("--build")
     args = parser.parse_args()
+    if args.groups:
+        write_groups(args.groups)
+        return 0
+    if not all((args.handoff, args.def_path, args.signoff, args.block, args.sdc, args.build)):
+        parser.error("--handoff, --def, --signoff, --block, --sdc and --build are needed")
 
     handoff = Path(args.handoff)
     build = Path(args.build)
@@ -258,15 +275,16 @@ def main():
     wrapper = build / "htl_wrapper.v"
     ports = write_wrapper(handoff / "htl.v", wrapper)
     groups_file = build / "groups.txt"
-    groups_file.write_text("".join(f"{name} {direction} {{{ports}}}\n"
-                                   for name, direction, ports, _, _ in GROUPS))
+    write_groups(groups_file)
     print(f"wrapper with {ports} ports of the routed netlist")
 
     # The view has no registers for the constraints' mean-arrival helper to
     # measure, so its port delays count from the clock edge. Sign-off counts
     # them from the mean arrival, which is added back here from its report.
-    print("\nport slack in ps: the view timed in a session of its own against sign-off, with the port drivers")
-    print(f"{'corner':8s} {'group':9s} {'check':5s} {'view':>8s} {'signoff':>8s} {'diff':>7s}")
+    print("\nport slack in ps, with the port drivers: the view timed in a session of its own, the routed block")
+    print("in the flow's timer, and sign-off; then the view less the block, and the block less sign-off")
+    print(f"{'corner':8s} {'group':9s} {'check':5s} {'view':>8s} {'block':>8s} {'signoff':>8s} "
+          f"{'model':>7s} {'timer':>7s}")
     trees = []
     for corner in args.corners:
         code = CORNER_CODES[corner]
@@ -285,6 +303,11 @@ def main():
         if figures is None:
             faults.append(f"the {corner} view could not be timed")
             continue
+        block_log = Path(args.block) / f"block_{corner}.log"
+        block = parse_figures(block_log) if block_log.exists() else None
+        if not block or len(block) != 2 * len(GROUPS):
+            faults.append(f"no block figures at {corner} in {block_log}")
+            continue
         for name, direction, _, clock, mean in GROUPS:
             for check in ("setup", "hold"):
                 view = figures[(name, check)]
@@ -299,12 +322,12 @@ def main():
                     later = (direction == "input") == (check == "setup")
                     view = view - shift if later else view + shift
                 reference = signoff.get((name, check))
-                difference = view - reference if reference is not None else None
-                print(f"{corner:8s} {name:9s} {check:5s} {view:8.1f} "
-                      f"{reference if reference is not None else float('nan'):8.1f} "
-                      f"{difference if difference is not None else float('nan'):7.1f}")
-                if reference is None:
-                    faults.append(f"{corner} {name} {check}: sign-off reports no such path")
+                own = block.get((name, check))
+                if reference is None or own is None:
+                    faults.append(f"{corner} {name} {check}: sign-off or the block times no such path")
+                    continue
+                print(f"{corner:8s} {name:9s} {check:5s} {view:8.1f} {own:8.1f} {reference:8.1f} "
+                      f"{view - own:7.1f} {own - reference:7.1f}")
 
     print()
     for line in trees:

@@ -45,11 +45,9 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The view holds the block's derated delays, so the constraints' derates are
-# taken off the view's own instance.
-set view_instance [get_cells u_htl]
-set_timing_derate -early 1.0 -cell_delay $view_instance
-set_timing_derate -late  1.0 -cell_delay $view_instance
+# The view's delay arcs are written without the constraints' derates, and
+# its setup and hold arcs with them, so the constraints' cell derates apply
+# to the view as they apply to any cell.
 
 # ============================================================================
 # Worst slack of each port group
