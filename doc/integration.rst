@@ -238,17 +238,20 @@ drivers and wires are added when it times them.
 ``make handoff-readback`` reads every view back in a session of its own. It
 compares the LEF with the routed DEF, and times each Liberty model in a
 wrapper with the signed-off functional constraints, port drivers included,
-against the port slack of the sign-off run on the same layout. On run 008
-the LEF matched the DEF's die and all 971 signal pins, and its supply pins
-are exactly the DEF's 13 VDD and 14 VSS straps on M9. The models agreed with
-sign-off within 3.5 ps at every ``phy_rx_`` input and within 3.4 ps of
-setup at the ``phy_tx_`` outputs, at every corner. At the ports that are
-timed from the mean clock arrival (``fab_`` and ``ring_``) and in hold at the
-``phy_tx_`` outputs the models read up to 27 ps more slack than sign-off.
-The release record gives the figures and their causes. Until that gap is
-closed, the chip should check hold at the ``fab_`` inputs and the
-``phy_tx_`` outputs with the block's netlist and SPEF rather than with the
-models alone.
+against the routed block in the flow's timer and the sign-off run on the same
+layout. On run 008 the LEF matched the DEF's die and all 971 signal pins, and
+its supply pins are exactly the DEF's 13 VDD and 14 VSS straps on M9. At
+every port that is timed against its clock at the pin, the models were within
+1.8 ps of the block at every corner. The models' delay arcs carry no derate,
+while their setup and hold arcs carry the block's derates, so the chip must
+apply its own cell derates to the models as to any cell.
+
+The ``fab_`` and ``ring_`` budgets count from a reference register inside the
+block, which a model cannot hold, so the read-back compares those ports only
+approximately, and the release record gives the figures. The chip times them
+against its own registers. The ``fab_`` inputs have the least hold slack of
+the block's ports (10.5 ps at FF in sign-off), so the chip should confirm
+hold there with the block's netlist and SPEF as well.
 
 -------------------------------
 9  SRAM estimates
