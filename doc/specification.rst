@@ -1169,10 +1169,10 @@ the retry row, to alignment registers of the sublink 0 framer, which the
 placer put near x = 242 um on the east side (294 um). The next is the read
 from an east receive command SRAM to the ``fab_rx_`` output register near the
 west pins (264 um). Neither has a station between its ends, and both are
-driven through 7 and 8 repeaters. Five stages miss setup at SS, all after a long
-route: the retry SRAM read into the framer's slot alignment, the acknowledge
-into the retry unit, and the receive path from the gearbox through the CRC
-and the decode into the buffer write. A station in one of these stages adds a
+driven through 7 and 8 repeaters. Five stages miss setup at SS, by up to
+29.2 ps. They are the retry SRAM read into the framer's slot alignment, the
+acknowledge into the retry unit, and the receive path from the gearbox
+through the CRC and the decode into the buffer write. A station in one of these stages adds a
 cycle to the replay or receive latency, which the margins of section 5 allow
 once (replay 15 of 16 cycles, receive 9 of 12). A placement fence that keeps
 each framer beside its own retry SRAMs would shorten the longest stage
