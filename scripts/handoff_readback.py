@@ -8,12 +8,14 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from pin_table import read_pins  # noqa: E402
 
 CORNER_CODES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+MACROS = {"fakeram_256x64": 8, "fakeram7_256x32": 4, "fakeregfile_128x64": 16}
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 
 # Port groups: name, direction, ports, clock and whether the constraints
@@ -158,6 +160,93 @@ def check_abstract(lef_path, def_path):
 
 
 # ============================================================================
+# Layout, netlist, parasitics and constraints
+# ============================================================================
+
+
+def check_gds(gds_path, def_path):
+    import klayout.db as kdb
+
+    faults = []
+    die, _ = read_pins(def_path)
+    layout = kdb.Layout()
+    layout.read(str(gds_path))
+    tops = layout.top_cells()
+    if len(tops) != 1 or tops[0].name != "htl":
+        return [f"GDS top cells are {[cell.name for cell in tops]}, not htl alone"]
+    box = tops[0].dbbox()
+    print(f"GDS  top cell htl, {box.left:.3f} {box.bottom:.3f} to {box.right:.3f} {box.top:.3f} um")
+    if any(abs(a - b) > 1e-3 for a, b in zip((box.left, box.bottom, box.right, box.top), die)):
+        faults.append("GDS extent differs from the DEF's die")
+    placed = {}
+    for instance in tops[0].each_inst():
+        name = instance.cell.name
+        if name in MACROS:
+            placed[name] = placed.get(name, 0) + 1
+    print(f"GDS  macros {', '.join(f'{placed.get(name, 0)} {name}' for name in MACROS)}")
+    if placed != MACROS:
+        faults.append("GDS does not hold the 28 SRAM macros")
+    return faults
+
+
+def time_netlist(args, corner, mode, log):
+    handoff = Path(args.handoff)
+    environment = dict(os.environ, HTL_READBACK_CORNER=corner, HTL_READBACK_SDC=str(handoff / f"htl_{mode}.sdc"),
+                       HTL_READBACK_NETLIST=str(handoff / "htl.v"),
+                       HTL_READBACK_SPEF=str(handoff / f"htl_{corner}.spef"))
+    command = [args.sta, "-no_init", "-no_splash", "-exit", str(Path(__file__).with_suffix(".tcl"))]
+    with open(log, "w") as stream:
+        result = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT)
+    text = Path(log).read_text()
+    found = {
+        "instances": re.search(r"READBACK NETLIST instances (\d+)", text),
+        "unannotated": re.search(r"Found (\d+) unannotated drivers", text),
+        "setup": re.search(r"worst slack max (\S+)", text),
+        "hold": re.search(r"worst slack min (\S+)", text),
+    }
+    if result.returncode != 0 or not all(found.values()):
+        return None
+    return {key: float(match.group(1)) for key, match in found.items()}
+
+
+def signoff_worst(signoff, mode, code):
+    worst = {}
+    tsv = Path(signoff) / "timing" / mode / code / "sta.tsv"
+    if not tsv.exists():
+        return None
+    with open(tsv) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "worst":
+                worst["setup" if fields[1] == "max" else "hold"] = float(fields[2]) * 1000
+    return worst
+
+
+def check_netlist(args, build):
+    faults = []
+    sessions = [(corner, "func") for corner in args.corners]
+    if "slow" in args.corners:
+        sessions.append(("slow", "shift"))
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        results = list(pool.map(lambda session: time_netlist(args, *session, build / f"netlist_{session[1]}_{session[0]}.log"),
+                                sessions))
+    print("\nnetlist, SPEF and SDC as handed off, worst slack in ps against sign-off")
+    print(f"{'mode':6s} {'corner':8s} {'cells':>7s} {'unannotated':>11s} {'setup':>8s} {'signoff':>8s} "
+          f"{'hold':>7s} {'signoff':>8s}")
+    for (corner, mode), figures in zip(sessions, results):
+        if figures is None:
+            faults.append(f"the netlist could not be timed in {mode} at {corner}")
+            continue
+        reference = signoff_worst(args.signoff, mode, CORNER_CODES[corner])
+        if not reference:
+            faults.append(f"no sign-off timing of {mode} at {corner}")
+            continue
+        print(f"{mode:6s} {corner:8s} {figures['instances']:7.0f} {figures['unannotated']:11.0f} "
+              f"{figures['setup']:8.1f} {reference['setup']:8.1f} {figures['hold']:7.1f} {reference['hold']:8.1f}")
+    return faults
+
+
+# ============================================================================
 # Liberty views against sign-off's port figures
 # ============================================================================
 
@@ -271,6 +360,8 @@ def main():
     faults = []
 
     faults += check_abstract(handoff / "htl.lef", args.def_path)
+    faults += check_gds(handoff / "htl.gds", args.def_path)
+    faults += check_netlist(args, build)
 
     wrapper = build / "htl_wrapper.v"
     ports = write_wrapper(handoff / "htl.v", wrapper)

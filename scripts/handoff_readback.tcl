@@ -1,12 +1,9 @@
 # ----------------------------------------------------------------------------
-# handoff_readback.tcl            time one Liberty view at its ports
+# handoff_readback.tcl            hand-off views timed at one corner
 # ----------------------------------------------------------------------------
 
 set corner   $::env(HTL_READBACK_CORNER)
-set model    $::env(HTL_READBACK_LIB)
-set wrapper  $::env(HTL_READBACK_WRAPPER)
 set sdc      $::env(HTL_READBACK_SDC)
-set groups   $::env(HTL_READBACK_GROUPS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros   {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 
@@ -32,14 +29,30 @@ foreach flavour {L R SL} {
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_liberty $model
 
-read_verilog $wrapper
+# ============================================================================
+# Netlist, parasitics and constraints as handed off
+# ============================================================================
+
+if {[info exists ::env(HTL_READBACK_NETLIST)]} {
+  read_verilog $::env(HTL_READBACK_NETLIST)
+  link_design htl
+  read_spef $::env(HTL_READBACK_SPEF)
+  read_sdc $sdc
+  report_parasitic_annotation
+  puts "READBACK NETLIST instances [llength [get_cells *]]"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+  exit
+}
+
+# ============================================================================
+# Timing view in a wrapper
+# ============================================================================
+
+read_liberty $::env(HTL_READBACK_LIB)
+read_verilog $::env(HTL_READBACK_WRAPPER)
 link_design htl_wrapper
-
-# ============================================================================
-# Constraints
-# ============================================================================
 
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -69,7 +82,7 @@ proc worst {side direction ports} {
   return $worst
 }
 
-set stream [open $groups]
+set stream [open $::env(HTL_READBACK_GROUPS)]
 while {[gets $stream line] >= 0} {
   lassign $line name direction pattern
   set ports [get_ports $pattern -filter "direction == $direction"]
