@@ -236,13 +236,16 @@ itself. The models carry no driver at their inputs, so the chip's own
 drivers and wires are added when it times them.
 
 ``make handoff-readback`` reads every view back in a session of its own. It
-compares the LEF with the routed DEF, and times each Liberty model in a
-wrapper with the signed-off functional constraints, port drivers included,
-against the routed block in the flow's timer and the sign-off run on the same
-layout. On run 008 the LEF matched the DEF's die and all 971 signal pins, and
-its supply pins are exactly the DEF's 13 VDD and 14 VSS straps on M9. At
-every port that is timed against its clock at the pin, the models were within
-1.8 ps of the block at every corner. The models' delay arcs carry no derate,
+compares the LEF and the GDS with the routed DEF, times the netlist with each
+corner's SPEF and each mode's SDC in an open timer, and times each Liberty
+model in a wrapper with the signed-off functional constraints, port drivers
+included. The results are held against the routed block in the flow's timer
+and the sign-off run on the same layout. On run 008 the LEF matched the DEF's
+die and all 971 signal pins, its supply pins are exactly the DEF's 13 VDD and
+14 VSS straps on M9, and the GDS has the die's extent and the 28 SRAMs. The
+netlist, SPEF and functional SDC gave the worst setup and hold of sign-off
+within 4.6 ps at every corner. At every port that is timed against its clock
+at the pin, the models were within 1.8 ps of the block at every corner. The models' delay arcs carry no derate,
 while their setup and hold arcs carry the block's derates, so the chip must
 apply its own cell derates to the models as to any cell.
 

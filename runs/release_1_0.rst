@@ -37,8 +37,9 @@ die that covered the supply pins.
 2  Views read back
 -------------------------------
 
-``make handoff-readback`` read each view in a session of its own. The LEF
-matched the routed DEF, as the lines below show.
+``make handoff-readback`` read each view in a session of its own, in 7
+minutes 32 seconds. The LEF and the GDS matched the routed DEF, as the lines
+below show.
 
 .. code-block:: text
 
@@ -48,6 +49,28 @@ matched the routed DEF, as the lines below show.
    LEF  VSS 14 shapes on M9, DEF 14 on M9
    LEF  obstruction M1: 1 shapes, whole die            (likewise M2 to M7)
    LEF  obstruction M8: 17 shapes
+   GDS  top cell htl, 0.000 0.000 to 288.684 179.820 um
+   GDS  macros 8 fakeram_256x64, 4 fakeram7_256x32, 16 fakeregfile_128x64
+
+The netlist was timed in the open timer with each corner's SPEF and the
+written SDC of each mode, and compared with the worst slack of sign-off.
+
+.. code-block:: text
+
+   mode   corner     cells unannotated    setup  signoff    hold  signoff
+   func   slow      140022        1204    -29.2    -33.8    12.9     14.1
+   func   typical   140022        1204     90.5     87.2     8.2      9.2
+   func   fast      140022        1204    145.4    141.9     3.2      4.2
+   shift  slow      140022        1204   5369.0   5379.0    24.4     14.1
+
+The netlist links with all 139,994 cells and 28 SRAMs. The 1,204 drivers
+without parasitics are 1,159 tie cells, 20 unused SRAM read bits and 25
+unused half-adder outputs, whose nets have no wire. In functional mode the
+handed-off views read within 4.6 ps of sign-off at every corner. They carry
+the flow's extraction and libraries, where sign-off extracts the layout again
+and reads its own copy of the sequential libraries. In
+shift mode the hold differs by 10.3 ps, and sign-off reports the same
+14.1 ps in both modes. That difference was not traced.
 
 Each Liberty model was timed in a wrapper with the signed-off functional
 constraints, port drivers included. The routed block was timed at the same
