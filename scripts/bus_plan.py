@@ -4,9 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 

@@ -151,7 +151,8 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_SOURCE   = the routed layout of run $(LAYOUT_RUN)
 BUS_DIR          = $(CHECKS_DIR)/bus
 
-.PHONY: handoff-readback test-handoff-readback pin-table test-pin-table bus-plan unit-cells
+.PHONY: handoff-readback test-handoff-readback pin-table check-pin-order test-pin-table bus-plan unit-cells
+.PHONY: handoff-checks
 
 # The routed block is timed at its ports in the flow's timer, one session a
 # corner, so that the read-back can tell the view's own differences from
@@ -180,11 +181,16 @@ test-handoff-readback: handoff
 	  $(HANDOFF_DIR)/$(TOP).lef > $(CHECKS_DIR)/handoff_moved/$(TOP).lef
 	! python3 scripts/handoff_readback.py --handoff $(CHECKS_DIR)/handoff_moved --def $(CHECK_DEF) \
 	  --signoff $(HANDOFF_SIGNOFF) --block $(READBACK_DIR) --sdc constraints/htl_func.sdc --corners fast \
-	  --build $(CHECKS_DIR)/handoff_moved_check
+	  --build $(CHECKS_DIR)/handoff_moved_check > $(CHECKS_DIR)/handoff_moved.log
+	grep "^FAIL" $(CHECKS_DIR)/handoff_moved.log
+	grep -q "^FAIL 1 pins differ in layer or place, first \['core_clk'\]" $(CHECKS_DIR)/handoff_moved.log
 
 pin-table:
 	python3 scripts/pin_table.py --def $(CHECK_DEF) --document doc/integration.rst \
 	  --source "$(HANDOFF_SOURCE)" --csv $(CHECKS_DIR)/pin_table.csv
+
+check-pin-order:
+	python3 scripts/pin_table.py --def $(CHECK_DEF)
 
 # The forwarded clock of byte lane 0 and its last CTL pin trade places in a
 # copy of the DEF's pins, which the table's check must refuse.
@@ -193,7 +199,9 @@ test-pin-table:
 	sed -n '1,/^END PINS/p' $(CHECK_DEF) \
 	  | sed -e 's/phy_rx_clk0 /held_name /g' -e 's/phy_rx_ctl0\[7\] /phy_rx_clk0 /g' \
 	        -e 's/held_name /phy_rx_ctl0[7] /g' > $(CHECKS_DIR)/pins_swapped.def
-	! python3 scripts/pin_table.py --def $(CHECKS_DIR)/pins_swapped.def
+	! python3 scripts/pin_table.py --def $(CHECKS_DIR)/pins_swapped.def > $(CHECKS_DIR)/pins_swapped.log
+	grep "^FAIL" $(CHECKS_DIR)/pins_swapped.log
+	grep -q "^FAIL position 39: phy_rx_clk0 where the lane order has phy_rx_ctl0\[7\]" $(CHECKS_DIR)/pins_swapped.log
 
 bus-plan:
 	mkdir -p $(BUS_DIR)
@@ -209,3 +217,8 @@ unit-cells:
 	python3 scripts/unit_cells.py --synthesized $(SYNTH_NETLIST) --routed $(CHECK_NETLIST) \
 	  --lef $(LAYOUT_LEFS) --document doc/specification.rst \
 	  --source "the synthesized and routed netlists of run $(LAYOUT_RUN)"
+
+# The hand-off's checks and their failing cases; the tables are rewritten
+# only by their own targets.
+handoff-checks:
+	$(call run_each,handoff-readback check-pin-order test-handoff-readback test-pin-table)

@@ -55,7 +55,6 @@ def read_pins(path):
     units = 1000
     die = None
     pins = []
-    current = None
     text = ""
     in_pins = False
     with open(path) as stream:
@@ -74,9 +73,9 @@ def read_pins(path):
                 break
             text += line
             if line.rstrip().endswith(";"):
-                current = parse_pin(text, units)
-                if current:
-                    pins.append(current)
+                pin = parse_pin(text, units)
+                if pin:
+                    pins.append(pin)
                 text = ""
     if die is None or not in_pins:
         raise SystemExit(f"pin_table: no DIEAREA or PINS section in {path}")
@@ -138,7 +137,6 @@ def check_order(south, groups):
         if have != want:
             faults.append(f"position {index}: {have} where the lane order has {want}")
             break
-    positions = [pin["x"] for pin in south]
     for left, right in zip(south, south[1:]):
         if right["x"] <= left["x"]:
             faults.append(f"{left['name']} and {right['name']} share x = {left['x']:.3f} um")
