@@ -131,8 +131,11 @@ bridge's ring is a daisy chain, and both instances are links of it. The
 ring ports are otherwise connected to its neighbours in the chain. Each node
 delays every byte by exactly 8 ``ring_clk`` cycles, so the two instances
 add 16 cycles to the ring's round trip. The ring ports are timed with 2.0 ns
-outside the block, so the wire between the two instances, with the chip's
-buffering, must stay within that budget.
+outside the block on each side, half the 4 ns ring period, so a direct
+connection from one instance to the other has only the two ports' setup
+slack for its wire and buffers. In the sign-off run of run 008 that slack was
+1.64 ns at ``ring_out_`` and 1.36 ns at ``ring_in_`` at SS, as ``make
+handoff-readback`` reports it.
 
 Each instance needs its own ``ring_node_id``, a 4-bit static strap tied at
 the chip to a constant. The two instances must have different addresses,
