@@ -230,7 +230,9 @@ SPEF       ``htl_slow.spef``,          extracted parasitics of the routed nets. 
                                        extraction
 SDC        ``htl_func.sdc``,           each mode's constraints as signed off, with  none
            ``htl_shift.sdc``           the port references resolved to this
-                                       layout's registers
+                                       layout's registers. The port drivers and
+                                       loads in them are the block's
+                                       assumptions, which the chip replaces
 =========  ==========================  ===========================================  ==========================================
 
 The timing models leave out the exceptions that end at ports, which are the
@@ -248,9 +250,10 @@ die and all 971 signal pins, its supply pins are exactly the DEF's 13 VDD and
 14 VSS straps on M9, and the GDS has the die's extent and the 28 SRAMs. The
 netlist, SPEF and functional SDC gave the worst setup and hold of sign-off
 within 4.6 ps at every corner. At every port that is timed against its clock
-at the pin, the models were within 1.8 ps of the block at every corner. The models' delay arcs carry no derate,
-while their setup and hold arcs carry the block's derates, so the chip must
-apply its own cell derates to the models as to any cell.
+at the pin, the models were within 1.8 ps of the block at every corner. The
+models' delay arcs carry no derate, while their setup and hold arcs carry the
+block's derates, so the chip must apply its own cell derates to the models as
+to any cell.
 
 The ``fab_`` and ``ring_`` budgets count from a reference register inside the
 block, which a model cannot hold, so the read-back compares those ports only
