@@ -231,7 +231,8 @@ netlists of run 008 (114,039 and 139,994 standard cells).
   fails only on a view that does not match the DEF or cannot be timed, and
   its figures at the ``fab_`` and ``ring_`` ports rest on the mean arrival.
 * The difference between the flow's timer and sign-off at the ``fab_`` and
-  ``phy_tx_`` outputs was not traced.
+  ``phy_tx_`` outputs was not traced, nor the 10.3 ps between the shift-mode
+  hold of the handed-off netlist and SDC and sign-off's.
 * The three SPEF files hold one extraction, because the kit's rules have one
   corner.
 * The GDS holds no SRAM layout, and every figure on a path through an SRAM
@@ -243,7 +244,10 @@ netlists of run 008 (114,039 and 139,994 standard cells).
 
 The views, tables and checks are rebuilt on the closing layout by the
 commands below, in this order, with the closing run's number in place of
-``NNN``. The sign-off run writes the port figures that the read-back uses.
+``NNN``. The sign-off run writes the port figures that the read-back uses
+into ``build/signoff/full``, and ``HANDOFF_SIGNOFF`` names another folder.
+The release commit and the sign-off verdict go into the table at the top
+once that run has ended.
 
 .. code-block:: text
 
