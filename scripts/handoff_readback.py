@@ -369,7 +369,7 @@ def main():
     write_groups(groups_file)
     print(f"wrapper with {ports} ports of the routed netlist")
 
-    # The view has no registers for the constraints' mean-arrival helper to
+    # The view has no registers for the constraints' mean-arrival procedure to
     # measure, so its port delays count from the clock edge. Sign-off counts
     # them from the mean arrival, which is added back here from its report.
     print("\nport slack in ps, with the port drivers: the view timed in a session of its own, the routed block")
