@@ -163,3 +163,86 @@ check-all:
 
 test-checks:
 	$(call run_each,$(CHECK_TESTS))
+
+# ============================================================================
+# Hand-off: view read-back, PHY pin table, bus plan and cells per unit
+# ============================================================================
+
+# The tables name the run whose layout they were measured on; a sign-off run
+# on that layout gives the port figures that the views are read against.
+LAYOUT_RUN      ?= 008
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+HANDOFF_SOURCE   = the routed layout of run $(LAYOUT_RUN)
+BUS_DIR          = $(CHECKS_DIR)/bus
+
+.PHONY: handoff-readback test-handoff-readback pin-table check-pin-order test-pin-table bus-plan unit-cells
+.PHONY: handoff-checks
+
+# The routed block is timed at its ports in the flow's timer, one session a
+# corner, so that the read-back can tell the view's own differences from
+# those between the flow's timing and sign-off's.
+READBACK_DIR = $(CHECKS_DIR)/handoff
+
+handoff-readback: handoff
+	mkdir -p $(READBACK_DIR)
+	python3 scripts/handoff_readback.py --groups $(READBACK_DIR)/groups.txt
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/port_slack.tcl) RUN_LOG_NAME_STEM=port_slack_$$corner \
+	    HTL_PORT_CORNER=$$corner HTL_PORT_GROUPS=$(abspath $(READBACK_DIR)/groups.txt) \
+	    HTL_PORT_SDC=$(abspath constraints/htl_func.sdc) > $(READBACK_DIR)/block_$$corner.log 2>&1 \
+	  || { tail -20 $(READBACK_DIR)/block_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --def $(CHECK_DEF) \
+	  --signoff $(HANDOFF_SIGNOFF) --block $(READBACK_DIR) --sdc constraints/htl_func.sdc --build $(READBACK_DIR)
+
+# A copy of the views whose LEF moves core_clk by 1 um, which the read-back
+# must refuse.
+test-handoff-readback: handoff
+	rm -rf $(CHECKS_DIR)/handoff_moved && mkdir -p $(CHECKS_DIR)/handoff_moved
+	for view in $(HANDOFF_FILES); do ln -s $$view $(CHECKS_DIR)/handoff_moved/; done
+	rm $(CHECKS_DIR)/handoff_moved/$(TOP).lef
+	awk '/^  PIN core_clk$$/ {moved = 1} moved && $$1 == "RECT" {$$2 += 1; $$4 += 1; moved = 0} {print}' \
+	  $(HANDOFF_DIR)/$(TOP).lef > $(CHECKS_DIR)/handoff_moved/$(TOP).lef
+	! python3 scripts/handoff_readback.py --handoff $(CHECKS_DIR)/handoff_moved --def $(CHECK_DEF) \
+	  --signoff $(HANDOFF_SIGNOFF) --block $(READBACK_DIR) --sdc constraints/htl_func.sdc --corners fast \
+	  --build $(CHECKS_DIR)/handoff_moved_check > $(CHECKS_DIR)/handoff_moved.log
+	grep "^FAIL" $(CHECKS_DIR)/handoff_moved.log
+	grep -q "^FAIL 1 pins differ in layer or place, first \['core_clk'\]" $(CHECKS_DIR)/handoff_moved.log
+
+pin-table:
+	python3 scripts/pin_table.py --def $(CHECK_DEF) --document doc/integration.rst \
+	  --source "$(HANDOFF_SOURCE)" --csv $(CHECKS_DIR)/pin_table.csv
+
+check-pin-order:
+	python3 scripts/pin_table.py --def $(CHECK_DEF)
+
+# The forwarded clock of byte lane 0 and its last CTL pin trade places in a
+# copy of the DEF's pins, which the table's check must refuse.
+test-pin-table:
+	mkdir -p $(CHECKS_DIR)
+	sed -n '1,/^END PINS/p' $(CHECK_DEF) \
+	  | sed -e 's/phy_rx_clk0 /held_name /g' -e 's/phy_rx_ctl0\[7\] /phy_rx_clk0 /g' \
+	        -e 's/held_name /phy_rx_ctl0[7] /g' > $(CHECKS_DIR)/pins_swapped.def
+	! python3 scripts/pin_table.py --def $(CHECKS_DIR)/pins_swapped.def > $(CHECKS_DIR)/pins_swapped.log
+	grep "^FAIL" $(CHECKS_DIR)/pins_swapped.log
+	grep -q "^FAIL position 39: phy_rx_clk0 where the lane order has phy_rx_ctl0\[7\]" $(CHECKS_DIR)/pins_swapped.log
+
+bus-plan:
+	mkdir -p $(BUS_DIR)
+	python3 scripts/bus_plan.py --stages $(BUS_DIR)/stages.txt
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/bus_plan.tcl) RUN_LOG_NAME_STEM=bus_plan \
+	  HTL_BUS_STAGES=$(abspath $(BUS_DIR)/stages.txt) HTL_BUS_PATHS=$(abspath $(BUS_DIR)/paths.txt) \
+	  HTL_BUS_SDC=$(abspath constraints/htl_func.sdc) > $(BUS_DIR)/session.log 2>&1 \
+	  || { tail -20 $(BUS_DIR)/session.log; exit 1; }
+	python3 scripts/bus_plan.py --paths $(BUS_DIR)/paths.txt --def $(CHECK_DEF) \
+	  --document doc/specification.rst --source "$(HANDOFF_SOURCE)"
+
+unit-cells:
+	python3 scripts/unit_cells.py --synthesized $(SYNTH_NETLIST) --routed $(CHECK_NETLIST) \
+	  --lef $(LAYOUT_LEFS) --document doc/specification.rst \
+	  --source "the synthesized and routed netlists of run $(LAYOUT_RUN)"
+
+# The hand-off's checks and their failing cases; the tables are rewritten
+# only by their own targets.
+handoff-checks:
+	$(call run_each,handoff-readback check-pin-order test-handoff-readback test-pin-table)
