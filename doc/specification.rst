@@ -858,7 +858,7 @@ a cycle, so on a reconnect the link is ACTIVE in cycle 11 at the earliest, and
 later if the far end's NOPs have gaps or the block's own MARKER has not yet
 been sent. The first replayed beat is therefore written 15 cycles after the
 acknowledge's word at best. The sustained run measured 15 cycles against the
-limit of 16 (``make latency`` at commit b4224a2). At narrower widths a beat
+limit of 16 (``make latency`` at commit 24b0de0). At narrower widths a beat
 leaves the transmit gearbox only every 32 / W cycles, so the replay takes
 longer there, and the 16-cycle limit applies to 32 lanes only.
 

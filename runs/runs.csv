@@ -19,3 +19,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 008,01c2ac4,final,-29.2,-9307,4.2,698,0,34039
 008b,01c2ac4,final,-29.1,-5643,8.8,698,0,34259
 008c,01c2ac4,synth,,,,,,
+009,315777c,place,-142.5,-101792,,,,32851
+009b,24b0de0,place,-146.1,-29603,,,,32931
