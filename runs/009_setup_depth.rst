@@ -234,4 +234,7 @@ that was not changed here, and behind it the window CRC of ``u_tx_crc``,
 the rest of the CRC fill, the ACK lookup and the two receive buffer classes
 of section 3. The worst class after the fill change is drive and distance in
 ``u_link_ctrl1``. The equivalence check was not run. Each change was placed
-once, and no placement was repeated with another seed.
+once, and no placement was repeated with another seed. A second placement of
+commit ``24b0de0``, in the build folder of the checkout, gave the same
+netlist and the same figures as the scratch copy, so the spread of section 4
+comes from the changes of the netlist and not from the flow itself.
