@@ -22,6 +22,7 @@ SITE_WIDTH      = 0.054
 MACRO_HALO      = 1.08     # keep-out around every macro, rows are cut there
 TAP_PITCH       = 25.0     # tapcell distance of the platform
 ESTIMATE_DIE    = (250.0, 156.0)
+FROZEN_DIE      = (288.684, 179.820)   # fixed at RTL freeze from commit 01c2ac4
 
 # Pin-pair channels: the facing edges' signal pins escape on the vertical
 # layers above the cells (M5 and M7), of which the grid and crossing buses
@@ -351,7 +352,15 @@ def main():
         cells, macros, areas, lanes = tally(args.netlist, sizes)
         if areas["lane"] == 0.0:
             sys.exit("floorplan.py: no u_rx_lane or u_tx_lane cells in the netlist")
-        core_width, core_height, taps = outline(cells, macros)
+        derived_width, derived_height, taps = outline(cells, macros)
+        print(f"derived core {derived_width:7.3f} x {derived_height:7.3f} um at {UTILIZATION:.0%}")
+
+        # The outline stays as frozen; a netlist that has grown since only
+        # raises the utilization, and the floorplan check bounds that.
+        core_width = round(FROZEN_DIE[0] - 2 * CORE_MARGIN, 4)
+        core_height = round(FROZEN_DIE[1] - 2 * CORE_MARGIN, 4)
+        rows = core_height / ROW_HEIGHT
+        taps = rows * (core_width / TAP_PITCH + 2) * 0.108 * ROW_HEIGHT
     else:
         core_width = snap(ESTIMATE_DIE[0] - 2 * CORE_MARGIN, SITE_WIDTH)
         core_height = snap(ESTIMATE_DIE[1] - 2 * CORE_MARGIN, ROW_HEIGHT)
