@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl                    SRAM clocks on the tree, then repair
+# cts_post.tcl                    clock tree additions and scan order
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -190,6 +190,290 @@ foreach entry $hung_srams {
     [htl_sram_arrival [dict get $sram_pins $owner]] [expr {$stage - 1}]]
 }
 puts [format "SRAM clocks: latest register %.1f ps, floor %.1f ps, %d buffers added" $latest $floor $added]
+
+# ============================================================================
+# Fabric port registers against the latest sink
+# ============================================================================
+
+# The fabric's stream ports are synchronous with its own 380 ps tree, so the
+# port registers must be clocked within the top 40 ps of this tree. They sit
+# near the clock entry and come early. Only the ports' registers below the
+# floor get a buffer of their own at their leaf, and more in series where one
+# is not enough. A fixed buffer at every port leaf cost every path out of the
+# port registers that time, twice the setup TNS.
+proc htl_latest_sink {} {
+  set latest 0.0
+  foreach pin [all_registers -clock [get_clocks core_clk] -rise_clock [get_clocks core_clk] -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+set port_pins [dict create]
+set fabric_inputs  [get_ports fab_* -filter "direction == input"]
+set fabric_outputs [get_ports fab_* -filter "direction == output"]
+set port_cells {}
+foreach pin [concat [get_fanout -from $fabric_inputs -endpoints_only -flat] \
+                    [get_fanin -to $fabric_outputs -startpoints_only -flat]] {
+  if {![get_property $pin is_port]} {
+    lappend port_cells [get_cells -of_objects $pin]
+  }
+}
+set core_sinks [dict create]
+foreach pin [all_registers -clock [get_clocks core_clk] -rise_clock [get_clocks core_clk] -clock_pins] {
+  dict set core_sinks [get_full_name $pin] 1
+}
+foreach cell $port_cells {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"] {
+    if {[dict exists $core_sinks [get_full_name $pin]]} {
+      dict set port_pins [get_full_name $pin] $pin
+    }
+  }
+}
+
+set port_leaves [dict create]
+dict for {name pin} $port_pins {
+  dict lappend port_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+
+proc htl_earliest {pins} {
+  set arrival 1e9
+  foreach pin $pins {
+    set arrival [expr {min($arrival, [get_property $pin arrival_max_rise])}]
+  }
+  return $arrival
+}
+
+set latest [htl_latest_sink]
+set port_floor [expr {$latest - $::env(HTL_PORT_CLOCK_WINDOW)}]
+set delay_master [lindex $::env(CTS_BUF_LIST) 0]
+set lift_buffers {}
+dict for {leaf pins} $port_leaves {
+  for {set stage 0} {$stage < 3} {incr stage} {
+    if {[htl_earliest $pins] >= $port_floor} {
+      break
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set inst [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    set centre [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    lappend lift_buffers [insert_buffer -buffer_cell $delay_master -load_pins $pins \
+      -location $centre -buffer_name port_clock_buffer -net_name port_clock_net]
+    estimate_parasitics -placement
+  }
+}
+set port_arrivals [lmap pin [dict values $port_pins] {get_property $pin arrival_max_rise}]
+puts [format "Fabric port registers: %d on %d leaves, floor %.1f ps, %d buffers, now %.1f to %.1f ps" \
+  [dict size $port_pins] [dict size $port_leaves] $port_floor [llength $lift_buffers] \
+  [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals]]
+
+# ============================================================================
+# Delay at the clock entry
+# ============================================================================
+
+# The tree builder aims at the shortest insertion, but the fabric's tree
+# reaches 380 ps. A chain of buffers between the port and the tree's root
+# moves every sink alike, so no path between registers and no port budget
+# changes. Buffers are added until the latest sink reaches the aim, which
+# allows for the routed wires coming in below the placement estimate.
+set entry_net [[$block findBTerm core_clk] getNet]
+set entry_box [[$block findBTerm core_clk] getBBox]
+set entry_x [expr {([$entry_box xMin] + [$entry_box xMax]) / 2.0 / $dbu}]
+set entry_y [expr {[$entry_box yMin] / double($dbu) - 3.0}]
+set entry_aim $::env(HTL_CLOCK_ENTRY_AIM)
+set entry_buffers {}
+for {set stage 0} {$stage < 12} {incr stage} {
+  set latest [htl_latest_sink]
+  if {$latest >= $entry_aim - 5.0} {
+    break
+  }
+  lappend entry_buffers [insert_buffer -buffer_cell $delay_master -net [$entry_net getName] \
+    -location [list $entry_x [expr {$entry_y - 1.5 * $stage}]] \
+    -buffer_name clock_entry_buffer -net_name clock_entry_net]
+  estimate_parasitics -placement
+}
+puts [format "Clock entry: %d buffers, latest sink %.1f ps against an aim of %.1f ps" \
+  [llength $entry_buffers] [htl_latest_sink] $entry_aim]
+
+# Repair would size or remove the hand-placed buffers again.
+foreach buffer [concat $entry_buffers $lift_buffers] {
+  set_dont_touch $buffer
+}
+
+# ============================================================================
+# Scan chains in clock leaf order
+# ============================================================================
+
+# The chains were stitched by place before the tree existed, so a chain
+# changes leaf every few flops, and each step from an earlier leaf to a later
+# one needs hold buffers on the shift path (4,800 of them in run 008). Each
+# chain keeps its flops, but the flops of one leaf now follow each other,
+# with the leaves in the order that the chain met them.
+proc htl_reaches {net target} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getName] eq $target} {
+        return 1
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Scan inputs on the net, directly or behind buffers
+proc htl_scan_loads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^BUF} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set reordered 0
+set leaf_steps_before 0
+set leaf_steps_after 0
+for {set number 0} {[$block findBTerm "scan_in\[$number\]"] ne "NULL"} {incr number} {
+  set out_name "scan_out\[$number\]"
+  set loads [htl_scan_loads [[$block findBTerm "scan_in\[$number\]"] getNet]]
+  if {[llength $loads] != 1} {
+    utl::error FLW 943 "scan_in\[$number\] feeds [llength $loads] scan inputs"
+  }
+  set first_net [[lindex $loads 0] getNet]
+  set chain {}
+  while {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    lappend chain $inst
+    set loads [htl_scan_loads [[$inst findITerm QN] getNet]]
+  }
+  if {[llength $loads] != 0 || ![htl_reaches [[[lindex $chain end] findITerm QN] getNet] $out_name]} {
+    utl::error FLW 944 "chain $number does not end at $out_name after [llength $chain] flops"
+  }
+
+  # leaves in the order of their mean place on the chain
+  set members [dict create]
+  set index 0
+  foreach inst $chain {
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+    incr index
+  }
+  set keyed {}
+  dict for {leaf items} $members {
+    set sum 0
+    foreach item $items {
+      incr sum [lindex $item 0]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $items]}] $leaf]
+  }
+  set order {}
+  foreach item [lsort -real -index 0 $keyed] {
+    foreach member [dict get $members [lindex $item 1]] {
+      lappend order [lindex $member 1]
+    }
+  }
+
+  # A synchronizer's first stage must not end the chain.
+  if {[string match *stage1_reg* [[lindex $order end] getName]]} {
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $order $index]
+      if {![string match *stage1_reg* [$inst getName]]} {
+        set order [concat [lreplace $order $index $index] [list $inst]]
+        break
+      }
+    }
+  }
+
+  foreach {list name} [list $chain leaf_steps_before $order leaf_steps_after] {
+    set previous {}
+    foreach inst $list {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous ne {} && $leaf ne $previous} {
+        incr $name
+      }
+      set previous $leaf
+    }
+  }
+
+  # the scan output moves to the new last flop
+  set old_last [[[lindex $chain end] findITerm QN] getNet]
+  set new_last [[[lindex $order end] findITerm QN] getNet]
+  set out_pins {}
+  foreach bterm [$old_last getBTerms] {
+    if {[$bterm getName] eq $out_name} {
+      lappend out_pins $bterm
+    }
+  }
+  foreach iterm [$old_last getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] &&
+        [htl_reaches [[$inst findITerm Y] getNet] $out_name]} {
+      lappend out_pins $iterm
+    }
+  }
+  if {[llength $out_pins] != 1} {
+    utl::error FLW 945 "chain $number reaches $out_name by [llength $out_pins] pins"
+  }
+
+  # buffers left on the old links are removed once they drive nothing
+  set old_drivers {}
+  foreach inst $chain {
+    set net [[$inst findITerm SI] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend old_drivers [$iterm getInst]
+      }
+    }
+    [$inst findITerm SI] disconnect
+  }
+  [lindex $out_pins 0] disconnect
+  set previous $first_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  [lindex $out_pins 0] connect $previous
+  foreach inst $old_drivers {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      if {$input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+  incr reordered [llength $order]
+}
+puts "Scan chains: $reordered flops in leaf order, leaf changes $leaf_steps_before before and $leaf_steps_after after"
 
 # Cells made here join the supply nets like the rest.
 global_connect
