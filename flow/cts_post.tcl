@@ -327,7 +327,7 @@ proc htl_reaches {net target} {
     }
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
@@ -335,13 +335,13 @@ proc htl_reaches {net target} {
   return 0
 }
 
-# Scan inputs on the net, directly or behind buffers
+# Scan inputs on the net, directly or behind buffers and pairs of inverters
 proc htl_scan_loads {net} {
   set found {}
-  set pending [list $net]
+  set pending [list $net 0]
   while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+    lassign $pending current parity
+    set pending [lrange $pending 2 end]
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -349,13 +349,38 @@ proc htl_scan_loads {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        if {$parity} {
+          utl::error FLW 946 "[$inst getName] takes its scan input inverted"
+        }
         lappend found $iterm
       } elseif {[regexp {^BUF} $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        lappend pending [[$inst findITerm Y] getNet] $parity
+      } elseif {[regexp {^INV} $master]} {
+        lappend pending [[$inst findITerm Y] getNet] [expr {1 - $parity}]
       }
     }
   }
   return $found
+}
+
+# Removes repeaters left without loads, up to the first net that has others.
+proc htl_remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 set reordered 0
@@ -433,7 +458,7 @@ for {set number 0} {[$block findBTerm "scan_in\[$number\]"] ne "NULL"} {incr num
   }
   foreach iterm [$old_last getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] &&
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] &&
         [htl_reaches [[$inst findITerm Y] getNet] $out_name]} {
       lappend out_pins $iterm
     }
@@ -442,15 +467,10 @@ for {set number 0} {[$block findBTerm "scan_in\[$number\]"] ne "NULL"} {incr num
     utl::error FLW 945 "chain $number reaches $out_name by [llength $out_pins] pins"
   }
 
-  # buffers left on the old links are removed once they drive nothing
-  set old_drivers {}
+  # repeaters left on the old links go once they drive nothing
+  set old_links {}
   foreach inst $chain {
-    set net [[$inst findITerm SI] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        lappend old_drivers [$iterm getInst]
-      }
-    }
+    lappend old_links [[[$inst findITerm SI] getNet] getName]
     [$inst findITerm SI] disconnect
   }
   [lindex $out_pins 0] disconnect
@@ -460,16 +480,8 @@ for {set number 0} {[$block findBTerm "scan_in\[$number\]"] ne "NULL"} {incr num
     set previous [[$inst findITerm QN] getNet]
   }
   [lindex $out_pins 0] connect $previous
-  foreach inst $old_drivers {
-    set net [[$inst findITerm Y] getNet]
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      set input [[$inst findITerm A] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      if {$input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
-        odb::dbNet_destroy $input
-      }
-    }
+  foreach name $old_links {
+    htl_remove_unloaded [$block findNet $name]
   }
   incr reordered [llength $order]
 }
