@@ -48,6 +48,19 @@ the port registers to 328 to 340 ps, still outside the window, and it
 doubled the setup TNS, since every path from a port register lost the same
 time. That approach was dropped, and the window stays open.
 
+Neither buffer count was sized against a measured arrival, and the cause of
+the miss lay in the tree itself. In run A the port registers were clocked
+41 ps before the latest register (276 against 317 ps), which is more than the
+40 ps of the window. A common delay that brings the port registers to 340 ps
+therefore puts the latest register over 380 ps, so the root buffers alone
+could not close the window. The port buffers closed part of the gap by
+clocking the port registers about 27 ps after the registers beside them on
+the same leaves, and that skew is what the paths out of the port registers
+paid. Run 011 keeps the two parts apart: only the port registers that lie
+more than a measured distance before the latest sink get a leaf buffer, and
+the common delay goes ahead of the tree's root, sized against the latest
+sink.
+
 -------------------------------
 3  Results
 -------------------------------
