@@ -170,9 +170,18 @@ would give that margin back.
 -------------------------------
 
 The sign-off command was not run on this layout, and the final stage and
-GDS were not built. Of the project's own checks only the clock check ran.
-The route check, the scan shift simulation and the SLVT check were not run
-on the routed design, so the reordered chains have not been shifted in
-simulation. The scan order after the tree was changed again
-in commit ``a76596d``, which follows links through inverter pairs; that
-version was run on run 008's tree-stage database, not through the flow.
+GDS were not built. The project's route, SLVT and scan shift checks ran on
+the routed design. The route check passed every item but setup, which
+stands among the pending misses (-11.5 ps on global routing wires), the
+SLVT share was 20.33%, and all 14 chains shifted 256 random bits through the routed
+netlist, so the reordered chains hold their flops and polarity.
+
+.. code-block:: text
+
+   setup slack (ps)     -11.5, TNS -464 (slow -11.5, fast 143.1)   OPEN
+   hold slack (ps)      10.0, TNS 0 (slow 27.1, fast 10.0)         PASS
+   SCAN PASS: 14 chains shifted 256 random bits each
+
+The scan order after the tree was changed again in commit ``a76596d``, which
+also follows chain links through pairs of inverters. That version ran only
+on run 008's repaired tree-stage database, not through the flow.
