@@ -21,3 +21,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 008c,01c2ac4,synth,,,,,,
 009,315777c,place,-142.5,-101792,,,,32851
 009b,24b0de0,place,-146.1,-29603,,,,32931
+011,a6ae5c7,route,-2.7,-4.8,9.7,706,0,33843
