@@ -19,3 +19,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 008,01c2ac4,final,-29.2,-9307,4.2,698,0,34039
 008b,01c2ac4,final,-29.1,-5643,8.8,698,0,34259
 008c,01c2ac4,synth,,,,,,
+010,5aff15c,final,-21.5,-3497,3.3,165,0,34246
