@@ -215,6 +215,9 @@ cannot be put down to the grid or the regions.
 4  What was not run
 -------------------------------
 
-Sign-off ran only ``ir`` on run 010's layout (with the workload and power
-that it needs). Timing, DRC, LVS and the rest of sign-off were not run on
-it. The overflow left in section 2.3 was not removed.
+On run 010's layout, sign-off ran only ``ir`` (with the workload and power
+that it needs), ``grid`` (7 of 7 items passed) and ``routing`` (6 of 6
+passed, 0 router markers on the supply straps and signal wires). The DRC
+deck, LVS, timing and the rest of sign-off were not run on it, so the new
+M5, M8 and M9 straps have not been through the kit's deck. The overflow
+left in section 2.3 was not removed.
