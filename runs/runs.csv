@@ -8,8 +8,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 004c,86c0983,route,-408.5,-4111780,1.0,1202,49,42522
 004d,dd5c89e,route,-375.0,-4207890,1.4,1542,81,42889
 004e,dd5c89e,route,-373.7,-2900560,0.9,808,41,42664
-005,024f080,cts,-352.5,-3965292,1.1,,,42121
 004f,024f080,route,-319.7,-2985510,1.1,634,34,42451
+005,024f080,cts,-352.5,-3965292,1.1,,,42121
 006a,52a1826,final,-231.0,-1238974,,958,0,35828
 006b,918d1e4,final,-5.0,-18.9,4.6,431,0,36021
 007a,d2e5f3c,final,-42.0,-8713,,630,,
@@ -21,4 +21,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 008c,01c2ac4,synth,,,,,,
 009,315777c,place,-142.5,-101792,,,,32851
 009b,24b0de0,place,-146.1,-29603,,,,32931
+010,5aff15c,final,-21.5,-3497,3.3,165,0,34246
 011,a6ae5c7,route,-2.7,-4.8,9.7,706,0,33843
