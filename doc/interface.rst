@@ -316,7 +316,7 @@ Request                                                    STATUS  Read DATA
 read or write of a register in the map                     0       the register
 read or write of an address outside the map                1       0
 read or write while the core is in reset                   1       0
-read whose answer is not back when its DATA bytes leave    1       0
+read whose answer is not back when DATA[7:0] leaves        1       0
 =========================================================  ======  ============
 
 A frame is a request to this node when its TYPE is 01 or 10 and its NODE
@@ -324,12 +324,15 @@ equals ``ring_node_id``. Header bits [5:4] are not checked. The node passes a
 read to the core one ``ring_clk`` cycle after the ADDR byte has entered and a
 write one cycle after byte 5 has entered, and it has one request at a time in
 the core. In normal operation the answer is back before the DATA bytes leave,
-so back-to-back frames to the node are all answered. A write takes effect in
-the core within 8 ``ring_clk`` cycles after byte 5 has entered the node, and a
-write to a core in reset has no effect. A frame must not contain a cycle with
-valid 0. If one does, the node abandons the frame and takes the next valid
-byte as a header. The ring ports are timed with 2.0 ns of delay outside the
-block.
+so back-to-back frames to the node are all answered. The answer can be late
+only when ``core_clk`` runs far below its rated frequency. A read that is late
+for DATA[7:0] gets STATUS 1 and DATA 0 even if its answer arrives before the
+later bytes leave, so a response never mixes register bytes with zeros. A
+write takes effect in the core within 8 ``ring_clk`` cycles after byte 5 has
+entered the node, and a write to a core in reset has no effect. A frame must
+not contain a cycle with valid 0. If one does, the node abandons the frame and
+takes the next valid byte as a header. The ring ports are timed with 2.0 ns of
+delay outside the block.
 
 -------------------------------
 6  Registers

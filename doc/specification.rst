@@ -1296,7 +1296,8 @@ Run             Content
                 beside a good one in one beat, four one-dword packets a beat
                 in non-retry mode
 ``seqwrap``     sequence numbers wrap with acknowledges held back
-``ring``        every register, unknown addresses, a write against an event
+``ring``        every register, unknown addresses, a write against an event,
+                reads answered late by a slowed ``core_clk``
 ``skew``        transmit lanes through wide PHY skew, a corrupted NOP that
                 carried credits
 ==============  ==============================================================

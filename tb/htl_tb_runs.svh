@@ -1092,6 +1092,45 @@ task automatic ring_train_test();
   ring.expect_read(REG_SCRATCH, 32'hFFFF_FFFF, scratch);
 endtask
 
+// Reads against a slowed core_clk, so that answers return at every point of
+// the response. A read whose answer comes back after its first DATA byte has
+// left must show STATUS 1 and data 0, even if the answer beats the STATUS byte.
+task automatic ring_late_test();
+  bit [31:0] data;
+  bit [7:0]  status;
+  realtime   rated;
+  int        answered;
+  int        late;
+
+  $display("[%0t] ring reads against a slow core clock", $time);
+  ring.expect_write(REG_SCRATCH, 32'h5AC3_96E1);
+  rated    = core_period;
+  answered = 0;
+  late     = 0;
+  // two reads at each period, one in each response slot of the node
+  for (int step = 0; step < 17; step++) begin
+    core_period = 4ns + step * 500ps;
+    repeat (2) @(posedge core_clk);
+    for (int slot = 0; slot < 2; slot++) begin
+      ring.read(REG_SCRATCH, data, status);
+      if (status == 0 && data == 32'h5AC3_96E1) begin
+        answered++;
+      end else if (status == 1 && data == 0) begin
+        late++;
+      end else begin
+        report_error($sformatf("ring: read at a core_clk period of %0t gave %h status %0d", core_period,
+                               data, status));
+      end
+      repeat (30) @(posedge ring_clk);
+    end
+  end
+  core_period = rated;
+  repeat (2) @(posedge core_clk);
+  $display("slow core: %0d reads answered in time, %0d late", answered, late);
+  if (answered == 0 || late == 0) report_error("the core_clk sweep gave no late read or no timely one");
+  ring.expect_write(REG_SCRATCH, 32'h0);
+endtask
+
 task automatic run_ring();
   bit [31:0] data;
   bit [7:0]  status;
@@ -1128,6 +1167,7 @@ task automatic run_ring();
   ring.access(0, NODE + 1, REG_ID, 0, rdata, status);
   ring.access(1, NODE + 2, REG_SCRATCH, 32'h1357_9BDF, rdata, status);
   ring.expect_read(REG_SCRATCH, 32'hFFFF_FFFF, 0);
+  ring_late_test();
   ring_train_test();
 
   // lock status follows the PHY once the link is enabled
