@@ -650,11 +650,14 @@ It raises ``phy_sb_freq_req`` only after 256 cycles in FREQ in which every
 sublink was quiet, and while ``phy_sb_freq_ack`` is 0. The 256 cycles let the
 last DISCON NOPs leave the transmit FIFOs before the PHY may stop the clock.
 When the synchronized ``phy_sb_freq_ack`` is seen it lowers the request, and
-both sublinks enter TRAIN at the new rate. If the acknowledge does not come
-within 4096 cycles of the request, the request is lowered, ``phy_sb_freq_sel``
-keeps the new code and both sublinks enter TIMEOUT. An acknowledge that stays
-high for 4096 cycles before the request also ends in TIMEOUT. A sublink in OFF
-stays in OFF until the change has ended, and then trains.
+both sublinks enter TRAIN at the new rate. The lane clocks may then run at any
+rate up to the rated 700 MHz. Against a slower ``phy_tx_clk`` the core keeps
+the transmit FIFOs at their full depth of 8 entries and waits for room, so no
+word is lost or sent twice. If the acknowledge does not come within 4096
+cycles of the request, the request is lowered, ``phy_sb_freq_sel`` keeps the
+new code and both sublinks enter TIMEOUT. An acknowledge that stays high for
+4096 cycles before the request also ends in TIMEOUT. A sublink in OFF stays in
+OFF until the change has ended, and then trains.
 
 The ``phy_sb_`` outputs are registered on ``core_clk`` with reset value 0,
 because ``phy_tx_clk`` may stop. They are levels, and the PHY synchronizes
@@ -1286,7 +1289,8 @@ Run             Content
 ``nonretry``    a corrupted window is fatal and loses nothing, and FATAL is
                 left only through OFF. An unknown command discards until a
                 retrain, and the link then stays ACTIVE and passes its windows
-``freq``        training, a frequency change, a relock that never comes
+``freq``        training, a frequency change, traffic after a relock at half
+                the lane rate, a relock that never comes
 ``resets``      each reset alone in mid-traffic, and an access in the first
                 cycle after it
 ``credits``     the far end withholds one VC's credits, and the fabric

@@ -590,7 +590,9 @@ endtask
 
 task automatic run_freq();
   bit [31:0] status;
+  realtime   rated_lane_period;
 
+  rated_lane_period = lane_period;
   link_bringup(1, 1, 3);
   random_traffic(0, 30);
   core_wait(60);
@@ -617,6 +619,10 @@ task automatic run_freq();
   reg_write(REG_LINK_CTRL, link_ctrl);
   reg_write(REG_LINK_CMD, 32'h1);
   wait (sb_freq_req === 1'b1);
+
+  // The PHY relocks at half the rated lane rate. Against the fast core the
+  // transmit FIFOs then stay at their full depth of 8 entries.
+  lane_period = 2 * rated_lane_period;
   far_end.link[0].go_quiet();
   far_end.link[0].hold_quiet = 0;
   wait_up(0, 8000);
@@ -639,8 +645,10 @@ task automatic run_freq();
   if (status[2:0] != 3'(ST_TIMEOUT)) report_error($sformatf("LINK_STATUS %h, expected TIMEOUT", status));
   if (sb_freq_req !== 1'b0) report_error("phy_sb_freq_req still high in TIMEOUT");
 
-  // TIMEOUT is left by clearing ENABLE, then a first training
+  // TIMEOUT is left by clearing ENABLE, then a first training at the rated
+  // rate
   link_disable();
+  lane_period = rated_lane_period;
   expect_state(0, ST_OFF);
   freq_ack_enable = 1;
   link_bringup(1, 1, 3);
