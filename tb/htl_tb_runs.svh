@@ -591,6 +591,7 @@ endtask
 task automatic run_freq();
   bit [31:0] status;
   realtime   rated_lane_period;
+  int        failures;
 
   rated_lane_period = lane_period;
   link_bringup(1, 1, 3);
@@ -638,8 +639,17 @@ task automatic run_freq();
   link_ctrl = ctrl_value(1, 1, 1, 3, 0, 2);
   reg_write(REG_LINK_CTRL, link_ctrl);
   far_end.link[0].quiet_rx = 1;
+  failures = far_end.link[0].crc_failures;
   reg_write(REG_LINK_CMD, 32'h1);
   wait (sb_freq_req === 1'b1);
+
+  // At half rate the transmit FIFOs are full when the link goes quiet, so the
+  // last DISCON NOPs still wait in them while zeros are written behind them.
+  // They must all reach the far end intact.
+  if (far_end.link[0].crc_failures != failures) begin
+    report_error($sformatf("far end saw %0d CRC failures in the disconnect before a frequency change",
+                           far_end.link[0].crc_failures - failures));
+  end
   core_wait(4096 + 300);
   reg_read(REG_LINK_STATUS, status);
   if (status[2:0] != 3'(ST_TIMEOUT)) report_error($sformatf("LINK_STATUS %h, expected TIMEOUT", status));
