@@ -718,7 +718,10 @@ endtask
 
 task automatic run_freq();
   bit [31:0] status;
+  realtime   rated_lane_period;
+  int        failures;
 
+  rated_lane_period = lane_period;
   link_bringup(1, 1, 3);
   random_traffic(0, 30);
   core_wait(60);
@@ -745,6 +748,10 @@ task automatic run_freq();
   reg_write(REG_LINK_CTRL, link_ctrl);
   reg_write(REG_LINK_CMD, 32'h1);
   wait (sb_freq_req === 1'b1);
+
+  // The PHY relocks at half the rated lane rate. Against the fast core the
+  // transmit FIFOs then stay at their full depth of 8 entries.
+  lane_period = 2 * rated_lane_period;
   far_end.link[0].go_quiet();
   far_end.link[0].hold_quiet = 0;
   wait_up(0, 8000);
@@ -760,15 +767,26 @@ task automatic run_freq();
   link_ctrl = ctrl_value(1, 1, 1, 3, 0, 2);
   reg_write(REG_LINK_CTRL, link_ctrl);
   far_end.link[0].quiet_rx = 1;
+  failures = far_end.link[0].crc_failures;
   reg_write(REG_LINK_CMD, 32'h1);
   wait (sb_freq_req === 1'b1);
+
+  // At half rate the transmit FIFOs are full when the link goes quiet, so the
+  // last DISCON NOPs still wait in them while zeros are written behind them.
+  // They must all reach the far end intact.
+  if (far_end.link[0].crc_failures != failures) begin
+    report_error($sformatf("far end saw %0d CRC failures in the disconnect before a frequency change",
+                           far_end.link[0].crc_failures - failures));
+  end
   core_wait(4096 + 300);
   reg_read(REG_LINK_STATUS, status);
   if (status[2:0] != 3'(ST_TIMEOUT)) report_error($sformatf("LINK_STATUS %h, expected TIMEOUT", status));
   if (sb_freq_req !== 1'b0) report_error("phy_sb_freq_req still high in TIMEOUT");
 
-  // TIMEOUT is left by clearing ENABLE, then a first training
+  // TIMEOUT is left by clearing ENABLE, then a first training at the rated
+  // rate
   link_disable();
+  lane_period = rated_lane_period;
   expect_state(0, ST_OFF);
   freq_ack_enable = 1;
   link_bringup(1, 1, 3);
@@ -1220,6 +1238,45 @@ task automatic ring_train_test();
   ring.expect_read(REG_SCRATCH, 32'hFFFF_FFFF, scratch);
 endtask
 
+// Reads against a slowed core_clk, so that answers return at every point of
+// the response. A read whose answer comes back after its first DATA byte has
+// left must show STATUS 1 and data 0, even if the answer beats the STATUS byte.
+task automatic ring_late_test();
+  bit [31:0] data;
+  bit [7:0]  status;
+  realtime   rated;
+  int        answered;
+  int        late;
+
+  $display("[%0t] ring reads against a slow core clock", $time);
+  ring.expect_write(REG_SCRATCH, 32'h5AC3_96E1);
+  rated    = core_period;
+  answered = 0;
+  late     = 0;
+  // two reads at each period, one in each response slot of the node
+  for (int step = 0; step < 17; step++) begin
+    core_period = 4ns + step * 500ps;
+    repeat (2) @(posedge core_clk);
+    for (int slot = 0; slot < 2; slot++) begin
+      ring.read(REG_SCRATCH, data, status);
+      if (status == 0 && data == 32'h5AC3_96E1) begin
+        answered++;
+      end else if (status == 1 && data == 0) begin
+        late++;
+      end else begin
+        report_error($sformatf("ring: read at a core_clk period of %0t gave %h status %0d", core_period,
+                               data, status));
+      end
+      repeat (30) @(posedge ring_clk);
+    end
+  end
+  core_period = rated;
+  repeat (2) @(posedge core_clk);
+  $display("slow core: %0d reads answered in time, %0d late", answered, late);
+  if (answered == 0 || late == 0) report_error("the core_clk sweep gave no late read or no timely one");
+  ring.expect_write(REG_SCRATCH, 32'h0);
+endtask
+
 task automatic run_ring();
   bit [31:0] data;
   bit [7:0]  status;
@@ -1256,6 +1313,7 @@ task automatic run_ring();
   ring.access(0, NODE + 1, REG_ID, 0, rdata, status);
   ring.access(1, NODE + 2, REG_SCRATCH, 32'h1357_9BDF, rdata, status);
   ring.expect_read(REG_SCRATCH, 32'hFFFF_FFFF, 0);
+  ring_late_test();
   ring_train_test();
 
   // lock status follows the PHY once the link is enabled
