@@ -96,9 +96,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # routed slow corner came 21 ps below it at the latest sink and 18 ps below
 # at the mean, so an aim of 393 puts the latest sink near 372 ps. The port
 # registers are held within 28 ps of the latest sink, which leaves them at
-# least 340 ps once routed.
+# least 340 ps once routed, and every leaf within 50 ps of it.
 export HTL_CLOCK_ENTRY_AIM    = 393
 export HTL_PORT_CLOCK_WINDOW  = 28
+export HTL_LEAF_CLOCK_WINDOW  = 50
 
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0

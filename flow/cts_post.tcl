@@ -274,6 +274,40 @@ puts [format "Fabric port registers: %d on %d leaves, floor %.1f ps, %d buffers,
   [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals]]
 
 # ============================================================================
+# Early leaves against the latest sink
+# ============================================================================
+
+# With the port registers held near the latest sink, the earliest leaves set
+# the skew. A leaf whose earliest register lies further before the latest
+# sink than the window gets one buffer ahead of its registers.
+set leaf_floor [expr {[htl_latest_sink] - $::env(HTL_LEAF_CLOCK_WINDOW)}]
+set leaves [dict create]
+foreach pin [all_registers -clock [get_clocks core_clk] -rise_clock [get_clocks core_clk] -clock_pins] {
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set early_buffers {}
+dict for {leaf pins} $leaves {
+  if {[htl_earliest $pins] >= $leaf_floor} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set inst [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  set centre [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  lappend early_buffers [insert_buffer -buffer_cell $delay_master -load_pins $pins \
+    -location $centre -buffer_name leaf_clock_buffer -net_name leaf_clock_net]
+}
+estimate_parasitics -placement
+puts [format "Early leaves: %d of %d below %.1f ps took a buffer" \
+  [llength $early_buffers] [dict size $leaves] $leaf_floor]
+
+# ============================================================================
 # Delay at the clock entry
 # ============================================================================
 
@@ -302,7 +336,7 @@ puts [format "Clock entry: %d buffers, latest sink %.1f ps against an aim of %.1
   [llength $entry_buffers] [htl_latest_sink] $entry_aim]
 
 # Repair would size or remove the hand-placed buffers again.
-foreach buffer [concat $entry_buffers $lift_buffers] {
+foreach buffer [concat $entry_buffers $lift_buffers $early_buffers] {
   set_dont_touch $buffer
 }
 
