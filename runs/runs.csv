@@ -20,3 +20,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 008b,01c2ac4,final,-29.1,-5643,8.8,698,0,34259
 008c,01c2ac4,synth,,,,,,
 011,a6ae5c7,route,-2.7,-4.8,9.7,706,0,33843
+011b,f74b086,route,-2.9,-7.3,6.5,711,0,33975
