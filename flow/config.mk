@@ -92,12 +92,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list $(CTS_BUF_LIST) -max_skew 44
 
-# Aims for the placement estimate after the tree, in ps. On run 008 the
-# routed slow corner came 21 ps below it at the latest sink and 18 ps below
-# at the mean, so an aim of 393 puts the latest sink near 372 ps. The port
-# registers are held within 28 ps of the latest sink, which leaves them at
-# least 340 ps once routed, and every leaf within 50 ps of it.
-export HTL_CLOCK_ENTRY_AIM    = 393
+# Aims for the placement estimate after the tree, in ps. The routed slow
+# corner came 21 ps below it at the latest sink in run 008 and 23 ps below
+# in run 013, so an aim of 398 puts the latest sink near 375 ps. The port
+# registers are held within 28 ps of the latest sink in the estimate, which
+# they left by up to 30 ps once routed, and every leaf within 50 ps of it.
+export HTL_CLOCK_ENTRY_AIM    = 398
 export HTL_PORT_CLOCK_WINDOW  = 28
 export HTL_LEAF_CLOCK_WINDOW  = 50
 

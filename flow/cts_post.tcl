@@ -324,7 +324,7 @@ set entry_aim $::env(HTL_CLOCK_ENTRY_AIM)
 set entry_buffers {}
 for {set stage 0} {$stage < 12} {incr stage} {
   set latest [htl_latest_sink]
-  if {$latest >= $entry_aim - 5.0} {
+  if {$latest >= $entry_aim - 30.0} {
     break
   }
   lappend entry_buffers [insert_buffer -buffer_cell $delay_master -net [$entry_net getName] \
@@ -332,8 +332,39 @@ for {set stage 0} {$stage < 12} {incr stage} {
     -buffer_name clock_entry_buffer -net_name clock_entry_net]
   estimate_parasitics -placement
 }
-puts [format "Clock entry: %d buffers, latest sink %.1f ps against an aim of %.1f ps" \
-  [llength $entry_buffers] [htl_latest_sink] $entry_aim]
+
+# One buffer of the chain moves every sink by about 20 ps, twice the room
+# that the insertion limit and the port window leave. The last one is
+# therefore chosen among buffers of other sizes and flavours, whichever
+# brings the latest sink nearest the aim.
+set trim_masters {
+  BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+}
+set stage [llength $entry_buffers]
+set trim [insert_buffer -buffer_cell $delay_master -net [$entry_net getName] \
+  -location [list $entry_x [expr {$entry_y - 1.5 * $stage}]] \
+  -buffer_name clock_entry_buffer -net_name clock_entry_net]
+lappend entry_buffers $trim
+set best_master $delay_master
+set best_error 1e9
+foreach master $trim_masters {
+  if {[llength [get_lib_cells -quiet */$master]] == 0} {
+    continue
+  }
+  replace_cell [get_cells $trim] [lindex [get_lib_cells */$master] 0]
+  estimate_parasitics -placement
+  set error [expr {abs([htl_latest_sink] - $entry_aim)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set best_master $master
+  }
+}
+replace_cell [get_cells $trim] [lindex [get_lib_cells */$best_master] 0]
+estimate_parasitics -placement
+puts [format "Clock entry: %d buffers, the last %s, latest sink %.1f ps against an aim of %.1f ps" \
+  [llength $entry_buffers] $best_master [htl_latest_sink] $entry_aim]
 
 # Repair would size or remove the hand-placed buffers again.
 foreach buffer [concat $entry_buffers $lift_buffers $early_buffers] {
