@@ -29,8 +29,14 @@ include tb/bench.mk
 lock-check:
 	$(SIGNOFF) lock
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+# The layout is brought up to date first, so that one call from a clean
+# checkout builds and signs off the block. The stages rerun only where their
+# inputs' content has changed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+
+signoff: gds
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-early:
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(BUILD)/signoff/early -j $(THREADS)
