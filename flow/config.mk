@@ -93,11 +93,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list $(CTS_BUF_LIST) -max_skew 44
 
 # Aims for the placement estimate after the tree, in ps. The routed slow
-# corner came 21 ps below it at the latest sink in run 008 and 23 ps below
-# in run 013, so an aim of 398 puts the latest sink near 375 ps. The port
-# registers are held within 28 ps of the latest sink in the estimate, which
-# they left by up to 30 ps once routed, and every leaf within 50 ps of it.
-export HTL_CLOCK_ENTRY_AIM    = 398
+# corner came 21 to 23 ps below it at the latest sink (runs 008 to 013 B),
+# so an aim of 395 puts the latest sink near 374 ps, and the port registers,
+# held within 28 ps of it in the estimate and up to 30 ps once routed, near
+# 345 ps. Every leaf is held within 50 ps of the latest sink.
+export HTL_CLOCK_ENTRY_AIM    = 395
 export HTL_PORT_CLOCK_WINDOW  = 28
 export HTL_LEAF_CLOCK_WINDOW  = 50
 
@@ -132,10 +132,16 @@ $(HTL_HOOKS)/%.tcl: $(HTL_FLOW)/%.tcl htl-content-check
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
 
+# These settings reach every stage, so a change of their content reruns
+# the layout from the floorplan.
+$(HTL_HOOKS)/config.mk: $(HTL_FLOW)/config.mk htl-content-check
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
 # The flow tracks the floorplan, macro, tap and grid hooks itself.
 HTL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 
-$(HTL_RESULTS)/2_1_floorplan.odb: $(HTL_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
+$(HTL_RESULTS)/2_1_floorplan.odb: $(HTL_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(HTL_HOOKS)/config.mk
 $(HTL_RESULTS)/2_2_floorplan_macro.odb: $(HTL_FLOORPLAN_TCL) $(POST_MACRO_PLACE_TCL)
 $(HTL_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(HTL_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
