@@ -20,20 +20,26 @@ set owners {
 # Find each slot's macros by master and owning unit
 # ============================================================================
 
-# The sublink comes from the unit instance (u_retry0, u_rx_buffer1); within
-# one unit the macros take the slots in name order, so the two halves of a
-# word sit in one pin pair.
+# The sublink comes from the unit instance (u_retry0, u_rx_buffer1). Within
+# one unit the macros are taken by word half first and bank second, so that
+# one pin pair holds the same half of two banks (or virtual channels). The
+# read multiplexer of each bit and the write bus of each half then stay in
+# one channel instead of crossing a neighbouring pair over the macros.
 proc htl_unit_macros {block master owner sublink} {
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
       continue
     }
-    if {[regexp "^u_${owner}${sublink}\[./\]" [$inst getName]]} {
-      lappend found [$inst getName]
+    set name [$inst getName]
+    if {[regexp "^u_${owner}${sublink}\[./\]" $name]} {
+      regsub -all {\\?\[[0-9]+\\?\]} $name {} half
+      lappend found [list $half $name]
     }
   }
-  return [lsort -dictionary $found]
+  set found [lsort -dictionary -index 1 $found]
+  set found [lsort -dictionary -index 0 $found]
+  return [lmap entry $found {lindex $entry 1}]
 }
 
 set queues [dict create]
