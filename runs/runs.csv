@@ -23,3 +23,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 009b,24b0de0,place,-146.1,-29603,,,,32931
 010,5aff15c,final,-21.5,-3497,3.3,165,0,34246
 011,a6ae5c7,route,-2.7,-4.8,9.7,706,0,33843
+012,d206808,grt,0.0,0.0,10.2,95,,34743
