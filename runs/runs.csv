@@ -24,3 +24,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 010,5aff15c,final,-21.5,-3497,3.3,165,0,34246
 011,a6ae5c7,route,-2.7,-4.8,9.7,706,0,33843
 011b,f74b086,route,-2.9,-7.3,6.5,711,0,33975
+012,d206808,grt,0.0,0.0,10.2,95,,34743
