@@ -94,11 +94,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 
 # Aims for the placement estimate after the tree, in ps. The routed slow
 # corner came 21 to 23 ps below it at the latest sink (runs 008 to 013 B),
-# so an aim of 395 puts the latest sink near 374 ps, and the port registers,
-# held within 28 ps of it in the estimate and up to 30 ps once routed, near
-# 345 ps. Every leaf is held within 50 ps of the latest sink.
-export HTL_CLOCK_ENTRY_AIM    = 395
-export HTL_PORT_CLOCK_WINDOW  = 28
+# so an aim of 393 puts the latest sink near 372 ps. The port registers are
+# held within 22 ps of the latest sink in the estimate, which leaves them
+# within about 24 ps of it once routed, near 348 ps. Every leaf is held
+# within 50 ps of the latest sink.
+export HTL_CLOCK_ENTRY_AIM    = 393
+export HTL_PORT_CLOCK_WINDOW  = 22
 export HTL_LEAF_CLOCK_WINDOW  = 50
 
 export HOLD_SLACK_MARGIN      = 10

@@ -324,7 +324,7 @@ set entry_aim $::env(HTL_CLOCK_ENTRY_AIM)
 set entry_buffers {}
 for {set stage 0} {$stage < 12} {incr stage} {
   set latest [htl_latest_sink]
-  if {$latest >= $entry_aim - 30.0} {
+  if {$latest >= $entry_aim - 34.0} {
     break
   }
   lappend entry_buffers [insert_buffer -buffer_cell $delay_master -net [$entry_net getName] \
@@ -333,38 +333,53 @@ for {set stage 0} {$stage < 12} {incr stage} {
   estimate_parasitics -placement
 }
 
-# One buffer of the chain moves every sink by about 20 ps, twice the room
-# that the insertion limit and the port window leave. The last one is
-# therefore chosen among buffers of other sizes and flavours, whichever
-# brings the latest sink nearest the aim.
+# One buffer of the chain moves every sink by about 24 ps, more than the
+# room between the insertion limit and the port window. The last buffer is
+# therefore chosen among sizes and flavours (18 to 35 ps there), and where
+# that leaves the latest sink more than 2 ps off the aim, the one before it
+# is swapped for a faster size too.
 set trim_masters {
-  BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+  BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+  BUFx4f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx24_ASAP7_75t_SL
+  BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R
 }
 set stage [llength $entry_buffers]
 set trim [insert_buffer -buffer_cell $delay_master -net [$entry_net getName] \
   -location [list $entry_x [expr {$entry_y - 1.5 * $stage}]] \
   -buffer_name clock_entry_buffer -net_name clock_entry_net]
+set before [lindex $entry_buffers end]
 lappend entry_buffers $trim
-set best_master $delay_master
-set best_error 1e9
-foreach master $trim_masters {
-  if {[llength [get_lib_cells -quiet */$master]] == 0} {
-    continue
+estimate_parasitics -placement
+
+set best [list $delay_master $delay_master [expr {abs([htl_latest_sink] - $entry_aim)}]]
+foreach before_master [list $delay_master BUFx12f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL] {
+  if {[lindex $best 2] <= 2.0 || ($before eq "" && $before_master ne $delay_master)} {
+    break
   }
-  replace_cell [get_cells $trim] [lindex [get_lib_cells */$master] 0]
-  estimate_parasitics -placement
-  set error [expr {abs([htl_latest_sink] - $entry_aim)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set best_master $master
+  if {$before ne ""} {
+    replace_cell [get_cells $before] [lindex [get_lib_cells */$before_master] 0]
+  }
+  foreach master $trim_masters {
+    if {[llength [get_lib_cells -quiet */$master]] == 0} {
+      continue
+    }
+    replace_cell [get_cells $trim] [lindex [get_lib_cells */$master] 0]
+    estimate_parasitics -placement
+    set error [expr {abs([htl_latest_sink] - $entry_aim)}]
+    if {$error < [lindex $best 2]} {
+      set best [list $before_master $master $error]
+    }
   }
 }
-replace_cell [get_cells $trim] [lindex [get_lib_cells */$best_master] 0]
+lassign $best before_master trim_master
+if {$before ne ""} {
+  replace_cell [get_cells $before] [lindex [get_lib_cells */$before_master] 0]
+}
+replace_cell [get_cells $trim] [lindex [get_lib_cells */$trim_master] 0]
 estimate_parasitics -placement
-puts [format "Clock entry: %d buffers, the last %s, latest sink %.1f ps against an aim of %.1f ps" \
-  [llength $entry_buffers] $best_master [htl_latest_sink] $entry_aim]
+puts [format "Clock entry: %d buffers, the last two %s and %s, latest sink %.1f ps against an aim of %.1f ps" \
+  [llength $entry_buffers] $before_master $trim_master [htl_latest_sink] $entry_aim]
 
 # Repair would size or remove the hand-placed buffers again.
 foreach buffer [concat $entry_buffers $lift_buffers $early_buffers] {
