@@ -290,7 +290,7 @@ checks the order.
 
 .. begin pin table
 
-The table below is written by ``scripts/pin_table.py`` from the routed layout of run 008.
+The table below is written by ``scripts/pin_table.py`` from the routed layout of run 013.
 
 =====  =====  =========  ===============  ===  =====  =======
 Index  Group  Byte lane  Signal           Bit  Layer  x (um)
@@ -309,591 +309,591 @@ Index  Group  Byte lane  Signal           Bit  Layer  x (um)
 11     RX0    0          phy_rx_cad0      11   M5     7.308
 12     RX0    0          phy_rx_cad0      12   M5     7.836
 13     RX0    0          phy_rx_cad0      13   M5     8.364
-14     RX0    0          phy_rx_cad0      14   M5     8.940
-15     RX0    0          phy_rx_cad0      15   M5     9.468
+14     RX0    0          phy_rx_cad0      14   M5     8.892
+15     RX0    0          phy_rx_cad0      15   M5     9.420
 16     RX0    0          phy_rx_cad0      16   M5     9.996
 17     RX0    0          phy_rx_cad0      17   M5     10.524
-18     RX0    0          phy_rx_cad0      18   M5     11.100
-19     RX0    0          phy_rx_cad0      19   M5     11.628
+18     RX0    0          phy_rx_cad0      18   M5     11.052
+19     RX0    0          phy_rx_cad0      19   M5     11.580
 20     RX0    0          phy_rx_cad0      20   M5     12.156
 21     RX0    0          phy_rx_cad0      21   M5     12.684
-22     RX0    0          phy_rx_cad0      22   M5     13.260
-23     RX0    0          phy_rx_cad0      23   M5     13.788
+22     RX0    0          phy_rx_cad0      22   M5     13.212
+23     RX0    0          phy_rx_cad0      23   M5     13.740
 24     RX0    0          phy_rx_cad0      24   M5     14.316
 25     RX0    0          phy_rx_cad0      25   M5     14.844
-26     RX0    0          phy_rx_cad0      26   M5     15.420
-27     RX0    0          phy_rx_cad0      27   M5     15.948
+26     RX0    0          phy_rx_cad0      26   M5     15.372
+27     RX0    0          phy_rx_cad0      27   M5     15.900
 28     RX0    0          phy_rx_cad0      28   M5     16.476
 29     RX0    0          phy_rx_cad0      29   M5     17.004
-30     RX0    0          phy_rx_cad0      30   M5     17.580
-31     RX0    0          phy_rx_cad0      31   M5     18.108
+30     RX0    0          phy_rx_cad0      30   M5     17.532
+31     RX0    0          phy_rx_cad0      31   M5     18.060
 32     RX0    0          phy_rx_ctl0      0    M5     18.636
 33     RX0    0          phy_rx_ctl0      1    M5     19.164
-34     RX0    0          phy_rx_ctl0      2    M5     19.740
-35     RX0    0          phy_rx_ctl0      3    M5     20.268
+34     RX0    0          phy_rx_ctl0      2    M5     19.692
+35     RX0    0          phy_rx_ctl0      3    M5     20.220
 36     RX0    0          phy_rx_ctl0      4    M5     20.796
 37     RX0    0          phy_rx_ctl0      5    M5     21.324
-38     RX0    0          phy_rx_ctl0      6    M5     21.900
-39     RX0    0          phy_rx_ctl0      7    M5     22.428
+38     RX0    0          phy_rx_ctl0      6    M5     21.852
+39     RX0    0          phy_rx_ctl0      7    M5     22.380
 40     RX0    0          phy_rx_clk0      -    M5     22.956
-41     RX0    0          phy_rx_cad0      32   M5     23.532
-42     RX0    0          phy_rx_cad0      33   M5     24.060
-43     RX0    0          phy_rx_cad0      34   M5     24.588
-44     RX0    0          phy_rx_cad0      35   M5     25.116
-45     RX0    0          phy_rx_cad0      36   M5     25.692
-46     RX0    0          phy_rx_cad0      37   M5     26.220
-47     RX0    0          phy_rx_cad0      38   M5     26.748
-48     RX0    0          phy_rx_cad0      39   M5     27.276
-49     RX0    0          phy_rx_cad0      40   M5     27.852
-50     RX0    0          phy_rx_cad0      41   M5     28.380
-51     RX0    0          phy_rx_cad0      42   M5     28.908
-52     RX0    0          phy_rx_cad0      43   M5     29.436
-53     RX0    0          phy_rx_cad0      44   M5     30.012
-54     RX0    0          phy_rx_cad0      45   M5     30.540
-55     RX0    0          phy_rx_cad0      46   M5     31.068
-56     RX0    0          phy_rx_cad0      47   M5     31.596
-57     RX0    0          phy_rx_cad0      48   M5     32.172
-58     RX0    0          phy_rx_cad0      49   M5     32.700
-59     RX0    0          phy_rx_cad0      50   M5     33.228
-60     RX0    0          phy_rx_cad0      51   M5     33.756
-61     RX0    0          phy_rx_cad0      52   M5     34.332
-62     RX0    0          phy_rx_cad0      53   M5     34.860
-63     RX0    0          phy_rx_cad0      54   M5     35.388
-64     RX0    0          phy_rx_cad0      55   M5     35.916
-65     RX0    0          phy_rx_cad0      56   M5     36.492
-66     RX0    0          phy_rx_cad0      57   M5     37.020
-67     RX0    0          phy_rx_cad0      58   M5     37.548
-68     RX0    0          phy_rx_cad0      59   M5     38.124
-69     RX0    0          phy_rx_cad0      60   M5     38.652
-70     RX0    0          phy_rx_cad0      61   M5     39.180
-71     RX0    0          phy_rx_cad0      62   M5     39.708
-72     RX0    0          phy_rx_cad0      63   M5     40.284
-73     TX0    0          phy_tx_cad0      0    M5     40.716
-74     TX0    0          phy_tx_cad0      1    M5     41.148
-75     TX0    0          phy_tx_cad0      2    M5     41.532
-76     TX0    0          phy_tx_cad0      3    M5     41.916
-77     TX0    0          phy_tx_cad0      4    M5     42.348
-78     TX0    0          phy_tx_cad0      5    M5     42.732
-79     TX0    0          phy_tx_cad0      6    M5     43.116
-80     TX0    0          phy_tx_cad0      7    M5     43.548
-81     TX0    0          phy_tx_cad0      8    M5     43.932
-82     TX0    0          phy_tx_cad0      9    M5     44.316
-83     TX0    0          phy_tx_cad0      10   M5     44.748
-84     TX0    0          phy_tx_cad0      11   M5     45.132
-85     TX0    0          phy_tx_cad0      12   M5     45.516
-86     TX0    0          phy_tx_cad0      13   M5     45.948
-87     TX0    0          phy_tx_cad0      14   M5     46.332
-88     TX0    0          phy_tx_cad0      15   M5     46.716
-89     TX0    0          phy_tx_cad0      16   M5     47.148
-90     TX0    0          phy_tx_cad0      17   M5     47.532
-91     TX0    0          phy_tx_cad0      18   M5     47.916
-92     TX0    0          phy_tx_cad0      19   M5     48.348
-93     TX0    0          phy_tx_cad0      20   M5     48.732
-94     TX0    0          phy_tx_cad0      21   M5     49.116
-95     TX0    0          phy_tx_cad0      22   M5     49.548
-96     TX0    0          phy_tx_cad0      23   M5     49.932
-97     TX0    0          phy_tx_cad0      24   M5     50.316
-98     TX0    0          phy_tx_cad0      25   M5     50.748
-99     TX0    0          phy_tx_cad0      26   M5     51.132
-100    TX0    0          phy_tx_cad0      27   M5     51.516
-101    TX0    0          phy_tx_cad0      28   M5     51.948
-102    TX0    0          phy_tx_cad0      29   M5     52.332
-103    TX0    0          phy_tx_cad0      30   M5     52.716
-104    TX0    0          phy_tx_cad0      31   M5     53.148
-105    TX0    0          phy_tx_ctl0      0    M5     53.532
-106    TX0    0          phy_tx_ctl0      1    M5     53.916
-107    TX0    0          phy_tx_ctl0      2    M5     54.348
-108    TX0    0          phy_tx_ctl0      3    M5     54.732
-109    TX0    0          phy_tx_ctl0      4    M5     55.116
-110    TX0    0          phy_tx_ctl0      5    M5     55.548
-111    TX0    0          phy_tx_ctl0      6    M5     55.932
-112    TX0    0          phy_tx_ctl0      7    M5     56.316
-113    TX0    0          phy_tx_cad0      32   M5     56.748
-114    TX0    0          phy_tx_cad0      33   M5     57.132
-115    TX0    0          phy_tx_cad0      34   M5     57.516
-116    TX0    0          phy_tx_cad0      35   M5     57.948
-117    TX0    0          phy_tx_cad0      36   M5     58.332
-118    TX0    0          phy_tx_cad0      37   M5     58.716
-119    TX0    0          phy_tx_cad0      38   M5     59.148
-120    TX0    0          phy_tx_cad0      39   M5     59.532
-121    TX0    0          phy_tx_cad0      40   M5     59.916
-122    TX0    0          phy_tx_cad0      41   M5     60.348
-123    TX0    0          phy_tx_cad0      42   M5     60.732
-124    TX0    0          phy_tx_cad0      43   M5     61.116
-125    TX0    0          phy_tx_cad0      44   M5     61.548
-126    TX0    0          phy_tx_cad0      45   M5     61.932
-127    TX0    0          phy_tx_cad0      46   M5     62.316
-128    TX0    0          phy_tx_cad0      47   M5     62.748
-129    TX0    0          phy_tx_cad0      48   M5     63.132
-130    TX0    0          phy_tx_cad0      49   M5     63.516
-131    TX0    0          phy_tx_cad0      50   M5     63.948
-132    TX0    0          phy_tx_cad0      51   M5     64.332
-133    TX0    0          phy_tx_cad0      52   M5     64.716
-134    TX0    0          phy_tx_cad0      53   M5     65.148
-135    TX0    0          phy_tx_cad0      54   M5     65.532
-136    TX0    0          phy_tx_cad0      55   M5     65.916
-137    TX0    0          phy_tx_cad0      56   M5     66.348
-138    TX0    0          phy_tx_cad0      57   M5     66.732
-139    TX0    0          phy_tx_cad0      58   M5     67.116
-140    TX0    0          phy_tx_cad0      59   M5     67.548
-141    TX0    0          phy_tx_cad0      60   M5     67.932
-142    TX0    0          phy_tx_cad0      61   M5     68.316
-143    TX0    0          phy_tx_cad0      62   M5     68.748
-144    TX0    0          phy_tx_cad0      63   M5     69.132
-145    RX1    1          phy_rx_cad1      0    M5     69.564
-146    RX1    1          phy_rx_cad1      1    M5     70.092
-147    RX1    1          phy_rx_cad1      2    M5     70.572
-148    RX1    1          phy_rx_cad1      3    M5     71.052
-149    RX1    1          phy_rx_cad1      4    M5     71.580
-150    RX1    1          phy_rx_cad1      5    M5     72.060
-151    RX1    1          phy_rx_cad1      6    M5     72.540
-152    RX1    1          phy_rx_cad1      7    M5     73.068
-153    RX1    1          phy_rx_cad1      8    M5     73.548
-154    RX1    1          phy_rx_cad1      9    M5     74.028
-155    RX1    1          phy_rx_cad1      10   M5     74.556
-156    RX1    1          phy_rx_cad1      11   M5     75.036
-157    RX1    1          phy_rx_cad1      12   M5     75.564
-158    RX1    1          phy_rx_cad1      13   M5     76.044
-159    RX1    1          phy_rx_cad1      14   M5     76.524
-160    RX1    1          phy_rx_cad1      15   M5     77.052
-161    RX1    1          phy_rx_cad1      16   M5     77.532
-162    RX1    1          phy_rx_cad1      17   M5     78.012
-163    RX1    1          phy_rx_cad1      18   M5     78.540
-164    RX1    1          phy_rx_cad1      19   M5     79.020
-165    RX1    1          phy_rx_cad1      20   M5     79.500
-166    RX1    1          phy_rx_cad1      21   M5     80.028
-167    RX1    1          phy_rx_cad1      22   M5     80.508
-168    RX1    1          phy_rx_cad1      23   M5     80.988
-169    RX1    1          phy_rx_cad1      24   M5     81.516
-170    RX1    1          phy_rx_cad1      25   M5     81.996
-171    RX1    1          phy_rx_cad1      26   M5     82.476
-172    RX1    1          phy_rx_cad1      27   M5     83.004
-173    RX1    1          phy_rx_cad1      28   M5     83.484
-174    RX1    1          phy_rx_cad1      29   M5     84.012
-175    RX1    1          phy_rx_cad1      30   M5     84.492
-176    RX1    1          phy_rx_cad1      31   M5     84.972
-177    RX1    1          phy_rx_ctl1      0    M5     85.500
-178    RX1    1          phy_rx_ctl1      1    M5     85.980
-179    RX1    1          phy_rx_ctl1      2    M5     86.460
-180    RX1    1          phy_rx_ctl1      3    M5     86.988
-181    RX1    1          phy_rx_ctl1      4    M5     87.468
-182    RX1    1          phy_rx_ctl1      5    M5     87.948
-183    RX1    1          phy_rx_ctl1      6    M5     88.476
-184    RX1    1          phy_rx_ctl1      7    M5     88.956
-185    RX1    1          phy_rx_clk1      -    M5     89.436
-186    RX1    1          phy_rx_cad1      32   M5     89.964
-187    RX1    1          phy_rx_cad1      33   M5     90.444
-188    RX1    1          phy_rx_cad1      34   M5     90.924
-189    RX1    1          phy_rx_cad1      35   M5     91.452
-190    RX1    1          phy_rx_cad1      36   M5     91.932
-191    RX1    1          phy_rx_cad1      37   M5     92.460
-192    RX1    1          phy_rx_cad1      38   M5     92.940
-193    RX1    1          phy_rx_cad1      39   M5     93.420
-194    RX1    1          phy_rx_cad1      40   M5     93.948
-195    RX1    1          phy_rx_cad1      41   M5     94.428
-196    RX1    1          phy_rx_cad1      42   M5     94.908
-197    RX1    1          phy_rx_cad1      43   M5     95.436
-198    RX1    1          phy_rx_cad1      44   M5     95.916
-199    RX1    1          phy_rx_cad1      45   M5     96.396
-200    RX1    1          phy_rx_cad1      46   M5     96.924
-201    RX1    1          phy_rx_cad1      47   M5     97.404
-202    RX1    1          phy_rx_cad1      48   M5     97.884
-203    RX1    1          phy_rx_cad1      49   M5     98.412
-204    RX1    1          phy_rx_cad1      50   M5     98.892
-205    RX1    1          phy_rx_cad1      51   M5     99.372
-206    RX1    1          phy_rx_cad1      52   M5     99.900
-207    RX1    1          phy_rx_cad1      53   M5     100.380
-208    RX1    1          phy_rx_cad1      54   M5     100.908
-209    RX1    1          phy_rx_cad1      55   M5     101.388
-210    RX1    1          phy_rx_cad1      56   M5     101.868
-211    RX1    1          phy_rx_cad1      57   M5     102.396
-212    RX1    1          phy_rx_cad1      58   M5     102.876
-213    RX1    1          phy_rx_cad1      59   M5     103.356
-214    RX1    1          phy_rx_cad1      60   M5     103.884
-215    RX1    1          phy_rx_cad1      61   M5     104.364
-216    RX1    1          phy_rx_cad1      62   M5     104.844
-217    RX1    1          phy_rx_cad1      63   M5     105.372
-218    TX1    1          phy_tx_cad1      0    M5     105.804
-219    TX1    1          phy_tx_cad1      1    M5     106.188
-220    TX1    1          phy_tx_cad1      2    M5     106.620
-221    TX1    1          phy_tx_cad1      3    M5     107.004
-222    TX1    1          phy_tx_cad1      4    M5     107.436
-223    TX1    1          phy_tx_cad1      5    M5     107.820
-224    TX1    1          phy_tx_cad1      6    M5     108.204
-225    TX1    1          phy_tx_cad1      7    M5     108.636
-226    TX1    1          phy_tx_cad1      8    M5     109.020
-227    TX1    1          phy_tx_cad1      9    M5     109.452
-228    TX1    1          phy_tx_cad1      10   M5     109.836
-229    TX1    1          phy_tx_cad1      11   M5     110.220
-230    TX1    1          phy_tx_cad1      12   M5     110.652
-231    TX1    1          phy_tx_cad1      13   M5     111.036
-232    TX1    1          phy_tx_cad1      14   M5     111.468
-233    TX1    1          phy_tx_cad1      15   M5     111.852
-234    TX1    1          phy_tx_cad1      16   M5     112.236
-235    TX1    1          phy_tx_cad1      17   M5     112.668
-236    TX1    1          phy_tx_cad1      18   M5     113.052
-237    TX1    1          phy_tx_cad1      19   M5     113.484
-238    TX1    1          phy_tx_cad1      20   M5     113.868
+41     RX0    0          phy_rx_cad0      32   M5     23.484
+42     RX0    0          phy_rx_cad0      33   M5     24.012
+43     RX0    0          phy_rx_cad0      34   M5     24.540
+44     RX0    0          phy_rx_cad0      35   M5     25.068
+45     RX0    0          phy_rx_cad0      36   M5     25.644
+46     RX0    0          phy_rx_cad0      37   M5     26.172
+47     RX0    0          phy_rx_cad0      38   M5     26.700
+48     RX0    0          phy_rx_cad0      39   M5     27.228
+49     RX0    0          phy_rx_cad0      40   M5     27.804
+50     RX0    0          phy_rx_cad0      41   M5     28.332
+51     RX0    0          phy_rx_cad0      42   M5     28.860
+52     RX0    0          phy_rx_cad0      43   M5     29.388
+53     RX0    0          phy_rx_cad0      44   M5     29.964
+54     RX0    0          phy_rx_cad0      45   M5     30.492
+55     RX0    0          phy_rx_cad0      46   M5     31.020
+56     RX0    0          phy_rx_cad0      47   M5     31.548
+57     RX0    0          phy_rx_cad0      48   M5     32.124
+58     RX0    0          phy_rx_cad0      49   M5     32.652
+59     RX0    0          phy_rx_cad0      50   M5     33.180
+60     RX0    0          phy_rx_cad0      51   M5     33.708
+61     RX0    0          phy_rx_cad0      52   M5     34.284
+62     RX0    0          phy_rx_cad0      53   M5     34.812
+63     RX0    0          phy_rx_cad0      54   M5     35.340
+64     RX0    0          phy_rx_cad0      55   M5     35.868
+65     RX0    0          phy_rx_cad0      56   M5     36.444
+66     RX0    0          phy_rx_cad0      57   M5     36.972
+67     RX0    0          phy_rx_cad0      58   M5     37.500
+68     RX0    0          phy_rx_cad0      59   M5     38.028
+69     RX0    0          phy_rx_cad0      60   M5     38.604
+70     RX0    0          phy_rx_cad0      61   M5     39.132
+71     RX0    0          phy_rx_cad0      62   M5     39.660
+72     RX0    0          phy_rx_cad0      63   M5     40.188
+73     TX0    0          phy_tx_cad0      0    M5     40.668
+74     TX0    0          phy_tx_cad0      1    M5     41.052
+75     TX0    0          phy_tx_cad0      2    M5     41.484
+76     TX0    0          phy_tx_cad0      3    M5     41.868
+77     TX0    0          phy_tx_cad0      4    M5     42.252
+78     TX0    0          phy_tx_cad0      5    M5     42.684
+79     TX0    0          phy_tx_cad0      6    M5     43.068
+80     TX0    0          phy_tx_cad0      7    M5     43.452
+81     TX0    0          phy_tx_cad0      8    M5     43.884
+82     TX0    0          phy_tx_cad0      9    M5     44.268
+83     TX0    0          phy_tx_cad0      10   M5     44.652
+84     TX0    0          phy_tx_cad0      11   M5     45.084
+85     TX0    0          phy_tx_cad0      12   M5     45.468
+86     TX0    0          phy_tx_cad0      13   M5     45.852
+87     TX0    0          phy_tx_cad0      14   M5     46.284
+88     TX0    0          phy_tx_cad0      15   M5     46.668
+89     TX0    0          phy_tx_cad0      16   M5     47.052
+90     TX0    0          phy_tx_cad0      17   M5     47.484
+91     TX0    0          phy_tx_cad0      18   M5     47.868
+92     TX0    0          phy_tx_cad0      19   M5     48.252
+93     TX0    0          phy_tx_cad0      20   M5     48.684
+94     TX0    0          phy_tx_cad0      21   M5     49.068
+95     TX0    0          phy_tx_cad0      22   M5     49.452
+96     TX0    0          phy_tx_cad0      23   M5     49.884
+97     TX0    0          phy_tx_cad0      24   M5     50.268
+98     TX0    0          phy_tx_cad0      25   M5     50.652
+99     TX0    0          phy_tx_cad0      26   M5     51.084
+100    TX0    0          phy_tx_cad0      27   M5     51.468
+101    TX0    0          phy_tx_cad0      28   M5     51.852
+102    TX0    0          phy_tx_cad0      29   M5     52.284
+103    TX0    0          phy_tx_cad0      30   M5     52.668
+104    TX0    0          phy_tx_cad0      31   M5     53.052
+105    TX0    0          phy_tx_ctl0      0    M5     53.484
+106    TX0    0          phy_tx_ctl0      1    M5     53.868
+107    TX0    0          phy_tx_ctl0      2    M5     54.300
+108    TX0    0          phy_tx_ctl0      3    M5     54.684
+109    TX0    0          phy_tx_ctl0      4    M5     55.068
+110    TX0    0          phy_tx_ctl0      5    M5     55.500
+111    TX0    0          phy_tx_ctl0      6    M5     55.884
+112    TX0    0          phy_tx_ctl0      7    M5     56.268
+113    TX0    0          phy_tx_cad0      32   M5     56.700
+114    TX0    0          phy_tx_cad0      33   M5     57.084
+115    TX0    0          phy_tx_cad0      34   M5     57.468
+116    TX0    0          phy_tx_cad0      35   M5     57.900
+117    TX0    0          phy_tx_cad0      36   M5     58.284
+118    TX0    0          phy_tx_cad0      37   M5     58.668
+119    TX0    0          phy_tx_cad0      38   M5     59.100
+120    TX0    0          phy_tx_cad0      39   M5     59.484
+121    TX0    0          phy_tx_cad0      40   M5     59.868
+122    TX0    0          phy_tx_cad0      41   M5     60.300
+123    TX0    0          phy_tx_cad0      42   M5     60.684
+124    TX0    0          phy_tx_cad0      43   M5     61.068
+125    TX0    0          phy_tx_cad0      44   M5     61.500
+126    TX0    0          phy_tx_cad0      45   M5     61.884
+127    TX0    0          phy_tx_cad0      46   M5     62.268
+128    TX0    0          phy_tx_cad0      47   M5     62.700
+129    TX0    0          phy_tx_cad0      48   M5     63.084
+130    TX0    0          phy_tx_cad0      49   M5     63.468
+131    TX0    0          phy_tx_cad0      50   M5     63.900
+132    TX0    0          phy_tx_cad0      51   M5     64.284
+133    TX0    0          phy_tx_cad0      52   M5     64.668
+134    TX0    0          phy_tx_cad0      53   M5     65.100
+135    TX0    0          phy_tx_cad0      54   M5     65.484
+136    TX0    0          phy_tx_cad0      55   M5     65.868
+137    TX0    0          phy_tx_cad0      56   M5     66.300
+138    TX0    0          phy_tx_cad0      57   M5     66.684
+139    TX0    0          phy_tx_cad0      58   M5     67.068
+140    TX0    0          phy_tx_cad0      59   M5     67.500
+141    TX0    0          phy_tx_cad0      60   M5     67.884
+142    TX0    0          phy_tx_cad0      61   M5     68.268
+143    TX0    0          phy_tx_cad0      62   M5     68.700
+144    TX0    0          phy_tx_cad0      63   M5     69.084
+145    RX1    1          phy_rx_cad1      0    M5     69.516
+146    RX1    1          phy_rx_cad1      1    M5     70.044
+147    RX1    1          phy_rx_cad1      2    M5     70.524
+148    RX1    1          phy_rx_cad1      3    M5     71.004
+149    RX1    1          phy_rx_cad1      4    M5     71.532
+150    RX1    1          phy_rx_cad1      5    M5     72.012
+151    RX1    1          phy_rx_cad1      6    M5     72.492
+152    RX1    1          phy_rx_cad1      7    M5     73.020
+153    RX1    1          phy_rx_cad1      8    M5     73.500
+154    RX1    1          phy_rx_cad1      9    M5     73.980
+155    RX1    1          phy_rx_cad1      10   M5     74.508
+156    RX1    1          phy_rx_cad1      11   M5     74.988
+157    RX1    1          phy_rx_cad1      12   M5     75.468
+158    RX1    1          phy_rx_cad1      13   M5     75.996
+159    RX1    1          phy_rx_cad1      14   M5     76.476
+160    RX1    1          phy_rx_cad1      15   M5     76.956
+161    RX1    1          phy_rx_cad1      16   M5     77.484
+162    RX1    1          phy_rx_cad1      17   M5     77.964
+163    RX1    1          phy_rx_cad1      18   M5     78.492
+164    RX1    1          phy_rx_cad1      19   M5     78.972
+165    RX1    1          phy_rx_cad1      20   M5     79.452
+166    RX1    1          phy_rx_cad1      21   M5     79.980
+167    RX1    1          phy_rx_cad1      22   M5     80.460
+168    RX1    1          phy_rx_cad1      23   M5     80.940
+169    RX1    1          phy_rx_cad1      24   M5     81.468
+170    RX1    1          phy_rx_cad1      25   M5     81.948
+171    RX1    1          phy_rx_cad1      26   M5     82.428
+172    RX1    1          phy_rx_cad1      27   M5     82.956
+173    RX1    1          phy_rx_cad1      28   M5     83.436
+174    RX1    1          phy_rx_cad1      29   M5     83.916
+175    RX1    1          phy_rx_cad1      30   M5     84.444
+176    RX1    1          phy_rx_cad1      31   M5     84.924
+177    RX1    1          phy_rx_ctl1      0    M5     85.404
+178    RX1    1          phy_rx_ctl1      1    M5     85.932
+179    RX1    1          phy_rx_ctl1      2    M5     86.412
+180    RX1    1          phy_rx_ctl1      3    M5     86.892
+181    RX1    1          phy_rx_ctl1      4    M5     87.420
+182    RX1    1          phy_rx_ctl1      5    M5     87.900
+183    RX1    1          phy_rx_ctl1      6    M5     88.380
+184    RX1    1          phy_rx_ctl1      7    M5     88.908
+185    RX1    1          phy_rx_clk1      -    M5     89.388
+186    RX1    1          phy_rx_cad1      32   M5     89.868
+187    RX1    1          phy_rx_cad1      33   M5     90.396
+188    RX1    1          phy_rx_cad1      34   M5     90.876
+189    RX1    1          phy_rx_cad1      35   M5     91.356
+190    RX1    1          phy_rx_cad1      36   M5     91.884
+191    RX1    1          phy_rx_cad1      37   M5     92.364
+192    RX1    1          phy_rx_cad1      38   M5     92.844
+193    RX1    1          phy_rx_cad1      39   M5     93.372
+194    RX1    1          phy_rx_cad1      40   M5     93.852
+195    RX1    1          phy_rx_cad1      41   M5     94.332
+196    RX1    1          phy_rx_cad1      42   M5     94.860
+197    RX1    1          phy_rx_cad1      43   M5     95.340
+198    RX1    1          phy_rx_cad1      44   M5     95.820
+199    RX1    1          phy_rx_cad1      45   M5     96.348
+200    RX1    1          phy_rx_cad1      46   M5     96.828
+201    RX1    1          phy_rx_cad1      47   M5     97.356
+202    RX1    1          phy_rx_cad1      48   M5     97.836
+203    RX1    1          phy_rx_cad1      49   M5     98.316
+204    RX1    1          phy_rx_cad1      50   M5     98.844
+205    RX1    1          phy_rx_cad1      51   M5     99.324
+206    RX1    1          phy_rx_cad1      52   M5     99.804
+207    RX1    1          phy_rx_cad1      53   M5     100.332
+208    RX1    1          phy_rx_cad1      54   M5     100.812
+209    RX1    1          phy_rx_cad1      55   M5     101.292
+210    RX1    1          phy_rx_cad1      56   M5     101.820
+211    RX1    1          phy_rx_cad1      57   M5     102.300
+212    RX1    1          phy_rx_cad1      58   M5     102.780
+213    RX1    1          phy_rx_cad1      59   M5     103.308
+214    RX1    1          phy_rx_cad1      60   M5     103.788
+215    RX1    1          phy_rx_cad1      61   M5     104.268
+216    RX1    1          phy_rx_cad1      62   M5     104.796
+217    RX1    1          phy_rx_cad1      63   M5     105.276
+218    TX1    1          phy_tx_cad1      0    M5     105.708
+219    TX1    1          phy_tx_cad1      1    M5     106.140
+220    TX1    1          phy_tx_cad1      2    M5     106.524
+221    TX1    1          phy_tx_cad1      3    M5     106.956
+222    TX1    1          phy_tx_cad1      4    M5     107.340
+223    TX1    1          phy_tx_cad1      5    M5     107.772
+224    TX1    1          phy_tx_cad1      6    M5     108.156
+225    TX1    1          phy_tx_cad1      7    M5     108.540
+226    TX1    1          phy_tx_cad1      8    M5     108.972
+227    TX1    1          phy_tx_cad1      9    M5     109.356
+228    TX1    1          phy_tx_cad1      10   M5     109.788
+229    TX1    1          phy_tx_cad1      11   M5     110.172
+230    TX1    1          phy_tx_cad1      12   M5     110.604
+231    TX1    1          phy_tx_cad1      13   M5     110.988
+232    TX1    1          phy_tx_cad1      14   M5     111.420
+233    TX1    1          phy_tx_cad1      15   M5     111.804
+234    TX1    1          phy_tx_cad1      16   M5     112.188
+235    TX1    1          phy_tx_cad1      17   M5     112.620
+236    TX1    1          phy_tx_cad1      18   M5     113.004
+237    TX1    1          phy_tx_cad1      19   M5     113.436
+238    TX1    1          phy_tx_cad1      20   M5     113.820
 239    TX1    1          phy_tx_cad1      21   M5     114.252
-240    TX1    1          phy_tx_cad1      22   M5     114.684
-241    TX1    1          phy_tx_cad1      23   M5     115.068
-242    TX1    1          phy_tx_cad1      24   M5     115.500
-243    TX1    1          phy_tx_cad1      25   M5     115.884
+240    TX1    1          phy_tx_cad1      22   M5     114.636
+241    TX1    1          phy_tx_cad1      23   M5     115.020
+242    TX1    1          phy_tx_cad1      24   M5     115.452
+243    TX1    1          phy_tx_cad1      25   M5     115.836
 244    TX1    1          phy_tx_cad1      26   M5     116.268
-245    TX1    1          phy_tx_cad1      27   M5     116.700
+245    TX1    1          phy_tx_cad1      27   M5     116.652
 246    TX1    1          phy_tx_cad1      28   M5     117.084
-247    TX1    1          phy_tx_cad1      29   M5     117.516
+247    TX1    1          phy_tx_cad1      29   M5     117.468
 248    TX1    1          phy_tx_cad1      30   M5     117.900
 249    TX1    1          phy_tx_cad1      31   M5     118.284
-250    TX1    1          phy_tx_ctl1      0    M5     118.716
+250    TX1    1          phy_tx_ctl1      0    M5     118.668
 251    TX1    1          phy_tx_ctl1      1    M5     119.100
 252    TX1    1          phy_tx_ctl1      2    M5     119.484
 253    TX1    1          phy_tx_ctl1      3    M5     119.916
 254    TX1    1          phy_tx_ctl1      4    M5     120.300
 255    TX1    1          phy_tx_ctl1      5    M5     120.732
 256    TX1    1          phy_tx_ctl1      6    M5     121.116
-257    TX1    1          phy_tx_ctl1      7    M5     121.500
+257    TX1    1          phy_tx_ctl1      7    M5     121.548
 258    TX1    1          phy_tx_cad1      32   M5     121.932
 259    TX1    1          phy_tx_cad1      33   M5     122.316
 260    TX1    1          phy_tx_cad1      34   M5     122.748
 261    TX1    1          phy_tx_cad1      35   M5     123.132
-262    TX1    1          phy_tx_cad1      36   M5     123.516
+262    TX1    1          phy_tx_cad1      36   M5     123.564
 263    TX1    1          phy_tx_cad1      37   M5     123.948
-264    TX1    1          phy_tx_cad1      38   M5     124.332
+264    TX1    1          phy_tx_cad1      38   M5     124.380
 265    TX1    1          phy_tx_cad1      39   M5     124.764
 266    TX1    1          phy_tx_cad1      40   M5     125.148
-267    TX1    1          phy_tx_cad1      41   M5     125.532
+267    TX1    1          phy_tx_cad1      41   M5     125.580
 268    TX1    1          phy_tx_cad1      42   M5     125.964
-269    TX1    1          phy_tx_cad1      43   M5     126.348
+269    TX1    1          phy_tx_cad1      43   M5     126.396
 270    TX1    1          phy_tx_cad1      44   M5     126.780
-271    TX1    1          phy_tx_cad1      45   M5     127.164
-272    TX1    1          phy_tx_cad1      46   M5     127.548
-273    TX1    1          phy_tx_cad1      47   M5     127.980
-274    TX1    1          phy_tx_cad1      48   M5     128.364
+271    TX1    1          phy_tx_cad1      45   M5     127.212
+272    TX1    1          phy_tx_cad1      46   M5     127.596
+273    TX1    1          phy_tx_cad1      47   M5     128.028
+274    TX1    1          phy_tx_cad1      48   M5     128.412
 275    TX1    1          phy_tx_cad1      49   M5     128.796
-276    TX1    1          phy_tx_cad1      50   M5     129.180
-277    TX1    1          phy_tx_cad1      51   M5     129.564
-278    TX1    1          phy_tx_cad1      52   M5     129.996
-279    TX1    1          phy_tx_cad1      53   M5     130.380
-280    TX1    1          phy_tx_cad1      54   M5     130.812
-281    TX1    1          phy_tx_cad1      55   M5     131.196
-282    TX1    1          phy_tx_cad1      56   M5     131.580
-283    TX1    1          phy_tx_cad1      57   M5     132.012
-284    TX1    1          phy_tx_cad1      58   M5     132.396
-285    TX1    1          phy_tx_cad1      59   M5     132.828
-286    TX1    1          phy_tx_cad1      60   M5     133.212
-287    TX1    1          phy_tx_cad1      61   M5     133.596
-288    TX1    1          phy_tx_cad1      62   M5     134.028
-289    TX1    1          phy_tx_cad1      63   M5     134.412
-290    SB     sideband   phy_sb_rx_en     0    M5     135.084
-291    SB     sideband   phy_sb_rx_en     1    M5     136.044
-292    SB     sideband   phy_sb_rx_en     2    M5     137.004
-293    SB     sideband   phy_sb_rx_en     3    M5     137.964
-294    SB     sideband   phy_sb_tx_en     0    M5     138.924
-295    SB     sideband   phy_sb_tx_en     1    M5     139.884
-296    SB     sideband   phy_sb_tx_en     2    M5     140.844
-297    SB     sideband   phy_sb_tx_en     3    M5     141.804
-298    SB     sideband   phy_sb_freq_sel  0    M5     142.764
-299    SB     sideband   phy_sb_freq_sel  1    M5     143.724
-300    SB     sideband   phy_sb_freq_sel  2    M5     144.684
-301    SB     sideband   phy_sb_freq_sel  3    M5     145.644
-302    SB     sideband   phy_sb_freq_req  -    M5     146.604
-303    SB     sideband   phy_tx_clk       -    M5     147.564
-304    SB     sideband   phy_sb_freq_ack  -    M5     148.524
-305    SB     sideband   phy_sb_rx_lock   0    M5     149.484
-306    SB     sideband   phy_sb_rx_lock   1    M5     150.444
-307    SB     sideband   phy_sb_rx_lock   2    M5     151.404
-308    SB     sideband   phy_sb_rx_lock   3    M5     152.364
-309    SB     sideband   phy_sb_tx_lock   -    M5     153.324
-310    SB     sideband   phy_rst_n        -    M5     154.284
-311    RX2    2          phy_rx_cad2      0    M5     155.052
-312    RX2    2          phy_rx_cad2      1    M5     155.580
-313    RX2    2          phy_rx_cad2      2    M5     156.108
-314    RX2    2          phy_rx_cad2      3    M5     156.588
-315    RX2    2          phy_rx_cad2      4    M5     157.116
-316    RX2    2          phy_rx_cad2      5    M5     157.644
-317    RX2    2          phy_rx_cad2      6    M5     158.172
-318    RX2    2          phy_rx_cad2      7    M5     158.700
-319    RX2    2          phy_rx_cad2      8    M5     159.228
-320    RX2    2          phy_rx_cad2      9    M5     159.756
-321    RX2    2          phy_rx_cad2      10   M5     160.284
-322    RX2    2          phy_rx_cad2      11   M5     160.812
-323    RX2    2          phy_rx_cad2      12   M5     161.340
-324    RX2    2          phy_rx_cad2      13   M5     161.868
-325    RX2    2          phy_rx_cad2      14   M5     162.348
-326    RX2    2          phy_rx_cad2      15   M5     162.876
-327    RX2    2          phy_rx_cad2      16   M5     163.404
-328    RX2    2          phy_rx_cad2      17   M5     163.932
-329    RX2    2          phy_rx_cad2      18   M5     164.460
-330    RX2    2          phy_rx_cad2      19   M5     164.988
-331    RX2    2          phy_rx_cad2      20   M5     165.516
-332    RX2    2          phy_rx_cad2      21   M5     166.044
-333    RX2    2          phy_rx_cad2      22   M5     166.572
-334    RX2    2          phy_rx_cad2      23   M5     167.100
-335    RX2    2          phy_rx_cad2      24   M5     167.628
-336    RX2    2          phy_rx_cad2      25   M5     168.156
-337    RX2    2          phy_rx_cad2      26   M5     168.636
-338    RX2    2          phy_rx_cad2      27   M5     169.164
-339    RX2    2          phy_rx_cad2      28   M5     169.692
-340    RX2    2          phy_rx_cad2      29   M5     170.220
-341    RX2    2          phy_rx_cad2      30   M5     170.748
-342    RX2    2          phy_rx_cad2      31   M5     171.276
-343    RX2    2          phy_rx_ctl2      0    M5     171.804
-344    RX2    2          phy_rx_ctl2      1    M5     172.332
-345    RX2    2          phy_rx_ctl2      2    M5     172.860
-346    RX2    2          phy_rx_ctl2      3    M5     173.388
-347    RX2    2          phy_rx_ctl2      4    M5     173.916
-348    RX2    2          phy_rx_ctl2      5    M5     174.396
-349    RX2    2          phy_rx_ctl2      6    M5     174.924
-350    RX2    2          phy_rx_ctl2      7    M5     175.452
-351    RX2    2          phy_rx_clk2      -    M5     175.980
-352    RX2    2          phy_rx_cad2      32   M5     176.508
-353    RX2    2          phy_rx_cad2      33   M5     177.036
-354    RX2    2          phy_rx_cad2      34   M5     177.564
-355    RX2    2          phy_rx_cad2      35   M5     178.092
-356    RX2    2          phy_rx_cad2      36   M5     178.620
-357    RX2    2          phy_rx_cad2      37   M5     179.148
-358    RX2    2          phy_rx_cad2      38   M5     179.676
-359    RX2    2          phy_rx_cad2      39   M5     180.156
-360    RX2    2          phy_rx_cad2      40   M5     180.684
-361    RX2    2          phy_rx_cad2      41   M5     181.212
-362    RX2    2          phy_rx_cad2      42   M5     181.740
-363    RX2    2          phy_rx_cad2      43   M5     182.268
-364    RX2    2          phy_rx_cad2      44   M5     182.796
-365    RX2    2          phy_rx_cad2      45   M5     183.324
-366    RX2    2          phy_rx_cad2      46   M5     183.852
-367    RX2    2          phy_rx_cad2      47   M5     184.380
-368    RX2    2          phy_rx_cad2      48   M5     184.908
-369    RX2    2          phy_rx_cad2      49   M5     185.436
-370    RX2    2          phy_rx_cad2      50   M5     185.916
-371    RX2    2          phy_rx_cad2      51   M5     186.444
-372    RX2    2          phy_rx_cad2      52   M5     186.972
-373    RX2    2          phy_rx_cad2      53   M5     187.500
-374    RX2    2          phy_rx_cad2      54   M5     188.028
-375    RX2    2          phy_rx_cad2      55   M5     188.556
-376    RX2    2          phy_rx_cad2      56   M5     189.084
-377    RX2    2          phy_rx_cad2      57   M5     189.612
-378    RX2    2          phy_rx_cad2      58   M5     190.140
-379    RX2    2          phy_rx_cad2      59   M5     190.668
-380    RX2    2          phy_rx_cad2      60   M5     191.196
-381    RX2    2          phy_rx_cad2      61   M5     191.676
-382    RX2    2          phy_rx_cad2      62   M5     192.204
-383    RX2    2          phy_rx_cad2      63   M5     192.732
-384    TX2    2          phy_tx_cad2      0    M5     193.212
-385    TX2    2          phy_tx_cad2      1    M5     193.596
-386    TX2    2          phy_tx_cad2      2    M5     194.028
-387    TX2    2          phy_tx_cad2      3    M5     194.412
-388    TX2    2          phy_tx_cad2      4    M5     194.844
-389    TX2    2          phy_tx_cad2      5    M5     195.228
-390    TX2    2          phy_tx_cad2      6    M5     195.660
-391    TX2    2          phy_tx_cad2      7    M5     196.044
-392    TX2    2          phy_tx_cad2      8    M5     196.476
-393    TX2    2          phy_tx_cad2      9    M5     196.860
-394    TX2    2          phy_tx_cad2      10   M5     197.244
-395    TX2    2          phy_tx_cad2      11   M5     197.676
-396    TX2    2          phy_tx_cad2      12   M5     198.060
-397    TX2    2          phy_tx_cad2      13   M5     198.492
-398    TX2    2          phy_tx_cad2      14   M5     198.876
-399    TX2    2          phy_tx_cad2      15   M5     199.308
-400    TX2    2          phy_tx_cad2      16   M5     199.692
-401    TX2    2          phy_tx_cad2      17   M5     200.076
-402    TX2    2          phy_tx_cad2      18   M5     200.508
-403    TX2    2          phy_tx_cad2      19   M5     200.892
-404    TX2    2          phy_tx_cad2      20   M5     201.324
-405    TX2    2          phy_tx_cad2      21   M5     201.708
-406    TX2    2          phy_tx_cad2      22   M5     202.140
-407    TX2    2          phy_tx_cad2      23   M5     202.524
-408    TX2    2          phy_tx_cad2      24   M5     202.956
-409    TX2    2          phy_tx_cad2      25   M5     203.340
-410    TX2    2          phy_tx_cad2      26   M5     203.724
-411    TX2    2          phy_tx_cad2      27   M5     204.156
-412    TX2    2          phy_tx_cad2      28   M5     204.540
-413    TX2    2          phy_tx_cad2      29   M5     204.972
-414    TX2    2          phy_tx_cad2      30   M5     205.356
-415    TX2    2          phy_tx_cad2      31   M5     205.788
-416    TX2    2          phy_tx_ctl2      0    M5     206.172
-417    TX2    2          phy_tx_ctl2      1    M5     206.604
-418    TX2    2          phy_tx_ctl2      2    M5     206.988
-419    TX2    2          phy_tx_ctl2      3    M5     207.372
-420    TX2    2          phy_tx_ctl2      4    M5     207.804
-421    TX2    2          phy_tx_ctl2      5    M5     208.188
-422    TX2    2          phy_tx_ctl2      6    M5     208.620
-423    TX2    2          phy_tx_ctl2      7    M5     209.004
-424    TX2    2          phy_tx_cad2      32   M5     209.436
-425    TX2    2          phy_tx_cad2      33   M5     209.820
-426    TX2    2          phy_tx_cad2      34   M5     210.252
-427    TX2    2          phy_tx_cad2      35   M5     210.636
-428    TX2    2          phy_tx_cad2      36   M5     211.020
-429    TX2    2          phy_tx_cad2      37   M5     211.452
-430    TX2    2          phy_tx_cad2      38   M5     211.836
-431    TX2    2          phy_tx_cad2      39   M5     212.268
-432    TX2    2          phy_tx_cad2      40   M5     212.652
-433    TX2    2          phy_tx_cad2      41   M5     213.084
-434    TX2    2          phy_tx_cad2      42   M5     213.468
-435    TX2    2          phy_tx_cad2      43   M5     213.900
-436    TX2    2          phy_tx_cad2      44   M5     214.284
-437    TX2    2          phy_tx_cad2      45   M5     214.668
-438    TX2    2          phy_tx_cad2      46   M5     215.100
-439    TX2    2          phy_tx_cad2      47   M5     215.484
-440    TX2    2          phy_tx_cad2      48   M5     215.916
-441    TX2    2          phy_tx_cad2      49   M5     216.300
-442    TX2    2          phy_tx_cad2      50   M5     216.732
-443    TX2    2          phy_tx_cad2      51   M5     217.116
-444    TX2    2          phy_tx_cad2      52   M5     217.548
-445    TX2    2          phy_tx_cad2      53   M5     217.932
-446    TX2    2          phy_tx_cad2      54   M5     218.316
-447    TX2    2          phy_tx_cad2      55   M5     218.748
-448    TX2    2          phy_tx_cad2      56   M5     219.132
-449    TX2    2          phy_tx_cad2      57   M5     219.564
-450    TX2    2          phy_tx_cad2      58   M5     219.948
-451    TX2    2          phy_tx_cad2      59   M5     220.380
-452    TX2    2          phy_tx_cad2      60   M5     220.764
-453    TX2    2          phy_tx_cad2      61   M5     221.196
-454    TX2    2          phy_tx_cad2      62   M5     221.580
-455    TX2    2          phy_tx_cad2      63   M5     221.964
-456    RX3    3          phy_rx_cad3      0    M5     222.444
-457    RX3    3          phy_rx_cad3      1    M5     222.924
-458    RX3    3          phy_rx_cad3      2    M5     223.452
-459    RX3    3          phy_rx_cad3      3    M5     223.932
-460    RX3    3          phy_rx_cad3      4    M5     224.412
-461    RX3    3          phy_rx_cad3      5    M5     224.940
-462    RX3    3          phy_rx_cad3      6    M5     225.420
-463    RX3    3          phy_rx_cad3      7    M5     225.900
-464    RX3    3          phy_rx_cad3      8    M5     226.428
-465    RX3    3          phy_rx_cad3      9    M5     226.908
-466    RX3    3          phy_rx_cad3      10   M5     227.388
-467    RX3    3          phy_rx_cad3      11   M5     227.916
-468    RX3    3          phy_rx_cad3      12   M5     228.396
-469    RX3    3          phy_rx_cad3      13   M5     228.876
-470    RX3    3          phy_rx_cad3      14   M5     229.404
-471    RX3    3          phy_rx_cad3      15   M5     229.884
-472    RX3    3          phy_rx_cad3      16   M5     230.412
-473    RX3    3          phy_rx_cad3      17   M5     230.892
-474    RX3    3          phy_rx_cad3      18   M5     231.372
-475    RX3    3          phy_rx_cad3      19   M5     231.900
-476    RX3    3          phy_rx_cad3      20   M5     232.380
-477    RX3    3          phy_rx_cad3      21   M5     232.860
-478    RX3    3          phy_rx_cad3      22   M5     233.388
-479    RX3    3          phy_rx_cad3      23   M5     233.868
-480    RX3    3          phy_rx_cad3      24   M5     234.348
-481    RX3    3          phy_rx_cad3      25   M5     234.876
-482    RX3    3          phy_rx_cad3      26   M5     235.356
-483    RX3    3          phy_rx_cad3      27   M5     235.836
-484    RX3    3          phy_rx_cad3      28   M5     236.364
-485    RX3    3          phy_rx_cad3      29   M5     236.844
-486    RX3    3          phy_rx_cad3      30   M5     237.372
-487    RX3    3          phy_rx_cad3      31   M5     237.852
-488    RX3    3          phy_rx_ctl3      0    M5     238.332
-489    RX3    3          phy_rx_ctl3      1    M5     238.860
-490    RX3    3          phy_rx_ctl3      2    M5     239.340
-491    RX3    3          phy_rx_ctl3      3    M5     239.820
-492    RX3    3          phy_rx_ctl3      4    M5     240.348
-493    RX3    3          phy_rx_ctl3      5    M5     240.828
-494    RX3    3          phy_rx_ctl3      6    M5     241.308
-495    RX3    3          phy_rx_ctl3      7    M5     241.836
-496    RX3    3          phy_rx_clk3      -    M5     242.316
-497    RX3    3          phy_rx_cad3      32   M5     242.796
-498    RX3    3          phy_rx_cad3      33   M5     243.324
-499    RX3    3          phy_rx_cad3      34   M5     243.804
-500    RX3    3          phy_rx_cad3      35   M5     244.332
-501    RX3    3          phy_rx_cad3      36   M5     244.812
-502    RX3    3          phy_rx_cad3      37   M5     245.292
-503    RX3    3          phy_rx_cad3      38   M5     245.820
-504    RX3    3          phy_rx_cad3      39   M5     246.300
-505    RX3    3          phy_rx_cad3      40   M5     246.780
-506    RX3    3          phy_rx_cad3      41   M5     247.308
-507    RX3    3          phy_rx_cad3      42   M5     247.788
-508    RX3    3          phy_rx_cad3      43   M5     248.268
-509    RX3    3          phy_rx_cad3      44   M5     248.796
-510    RX3    3          phy_rx_cad3      45   M5     249.276
-511    RX3    3          phy_rx_cad3      46   M5     249.756
-512    RX3    3          phy_rx_cad3      47   M5     250.284
-513    RX3    3          phy_rx_cad3      48   M5     250.764
-514    RX3    3          phy_rx_cad3      49   M5     251.292
-515    RX3    3          phy_rx_cad3      50   M5     251.772
-516    RX3    3          phy_rx_cad3      51   M5     252.252
-517    RX3    3          phy_rx_cad3      52   M5     252.780
-518    RX3    3          phy_rx_cad3      53   M5     253.260
-519    RX3    3          phy_rx_cad3      54   M5     253.740
-520    RX3    3          phy_rx_cad3      55   M5     254.268
-521    RX3    3          phy_rx_cad3      56   M5     254.748
-522    RX3    3          phy_rx_cad3      57   M5     255.228
-523    RX3    3          phy_rx_cad3      58   M5     255.756
-524    RX3    3          phy_rx_cad3      59   M5     256.236
-525    RX3    3          phy_rx_cad3      60   M5     256.716
-526    RX3    3          phy_rx_cad3      61   M5     257.244
-527    RX3    3          phy_rx_cad3      62   M5     257.724
-528    RX3    3          phy_rx_cad3      63   M5     258.204
-529    TX3    3          phy_tx_cad3      0    M5     258.684
-530    TX3    3          phy_tx_cad3      1    M5     259.068
-531    TX3    3          phy_tx_cad3      2    M5     259.500
-532    TX3    3          phy_tx_cad3      3    M5     259.884
-533    TX3    3          phy_tx_cad3      4    M5     260.316
-534    TX3    3          phy_tx_cad3      5    M5     260.700
-535    TX3    3          phy_tx_cad3      6    M5     261.084
-536    TX3    3          phy_tx_cad3      7    M5     261.516
-537    TX3    3          phy_tx_cad3      8    M5     261.900
-538    TX3    3          phy_tx_cad3      9    M5     262.332
-539    TX3    3          phy_tx_cad3      10   M5     262.716
-540    TX3    3          phy_tx_cad3      11   M5     263.148
-541    TX3    3          phy_tx_cad3      12   M5     263.532
-542    TX3    3          phy_tx_cad3      13   M5     263.916
-543    TX3    3          phy_tx_cad3      14   M5     264.348
-544    TX3    3          phy_tx_cad3      15   M5     264.732
-545    TX3    3          phy_tx_cad3      16   M5     265.164
-546    TX3    3          phy_tx_cad3      17   M5     265.548
-547    TX3    3          phy_tx_cad3      18   M5     265.980
-548    TX3    3          phy_tx_cad3      19   M5     266.364
-549    TX3    3          phy_tx_cad3      20   M5     266.748
-550    TX3    3          phy_tx_cad3      21   M5     267.180
-551    TX3    3          phy_tx_cad3      22   M5     267.564
-552    TX3    3          phy_tx_cad3      23   M5     267.996
-553    TX3    3          phy_tx_cad3      24   M5     268.380
-554    TX3    3          phy_tx_cad3      25   M5     268.812
-555    TX3    3          phy_tx_cad3      26   M5     269.196
-556    TX3    3          phy_tx_cad3      27   M5     269.580
-557    TX3    3          phy_tx_cad3      28   M5     270.012
-558    TX3    3          phy_tx_cad3      29   M5     270.396
-559    TX3    3          phy_tx_cad3      30   M5     270.828
-560    TX3    3          phy_tx_cad3      31   M5     271.212
-561    TX3    3          phy_tx_ctl3      0    M5     271.644
-562    TX3    3          phy_tx_ctl3      1    M5     272.028
-563    TX3    3          phy_tx_ctl3      2    M5     272.412
-564    TX3    3          phy_tx_ctl3      3    M5     272.844
-565    TX3    3          phy_tx_ctl3      4    M5     273.228
-566    TX3    3          phy_tx_ctl3      5    M5     273.660
-567    TX3    3          phy_tx_ctl3      6    M5     274.044
-568    TX3    3          phy_tx_ctl3      7    M5     274.476
-569    TX3    3          phy_tx_cad3      32   M5     274.860
-570    TX3    3          phy_tx_cad3      33   M5     275.244
-571    TX3    3          phy_tx_cad3      34   M5     275.676
-572    TX3    3          phy_tx_cad3      35   M5     276.060
-573    TX3    3          phy_tx_cad3      36   M5     276.492
-574    TX3    3          phy_tx_cad3      37   M5     276.876
-575    TX3    3          phy_tx_cad3      38   M5     277.308
-576    TX3    3          phy_tx_cad3      39   M5     277.692
-577    TX3    3          phy_tx_cad3      40   M5     278.076
-578    TX3    3          phy_tx_cad3      41   M5     278.508
-579    TX3    3          phy_tx_cad3      42   M5     278.892
-580    TX3    3          phy_tx_cad3      43   M5     279.324
-581    TX3    3          phy_tx_cad3      44   M5     279.708
+276    TX1    1          phy_tx_cad1      50   M5     129.228
+277    TX1    1          phy_tx_cad1      51   M5     129.612
+278    TX1    1          phy_tx_cad1      52   M5     130.044
+279    TX1    1          phy_tx_cad1      53   M5     130.428
+280    TX1    1          phy_tx_cad1      54   M5     130.860
+281    TX1    1          phy_tx_cad1      55   M5     131.244
+282    TX1    1          phy_tx_cad1      56   M5     131.676
+283    TX1    1          phy_tx_cad1      57   M5     132.060
+284    TX1    1          phy_tx_cad1      58   M5     132.444
+285    TX1    1          phy_tx_cad1      59   M5     132.876
+286    TX1    1          phy_tx_cad1      60   M5     133.260
+287    TX1    1          phy_tx_cad1      61   M5     133.692
+288    TX1    1          phy_tx_cad1      62   M5     134.076
+289    TX1    1          phy_tx_cad1      63   M5     134.508
+290    SB     sideband   phy_sb_rx_en     0    M5     135.180
+291    SB     sideband   phy_sb_rx_en     1    M5     136.140
+292    SB     sideband   phy_sb_rx_en     2    M5     137.100
+293    SB     sideband   phy_sb_rx_en     3    M5     138.060
+294    SB     sideband   phy_sb_tx_en     0    M5     139.020
+295    SB     sideband   phy_sb_tx_en     1    M5     139.980
+296    SB     sideband   phy_sb_tx_en     2    M5     140.940
+297    SB     sideband   phy_sb_tx_en     3    M5     141.900
+298    SB     sideband   phy_sb_freq_sel  0    M5     142.860
+299    SB     sideband   phy_sb_freq_sel  1    M5     143.820
+300    SB     sideband   phy_sb_freq_sel  2    M5     144.780
+301    SB     sideband   phy_sb_freq_sel  3    M5     145.740
+302    SB     sideband   phy_sb_freq_req  -    M5     146.700
+303    SB     sideband   phy_tx_clk       -    M5     147.660
+304    SB     sideband   phy_sb_freq_ack  -    M5     148.620
+305    SB     sideband   phy_sb_rx_lock   0    M5     149.580
+306    SB     sideband   phy_sb_rx_lock   1    M5     150.540
+307    SB     sideband   phy_sb_rx_lock   2    M5     151.500
+308    SB     sideband   phy_sb_rx_lock   3    M5     152.460
+309    SB     sideband   phy_sb_tx_lock   -    M5     153.420
+310    SB     sideband   phy_rst_n        -    M5     154.380
+311    RX2    2          phy_rx_cad2      0    M5     155.100
+312    RX2    2          phy_rx_cad2      1    M5     155.628
+313    RX2    2          phy_rx_cad2      2    M5     156.156
+314    RX2    2          phy_rx_cad2      3    M5     156.684
+315    RX2    2          phy_rx_cad2      4    M5     157.212
+316    RX2    2          phy_rx_cad2      5    M5     157.740
+317    RX2    2          phy_rx_cad2      6    M5     158.268
+318    RX2    2          phy_rx_cad2      7    M5     158.796
+319    RX2    2          phy_rx_cad2      8    M5     159.324
+320    RX2    2          phy_rx_cad2      9    M5     159.852
+321    RX2    2          phy_rx_cad2      10   M5     160.380
+322    RX2    2          phy_rx_cad2      11   M5     160.908
+323    RX2    2          phy_rx_cad2      12   M5     161.388
+324    RX2    2          phy_rx_cad2      13   M5     161.916
+325    RX2    2          phy_rx_cad2      14   M5     162.444
+326    RX2    2          phy_rx_cad2      15   M5     162.972
+327    RX2    2          phy_rx_cad2      16   M5     163.500
+328    RX2    2          phy_rx_cad2      17   M5     164.028
+329    RX2    2          phy_rx_cad2      18   M5     164.556
+330    RX2    2          phy_rx_cad2      19   M5     165.084
+331    RX2    2          phy_rx_cad2      20   M5     165.612
+332    RX2    2          phy_rx_cad2      21   M5     166.140
+333    RX2    2          phy_rx_cad2      22   M5     166.668
+334    RX2    2          phy_rx_cad2      23   M5     167.196
+335    RX2    2          phy_rx_cad2      24   M5     167.724
+336    RX2    2          phy_rx_cad2      25   M5     168.252
+337    RX2    2          phy_rx_cad2      26   M5     168.732
+338    RX2    2          phy_rx_cad2      27   M5     169.260
+339    RX2    2          phy_rx_cad2      28   M5     169.788
+340    RX2    2          phy_rx_cad2      29   M5     170.316
+341    RX2    2          phy_rx_cad2      30   M5     170.844
+342    RX2    2          phy_rx_cad2      31   M5     171.372
+343    RX2    2          phy_rx_ctl2      0    M5     171.900
+344    RX2    2          phy_rx_ctl2      1    M5     172.428
+345    RX2    2          phy_rx_ctl2      2    M5     172.956
+346    RX2    2          phy_rx_ctl2      3    M5     173.484
+347    RX2    2          phy_rx_ctl2      4    M5     174.012
+348    RX2    2          phy_rx_ctl2      5    M5     174.540
+349    RX2    2          phy_rx_ctl2      6    M5     175.068
+350    RX2    2          phy_rx_ctl2      7    M5     175.596
+351    RX2    2          phy_rx_clk2      -    M5     176.124
+352    RX2    2          phy_rx_cad2      32   M5     176.604
+353    RX2    2          phy_rx_cad2      33   M5     177.132
+354    RX2    2          phy_rx_cad2      34   M5     177.660
+355    RX2    2          phy_rx_cad2      35   M5     178.188
+356    RX2    2          phy_rx_cad2      36   M5     178.716
+357    RX2    2          phy_rx_cad2      37   M5     179.244
+358    RX2    2          phy_rx_cad2      38   M5     179.772
+359    RX2    2          phy_rx_cad2      39   M5     180.300
+360    RX2    2          phy_rx_cad2      40   M5     180.828
+361    RX2    2          phy_rx_cad2      41   M5     181.356
+362    RX2    2          phy_rx_cad2      42   M5     181.884
+363    RX2    2          phy_rx_cad2      43   M5     182.412
+364    RX2    2          phy_rx_cad2      44   M5     182.940
+365    RX2    2          phy_rx_cad2      45   M5     183.468
+366    RX2    2          phy_rx_cad2      46   M5     183.996
+367    RX2    2          phy_rx_cad2      47   M5     184.476
+368    RX2    2          phy_rx_cad2      48   M5     185.004
+369    RX2    2          phy_rx_cad2      49   M5     185.532
+370    RX2    2          phy_rx_cad2      50   M5     186.060
+371    RX2    2          phy_rx_cad2      51   M5     186.588
+372    RX2    2          phy_rx_cad2      52   M5     187.116
+373    RX2    2          phy_rx_cad2      53   M5     187.644
+374    RX2    2          phy_rx_cad2      54   M5     188.172
+375    RX2    2          phy_rx_cad2      55   M5     188.700
+376    RX2    2          phy_rx_cad2      56   M5     189.228
+377    RX2    2          phy_rx_cad2      57   M5     189.756
+378    RX2    2          phy_rx_cad2      58   M5     190.284
+379    RX2    2          phy_rx_cad2      59   M5     190.812
+380    RX2    2          phy_rx_cad2      60   M5     191.340
+381    RX2    2          phy_rx_cad2      61   M5     191.820
+382    RX2    2          phy_rx_cad2      62   M5     192.348
+383    RX2    2          phy_rx_cad2      63   M5     192.876
+384    TX2    2          phy_tx_cad2      0    M5     193.356
+385    TX2    2          phy_tx_cad2      1    M5     193.788
+386    TX2    2          phy_tx_cad2      2    M5     194.172
+387    TX2    2          phy_tx_cad2      3    M5     194.556
+388    TX2    2          phy_tx_cad2      4    M5     194.988
+389    TX2    2          phy_tx_cad2      5    M5     195.372
+390    TX2    2          phy_tx_cad2      6    M5     195.804
+391    TX2    2          phy_tx_cad2      7    M5     196.188
+392    TX2    2          phy_tx_cad2      8    M5     196.620
+393    TX2    2          phy_tx_cad2      9    M5     197.004
+394    TX2    2          phy_tx_cad2      10   M5     197.436
+395    TX2    2          phy_tx_cad2      11   M5     197.820
+396    TX2    2          phy_tx_cad2      12   M5     198.252
+397    TX2    2          phy_tx_cad2      13   M5     198.636
+398    TX2    2          phy_tx_cad2      14   M5     199.020
+399    TX2    2          phy_tx_cad2      15   M5     199.452
+400    TX2    2          phy_tx_cad2      16   M5     199.836
+401    TX2    2          phy_tx_cad2      17   M5     200.268
+402    TX2    2          phy_tx_cad2      18   M5     200.652
+403    TX2    2          phy_tx_cad2      19   M5     201.084
+404    TX2    2          phy_tx_cad2      20   M5     201.468
+405    TX2    2          phy_tx_cad2      21   M5     201.900
+406    TX2    2          phy_tx_cad2      22   M5     202.284
+407    TX2    2          phy_tx_cad2      23   M5     202.716
+408    TX2    2          phy_tx_cad2      24   M5     203.100
+409    TX2    2          phy_tx_cad2      25   M5     203.532
+410    TX2    2          phy_tx_cad2      26   M5     203.916
+411    TX2    2          phy_tx_cad2      27   M5     204.300
+412    TX2    2          phy_tx_cad2      28   M5     204.732
+413    TX2    2          phy_tx_cad2      29   M5     205.116
+414    TX2    2          phy_tx_cad2      30   M5     205.548
+415    TX2    2          phy_tx_cad2      31   M5     205.932
+416    TX2    2          phy_tx_ctl2      0    M5     206.364
+417    TX2    2          phy_tx_ctl2      1    M5     206.748
+418    TX2    2          phy_tx_ctl2      2    M5     207.180
+419    TX2    2          phy_tx_ctl2      3    M5     207.564
+420    TX2    2          phy_tx_ctl2      4    M5     207.996
+421    TX2    2          phy_tx_ctl2      5    M5     208.380
+422    TX2    2          phy_tx_ctl2      6    M5     208.812
+423    TX2    2          phy_tx_ctl2      7    M5     209.196
+424    TX2    2          phy_tx_cad2      32   M5     209.580
+425    TX2    2          phy_tx_cad2      33   M5     210.012
+426    TX2    2          phy_tx_cad2      34   M5     210.396
+427    TX2    2          phy_tx_cad2      35   M5     210.828
+428    TX2    2          phy_tx_cad2      36   M5     211.212
+429    TX2    2          phy_tx_cad2      37   M5     211.644
+430    TX2    2          phy_tx_cad2      38   M5     212.028
+431    TX2    2          phy_tx_cad2      39   M5     212.460
+432    TX2    2          phy_tx_cad2      40   M5     212.844
+433    TX2    2          phy_tx_cad2      41   M5     213.276
+434    TX2    2          phy_tx_cad2      42   M5     213.660
+435    TX2    2          phy_tx_cad2      43   M5     214.092
+436    TX2    2          phy_tx_cad2      44   M5     214.476
+437    TX2    2          phy_tx_cad2      45   M5     214.860
+438    TX2    2          phy_tx_cad2      46   M5     215.292
+439    TX2    2          phy_tx_cad2      47   M5     215.676
+440    TX2    2          phy_tx_cad2      48   M5     216.108
+441    TX2    2          phy_tx_cad2      49   M5     216.492
+442    TX2    2          phy_tx_cad2      50   M5     216.924
+443    TX2    2          phy_tx_cad2      51   M5     217.308
+444    TX2    2          phy_tx_cad2      52   M5     217.740
+445    TX2    2          phy_tx_cad2      53   M5     218.124
+446    TX2    2          phy_tx_cad2      54   M5     218.556
+447    TX2    2          phy_tx_cad2      55   M5     218.940
+448    TX2    2          phy_tx_cad2      56   M5     219.372
+449    TX2    2          phy_tx_cad2      57   M5     219.756
+450    TX2    2          phy_tx_cad2      58   M5     220.140
+451    TX2    2          phy_tx_cad2      59   M5     220.572
+452    TX2    2          phy_tx_cad2      60   M5     220.956
+453    TX2    2          phy_tx_cad2      61   M5     221.388
+454    TX2    2          phy_tx_cad2      62   M5     221.772
+455    TX2    2          phy_tx_cad2      63   M5     222.204
+456    RX3    3          phy_rx_cad3      0    M5     222.636
+457    RX3    3          phy_rx_cad3      1    M5     223.116
+458    RX3    3          phy_rx_cad3      2    M5     223.644
+459    RX3    3          phy_rx_cad3      3    M5     224.124
+460    RX3    3          phy_rx_cad3      4    M5     224.604
+461    RX3    3          phy_rx_cad3      5    M5     225.132
+462    RX3    3          phy_rx_cad3      6    M5     225.612
+463    RX3    3          phy_rx_cad3      7    M5     226.140
+464    RX3    3          phy_rx_cad3      8    M5     226.620
+465    RX3    3          phy_rx_cad3      9    M5     227.100
+466    RX3    3          phy_rx_cad3      10   M5     227.628
+467    RX3    3          phy_rx_cad3      11   M5     228.108
+468    RX3    3          phy_rx_cad3      12   M5     228.588
+469    RX3    3          phy_rx_cad3      13   M5     229.116
+470    RX3    3          phy_rx_cad3      14   M5     229.596
+471    RX3    3          phy_rx_cad3      15   M5     230.076
+472    RX3    3          phy_rx_cad3      16   M5     230.604
+473    RX3    3          phy_rx_cad3      17   M5     231.084
+474    RX3    3          phy_rx_cad3      18   M5     231.564
+475    RX3    3          phy_rx_cad3      19   M5     232.092
+476    RX3    3          phy_rx_cad3      20   M5     232.572
+477    RX3    3          phy_rx_cad3      21   M5     233.052
+478    RX3    3          phy_rx_cad3      22   M5     233.580
+479    RX3    3          phy_rx_cad3      23   M5     234.060
+480    RX3    3          phy_rx_cad3      24   M5     234.540
+481    RX3    3          phy_rx_cad3      25   M5     235.068
+482    RX3    3          phy_rx_cad3      26   M5     235.548
+483    RX3    3          phy_rx_cad3      27   M5     236.028
+484    RX3    3          phy_rx_cad3      28   M5     236.556
+485    RX3    3          phy_rx_cad3      29   M5     237.036
+486    RX3    3          phy_rx_cad3      30   M5     237.516
+487    RX3    3          phy_rx_cad3      31   M5     238.044
+488    RX3    3          phy_rx_ctl3      0    M5     238.524
+489    RX3    3          phy_rx_ctl3      1    M5     239.004
+490    RX3    3          phy_rx_ctl3      2    M5     239.532
+491    RX3    3          phy_rx_ctl3      3    M5     240.012
+492    RX3    3          phy_rx_ctl3      4    M5     240.492
+493    RX3    3          phy_rx_ctl3      5    M5     241.020
+494    RX3    3          phy_rx_ctl3      6    M5     241.500
+495    RX3    3          phy_rx_ctl3      7    M5     241.980
+496    RX3    3          phy_rx_clk3      -    M5     242.508
+497    RX3    3          phy_rx_cad3      32   M5     242.988
+498    RX3    3          phy_rx_cad3      33   M5     243.468
+499    RX3    3          phy_rx_cad3      34   M5     243.996
+500    RX3    3          phy_rx_cad3      35   M5     244.476
+501    RX3    3          phy_rx_cad3      36   M5     244.956
+502    RX3    3          phy_rx_cad3      37   M5     245.484
+503    RX3    3          phy_rx_cad3      38   M5     245.964
+504    RX3    3          phy_rx_cad3      39   M5     246.444
+505    RX3    3          phy_rx_cad3      40   M5     246.972
+506    RX3    3          phy_rx_cad3      41   M5     247.452
+507    RX3    3          phy_rx_cad3      42   M5     247.932
+508    RX3    3          phy_rx_cad3      43   M5     248.460
+509    RX3    3          phy_rx_cad3      44   M5     248.940
+510    RX3    3          phy_rx_cad3      45   M5     249.420
+511    RX3    3          phy_rx_cad3      46   M5     249.948
+512    RX3    3          phy_rx_cad3      47   M5     250.428
+513    RX3    3          phy_rx_cad3      48   M5     250.908
+514    RX3    3          phy_rx_cad3      49   M5     251.436
+515    RX3    3          phy_rx_cad3      50   M5     251.916
+516    RX3    3          phy_rx_cad3      51   M5     252.396
+517    RX3    3          phy_rx_cad3      52   M5     252.924
+518    RX3    3          phy_rx_cad3      53   M5     253.404
+519    RX3    3          phy_rx_cad3      54   M5     253.884
+520    RX3    3          phy_rx_cad3      55   M5     254.412
+521    RX3    3          phy_rx_cad3      56   M5     254.892
+522    RX3    3          phy_rx_cad3      57   M5     255.372
+523    RX3    3          phy_rx_cad3      58   M5     255.900
+524    RX3    3          phy_rx_cad3      59   M5     256.380
+525    RX3    3          phy_rx_cad3      60   M5     256.860
+526    RX3    3          phy_rx_cad3      61   M5     257.388
+527    RX3    3          phy_rx_cad3      62   M5     257.868
+528    RX3    3          phy_rx_cad3      63   M5     258.348
+529    TX3    3          phy_tx_cad3      0    M5     258.828
+530    TX3    3          phy_tx_cad3      1    M5     259.212
+531    TX3    3          phy_tx_cad3      2    M5     259.644
+532    TX3    3          phy_tx_cad3      3    M5     260.028
+533    TX3    3          phy_tx_cad3      4    M5     260.412
+534    TX3    3          phy_tx_cad3      5    M5     260.844
+535    TX3    3          phy_tx_cad3      6    M5     261.228
+536    TX3    3          phy_tx_cad3      7    M5     261.612
+537    TX3    3          phy_tx_cad3      8    M5     262.044
+538    TX3    3          phy_tx_cad3      9    M5     262.428
+539    TX3    3          phy_tx_cad3      10   M5     262.860
+540    TX3    3          phy_tx_cad3      11   M5     263.244
+541    TX3    3          phy_tx_cad3      12   M5     263.628
+542    TX3    3          phy_tx_cad3      13   M5     264.060
+543    TX3    3          phy_tx_cad3      14   M5     264.444
+544    TX3    3          phy_tx_cad3      15   M5     264.876
+545    TX3    3          phy_tx_cad3      16   M5     265.260
+546    TX3    3          phy_tx_cad3      17   M5     265.644
+547    TX3    3          phy_tx_cad3      18   M5     266.076
+548    TX3    3          phy_tx_cad3      19   M5     266.460
+549    TX3    3          phy_tx_cad3      20   M5     266.892
+550    TX3    3          phy_tx_cad3      21   M5     267.276
+551    TX3    3          phy_tx_cad3      22   M5     267.660
+552    TX3    3          phy_tx_cad3      23   M5     268.092
+553    TX3    3          phy_tx_cad3      24   M5     268.476
+554    TX3    3          phy_tx_cad3      25   M5     268.860
+555    TX3    3          phy_tx_cad3      26   M5     269.292
+556    TX3    3          phy_tx_cad3      27   M5     269.676
+557    TX3    3          phy_tx_cad3      28   M5     270.108
+558    TX3    3          phy_tx_cad3      29   M5     270.492
+559    TX3    3          phy_tx_cad3      30   M5     270.876
+560    TX3    3          phy_tx_cad3      31   M5     271.308
+561    TX3    3          phy_tx_ctl3      0    M5     271.692
+562    TX3    3          phy_tx_ctl3      1    M5     272.124
+563    TX3    3          phy_tx_ctl3      2    M5     272.508
+564    TX3    3          phy_tx_ctl3      3    M5     272.892
+565    TX3    3          phy_tx_ctl3      4    M5     273.324
+566    TX3    3          phy_tx_ctl3      5    M5     273.708
+567    TX3    3          phy_tx_ctl3      6    M5     274.140
+568    TX3    3          phy_tx_ctl3      7    M5     274.524
+569    TX3    3          phy_tx_cad3      32   M5     274.908
+570    TX3    3          phy_tx_cad3      33   M5     275.340
+571    TX3    3          phy_tx_cad3      34   M5     275.724
+572    TX3    3          phy_tx_cad3      35   M5     276.108
+573    TX3    3          phy_tx_cad3      36   M5     276.540
+574    TX3    3          phy_tx_cad3      37   M5     276.924
+575    TX3    3          phy_tx_cad3      38   M5     277.356
+576    TX3    3          phy_tx_cad3      39   M5     277.740
+577    TX3    3          phy_tx_cad3      40   M5     278.124
+578    TX3    3          phy_tx_cad3      41   M5     278.556
+579    TX3    3          phy_tx_cad3      42   M5     278.940
+580    TX3    3          phy_tx_cad3      43   M5     279.372
+581    TX3    3          phy_tx_cad3      44   M5     279.756
 582    TX3    3          phy_tx_cad3      45   M5     280.140
-583    TX3    3          phy_tx_cad3      46   M5     280.524
-584    TX3    3          phy_tx_cad3      47   M5     280.908
+583    TX3    3          phy_tx_cad3      46   M5     280.572
+584    TX3    3          phy_tx_cad3      47   M5     280.956
 585    TX3    3          phy_tx_cad3      48   M5     281.340
-586    TX3    3          phy_tx_cad3      49   M5     281.724
+586    TX3    3          phy_tx_cad3      49   M5     281.772
 587    TX3    3          phy_tx_cad3      50   M5     282.156
-588    TX3    3          phy_tx_cad3      51   M5     282.540
+588    TX3    3          phy_tx_cad3      51   M5     282.588
 589    TX3    3          phy_tx_cad3      52   M5     282.972
 590    TX3    3          phy_tx_cad3      53   M5     283.356
-591    TX3    3          phy_tx_cad3      54   M5     283.740
+591    TX3    3          phy_tx_cad3      54   M5     283.788
 592    TX3    3          phy_tx_cad3      55   M5     284.172
-593    TX3    3          phy_tx_cad3      56   M5     284.556
+593    TX3    3          phy_tx_cad3      56   M5     284.604
 594    TX3    3          phy_tx_cad3      57   M5     284.988
 595    TX3    3          phy_tx_cad3      58   M5     285.372
 596    TX3    3          phy_tx_cad3      59   M5     285.804
 597    TX3    3          phy_tx_cad3      60   M5     286.188
-598    TX3    3          phy_tx_cad3      61   M5     286.572
+598    TX3    3          phy_tx_cad3      61   M5     286.620
 599    TX3    3          phy_tx_cad3      62   M5     287.004
 600    TX3    3          phy_tx_cad3      63   M5     287.388
 =====  =====  =========  ===============  ===  =====  =======

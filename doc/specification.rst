@@ -81,7 +81,7 @@ one ASAP7 level on the build machine, and the clock tree, hold and repair
 cells come on top of the synthesized count. The macros are fixed by the
 requirements and do not scale with ``BIT_TIMES``, which stays at 4.
 
-The measured figures are the standard cells of each unit in run 008, in its
+The measured figures are the standard cells of each unit in run 013, in its
 synthesized netlist and in its routed netlist. Synthesis is flat and keeps
 unit names only on registers and macros, so every other cell is counted with
 the unit of the nearest register or macro that it feeds, as the floorplan
@@ -93,31 +93,35 @@ rewrites the table.
 
 .. begin cell table
 
-The table below is written by ``scripts/unit_cells.py`` from the synthesized and routed netlists of run 008.
+The table below is written by ``scripts/unit_cells.py`` from the synthesized and routed netlists of run 013.
 
 ==============================================================  =============  ==========================  ==========================
 Units                                                           Budget         Synthesized                 Routed
 ==============================================================  =============  ==========================  ==========================
-``htl_rx_lane``, each of 4                                      5,000          2,501, 2,334, 2,444, 2,336  3,276, 3,044, 3,311, 3,113
-``htl_rx_deskew`` and ``htl_rx_gearbox``                        2,500          1,643                       2,030
-``htl_rx_crc``                                                  10,000         10,322                      11,616
-``htl_rx_decode``, each of 2                                    2,000          1,661, 1,307                1,881, 1,580
-``htl_rx_buffer``, each of 2                                    6,000          15,706, 15,572              17,829, 18,195
-``htl_rx_stream``                                               3,500          3,978                       4,447
-``htl_tx_stream``                                               8,000          8,635                       11,395
-``htl_tx_framer``, each of 2                                    6,000          11,701, 11,351              14,069, 13,936
-``htl_retry``, each of 2                                        4,000          3,661, 3,647                4,836, 4,445
-transmit gearbox, window CRC, FIFO control and lanes            14,000         11,432                      13,754
-link control, ring node, registers, synchronizers and the rest  4,000          3,808                       7,237
-total                                                           about 100,000  114,039                     139,994
+``htl_rx_lane``, each of 4                                      5,000          2,508, 2,330, 2,462, 2,330  3,510, 3,180, 3,434, 3,187
+``htl_rx_deskew`` and ``htl_rx_gearbox``                        2,500          1,618                       2,030
+``htl_rx_crc``                                                  10,000         10,669                      11,666
+``htl_rx_decode``, each of 2                                    2,000          1,735, 1,338                1,916, 1,595
+``htl_rx_buffer``, each of 2                                    6,000          17,586, 17,568              19,735, 19,975
+``htl_rx_stream``                                               3,500          4,319                       4,898
+``htl_tx_stream``                                               8,000          8,961                       12,166
+``htl_tx_framer``, each of 2                                    6,000          11,666, 11,671              13,232, 13,194
+``htl_retry``, each of 2                                        4,000          4,473, 4,219                5,430, 4,822
+transmit gearbox, window CRC, FIFO control and lanes            14,000         11,509                      13,156
+link control, ring node, registers, synchronizers and the rest  4,000          3,901                       7,451
+total                                                           about 100,000  120,863                     144,577
 ==============================================================  =============  ==========================  ==========================
 
 .. end cell table
 
-Run 008 synthesized 114,039 standard cells, 27,692 of them registers, and
-ended with 139,994 after layout. The planned size is therefore corrected to
-these figures. The outline of section 7.1 was fixed from the synthesized
-count, and every later figure of this document counts from it.
+Run 013 synthesized 120,863 standard cells, 28,166 of them registers, and
+ended with 144,577 after layout. The planned size is therefore corrected to
+these figures. The outline of section 7.1 was fixed from the frozen RTL of
+run 008, which synthesized 114,039 cells. The fixes after the freeze added
+6,824, most of them in the receive buffers (the credits of a window that a
+retrain cuts short, about 1,900 each) and the retry units (the register after
+the SRAMs, about 700 each), and they raise the starting utilization of the
+frozen outline from 61.9% to 63.8%.
 
 Two units account for most of the overrun. Each receive buffer holds about
 2,980 registers beside its SRAMs. The posted tags of the 96 slots that the
@@ -125,15 +129,16 @@ ordering rule reads (448 flops), the slots' CRC windows and row flags (384),
 a staging of three rows of four dwords (288), the carried and marked data
 (256) and the one-hot slot allocation (96) are kept in flops, because every
 one of them is read or written in the same cycle as the SRAM access, and
-each is selected among 96 slots. That gives about 15,600 synthesized cells
-against the 6,000 of the budget, which counted the storage as SRAM alone,
-and about 18,000 after layout. A synthesis of the same RTL (commit
+each is selected among 96 slots. That gave about 15,600 synthesized cells
+in run 008, against the 6,000 of the budget, which counted the storage as
+SRAM alone. The credit hold of a cut-short window brings it to about 17,600
+in run 013, and about 19,900 after layout. A synthesis of the same RTL (commit
 ``b4224a2``) with every unit as a level of its own gave 17,400, so the flat
 count moves some of that logic to the neighbouring units. Each framer holds 12 dwords of alignment staging and 12
 parked dwords for a replay (912 flops of 38 bits a dword), which are shifted
 every cycle by the number of dwords taken, and about 500 flops of planned
-sources and built beats. That gives about 11,500 synthesized cells against
-6,000, and about 14,000 after layout. The CRC checker and the two streams are
+sources and built beats. That gives about 11,700 synthesized cells against
+6,000, and about 13,200 after layout. The CRC checker and the two streams are
 3 to 14% over their budgets, and were not examined further. The receive
 lanes, at half their budget, and the transmit lane group give part of it
 back.
