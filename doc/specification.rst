@@ -957,8 +957,8 @@ unganged, W, retry       ``latency +lanes=W +ganged=0 +retry=1``, W = 2 to 16
 unganged, W, non-retry   ``latency +lanes=W +ganged=0 +retry=0``, W = 2 to 16
 =======================  =========================================================
 
-The figures below were measured at commit cd508ec, on the RTL by
-``make latency`` and on the routed netlist of run 008 by
+The figures below were measured at commit c07a9c3, on the RTL by
+``make latency`` and on the routed netlist of run 013 by
 ``make check-latency-netlist``. The last column gives the largest receive
 latency over every packet of a short run, queueing included, which no limit
 applies to.
@@ -982,9 +982,9 @@ unganged, 2, non-retry   9            9                                      13
 unganged, 4, retry       8            8                                      13
 unganged, 4, non-retry   9            9                                      16
 unganged, 8, retry       8            8                                      14
-unganged, 8, non-retry   9            9                                      14
-unganged, 16, retry      9            9                                      22
-unganged, 16, non-retry  10           10                                     36
+unganged, 8, non-retry   9            9                                      16
+unganged, 16, retry      9            9                                      25
+unganged, 16, non-retry  10           10                                     47
 =======================  ===========  ===========  ===========  ===========  ============
 
 In the ganged 32-lane non-retry case the packets with nothing ahead that
@@ -1237,65 +1237,61 @@ crossing from the lane's clock, bounded by one core period, and every other
 stage is timed on ``core_clk``. Each row ends in a register station, so a bus
 has as many stations as rows, and the replay loop shares its last four
 stages with the transmit bus. The slack is that of the router's timer on the
-flow's extraction, which read -29.2 ps where sign-off read -33.8 ps.
+flow's extraction, which read -29.2 ps where sign-off read -33.8 ps in run
+008.
 
 .. begin bus table
 
-The table below is written by ``scripts/bus_plan.py`` from the routed layout of run 008.
+The table below is written by ``scripts/bus_plan.py`` from the routed layout of run 013.
 
 =================================  ===================================  ====  =========  =========  =================  =========  =============
 Bus                                Stage                                Ends  Span (um)  Wire (um)  Layers             Repeaters  Slack SS (ps)
 =================================  ===================================  ====  =========  =========  =================  =========  =============
-lane band to receive gearbox       ``u_rx_lane`` to ``u_rx_deskew``     156   207        259        M2 M4 M6           5          96.5
-                                   ``u_rx_deskew`` to ``u_rx_gearbox``  381   205        227        M2 M3 M4 M5 M6     4          57.6
-CRC and decode to receive buffers  ``u_rx_gearbox`` to ``u_rx_crc``     1026  148        160        M2 M3 M4 M5 M6 M7  7          -8.7
-                                   ``u_rx_crc`` to ``u_rx_decode``      647   185        236        M2 M3 M4 M5 M6     5          -15.7
-                                   ``u_rx_decode`` to ``u_rx_buffer``   3996  150        234        M2 M3 M4 M5 M6     9          -21.8
-receive buffers to ``fab_rx_``     ``u_rx_buffer`` to ``u_rx_stream``   832   264        265        M3 M4 M5 M6 M7     8          20.4
-                                   ``u_rx_stream`` to ``fab_rx_``       150   64         65         M2 M3 M4 M5 M6     2          108.3
-``fab_tx_`` to framers             ``fab_tx_`` to ``u_tx_stream``       150   123        127        M2 M4 M6           5          96.0
-                                   ``u_tx_stream`` to ``u_tx_framer``   1058  131        233        M2 M3 M4 M5 M6 M7  7          2.2
-framers to transmit lanes          ``u_tx_framer`` to ``u_retry``       1187  106        137        M2 M3 M4 M5        6          14.1
-                                   ``u_tx_framer`` to ``u_tx_gearbox``  271   72         78         M3 M4 M5 M7        3          325.1
-                                   ``u_tx_framer`` to ``u_tx_crc``      283   185        288        M2 M3 M4 M5 M6 M7  4          4.1
-                                   ``u_tx_gearbox`` to ``u_tx_crc``     315   187        213        M2 M3 M4 M5 M6     7          23.1
-                                   ``u_tx_crc`` to ``u_tx_lane``        2476  178        190        M2 M3 M4 M6        4          130.9
-replay loop                        ``u_rx_decode`` to ``u_retry``       52    88         133        M2 M3 M4 M6        4          -19.8
-                                   ``u_retry`` to ``u_tx_framer``       1092  294        300        M2 M3 M4 M6 M7     7          -29.2
-                                   ``u_tx_framer`` to ``u_tx_gearbox``  271   72         78         M3 M4 M5 M7        3          325.1
-                                   ``u_tx_framer`` to ``u_tx_crc``      283   185        288        M2 M3 M4 M5 M6 M7  4          4.1
-                                   ``u_tx_gearbox`` to ``u_tx_crc``     315   187        213        M2 M3 M4 M5 M6     7          23.1
-                                   ``u_tx_crc`` to ``u_tx_lane``        2476  178        190        M2 M3 M4 M6        4          130.9
+lane band to receive gearbox       ``u_rx_lane`` to ``u_rx_deskew``     158   183        209        M2 M4 M6           4          109.4
+                                   ``u_rx_deskew`` to ``u_rx_gearbox``  380   183        204        M2 M3 M4 M5 M6     4          58.1
+CRC and decode to receive buffers  ``u_rx_gearbox`` to ``u_rx_crc``     1035  146        149        M2 M3 M4 M5 M6 M7  7          22.7
+                                   ``u_rx_crc`` to ``u_rx_decode``      634   183        237        M2 M3 M4 M5 M6     6          21.7
+                                   ``u_rx_decode`` to ``u_rx_buffer``   4427  255        287        M2 M3 M4 M5 M6     10         13.0
+receive buffers to ``fab_rx_``     ``u_rx_buffer`` to ``u_rx_stream``   817   260        276        M4 M6 M7           8          11.0
+                                   ``u_rx_stream`` to ``fab_rx_``       150   73         88         M2 M3 M4 M6        2          89.2
+``fab_tx_`` to framers             ``fab_tx_`` to ``u_tx_stream``       150   128        132        M2 M3 M4 M6        8          58.2
+                                   ``u_tx_stream`` to ``u_tx_framer``   1065  179        217        M2 M3 M4 M5 M6     7          26.1
+framers to transmit lanes          ``u_tx_framer`` to ``u_retry``       1187  152        269        M2 M3 M4 M5 M6 M7  7          24.8
+                                   ``u_tx_framer`` to ``u_tx_gearbox``  273   95         104        M3 M5 M7           3          304.8
+                                   ``u_tx_framer`` to ``u_tx_crc``      285   175        311        M3 M4 M5 M6 M7     4          48.8
+                                   ``u_tx_gearbox`` to ``u_tx_crc``     313   194        325        M2 M3 M4 M6        5          38.4
+                                   ``u_tx_crc`` to ``u_tx_lane``        2477  147        162        M2 M3 M4 M6        5          116.2
+replay loop                        ``u_rx_decode`` to ``u_retry``       57    29         30         M2 M3 M4 M5 M7     4          18.0
+                                   ``u_retry`` to ``u_tx_framer``       1091  225        323        M2 M3 M4 M5 M6     7          13.6
+                                   ``u_tx_framer`` to ``u_tx_gearbox``  273   95         104        M3 M5 M7           3          304.8
+                                   ``u_tx_framer`` to ``u_tx_crc``      285   175        311        M3 M4 M5 M6 M7     4          48.8
+                                   ``u_tx_gearbox`` to ``u_tx_crc``     313   194        325        M2 M3 M4 M6        5          38.4
+                                   ``u_tx_crc`` to ``u_tx_lane``        2477  147        162        M2 M3 M4 M6        5          116.2
 =================================  ===================================  ====  =========  =========  =================  =========  =============
 
 .. end bus table
 
-The routed layout does not keep to the plan's 150 um. Eight stages span
-more than 150 um between two registers on the 288.7 x 179.8 um die. The
-longest is the replay read from a retry SRAM of sublink 0, at the west end of
-the retry row, to alignment registers of the sublink 0 framer, which the
-placer put near x = 242 um on the east side (294 um). The next is the read
-from an east receive command SRAM to the ``fab_rx_`` output register near the
-west pins (264 um). Neither has a station between its ends, and both are
-driven through 7 and 8 repeaters. Five stages miss setup at SS, by up to
-29.2 ps. They are the retry SRAM read into the framer's slot alignment, the
-acknowledge into the retry unit, and the receive path from the gearbox
-through the CRC and the decode into the buffer write. A station in one of these stages adds a
-cycle to the replay or receive latency, which the margins of section 5 allow
-once (replay 15 of 16 cycles, receive 9 of 12). A placement fence that keeps
-each framer beside its own retry SRAMs would shorten the longest stage
-without a station. It has not been tried.
+The routed layout does not keep to the plan's 150 um. Ten stages span more
+than 150 um between two registers on the 288.7 x 179.8 um die. The longest
+are the read from a receive SRAM to the receive stream's registers (260 um)
+and the decode's write into the receive buffer (255 um), and the replay read
+from the retry unit's output register to the framer's staging (225 um, where
+run 008 had 294 um from the SRAM itself). None has a station between its
+ends, and every stage meets setup at SS, the closest being the receive
+buffer read at +11.0 ps. A station in one of these stages would add a cycle
+to the receive or replay latency, and the replay has none to spare (15 of 16
+cycles), so none is added while the stages meet timing.
 
-The receive and replay latencies are given below. The RTL figures come from
-``make latency`` at commit ``b4224a2``, whose RTL is that of run 008. The
-routed netlist of run 008 has not been measured yet, and its column is filled
-when it is.
+The receive and replay latencies of the sustained workload are given below,
+from ``make latency`` and ``make check-latency-netlist`` at commit
+``c07a9c3`` on the RTL and on the routed netlist of run 013. Both hold in
+that run, and section 5.5 gives the other 17 cases.
 
 ==================  ===========  ===========  ========================
-Latency             Limit        RTL          Routed netlist (run 008)
+Latency             Limit        RTL          Routed netlist (run 013)
 ==================  ===========  ===========  ========================
-receive             12 cycles    9 cycles     not measured
-replay              16 cycles    15 cycles    not measured
+receive             12 cycles    8 cycles     8 cycles
+replay              16 cycles    15 cycles    15 cycles
 ==================  ===========  ===========  ========================
 
 7.4  Pin edges
