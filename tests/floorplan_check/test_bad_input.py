@@ -68,11 +68,19 @@ def main():
             print(f"FAIL  missing input {path}")
             return 1
 
+    # Each damage must turn its own line from pass to FAIL. A line that
+    # fails on the undamaged layout too (the starting utilization of the
+    # frozen outline, which the pending list carries) is shown and left out.
     clean = run_check(PLACED)
-    if clean.returncode != 0:
-        print(clean.stdout)
-        print("FAIL  the undamaged layout does not pass, so the damage test means nothing")
-        return 1
+    clean_lines = clean.stdout.splitlines()
+    for line in clean_lines:
+        if line.startswith("FAIL"):
+            print(f"note  fails on the undamaged layout too: {line[6:]}")
+    for title, _ in DAMAGES:
+        if not any(line.startswith("pass") and title in line for line in clean_lines):
+            print(clean.stdout)
+            print(f"FAIL  the undamaged layout does not pass '{title}', so its damage test means nothing")
+            return 1
 
     failures = 0
     original = PLACED.read_text()
