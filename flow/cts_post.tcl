@@ -527,24 +527,13 @@ for {set number 0} {[$block findBTerm "scan_in\[$number\]"] ne "NULL"} {incr num
     }
   }
 
-  # the scan output moves to the new last flop
-  set old_last [[[lindex $chain end] findITerm QN] getNet]
-  set new_last [[[lindex $order end] findITerm QN] getNet]
-  set out_pins {}
-  foreach bterm [$old_last getBTerms] {
-    if {[$bterm getName] eq $out_name} {
-      lappend out_pins $bterm
-    }
-  }
-  foreach iterm [$old_last getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] &&
-        [htl_reaches [[$inst findITerm Y] getNet] $out_name]} {
-      lappend out_pins $iterm
-    }
-  }
-  if {[llength $out_pins] != 1} {
-    utl::error FLW 945 "chain $number reaches $out_name by [llength $out_pins] pins"
+  # The scan output port moves to the new last flop by itself. A repeater
+  # on its old way can also drive functional loads, so moving that
+  # repeater's input would rewire the function as well.
+  set out_bterm [$block findBTerm $out_name]
+  set out_net [$out_bterm getNet]
+  if {![htl_reaches [[[lindex $chain end] findITerm QN] getNet] $out_name]} {
+    utl::error FLW 945 "chain $number does not reach $out_name from its last flop"
   }
 
   # repeaters left on the old links go once they drive nothing
@@ -553,15 +542,19 @@ for {set number 0} {[$block findBTerm "scan_in\[$number\]"] ne "NULL"} {incr num
     lappend old_links [[[$inst findITerm SI] getNet] getName]
     [$inst findITerm SI] disconnect
   }
-  [lindex $out_pins 0] disconnect
+  $out_bterm disconnect
   set previous $first_net
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  [lindex $out_pins 0] connect $previous
+  $out_bterm connect $previous
+  lappend old_links [$out_net getName]
   foreach name $old_links {
-    htl_remove_unloaded [$block findNet $name]
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      htl_remove_unloaded $net
+    }
   }
   incr reordered [llength $order]
 }
