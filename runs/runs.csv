@@ -25,3 +25,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 011,a6ae5c7,route,-2.7,-4.8,9.7,706,0,33843
 011b,f74b086,route,-2.9,-7.3,6.5,711,0,33975
 012,d206808,grt,0.0,0.0,10.2,95,,34743
+013a,e326bf2,final,9.0,0,8.1,154,0,34753
+013b,c83ec50,final,9.6,0,9.8,188,0,34855
+013c,a9c9332,final,15.4,0,2.7,48,0,34779
+013d,c07a9c3,final,9.9,0,8.1,92,0,34678
+013,8c1a16a,final,10.3,0,8.9,80,0,34738
