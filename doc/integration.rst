@@ -97,28 +97,24 @@ TT       189.9               244.2
 FF       158.4               206.2
 =======  ==================  ==================
 
-The figures below come from the make target named beside each. The clock
-figures were measured on the routed design of run 008, and the latencies in
-the sustained run of the testbench on the RTL of commit ``b4224a2``, whose
-RTL is that of run 008.
+The figures below come from the make target named beside each, measured on
+the routed design of run 013 and, for the latencies, on the RTL and routed
+netlist of the same commit in the sustained run of the testbench.
 
 =====================================  ==================  ==============================================
 Figure                                 Target              Measured
 =====================================  ==================  ==============================================
-core insertion delay, worst corner     at most 380 ps      325.5 ps at SS (``make check-clock``, run 008)
-core skew, worst corner                at most 60 ps       55.7 ps at SS (``make check-clock``, run 008)
-``fab_`` port register clock arrival   340 to 380 ps       280 to 309 ps at SS, not met (run 008)
-receive latency                        at most 12 cycles   9 cycles (``make latency``, commit b4224a2)
-replay latency                         at most 16 cycles   15 cycles (``make latency``, commit b4224a2)
+core insertion delay, worst corner     at most 380 ps      369.7 ps at SS (``make check-clock``, run 013)
+core skew, worst corner                at most 60 ps       56.1 ps at SS (``make check-clock``, run 013)
+``fab_`` port register clock arrival   340 to 380 ps       344 to 367 ps at SS (``make check-clock``, run 013)
+receive latency                        at most 12 cycles   8 cycles, RTL and routed netlist (run 013)
+replay latency                         at most 16 cycles   15 cycles, RTL and routed netlist (run 013)
 =====================================  ==================  ==============================================
 
-Run 008 clocks the port registers 31 to 60 ps before the window, so a port
-can lose up to 100 ps against the fabric until this is closed. ``make
-check-latency-netlist`` compares the receive latency at the ports between
-the RTL and a netlist in the sustained run. The receive latency is counted
-from the deskew FIFO read of a packet's last word on the link to its first
-beat valid at ``fab_rx_``, and the replay latency as the specification,
-section 5.4, states.
+The receive latency is counted from the deskew FIFO read of a packet's last
+word on the link to its first beat valid at ``fab_rx_``, and the replay
+latency as the specification, section 5.4, states. The specification,
+section 5.5, gives the receive latency at every width and mode.
 
 -------------------------------
 4  Register ring
@@ -196,9 +192,8 @@ package to every cell, the chip's own grid, bumps and package above the
 block's M9 straps must stay within B - 3% over the block. The block assumes
 a 50 um bump pitch for each rail with 16 um pads (specification, section
 9.3). A chip with sparser supply bumps over the block must run the block's
-drop analysis again with its own sites. Run 008 read 3.93% on VDD and 3.26%
-on VSS at the east receive command SRAMs, above the block's share, and the
-miss stands in the sign-off's pending list.
+drop analysis again with its own sites. The sign-off run on run 013 read
+@@IRTEXT@@, within the block's share.
 
 -------------------------------
 8  Hand-off views
@@ -270,11 +265,10 @@ The kit's SRAMs have abstract views only, with one typical timing view and
 no layout. The figures below therefore are estimates.
 
 * Every path into or out of an SRAM, at every corner. The constraints derate
-  the SRAMs' typical view by 10% each way, and the worst setup path of run
-  008 starts at a retry SRAM's output.
+  the SRAMs' typical view by 10% each way.
 * The macro power of 2.5 mW for each 256-word macro and 1.5 mW for each
   128x64 macro, 54 mW for the 28 macros, and with it the static IR drop,
-  whose worst points in run 008 lie at receive command SRAMs.
+  whose worst points lie at the receive SRAMs.
 * The GDS and the DRC and LVS checks, which see the SRAMs as outlines.
 * The replay latency, whose path reads a retry SRAM, as far as it rests on
   the SRAM's one-cycle read.

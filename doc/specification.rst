@@ -98,24 +98,24 @@ The table below is written by ``scripts/unit_cells.py`` from the synthesized and
 ==============================================================  =============  ==========================  ==========================
 Units                                                           Budget         Synthesized                 Routed
 ==============================================================  =============  ==========================  ==========================
-``htl_rx_lane``, each of 4                                      5,000          2,508, 2,330, 2,462, 2,330  3,510, 3,180, 3,434, 3,187
+``htl_rx_lane``, each of 4                                      5,000          2,508, 2,330, 2,462, 2,330  3,493, 3,161, 3,421, 3,181
 ``htl_rx_deskew`` and ``htl_rx_gearbox``                        2,500          1,618                       2,030
-``htl_rx_crc``                                                  10,000         10,669                      11,666
-``htl_rx_decode``, each of 2                                    2,000          1,735, 1,338                1,916, 1,595
-``htl_rx_buffer``, each of 2                                    6,000          17,586, 17,568              19,735, 19,975
-``htl_rx_stream``                                               3,500          4,319                       4,898
-``htl_tx_stream``                                               8,000          8,961                       12,166
-``htl_tx_framer``, each of 2                                    6,000          11,666, 11,671              13,232, 13,194
-``htl_retry``, each of 2                                        4,000          4,473, 4,219                5,430, 4,822
-transmit gearbox, window CRC, FIFO control and lanes            14,000         11,509                      13,156
-link control, ring node, registers, synchronizers and the rest  4,000          3,901                       7,451
-total                                                           about 100,000  120,863                     144,577
+``htl_rx_crc``                                                  10,000         10,669                      11,788
+``htl_rx_decode``, each of 2                                    2,000          1,735, 1,338                1,949, 1,600
+``htl_rx_buffer``, each of 2                                    6,000          17,586, 17,568              19,834, 19,964
+``htl_rx_stream``                                               3,500          4,319                       4,919
+``htl_tx_stream``                                               8,000          8,961                       12,175
+``htl_tx_framer``, each of 2                                    6,000          11,666, 11,671              13,430, 13,259
+``htl_retry``, each of 2                                        4,000          4,473, 4,219                5,589, 4,792
+transmit gearbox, window CRC, FIFO control and lanes            14,000         11,509                      13,128
+link control, ring node, registers, synchronizers and the rest  4,000          3,901                       7,633
+total                                                           about 100,000  120,863                     145,346
 ==============================================================  =============  ==========================  ==========================
 
 .. end cell table
 
 Run 013 synthesized 120,863 standard cells, 28,166 of them registers, and
-ended with 144,577 after layout. The planned size is therefore corrected to
+ended with 145,346 after layout. The planned size is therefore corrected to
 these figures. The outline of section 7.1 was fixed from the frozen RTL of
 run 008, which synthesized 114,039 cells. The fixes after the freeze added
 6,824, most of them in the receive buffers (the credits of a window that a
@@ -138,7 +138,7 @@ count moves some of that logic to the neighbouring units. Each framer holds 12 d
 parked dwords for a replay (912 flops of 38 bits a dword), which are shifted
 every cycle by the number of dwords taken, and about 500 flops of planned
 sources and built beats. That gives about 11,700 synthesized cells against
-6,000, and about 13,200 after layout. The CRC checker and the two streams are
+6,000, and about 13,300 after layout. The CRC checker and the two streams are
 3 to 14% over their budgets, and were not examined further. The receive
 lanes, at half their budget, and the transmit lane group give part of it
 back.
@@ -1247,38 +1247,38 @@ The table below is written by ``scripts/bus_plan.py`` from the routed layout of 
 =================================  ===================================  ====  =========  =========  =================  =========  =============
 Bus                                Stage                                Ends  Span (um)  Wire (um)  Layers             Repeaters  Slack SS (ps)
 =================================  ===================================  ====  =========  =========  =================  =========  =============
-lane band to receive gearbox       ``u_rx_lane`` to ``u_rx_deskew``     158   183        209        M2 M4 M6           4          109.4
-                                   ``u_rx_deskew`` to ``u_rx_gearbox``  380   183        204        M2 M3 M4 M5 M6     4          58.1
-CRC and decode to receive buffers  ``u_rx_gearbox`` to ``u_rx_crc``     1035  146        149        M2 M3 M4 M5 M6 M7  7          22.7
-                                   ``u_rx_crc`` to ``u_rx_decode``      634   183        237        M2 M3 M4 M5 M6     6          21.7
-                                   ``u_rx_decode`` to ``u_rx_buffer``   4427  255        287        M2 M3 M4 M5 M6     10         13.0
-receive buffers to ``fab_rx_``     ``u_rx_buffer`` to ``u_rx_stream``   817   260        276        M4 M6 M7           8          11.0
-                                   ``u_rx_stream`` to ``fab_rx_``       150   73         88         M2 M3 M4 M6        2          89.2
-``fab_tx_`` to framers             ``fab_tx_`` to ``u_tx_stream``       150   128        132        M2 M3 M4 M6        8          58.2
-                                   ``u_tx_stream`` to ``u_tx_framer``   1065  179        217        M2 M3 M4 M5 M6     7          26.1
-framers to transmit lanes          ``u_tx_framer`` to ``u_retry``       1187  152        269        M2 M3 M4 M5 M6 M7  7          24.8
-                                   ``u_tx_framer`` to ``u_tx_gearbox``  273   95         104        M3 M5 M7           3          304.8
-                                   ``u_tx_framer`` to ``u_tx_crc``      285   175        311        M3 M4 M5 M6 M7     4          48.8
-                                   ``u_tx_gearbox`` to ``u_tx_crc``     313   194        325        M2 M3 M4 M6        5          38.4
-                                   ``u_tx_crc`` to ``u_tx_lane``        2477  147        162        M2 M3 M4 M6        5          116.2
-replay loop                        ``u_rx_decode`` to ``u_retry``       57    29         30         M2 M3 M4 M5 M7     4          18.0
-                                   ``u_retry`` to ``u_tx_framer``       1091  225        323        M2 M3 M4 M5 M6     7          13.6
-                                   ``u_tx_framer`` to ``u_tx_gearbox``  273   95         104        M3 M5 M7           3          304.8
-                                   ``u_tx_framer`` to ``u_tx_crc``      285   175        311        M3 M4 M5 M6 M7     4          48.8
-                                   ``u_tx_gearbox`` to ``u_tx_crc``     313   194        325        M2 M3 M4 M6        5          38.4
-                                   ``u_tx_crc`` to ``u_tx_lane``        2477  147        162        M2 M3 M4 M6        5          116.2
+lane band to receive gearbox       ``u_rx_lane`` to ``u_rx_deskew``     158   183        221        M2 M4 M6           4          109.1
+                                   ``u_rx_deskew`` to ``u_rx_gearbox``  380   161        274        M2 M3 M4 M5 M6     5          79.8
+CRC and decode to receive buffers  ``u_rx_gearbox`` to ``u_rx_crc``     1035  147        148        M2 M3 M4 M5 M6 M7  7          14.9
+                                   ``u_rx_crc`` to ``u_rx_decode``      634   183        239        M2 M3 M4 M5 M6     6          28.6
+                                   ``u_rx_decode`` to ``u_rx_buffer``   4427  255        285        M2 M3 M4 M5 M6     9          15.0
+receive buffers to ``fab_rx_``     ``u_rx_buffer`` to ``u_rx_stream``   817   262        301        M3 M4 M5 M6 M7     9          14.3
+                                   ``u_rx_stream`` to ``fab_rx_``       150   73         88         M2 M3 M4 M5 M6     2          62.3
+``fab_tx_`` to framers             ``fab_tx_`` to ``u_tx_stream``       150   128        131        M2 M3 M4 M6        8          56.6
+                                   ``u_tx_stream`` to ``u_tx_framer``   1065  179        214        M2 M3 M4 M5 M6     7          24.2
+framers to transmit lanes          ``u_tx_framer`` to ``u_retry``       1187  152        269        M2 M3 M4 M5 M6     8          21.4
+                                   ``u_tx_framer`` to ``u_tx_gearbox``  273   95         103        M3 M5 M7           3          313.4
+                                   ``u_tx_framer`` to ``u_tx_crc``      285   175        253        M3 M4 M5 M6        4          29.5
+                                   ``u_tx_gearbox`` to ``u_tx_crc``     313   160        214        M2 M3 M4 M6        6          15.6
+                                   ``u_tx_crc`` to ``u_tx_lane``        2477  147        164        M2 M3 M4 M6        4          107.2
+replay loop                        ``u_rx_decode`` to ``u_retry``       57    29         30         M2 M3 M4 M5        5          12.3
+                                   ``u_retry`` to ``u_tx_framer``       1091  227        321        M2 M3 M4 M5 M6     9          20.2
+                                   ``u_tx_framer`` to ``u_tx_gearbox``  273   95         103        M3 M5 M7           3          313.4
+                                   ``u_tx_framer`` to ``u_tx_crc``      285   175        253        M3 M4 M5 M6        4          29.5
+                                   ``u_tx_gearbox`` to ``u_tx_crc``     313   160        214        M2 M3 M4 M6        6          15.6
+                                   ``u_tx_crc`` to ``u_tx_lane``        2477  147        164        M2 M3 M4 M6        4          107.2
 =================================  ===================================  ====  =========  =========  =================  =========  =============
 
 .. end bus table
 
 The routed layout does not keep to the plan's 150 um. Ten stages span more
 than 150 um between two registers on the 288.7 x 179.8 um die. The longest
-are the read from a receive SRAM to the receive stream's registers (260 um)
+are the read from a receive SRAM to the receive stream's registers (262 um)
 and the decode's write into the receive buffer (255 um), and the replay read
-from the retry unit's output register to the framer's staging (225 um, where
+from the retry unit's output register to the framer's staging (227 um, where
 run 008 had 294 um from the SRAM itself). None has a station between its
-ends, and every stage meets setup at SS, the closest being the receive
-buffer read at +11.0 ps. A station in one of these stages would add a cycle
+ends, and every stage meets setup at SS, the closest being the acknowledge
+from the decode into the retry unit at +12.3 ps. A station in one of these stages would add a cycle
 to the receive or replay latency, and the replay has none to spare (15 of 16
 cycles), so none is added while the stages meet timing.
 
