@@ -3,42 +3,44 @@
 .. ---------------------------------------------------------------------------
 
 ================================================
-Release 1.0: hand-off views of htl (draft)
+Release 1.0: hand-off of htl
 ================================================
 
-This record is a draft. The release is to be built from the closing layout,
-which comes from RTL after run 008, and that layout does not exist yet. Every
-figure below comes from the routed layout of run 008 (commit ``01c2ac4``)
-and from its sign-off run, and is to be measured again on the closing layout
-with the commands of section 6.
+Release 1.0 hands over the routed layout of run 013, built from commit
+``8c1a16a``, with the views that ``make handoff`` writes from it. The block
+is not signed off, and the open items of the README and of the pending list
+go with the release.
 
 ==============================  ===========================================
 Item                            State
 ==============================  ===========================================
-release commit                  not chosen
-layout                          run 008, to be replaced by the closing layout
-sign-off verdict                not yet run on the closing layout (run 008:
-                                SIGNOFF FAIL, not signed off)
-hand-off views                  written from run 008 only
+release commit                  ``8c1a16a`` (layout), documents after it
+layout                          run 013, commit ``8c1a16a``
+sign-off verdict                not yet recorded (the first run on run 013
+                                stopped when the build disk filled up)
+date                            2026-12-21
+hand-off views                  written from run 013
 ==============================  ===========================================
 
 -------------------------------
 1  Views
 -------------------------------
 
-``make handoff`` wrote the views of run 008's layout in 2 minutes 32 seconds,
-with two sessions at a time on 4 threads each. Each view is listed with what
-it holds in the integration notes, section 8. The abstract's obstructions
-cover M1 to M7 over the whole die and the 17 M8 straps, and no longer M9,
-where the view written before this release had an obstruction over the whole
-die that covered the supply pins.
+``make handoff`` wrote the views of run 013's layout in 4 minutes 40 seconds,
+with two sessions at a time on 4 threads each, while other runs shared the
+machine. Each view is listed with what it holds in the integration notes,
+section 8. The abstract's obstructions cover M1 to M7 over the whole die and
+the M8 straps, and the supply pins stand on M9.
 
 -------------------------------
 2  Views read back
 -------------------------------
 
-``make handoff-readback`` read each view in a session of its own, in 7
-minutes 32 seconds. The LEF and the GDS matched the routed DEF, as the lines
+The read-back below was made on the views of run 008 (commit ``01c2ac4``)
+and its sign-off run, and has not yet been made on those of run 013, since
+it compares the views with the sign-off run's port figures. ``make
+handoff-readback`` read each view in a session of its own, in 7 minutes 32
+seconds. The LEF and the GDS matched the routed DEF, as the lines
 below show.
 
 .. code-block:: text
@@ -187,74 +189,61 @@ states what they must give.
 -------------------------------
 
 ``make pin-table`` wrote the table of the integration notes, section 10,
-from the routed DEF and checked it.
+from the routed DEF of run 013 and checked it.
 
 .. code-block:: text
 
-   pin_table: 601 pins on the south edge, 601 in the lane order, x from 1.356 to 287.388 um
+   pin_table: 601 pins on the south edge, 601 in the lane order
    PASS lane order
 
 ``make test-pin-table`` swapped ``phy_rx_clk0`` and ``phy_rx_ctl0[7]`` in a
-copy of the pins, and the check refused it.
+copy of the pins of run 008, and the check refused it (``FAIL position 39:
+phy_rx_clk0 where the lane order has phy_rx_ctl0[7]``). It was not run again
+on run 013.
+
+--------------------------------
+4  Bus plan, cells and latencies
+--------------------------------
+
+``make bus-plan`` measured every stage of the long buses on run 013's layout
+and wrote the table of the specification, section 7.3. Every stage meets
+setup at SS, the closest at +12.3 ps, and ten stages span more than the
+planned 150 um between registers, up to 262 um. ``make unit-cells`` wrote the
+cells per unit of the specification, section 2.2, from the synthesized and
+routed netlists of run 013 (120,863 and 145,346 standard cells). ``make
+latency`` and ``make check-latency-netlist`` gave a receive latency of 8 to
+10 cycles in all 18 cases and a replay latency of 15 cycles, equal on the RTL
+and the routed netlist of run 013.
+
+-------------------------------
+5  Protocol models
+-------------------------------
+
+``make model`` ran once at commit ``c4b5523``, whose models and RTL are those
+of the release, and both models passed.
 
 .. code-block:: text
 
-   FAIL position 39: phy_rx_clk0 where the lane order has phy_rx_ctl0[7]
-   FAIL lane order
-
-``make test-handoff-readback`` moved ``core_clk`` by 1 um in a copy of the
-LEF, and the read-back refused it (``FAIL 1 pins differ in layer or place``).
-
--------------------------------
-4  Bus plan and cells
--------------------------------
-
-``make bus-plan`` measured every stage of the long buses on run 008's layout
-and wrote the table of the specification, section 7.3. Eight stages span
-more than the planned 150 um between registers, up to 294 um for the replay
-read from a sublink 0 retry SRAM to the sublink 0 framer, which lies on the
-east side. Five stages miss setup at SS, by up to 29.2 ps, all of them on
-the retry read, the acknowledge into the retry unit and the receive path
-from the gearbox to the buffer write. ``make unit-cells`` wrote the cells per
-unit of the specification, section 2.2, from the synthesized and routed
-netlists of run 008 (114,039 and 139,994 standard cells).
+   link_messages: exit 0, 241 s wall
+     No error found.
+     7453035 states, 31137716 rules fired in 241s.
+   replay_pipeline: exit 0, 16 s wall
+     No error found.
+     82752 states, 1377168 rules fired in 16s.
 
 -------------------------------
-5  Not run or open
+6  Not run or open
 -------------------------------
 
-* Sign-off of the release layout, and its verdict. Run 008 is not signed
-  off (setup, static drop and mutants are pending).
-* The receive and replay latencies on the routed netlist, whose place is
-  left in the specification, section 7.3.
+* The transmit FIFO fault under a slow ``phy_tx_clk`` and the stale transmit
+  FIFO entries after a core reset alone (README, section 3) are in the
+  released RTL.
+* ``make signoff`` ran in the working checkout, whose layout stages had been
+  built from the same committed inputs, not from a clean checkout.
 * The read-back reports timing differences without a limit of its own. It
   fails only on a view that does not match the DEF or cannot be timed, and
   its figures at the ``fab_`` and ``ring_`` ports rest on the mean arrival.
-* The difference between the flow's timer and sign-off at the ``fab_`` and
-  ``phy_tx_`` outputs was not traced, nor the 10.3 ps between the shift-mode
-  hold of the handed-off netlist and SDC and sign-off's.
 * The three SPEF files hold one extraction, because the kit's rules have one
   corner.
 * The GDS holds no SRAM layout, and every figure on a path through an SRAM
   rests on a typical-only abstract model.
-
--------------------------------
-6  Closing layout
--------------------------------
-
-The views, tables and checks are rebuilt on the closing layout by the
-commands below, in this order, with the closing run's number in place of
-``NNN``. The sign-off run writes the port figures that the read-back uses
-into ``build/signoff/full``, and ``HANDOFF_SIGNOFF`` names another folder.
-The release commit and the sign-off verdict go into the table at the top
-once that run has ended.
-
-.. code-block:: text
-
-   make gds THREADS=4
-   make handoff THREADS=4
-   make signoff
-   make handoff-readback test-handoff-readback
-   make pin-table test-pin-table LAYOUT_RUN=NNN
-   make bus-plan LAYOUT_RUN=NNN
-   make unit-cells LAYOUT_RUN=NNN
