@@ -133,15 +133,15 @@ D5    While disconnecting, the framer counted       low       The framer counts 
       beats it had already built added 1 to 12                eighth is sent as a zero dword with CTL 0
       more, 9 to 20 in all, where the link states             (specification, section 4.14).
       give 8.
-D6    With ``phy_tx_clk`` slower than four core    high      Open. Lane control should start an entry     bench run ``freq``, which relocks
-      cycles, lane control starts a transmit FIFO             only at a counted level of 6 or less. That   at half the lane rate; it fails at
-      entry at a counted level of 7 while the                 passed ``freq`` at seeds 1 to 40 in a trial  9 of 12 seeds with the RTL as it
-      entry before it is not yet counted, and                 build, and the RTL is not changed yet.       stands
+D6    With ``phy_tx_clk`` slower than four core     high      Open. Lane control should start an entry      bench run ``freq``, which relocks
+      cycles, lane control starts a transmit FIFO             only at a counted level of 6 or less. That    at half the lane rate, fails at 9
+      entry at a counted level of 7 while the                 passed ``freq`` at seeds 1 to 40 in a trial   of 12 seeds
+      entry before it is not yet counted, and                 build, and the RTL is not changed yet.
       writes over an unread entry when no read
-      falls between the pointer's synchronizer
-      and the write.
-D7    After a core reset alone, the transmit FIFO   medium    Open. No fix is made yet.                     bench run ``resets``, which fails
-      write pointer is cleared before the                                                                   at seeds 4 and 10
+      falls between the pointer's synchronizer and
+      the write.
+D7    After a core reset alone, the transmit FIFO   medium    Open. No fix is made yet.                     bench run ``resets`` fails at
+      write pointer is cleared before the                                                                   seeds 4 and 10
       ``phy_tx_clk`` side sees the reset, and its
       read side reads stale entries until it does.
 ====  ============================================  ========  ============================================  ==================================
