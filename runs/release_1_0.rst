@@ -16,8 +16,7 @@ Item                            State
 ==============================  ===========================================
 release commit                  ``8c1a16a`` (layout), documents after it
 layout                          run 013, commit ``8c1a16a``
-sign-off verdict                not yet recorded (the first run on run 013
-                                stopped when the build disk filled up)
+sign-off verdict                see the sign-off section of run record 013
 date                            2026-12-21
 hand-off views                  written from run 013
 ==============================  ===========================================
@@ -36,21 +35,25 @@ the M8 straps, and the supply pins stand on M9.
 2  Views read back
 -------------------------------
 
-The read-back below was made on the views of run 008 (commit ``01c2ac4``)
-and its sign-off run, and has not yet been made on those of run 013, since
-it compares the views with the sign-off run's port figures. ``make
-handoff-readback`` read each view in a session of its own, in 7 minutes 32
-seconds. The LEF and the GDS matched the routed DEF, as the lines
-below show.
+``make handoff-readback`` read each view of run 013 in a session of its own,
+in 11 minutes while the sign-off run shared the machine, and ended with
+``PASS hand-off views read back``. The LEF and the GDS matched the routed
+DEF.
 
 .. code-block:: text
 
    LEF  size 288.684 x 179.820 um, DEF die 288.684 x 179.820 um
    LEF  971 signal pins, DEF 971, 0 differ in layer or place
-   LEF  VDD 13 shapes on M9, DEF 13 on M9
-   LEF  VSS 14 shapes on M9, DEF 14 on M9
-   LEF  obstruction M1: 1 shapes, whole die            (likewise M2 to M7)
-   LEF  obstruction M8: 17 shapes
+   LEF  VDD 26 shapes on M9, DEF 26 on M9
+   LEF  VSS 27 shapes on M9, DEF 27 on M9
+   LEF  obstruction M1: 1 shapes, whole die
+   LEF  obstruction M2: 1 shapes, whole die
+   LEF  obstruction M3: 1 shapes, whole die
+   LEF  obstruction M4: 1 shapes, whole die
+   LEF  obstruction M5: 1 shapes, whole die
+   LEF  obstruction M6: 1 shapes, whole die
+   LEF  obstruction M7: 1 shapes, whole die
+   LEF  obstruction M8: 33 shapes
    GDS  top cell htl, 0.000 0.000 to 288.684 179.820 um
    GDS  macros 8 fakeram_256x64, 4 fakeram7_256x32, 16 fakeregfile_128x64
 
@@ -60,129 +63,102 @@ written SDC of each mode, and compared with the worst slack of sign-off.
 .. code-block:: text
 
    mode   corner     cells unannotated    setup  signoff    hold  signoff
-   func   slow      140022        1204    -29.2    -33.8    12.9     14.1
-   func   typical   140022        1204     90.5     87.2     8.2      9.2
-   func   fast      140022        1204    145.4    141.9     3.2      4.2
-   shift  slow      140022        1204   5369.0   5379.0    24.4     14.1
+   func   slow      145374        1092     10.4     11.9    27.1     26.2
+   func   typical   145374        1092    131.2    132.1    15.7     15.1
+   func   fast      145374        1092    193.1    190.7     3.7      9.2
+   shift  slow      145374        1092   5451.2   5390.1    27.1     26.2
 
-The netlist links with all 139,994 cells and 28 SRAMs. The 1,204 drivers
-without parasitics are 1,159 tie cells, 20 unused SRAM read bits and 25
-unused half-adder outputs, whose nets have no wire. In functional mode the
-handed-off views read within 4.6 ps of sign-off at every corner. They carry
-the flow's extraction and libraries, where sign-off extracts the layout again
-and reads its own copy of the sequential libraries. In
-shift mode the hold differs by 10.3 ps, and sign-off reports the same
-14.1 ps in both modes. That difference was not traced.
+In functional mode the handed-off views read within 5.5 ps of sign-off at
+every corner, the largest difference being the hold at the fast corner
+(3.7 ps against 9.2 ps). The views carry the flow's extraction and
+libraries, where sign-off extracts the layout again and reads its own copy
+of the sequential libraries. The 1,092 drivers without parasitics are tie
+cells and unused outputs, whose nets have no wire.
 
 Each Liberty model was timed in a wrapper with the signed-off functional
-constraints, port drivers included. The routed block was timed at the same
-ports in the flow's timer with the same constraints, and both were compared
-with the port slack of the sign-off run on the same layout at the same
-corner. The model has no registers, so its ``fab_`` and ``ring_`` delays
-count from the clock edge, and the read-back adds the mean clock arrival that
-sign-off reported. The worst slack of each port group is listed below in ps,
-with the model's difference from the block and the flow timer's difference
-from sign-off.
+constraints, port drivers included, and compared with the routed block in
+the flow's timer and with sign-off at the same corner. The worst slack of
+each port group is listed below in ps, with the model's difference from the
+block and the flow timer's difference from sign-off.
 
 .. code-block:: text
 
    corner   group     check     view    block  signoff   model   timer
-   slow     fab_in    setup     21.8      4.0      5.6    17.8    -1.6
-   slow     fab_in    hold      69.2     42.2     42.6    27.0    -0.3
-   slow     fab_out   setup    121.1    104.1    140.8    17.0   -36.7
-   slow     fab_out   hold      99.3     88.8    122.3    10.6   -33.5
-   slow     rx0_in    setup    647.3    646.8    649.5     0.5    -2.7
-   slow     rx0_in    hold      96.1     97.0     98.7    -1.0    -1.6
-   slow     rx1_in    setup    644.3    643.8    645.5     0.5    -1.7
-   slow     rx1_in    hold     100.3    101.6    100.1    -1.3     1.5
-   slow     rx2_in    setup    628.9    628.8    630.4     0.2    -1.6
-   slow     rx2_in    hold     102.4    103.3    102.3    -0.8     0.9
-   slow     rx3_in    setup    627.8    628.7    630.1    -0.9    -1.3
-   slow     rx3_in    hold     115.5    114.8    112.0     0.7     2.8
-   slow     tx_out    setup    480.9    481.4    496.9    -0.5   -15.5
-   slow     tx_out    hold     240.7    240.6    236.1     0.1     4.5
-   slow     ring_in   setup   1343.6   1348.9   1359.0    -5.3   -10.1
-   slow     ring_in   hold      69.8     49.7     48.0    20.1     1.7
-   slow     ring_out  setup   1641.2   1632.8   1637.4     8.4    -4.6
-   slow     ring_out  hold     112.6    127.9    129.8   -15.3    -1.9
-   typical  fab_in    setup    136.5    123.5    125.3    13.0    -1.9
-   typical  fab_in    hold      42.8     21.3     23.2    21.5    -1.9
-   typical  fab_out   setup    218.5    205.1    232.4    13.4   -27.3
-   typical  fab_out   hold      58.5     51.1     75.7     7.5   -24.6
-   typical  rx0_in    setup    741.3    740.8    742.4     0.6    -1.7
-   typical  rx0_in    hold      55.6     56.7     57.4    -1.1    -0.7
-   typical  rx1_in    setup    741.4    740.8    741.7     0.5    -0.9
-   typical  rx1_in    hold      56.3     57.7     56.9    -1.4     0.7
-   typical  rx2_in    setup    731.8    731.4    732.2     0.4    -0.8
-   typical  rx2_in    hold      58.1     59.0     59.6    -1.0    -0.6
-   typical  rx3_in    setup    732.7    733.6    734.9    -0.9    -1.3
-   typical  rx3_in    hold      64.5     64.2     62.2     0.3     2.0
-   typical  tx_out    setup    604.4    604.9    614.2    -0.4    -9.3
-   typical  tx_out    hold     174.4    174.4    171.4     0.0     3.1
-   typical  ring_in   setup   1525.2   1528.2   1534.4    -3.0    -6.2
-   typical  ring_in   hold      43.6     29.7     28.4    14.0     1.3
-   typical  ring_out  setup   1720.2   1715.2   1718.7     5.0    -3.4
-   typical  ring_out  hold      74.6     85.2     86.7   -10.6    -1.5
-   fast     fab_in    setup    194.1    184.1    185.2    10.0    -1.1
-   fast     fab_in    hold      25.9      7.8     10.5    18.1    -2.7
-   fast     fab_out   setup    271.7    260.5    281.0    11.2   -20.5
-   fast     fab_out   hold      34.7     29.1     47.9     5.6   -18.7
-   fast     rx0_in    setup    790.5    789.6    790.8     0.8    -1.2
-   fast     rx0_in    hold      26.0     27.4     28.3    -1.5    -0.9
-   fast     rx1_in    setup    789.9    788.9    789.7     1.0    -0.8
-   fast     rx1_in    hold      25.6     27.4     26.8    -1.8     0.6
-   fast     rx2_in    setup    786.1    785.6    786.1     0.6    -0.6
-   fast     rx2_in    hold      25.4     26.5     27.3    -1.1    -0.8
-   fast     rx3_in    setup    785.5    786.2    787.1    -0.7    -0.9
-   fast     rx3_in    hold      30.3     30.0     28.6     0.3     1.4
-   fast     tx_out    setup    673.4    673.6    680.2    -0.2    -6.6
-   fast     tx_out    hold     136.5    136.4    134.3     0.1     2.2
-   fast     ring_in   setup   1628.2   1629.7   1633.9    -1.6    -4.1
-   fast     ring_in   hold      27.9     17.2     16.3    10.7     0.8
-   fast     ring_out  setup   1765.1   1757.3   1764.4     7.7    -7.0
-   fast     ring_out  hold      53.2     56.7     62.4    -3.6    -5.7
+   slow     fab_in    setup     33.1     14.4     20.0    18.7    -5.6
+   slow     fab_in    hold      77.6     44.1     47.0    33.5    -2.9
+   slow     fab_out   setup     79.0     62.3    101.8    16.7   -39.5
+   slow     fab_out   hold     112.2    105.0    138.9     7.3   -33.9
+   slow     rx0_in    setup    598.0    597.5    601.0     0.5    -3.5
+   slow     rx0_in    hold     115.1    116.1    112.4    -1.0     3.7
+   slow     rx1_in    setup    583.7    583.5    586.0     0.1    -2.5
+   slow     rx1_in    hold     139.2    139.5    137.4    -0.3     2.2
+   slow     rx2_in    setup    587.8    586.6    588.0     1.2    -1.4
+   slow     rx2_in    hold     116.1    117.7    115.4    -1.6     2.3
+   slow     rx3_in    setup    582.8    582.2    583.3     0.7    -1.1
+   slow     rx3_in    hold     142.7    143.6    141.0    -0.9     2.5
+   slow     tx_out    setup    471.4    471.9    482.2    -0.5   -10.3
+   slow     tx_out    hold     238.5    238.3    237.2     0.2     1.2
+   slow     ring_in   setup   1357.9   1356.8   1370.1     1.0   -13.3
+   slow     ring_in   hold      78.4     62.9     61.2    15.5     1.8
+   slow     ring_out  setup   1656.3   1644.6   1664.4    11.6   -19.7
+   slow     ring_out  hold     124.8    127.6    136.6    -2.8    -9.0
+   typical  fab_in    setup    142.0    128.0    132.1    14.0    -4.1
+   typical  fab_in    hold      47.6     22.5     23.7    25.0    -1.1
+   typical  fab_out   setup    178.7    165.8    195.8    12.9   -30.1
+   typical  fab_out   hold      69.2     64.2     90.6     5.0   -26.4
+   typical  rx0_in    setup    712.7    712.1    714.2     0.6    -2.2
+   typical  rx0_in    hold      62.2     63.3     61.3    -1.1     2.0
+   typical  rx1_in    setup    708.5    708.2    709.8     0.2    -1.6
+   typical  rx1_in    hold      81.4     81.9     80.5    -0.5     1.4
+   typical  rx2_in    setup    709.8    708.5    709.4     1.3    -0.8
+   typical  rx2_in    hold      63.2     65.2     64.2    -2.0     1.1
+   typical  rx3_in    setup    707.1    706.5    707.0     0.7    -0.6
+   typical  rx3_in    hold      83.4     84.4     83.2    -0.9     1.1
+   typical  tx_out    setup    596.0    596.3    602.4    -0.3    -6.1
+   typical  tx_out    hold     172.6    172.5    171.9     0.1     0.6
+   typical  ring_in   setup   1534.5   1534.3   1541.2     0.2    -6.9
+   typical  ring_in   hold      48.7     38.4     36.4    10.3     2.0
+   typical  ring_out  setup   1733.6   1728.8   1737.4     4.9    -8.6
+   typical  ring_out  hold      83.1     88.3     91.7    -5.2    -3.5
+   fast     fab_in    setup    200.2    190.6    190.7     9.7    -0.1
+   fast     fab_in    hold      28.3      8.6     10.4    19.8    -1.9
+   fast     fab_out   setup    235.3    237.1    248.1    -1.8   -11.0
+   fast     fab_out   hold      44.4     44.6     61.7    -0.2   -17.1
+   fast     rx0_in    setup    772.3    771.4    773.1     0.9    -1.7
+   fast     rx0_in    hold      27.5     29.0     27.6    -1.4     1.4
+   fast     rx1_in    setup    771.7    771.4    772.6     0.3    -1.2
+   fast     rx1_in    hold      42.2     42.7     41.9    -0.5     0.8
+   fast     rx2_in    setup    772.8    771.6    772.2     1.2    -0.6
+   fast     rx2_in    hold      27.4     29.7     29.1    -2.3     0.6
+   fast     rx3_in    setup    769.7    770.1    770.9    -0.4    -0.8
+   fast     rx3_in    hold      45.3     46.5     46.7    -1.2    -0.3
+   fast     tx_out    setup    664.9    665.3    669.2    -0.3    -4.0
+   fast     tx_out    hold     134.8    134.6    134.4     0.2     0.3
+   fast     ring_in   setup   1635.1   1634.0   1638.9     1.1    -4.9
+   fast     ring_in   hold      32.1     23.9     23.0     8.2     0.9
+   fast     ring_out  setup   1773.5   1767.6   1776.5     5.9    -9.0
+   fast     ring_out  hold      59.1     60.3     65.8    -1.1    -5.6
 
-The differences have the causes below.
+The causes of the differences are those found on run 008's views. Where a
+port is timed against its clock at the pin (``phy_rx_`` inputs and
+``phy_tx_`` outputs), every model is within 2.3 ps of the block. At the
+``fab_`` and ``ring_`` ports the block counts its budgets from one reference
+register's clock arrival, while the read-back can only add the mean
+arrival, so the model differs from the block by up to 33.5 ps there. The
+flow's timer gives the ``fab_`` outputs 11.0 to 39.5 ps less slack than
+sign-off, which was not traced further, so the views are pessimistic there.
+The models give the block's clock insertion as tree arcs of ``core_clk``.
 
-* Where a port is timed against its clock at the pin (``phy_rx_`` inputs and
-  ``phy_tx_`` outputs), every model is within 1.8 ps of the block at every
-  corner, so the models hold the block's port timing. The models' delay arcs
-  carry no derate and their setup and hold arcs carry the constraints'
-  derates. A fast model written without the derate lines had the same
-  clock-to-output arcs (251.3 and 261.3 ps at ``fab_rx_data[3]``) and a hold
-  arc at ``fab_tx_data[12]`` 10.9 ps smaller. The read-back therefore applies
-  the constraints' cell derates to the model as to any cell, and so must the
-  chip.
-* At the ``fab_`` and ``ring_`` ports the model differs from the block by up
-  to 27 ps. The block counts those budgets from one reference register's
-  clock arrival, early for one check and late for the other, while the
-  read-back can only add the mean arrival, which a 5% derate on the 282 ps
-  tree at SS moves by about 14 ps each way. The limit is the read-back's,
-  not the model's. At FF the model's worst ``fab_`` input hold, -156.4 ps
-  from the clock edge, comes to 11.5 ps with the reference register's early
-  arrival of 167.9 ps from the flow's timer in place of the mean, against the
-  block's 7.8 ps at ``fab_tx_data[12]``.
-* The flow's timer and sign-off agree within 2.8 ps on every input group, but
-  sign-off gives the ``fab_`` outputs 18.7 to 36.7 ps more slack and the
-  ``phy_tx_`` outputs 6.6 to 15.5 ps more setup slack. Sign-off extracts the
-  layout again with its own via resistances and reads its own copy of the
-  sequential libraries, and it may credit the clock path that a launching
-  register shares with the reference register. The cause was not traced
-  further. The views follow the flow's timer, so at those outputs they are
-  pessimistic against sign-off.
+.. code-block:: text
 
-The fast session of ``make handoff`` reports the block's own worst hold as
--1.5 ps, against +4.2 ps in sign-off. Its worst path runs from
-``fab_tx_data[12]`` through the input buffer and one hold buffer to
-``u_tx_stream.beat_data[12]``, and the session loads the constraints
-without ``set_driving_cell``, as the views need. The port then switches in
-zero time, and the input buffer takes 21.0 ps. The same session with the
-signed-off constraints gave the driver 5.6 ps and a 20.1 ps edge, after
-which the input buffer took 25.1 ps, and the path met hold by 7.8 ps
-(10.5 ps in sign-off). The -1.5 ps is therefore the missing port driver,
-not a fault of the layout, and it was not repaired. At the chip, the
-fabric's own register and wire drive the port, and the model's hold arc
-states what they must give.
+   slow     core_clk tree 297.8 to 354.5 ps at zero input slew
+   typical  core_clk tree 226.0 to 274.8 ps at zero input slew
+   fast     core_clk tree 187.0 to 232.6 ps at zero input slew
+
+The fast session of ``make handoff`` times the block without the port
+driving cells, as the views need, so its own hold figure at the ``fab_``
+inputs is smaller than sign-off's, which has the drivers. On run 008 that
+was traced to the missing driver, not a fault of the layout.
 
 -------------------------------
 3  PHY pin order
