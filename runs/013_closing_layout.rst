@@ -116,16 +116,32 @@ The same tree stage, run on the same placement at ``c07a9c3`` and at
 
 The first full sign-off run on run 013, on 8 jobs at commit ``8c1a16a``,
 stopped with errors in nine checks after 27 minutes, when the build disk
-filled up with the layouts of earlier trials. The checks that had ended
-before then passed: lock, size, design, placement, structure, grid, bench
-(21 of 21 items), crossings (12 of 12), equiv (6 of 6), lvs (7 of 7) and
-macros (15 of 15). The trial layouts were removed and the run was started
-again on 10 jobs.
+filled up with the layouts of earlier trials. The trial layouts were removed
+and the run was started again on 10 jobs, with the pending list of commit
+``3d2827c``, which adds the coverage row. The checks that had ended when this
+record was written are below.
 
-The sign-off run on run 013 D, whose layout differs from run 013 only in the
-tree stage and the rewired buffer of section 1, had passed slack (36 of 36
-items), corners, electrical, parasitics, power, ir, routing and gatesim (24 of
-24) before it was stopped for run 013.
+.. code-block:: text
+
+   PASS  lock, size, design, placement, structure, grid, bench (21 of 21),
+         crossings (12 of 12), equiv (6 of 6), lvs (7 of 7), power (9 of 9),
+         electrical (13 of 13), parasitics, slack (36 of 36), corners,
+         gatesim (24 of 24), ir (2 of 2), macros (15 of 15), routing (6 of 6),
+         drc (3 of 3), mutants (2 of 2)
+   OPEN  coverage     1 of 2 items passed
+         error run: run test=freq of htl_tb does not pass: BENCH FAIL freq:
+         1 errors, after: [2349371] BENCH ERROR far end sublink0: crc failure
+         on 0004680c (payload bit-time 397)
+   (the timing audits of func and shift at SS were still running after 55
+   minutes when this record was written, so the run has no verdict here)
+
+Setup at the slow corner was +11.9 ps and hold at the fast corner +9.2 ps in
+``func``, and ``shift`` had +5.39 ns of setup and +26.2 ps of hold at SS, as
+the view read-back reports sign-off's figures. The static drop was 1.52% on
+VDD and 1.62% on VSS, both at receive SRAMs and their clock buffers
+(``doc/ir_drop.png``). The DRC deck ran on 105 of the die's 522 windows, and
+the mutant check caught 27 of 30 mutants over all modules and 14 of 20 in
+control logic.
 
 -------------------------------
 5  Own checks
@@ -146,7 +162,7 @@ Check                              Result
 ``make check-latency-netlist``     pass, 18 cases, every figure equal to the RTL's
 ``make equiv``                     equivalent, the final netlist against the RTL,
                                    129 s
-``make signoff-early``             stopped by the full disk, run again
+``make signoff-early``             pass (exceptions, constrained, sdc), 19 minutes on 3 jobs
 =================================  =================================================
 
 -------------------------------
@@ -158,5 +174,5 @@ checked at all. The placement of run 013 was not run again to show that it
 repeats, although run 012 repeated its global route exactly from the same
 inputs. The clock tree stage of run 013 B, run again on the same placement
 for a trial, gave a different tree, and the cause was not traced. Until the
-sign-off record below, the figures of this record were read by the project's
-own checks only.
+sign-off run, the figures of this record were read by the project's own
+checks only.
