@@ -118,8 +118,7 @@ The first full sign-off run on run 013, on 8 jobs at commit ``8c1a16a``,
 stopped with errors in nine checks after 27 minutes, when the build disk
 filled up with the layouts of earlier trials. The trial layouts were removed
 and the run was started again on 10 jobs, with the pending list of commit
-``3d2827c``, which adds the coverage row. The checks that had ended when this
-record was written are below.
+``3d2827c``, which adds the coverage row. Its checks ended as below.
 
 .. code-block:: text
 
@@ -132,8 +131,9 @@ record was written are below.
          error run: run test=freq of htl_tb does not pass: BENCH FAIL freq:
          1 errors, after: [2349371] BENCH ERROR far end sublink0: crc failure
          on 0004680c (payload bit-time 397)
-   (the timing audits of func and shift at SS were still running after 55
-   minutes when this record was written, so the run has no verdict here)
+   PASS  clocks, sdc, constrained, exceptions, goals (3 of 3)
+   SIGNOFF OPEN htl (not signed off): 27 passed; open: coverage; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup at the slow corner was +11.9 ps and hold at the fast corner +9.2 ps in
 ``func``, and ``shift`` had +5.39 ns of setup and +26.2 ps of hold at SS, as

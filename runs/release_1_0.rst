@@ -16,7 +16,7 @@ Item                            State
 ==============================  ===========================================
 release commit                  ``8c1a16a`` (layout), documents after it
 layout                          run 013, commit ``8c1a16a``
-sign-off verdict                none yet (run record 013)
+sign-off verdict                SIGNOFF OPEN (27 checks passed, coverage open)
 date                            2026-12-21
 hand-off views                  written from run 013
 ==============================  ===========================================
