@@ -800,7 +800,10 @@ and the one read pointer on the ``phy_tx_clk`` side, each crossing once
 through a Gray-coded synchronizer. All four FIFOs are written and read at the
 same address in the same cycle, so no byte lane can start one word late. Both
 sublinks share the control, because both run on ``phy_tx_clk``. Each FIFO has
-8 entries. The core starts an entry while at most 7 are counted, and the read
+8 entries. The core starts an entry while at most 6 are counted, because the
+count lags the writes of its own pipeline and, with ``phy_tx_clk`` slower than
+four core cycles, no read need fall between a count of 7 and the write that
+it allows (review row D6). The read
 side starts once 2 are visible and reads each entry straight into the
 scrambler. The scrambler is loaded with its seed by the MARKER word and
 advances 8 steps per payload word.

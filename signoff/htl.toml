@@ -79,6 +79,11 @@ reason = "Gray-coded FIFO pointers of the receive deskew FIFOs and the transmit 
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_tx_lane_ctrl.reset_request", "u_tx_lane_ctrl.u_core_reset_to_phy.stage2_reg"]
+reason = "core reset handshake of the transmit lane FIFOs: the core's request and the read side's acknowledge, each a level held until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_rx_lane*.realign_toggle_reg", "u_ring_node.req_toggle_reg", "u_regs.ack_reg"]
 reason = "toggles: a realignment request per lane, and the ring request and its acknowledge"
 

@@ -632,13 +632,20 @@ module htl_tb;
 
   // Lanes outside every link send zeros. A link's lanes are those of the far
   // end's width or of LINK_CTRL, which differ only around a retrain.
+  // From a core reset the lanes send zeros from the third phy_tx_clk edge
+  // after the fourth core_clk edge (interface, section 8); the bench sees an
+  // output one edge after it is driven.
+  int core_reset_phy_edges;
+
   always @(posedge phy_tx_clk) begin
     bit [31:0] allowed;
     if (!phy_rst_n) phy_in_reset_edges++;
     else phy_in_reset_edges = 0;
+    if (core_in_reset_cycles >= 4) core_reset_phy_edges++;
+    else core_reset_phy_edges = 0;
     allowed = width_lanes(far_end.ganged, far_end.link[0].width, far_end.link[1].width)
             | width_lanes(link_ctrl[1], lanes(link_ctrl[6:4]), lanes(link_ctrl[10:8]));
-    if (core_in_reset_cycles > 10 || phy_in_reset_edges > 4) allowed = '0;
+    if (core_reset_phy_edges >= 4 || phy_in_reset_edges > 4) allowed = '0;
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < 8; i++) begin
         if (!allowed[8 * k + i] && tx_cad[k][8 * i +: 8] !== 8'h00) begin

@@ -1368,10 +1368,19 @@ task automatic run_skew();
 
   // The block's NOP with credits arrives corrupted: the credits return after
   // the reconnect, and repeated losses leak nothing.
+  // Each round waits for its corrupted NOP, so that the credits are checked
+  // after the reconnect that follows it and not while it is still due.
   for (int round = 0; round < 4; round++) begin
+    int cycles;
     far_end.link[0].corrupt_credit_nop = 1;
     random_traffic(0, 15);
     drain();
+    cycles = 0;
+    while (far_end.link[0].forced_errors <= round && cycles < 4000) begin
+      core_wait(1);
+      cycles++;
+    end
+    if (far_end.link[0].forced_errors <= round) report_error($sformatf("round %0d: no credit NOP was corrupted", round));
     wait_up(0);
   end
   check_credits_home(0);
