@@ -133,15 +133,22 @@ D5    While disconnecting, the framer counted       low       The framer counts 
       beats it had already built added 1 to 12                eighth is sent as a zero dword with CTL 0
       more, 9 to 20 in all, where the link states             (specification, section 4.14).
       give 8.
-D6    With ``phy_tx_clk`` slower than four core     high      Open. Lane control should start an entry      bench run ``freq``, which relocks
-      cycles, lane control starts a transmit FIFO             only at a counted level of 6 or less. That    at half the lane rate, fails at 9
-      entry at a counted level of 7 while the                 passed ``freq`` at seeds 1 to 40 in a trial   of 12 seeds
-      entry before it is not yet counted, and                 build, and the RTL is not changed yet.
+D6    With ``phy_tx_clk`` slower than four core     high      Lane control starts an entry only at a        bench run ``freq``, which relocks
+      cycles, lane control starts a transmit FIFO             counted level of 6 or less (specification,    at half the lane rate: it failed
+      entry at a counted level of 7 while the                 section 5.1).                                 at 9 of 12 seeds before the fix
+      entry before it is not yet counted, and                                                               and passes at seeds 1 to 40
       writes over an unread entry when no read
       falls between the pointer's synchronizer and
       the write.
-D7    After a core reset alone, the transmit FIFO   medium    Open. No fix is made yet.                     bench run ``resets`` fails at
-      write pointer is cleared before the                                                                   seeds 4 and 10
-      ``phy_tx_clk`` side sees the reset, and its
-      read side reads stale entries until it does.
+D7    After a core reset alone, the transmit FIFO   medium    A core reset is a request that the core       bench run ``resets``: it failed at
+      write pointer is cleared before the                     holds until the read side returns it. The     8 of 30 seeds before the fix and
+      ``phy_tx_clk`` side sees the reset, and its             read side clears its pointer and stops        passes at seeds 1 to 80. The zero
+      read side reads stale entries until it does.            reading on the request, the core clears the   check after a core reset counts
+      The interface's bound of 8 core cycles to               write pointer on the acknowledge, and the     phy_tx_clk edges, and fails the
+      zeros at the lanes cannot be met with                   read side starts again only once it has seen  old lane control at 5 of 20 seeds
+      synchronous resets: 3 core edges and 2                  the cleared pointer. The bound is restated
+      ``phy_tx_clk`` edges of synchronizers and               as the third ``phy_tx_clk`` edge after the
+      the output register take 6.4 to 7.9 ns at               fourth ``core_clk`` edge (interface
+      full rate, and the bench checked 10 cycles.             specification, section 8; specification,
+                                                              section 3.2).
 ====  ============================================  ========  ============================================  ==================================

@@ -509,9 +509,11 @@ Reset                         Ports
 ``core_rst_n``                ``fab_tx_ready``, ``fab_rx_valid`` and
                               ``fab_tx_credit`` are 0, and ``fab_rx_credit``
                               pulses are ignored. The transmit lanes send
-                              zeros from at most 8 core cycles after
-                              ``core_rst_n`` falls, and the ``phy_sb_``
-                              outputs are 0. Ring
+                              zeros from the third ``phy_tx_clk`` edge
+                              after the fourth ``core_clk`` edge that
+                              follows the fall of ``core_rst_n`` (at most
+                              7.1 ns with both clocks at full rate), and
+                              the ``phy_sb_`` outputs are 0. Ring
                               requests to this node get STATUS 1 and data 0.
                               The core leaves reset on the third ``core_clk``
                               edge after the port rises. From that cycle

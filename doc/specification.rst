@@ -214,8 +214,16 @@ Reset           Domains reset                Effect seen outside the domain
 Each dual-clock FIFO (the receive deskew FIFOs and the transmit FIFOs) clears
 both of its pointers while either side is in reset. Each side's synchronized
 reset reaches the other side through a two-flop synchronizer, and the FIFO
-accepts no write until both sides are out of reset. A reset of one side alone
-therefore never leaves stale entries for the other side to read.
+accepts no write until both sides are out of reset. In the transmit FIFOs a
+core reset is a request that the core holds until the ``phy_tx_clk`` side
+returns it: the read side clears its pointer and stops reading when it sees
+the request, the core clears the write pointer only on the returned
+acknowledge, and the read side starts again only once it has seen the cleared
+write pointer (review row D7). A reset of one side alone therefore never
+leaves stale entries for the other side to read. The lanes send zeros from the
+third ``phy_tx_clk`` edge after the fourth ``core_clk`` edge that follows the
+fall of ``core_rst_n``: 3 edges of the core's reset synchronizer, the request
+register, 2 edges of the read side's synchronizer and its output register.
 
 No port accepts a transfer while the logic behind it is in reset. The exact
 port behaviour during and after each reset is given in the interface
