@@ -71,6 +71,8 @@ STEPS = [
          "ci_signoff_function",  45, 5, []),
     Step("latency",              "function", ["latency", "LATENCY_JOBS=3"],
          "ci_latency",           10, 3, []),
+    Step("bench-seeds",          "function", ["bench-seeds", "BENCH_SEEDS=20", "BENCH_JOBS=3"],
+         "ci_bench_seeds",       10, 3, []),
 
     Step("reset-x",              "placed",   ["reset-x"],
          "ci_reset_x",            5, 1, []),

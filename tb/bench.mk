@@ -21,7 +21,7 @@ CORE_PERIOD := 0.709
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 -Itb
 
-.PHONY: bench bench-sim loopback latency latency-test reset-x reset-x-test
+.PHONY: bench bench-seeds bench-sim loopback latency latency-test reset-x reset-x-test
 
 # ============================================================================
 # Bench runs in Verilator, as sign-off builds them
@@ -45,6 +45,24 @@ bench: $(BENCH_DIR)/vl/obj/V$(BENCH_TOP)
 	  printf "%-10s %-5s %6d ms  %s\n" $$test $$verdict $$ms "$$(grep -h '^FIGURE' $(BENCH_DIR)/vl/$$test.log | grep -v cycles | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
+
+# Every run at seeds 1 to BENCH_SEEDS, BENCH_JOBS at a time. A run that fails
+# is named with its seed; the target fails if any run fails or if no run ran.
+BENCH_SEEDS ?= 20
+BENCH_JOBS  ?= 3
+
+bench-seeds: $(BENCH_DIR)/vl/obj/V$(BENCH_TOP)
+	@mkdir -p $(BENCH_DIR)/seeds
+	@rm -f $(BENCH_DIR)/seeds/*.log
+	@for test in $(BENCH_TESTS); do for seed in $$(seq 1 $(BENCH_SEEDS)); do echo "$$test $$seed"; done; done \
+	  | xargs -P $(BENCH_JOBS) -n 2 sh -c '$< +test=$$0 +seed=$$1 +period_ns=$(CORE_PERIOD) > $(BENCH_DIR)/seeds/$$0_$$1.log 2>&1'
+	@total=0; failed=0; \
+	for log in $(BENCH_DIR)/seeds/*.log; do \
+	  total=$$((total + 1)); \
+	  if ! tail -n 5 $$log | grep -q "^BENCH PASS$$"; then failed=$$((failed + 1)); echo "FAIL $$(basename $$log .log)"; fi; \
+	done; \
+	echo "bench-seeds: $$failed of $$total runs failed, seeds 1 to $(BENCH_SEEDS)"; \
+	test $$total -eq $$(( $(words $(BENCH_TESTS)) * $(BENCH_SEEDS) )) && test $$failed -eq 0
 
 # ============================================================================
 # Bench runs in the four-state simulator
