@@ -171,7 +171,7 @@ def judge(args, figures, items, markers):
         corners = {corner: number(figures, f"{side}_worst_{corner}") for corner in ("slow", "fast")}
         shown = ", ".join(f"{corner} {value:.1f}" for corner, value in corners.items())
         add(f"ci_{side}_slack", f"{side} slack (ps)", f"{worst:.1f}, TNS {tns:.0f} ({shown})",
-            worst < 0, not math.isnan(worst + tns), [f"wires estimated from {wires}"])
+            worst < 0, not math.isnan(worst + tns), [f"wires {wires}" if wires == "extracted" else f"wires estimated from {wires}"])
     return rows
 
 

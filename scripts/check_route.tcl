@@ -193,9 +193,19 @@ read_sdc $::env(HTL_CHECK_SDC)
 set_propagated_clock [all_clocks]
 source $::env(HTL_CHECK_PARASITICS)
 
-# A routed database keeps its global routes, which the flow's own timing of
-# this stage uses. A DEF has none, so its wires are estimated from placement.
-if {[grt::have_routes]} {
+# A routed database is timed on wires extracted from its routes, as the
+# flow's repair after routing and sign-off time it; estimates from its global
+# routes read 10 to 16 ps worse on the closing layouts. A database with only
+# global routes is timed on their estimate, and a DEF, which has neither, on
+# an estimate from placement.
+if {[design_is_routed]} {
+  set spef $::env(HTL_CHECK_BUILD)/routed.spef
+  define_process_corner -ext_model_index 0 routed
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  figure parasitics extracted
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
   figure parasitics global_routing
 } else {
