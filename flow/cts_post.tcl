@@ -443,6 +443,24 @@ proc htl_scan_loads {net} {
   return $found
 }
 
+# A new port buffer goes 2 um inside the die from its pin; detailed placement
+# below makes it legal.
+set port_master [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
+
+proc htl_place_at_port {inst bterm} {
+  set box  [$bterm getBBox]
+  set die  [[$inst getBlock] getDieArea]
+  set step [expr {2 * [[$inst getBlock] getDbUnitsPerMicron]}]
+  set y    [$box yMin]
+  if {$y > ([$die yMax] / 2)} {
+    set y [expr {$y - $step}]
+  } else {
+    set y [expr {$y + $step}]
+  }
+  $inst setLocation [$box xMin] $y
+  $inst setPlacementStatus PLACED
+}
+
 # Removes repeaters left without loads, up to the first net that has others.
 proc htl_remove_unloaded {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -548,7 +566,15 @@ for {set number 0} {[$block findBTerm "scan_in\[$number\]"] ne "NULL"} {incr num
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  $out_bterm connect $previous
+  # The port gets a buffer of its own, as the stitch gave it, since the last
+  # flop's output may also feed functional logic, which a port may not meet
+  # without a buffer between.
+  set port_net [odb::dbNet_create $block "scan_out_leaf_net_$number"]
+  $out_bterm connect $port_net
+  set port_buffer [odb::dbInst_create $block $port_master "scan_out_leaf_buffer_$number"]
+  [$port_buffer findITerm A] connect $previous
+  [$port_buffer findITerm Y] connect $port_net
+  htl_place_at_port $port_buffer $out_bterm
   lappend old_links [$out_net getName]
   foreach name $old_links {
     set net [$block findNet $name]
