@@ -170,7 +170,7 @@ test-checks:
 
 # The tables name the run whose layout they were measured on; a sign-off run
 # on that layout gives the port figures that the views are read against.
-LAYOUT_RUN      ?= 013
+LAYOUT_RUN      ?= 015
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_SOURCE   = the routed layout of run $(LAYOUT_RUN)
 BUS_DIR          = $(CHECKS_DIR)/bus
