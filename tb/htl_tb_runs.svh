@@ -287,10 +287,18 @@ endtask
 // posted write follows it. After FATAL and
 // OFF the next training advertises every credit except those of the packets
 // in the failing window, which stay held until a core reset.
+// The failing window's number must differ, modulo 4, from that of the window
+// in which the last leading response ended, or a slot left with the earlier
+// window would hold the same credits as the right one. The leading
+// responses must also have their credits back before the tail is sent, so
+// that a leading response held under the failing window's number cannot
+// stand in for the tail response.
 task automatic window_hold_test();
   htl_link_end link;
   htl_packet   tail[$];
+  htl_packet   last;
   int          leading;
+  int          leading_window;
   int          window;
   int          held_cmd[3];
   int          held_data[3];
@@ -301,10 +309,18 @@ task automatic window_hold_test();
   leading = (2 - scoreboard.rx_delivered_vc[5]) & 31;
   if (leading < 3) leading += 32;
   for (int i = 0; i < leading; i++) far_send(1, CMD_RD_RESPONSE, 3);
+  last = link.new_queue[$];
   drain();
+  leading_window = int'(last.end_bit_time / WINDOW);
+
+  // Each window number passes once more, so every leading response has its
+  // credits back, whatever window its slot was given.
+  while (link.tx_time < longint'(leading_window + 5) * WINDOW + SLOT_OFFSET + 32) core_wait(1);
+  check_credits_home(1);
 
   // start past the slot of a new window
   window = int'(link.tx_time / WINDOW) + 1;
+  if ((window - leading_window) % 4 == 0) window++;
   while (link.tx_time < longint'(window) * WINDOW + 100) core_wait(1);
   tail.push_back(make_packet(CMD_RD_RESPONSE, 3, 0, 1));
   tail.push_back(make_packet(CMD_WR_POSTED, 1, 0, 1));
@@ -313,6 +329,12 @@ task automatic window_hold_test();
   link.send_packets = 0;
   window = int'(tail[0].end_bit_time / WINDOW);
   if (tail[1].end_bit_time / WINDOW != window) report_error("the packets of the window test span two windows");
+  $display("[%0t] window test: leading responses end in window %0d, the failing window is %0d", $time,
+           leading_window, window);
+  if ((window - leading_window) % 4 == 0) begin
+    report_error($sformatf("window test: the failing window %0d has the number of window %0d modulo 4", window,
+                           leading_window));
+  end
   link.corrupt_window = 1;
   while (link.corrupt_window) core_wait(1);
   link.quiet_rx = 1;
