@@ -887,6 +887,14 @@ task automatic run_resets();
   drain();
   ring.expect_read(REG_SCRATCH, 32'hFFFF_FFFF, 32'h1234_5678);
 
+  // again at 32 lanes, so that receive byte lanes 2 and 3 are reset mid-link
+  link_disable();
+  link_bringup(1, 1, 4);
+  random_traffic(0, 30);
+  core_wait(150);
+  phy_reset_test();
+  drain();
+
   random_traffic(0, 30);
   core_wait(150);
   core_reset_test();
