@@ -98,17 +98,17 @@ FF       158.4               206.2
 =======  ==================  ==================
 
 The figures below come from the make target named beside each, measured on
-the routed design of run 013 and, for the latencies, on the RTL and routed
+the routed design of run 015 and, for the latencies, on the RTL and routed
 netlist of the same commit in the sustained run of the testbench.
 
 =====================================  ==================  ==============================================
 Figure                                 Target              Measured
 =====================================  ==================  ==============================================
-core insertion delay, worst corner     at most 380 ps      369.7 ps at SS (``make check-clock``, run 013)
-core skew, worst corner                at most 60 ps       56.1 ps at SS (``make check-clock``, run 013)
-``fab_`` port register clock arrival   340 to 380 ps       344 to 367 ps at SS (``make check-clock``, run 013)
-receive latency                        at most 12 cycles   8 cycles, RTL and routed netlist (run 013)
-replay latency                         at most 16 cycles   15 cycles, RTL and routed netlist (run 013)
+core insertion delay, worst corner     at most 380 ps      367.3 ps at SS (``make check-clock``, run 015)
+core skew, worst corner                at most 60 ps       52.9 ps at SS (``make check-clock``, run 015)
+``fab_`` port register clock arrival   340 to 380 ps       352 to 367 ps at SS (``make check-clock``, run 015)
+receive latency                        at most 12 cycles   8 cycles, RTL and routed netlist (run 015)
+replay latency                         at most 16 cycles   15 cycles, RTL and routed netlist (run 015)
 =====================================  ==================  ==============================================
 
 The receive latency is counted from the deskew FIFO read of a packet's last
@@ -284,7 +284,7 @@ checks the order.
 
 .. begin pin table
 
-The table below is written by ``scripts/pin_table.py`` from the routed layout of run 013.
+The table below is written by ``scripts/pin_table.py`` from the routed layout of run 015.
 
 =====  =====  =========  ===============  ===  =====  =======
 Index  Group  Byte lane  Signal           Bit  Layer  x (um)
@@ -304,96 +304,96 @@ Index  Group  Byte lane  Signal           Bit  Layer  x (um)
 12     RX0    0          phy_rx_cad0      12   M5     7.836
 13     RX0    0          phy_rx_cad0      13   M5     8.364
 14     RX0    0          phy_rx_cad0      14   M5     8.892
-15     RX0    0          phy_rx_cad0      15   M5     9.420
+15     RX0    0          phy_rx_cad0      15   M5     9.468
 16     RX0    0          phy_rx_cad0      16   M5     9.996
 17     RX0    0          phy_rx_cad0      17   M5     10.524
 18     RX0    0          phy_rx_cad0      18   M5     11.052
-19     RX0    0          phy_rx_cad0      19   M5     11.580
+19     RX0    0          phy_rx_cad0      19   M5     11.628
 20     RX0    0          phy_rx_cad0      20   M5     12.156
 21     RX0    0          phy_rx_cad0      21   M5     12.684
 22     RX0    0          phy_rx_cad0      22   M5     13.212
-23     RX0    0          phy_rx_cad0      23   M5     13.740
+23     RX0    0          phy_rx_cad0      23   M5     13.788
 24     RX0    0          phy_rx_cad0      24   M5     14.316
 25     RX0    0          phy_rx_cad0      25   M5     14.844
 26     RX0    0          phy_rx_cad0      26   M5     15.372
-27     RX0    0          phy_rx_cad0      27   M5     15.900
+27     RX0    0          phy_rx_cad0      27   M5     15.948
 28     RX0    0          phy_rx_cad0      28   M5     16.476
 29     RX0    0          phy_rx_cad0      29   M5     17.004
 30     RX0    0          phy_rx_cad0      30   M5     17.532
-31     RX0    0          phy_rx_cad0      31   M5     18.060
+31     RX0    0          phy_rx_cad0      31   M5     18.108
 32     RX0    0          phy_rx_ctl0      0    M5     18.636
 33     RX0    0          phy_rx_ctl0      1    M5     19.164
 34     RX0    0          phy_rx_ctl0      2    M5     19.692
-35     RX0    0          phy_rx_ctl0      3    M5     20.220
+35     RX0    0          phy_rx_ctl0      3    M5     20.268
 36     RX0    0          phy_rx_ctl0      4    M5     20.796
 37     RX0    0          phy_rx_ctl0      5    M5     21.324
 38     RX0    0          phy_rx_ctl0      6    M5     21.852
-39     RX0    0          phy_rx_ctl0      7    M5     22.380
+39     RX0    0          phy_rx_ctl0      7    M5     22.428
 40     RX0    0          phy_rx_clk0      -    M5     22.956
 41     RX0    0          phy_rx_cad0      32   M5     23.484
 42     RX0    0          phy_rx_cad0      33   M5     24.012
-43     RX0    0          phy_rx_cad0      34   M5     24.540
-44     RX0    0          phy_rx_cad0      35   M5     25.068
+43     RX0    0          phy_rx_cad0      34   M5     24.588
+44     RX0    0          phy_rx_cad0      35   M5     25.116
 45     RX0    0          phy_rx_cad0      36   M5     25.644
 46     RX0    0          phy_rx_cad0      37   M5     26.172
-47     RX0    0          phy_rx_cad0      38   M5     26.700
-48     RX0    0          phy_rx_cad0      39   M5     27.228
+47     RX0    0          phy_rx_cad0      38   M5     26.748
+48     RX0    0          phy_rx_cad0      39   M5     27.276
 49     RX0    0          phy_rx_cad0      40   M5     27.804
 50     RX0    0          phy_rx_cad0      41   M5     28.332
-51     RX0    0          phy_rx_cad0      42   M5     28.860
-52     RX0    0          phy_rx_cad0      43   M5     29.388
+51     RX0    0          phy_rx_cad0      42   M5     28.908
+52     RX0    0          phy_rx_cad0      43   M5     29.436
 53     RX0    0          phy_rx_cad0      44   M5     29.964
 54     RX0    0          phy_rx_cad0      45   M5     30.492
 55     RX0    0          phy_rx_cad0      46   M5     31.020
-56     RX0    0          phy_rx_cad0      47   M5     31.548
+56     RX0    0          phy_rx_cad0      47   M5     31.596
 57     RX0    0          phy_rx_cad0      48   M5     32.124
 58     RX0    0          phy_rx_cad0      49   M5     32.652
 59     RX0    0          phy_rx_cad0      50   M5     33.180
-60     RX0    0          phy_rx_cad0      51   M5     33.708
+60     RX0    0          phy_rx_cad0      51   M5     33.756
 61     RX0    0          phy_rx_cad0      52   M5     34.284
 62     RX0    0          phy_rx_cad0      53   M5     34.812
 63     RX0    0          phy_rx_cad0      54   M5     35.340
-64     RX0    0          phy_rx_cad0      55   M5     35.868
+64     RX0    0          phy_rx_cad0      55   M5     35.916
 65     RX0    0          phy_rx_cad0      56   M5     36.444
 66     RX0    0          phy_rx_cad0      57   M5     36.972
 67     RX0    0          phy_rx_cad0      58   M5     37.500
-68     RX0    0          phy_rx_cad0      59   M5     38.028
+68     RX0    0          phy_rx_cad0      59   M5     38.076
 69     RX0    0          phy_rx_cad0      60   M5     38.604
 70     RX0    0          phy_rx_cad0      61   M5     39.132
 71     RX0    0          phy_rx_cad0      62   M5     39.660
-72     RX0    0          phy_rx_cad0      63   M5     40.188
+72     RX0    0          phy_rx_cad0      63   M5     40.236
 73     TX0    0          phy_tx_cad0      0    M5     40.668
-74     TX0    0          phy_tx_cad0      1    M5     41.052
+74     TX0    0          phy_tx_cad0      1    M5     41.100
 75     TX0    0          phy_tx_cad0      2    M5     41.484
 76     TX0    0          phy_tx_cad0      3    M5     41.868
-77     TX0    0          phy_tx_cad0      4    M5     42.252
+77     TX0    0          phy_tx_cad0      4    M5     42.300
 78     TX0    0          phy_tx_cad0      5    M5     42.684
 79     TX0    0          phy_tx_cad0      6    M5     43.068
-80     TX0    0          phy_tx_cad0      7    M5     43.452
+80     TX0    0          phy_tx_cad0      7    M5     43.500
 81     TX0    0          phy_tx_cad0      8    M5     43.884
 82     TX0    0          phy_tx_cad0      9    M5     44.268
-83     TX0    0          phy_tx_cad0      10   M5     44.652
+83     TX0    0          phy_tx_cad0      10   M5     44.700
 84     TX0    0          phy_tx_cad0      11   M5     45.084
 85     TX0    0          phy_tx_cad0      12   M5     45.468
-86     TX0    0          phy_tx_cad0      13   M5     45.852
+86     TX0    0          phy_tx_cad0      13   M5     45.900
 87     TX0    0          phy_tx_cad0      14   M5     46.284
 88     TX0    0          phy_tx_cad0      15   M5     46.668
-89     TX0    0          phy_tx_cad0      16   M5     47.052
+89     TX0    0          phy_tx_cad0      16   M5     47.100
 90     TX0    0          phy_tx_cad0      17   M5     47.484
 91     TX0    0          phy_tx_cad0      18   M5     47.868
-92     TX0    0          phy_tx_cad0      19   M5     48.252
+92     TX0    0          phy_tx_cad0      19   M5     48.300
 93     TX0    0          phy_tx_cad0      20   M5     48.684
 94     TX0    0          phy_tx_cad0      21   M5     49.068
-95     TX0    0          phy_tx_cad0      22   M5     49.452
+95     TX0    0          phy_tx_cad0      22   M5     49.500
 96     TX0    0          phy_tx_cad0      23   M5     49.884
 97     TX0    0          phy_tx_cad0      24   M5     50.268
-98     TX0    0          phy_tx_cad0      25   M5     50.652
+98     TX0    0          phy_tx_cad0      25   M5     50.700
 99     TX0    0          phy_tx_cad0      26   M5     51.084
 100    TX0    0          phy_tx_cad0      27   M5     51.468
-101    TX0    0          phy_tx_cad0      28   M5     51.852
+101    TX0    0          phy_tx_cad0      28   M5     51.900
 102    TX0    0          phy_tx_cad0      29   M5     52.284
 103    TX0    0          phy_tx_cad0      30   M5     52.668
-104    TX0    0          phy_tx_cad0      31   M5     53.052
+104    TX0    0          phy_tx_cad0      31   M5     53.100
 105    TX0    0          phy_tx_ctl0      0    M5     53.484
 106    TX0    0          phy_tx_ctl0      1    M5     53.868
 107    TX0    0          phy_tx_ctl0      2    M5     54.300
@@ -452,76 +452,76 @@ Index  Group  Byte lane  Signal           Bit  Layer  x (um)
 160    RX1    1          phy_rx_cad1      15   M5     76.956
 161    RX1    1          phy_rx_cad1      16   M5     77.484
 162    RX1    1          phy_rx_cad1      17   M5     77.964
-163    RX1    1          phy_rx_cad1      18   M5     78.492
+163    RX1    1          phy_rx_cad1      18   M5     78.444
 164    RX1    1          phy_rx_cad1      19   M5     78.972
 165    RX1    1          phy_rx_cad1      20   M5     79.452
-166    RX1    1          phy_rx_cad1      21   M5     79.980
+166    RX1    1          phy_rx_cad1      21   M5     79.932
 167    RX1    1          phy_rx_cad1      22   M5     80.460
 168    RX1    1          phy_rx_cad1      23   M5     80.940
-169    RX1    1          phy_rx_cad1      24   M5     81.468
+169    RX1    1          phy_rx_cad1      24   M5     81.420
 170    RX1    1          phy_rx_cad1      25   M5     81.948
 171    RX1    1          phy_rx_cad1      26   M5     82.428
-172    RX1    1          phy_rx_cad1      27   M5     82.956
+172    RX1    1          phy_rx_cad1      27   M5     82.908
 173    RX1    1          phy_rx_cad1      28   M5     83.436
 174    RX1    1          phy_rx_cad1      29   M5     83.916
-175    RX1    1          phy_rx_cad1      30   M5     84.444
+175    RX1    1          phy_rx_cad1      30   M5     84.396
 176    RX1    1          phy_rx_cad1      31   M5     84.924
 177    RX1    1          phy_rx_ctl1      0    M5     85.404
-178    RX1    1          phy_rx_ctl1      1    M5     85.932
+178    RX1    1          phy_rx_ctl1      1    M5     85.884
 179    RX1    1          phy_rx_ctl1      2    M5     86.412
 180    RX1    1          phy_rx_ctl1      3    M5     86.892
-181    RX1    1          phy_rx_ctl1      4    M5     87.420
+181    RX1    1          phy_rx_ctl1      4    M5     87.372
 182    RX1    1          phy_rx_ctl1      5    M5     87.900
 183    RX1    1          phy_rx_ctl1      6    M5     88.380
-184    RX1    1          phy_rx_ctl1      7    M5     88.908
+184    RX1    1          phy_rx_ctl1      7    M5     88.860
 185    RX1    1          phy_rx_clk1      -    M5     89.388
 186    RX1    1          phy_rx_cad1      32   M5     89.868
-187    RX1    1          phy_rx_cad1      33   M5     90.396
+187    RX1    1          phy_rx_cad1      33   M5     90.348
 188    RX1    1          phy_rx_cad1      34   M5     90.876
 189    RX1    1          phy_rx_cad1      35   M5     91.356
-190    RX1    1          phy_rx_cad1      36   M5     91.884
+190    RX1    1          phy_rx_cad1      36   M5     91.836
 191    RX1    1          phy_rx_cad1      37   M5     92.364
 192    RX1    1          phy_rx_cad1      38   M5     92.844
-193    RX1    1          phy_rx_cad1      39   M5     93.372
+193    RX1    1          phy_rx_cad1      39   M5     93.324
 194    RX1    1          phy_rx_cad1      40   M5     93.852
 195    RX1    1          phy_rx_cad1      41   M5     94.332
-196    RX1    1          phy_rx_cad1      42   M5     94.860
+196    RX1    1          phy_rx_cad1      42   M5     94.812
 197    RX1    1          phy_rx_cad1      43   M5     95.340
 198    RX1    1          phy_rx_cad1      44   M5     95.820
-199    RX1    1          phy_rx_cad1      45   M5     96.348
+199    RX1    1          phy_rx_cad1      45   M5     96.300
 200    RX1    1          phy_rx_cad1      46   M5     96.828
-201    RX1    1          phy_rx_cad1      47   M5     97.356
-202    RX1    1          phy_rx_cad1      48   M5     97.836
+201    RX1    1          phy_rx_cad1      47   M5     97.308
+202    RX1    1          phy_rx_cad1      48   M5     97.788
 203    RX1    1          phy_rx_cad1      49   M5     98.316
-204    RX1    1          phy_rx_cad1      50   M5     98.844
-205    RX1    1          phy_rx_cad1      51   M5     99.324
+204    RX1    1          phy_rx_cad1      50   M5     98.796
+205    RX1    1          phy_rx_cad1      51   M5     99.276
 206    RX1    1          phy_rx_cad1      52   M5     99.804
-207    RX1    1          phy_rx_cad1      53   M5     100.332
-208    RX1    1          phy_rx_cad1      54   M5     100.812
+207    RX1    1          phy_rx_cad1      53   M5     100.284
+208    RX1    1          phy_rx_cad1      54   M5     100.764
 209    RX1    1          phy_rx_cad1      55   M5     101.292
-210    RX1    1          phy_rx_cad1      56   M5     101.820
-211    RX1    1          phy_rx_cad1      57   M5     102.300
+210    RX1    1          phy_rx_cad1      56   M5     101.772
+211    RX1    1          phy_rx_cad1      57   M5     102.252
 212    RX1    1          phy_rx_cad1      58   M5     102.780
-213    RX1    1          phy_rx_cad1      59   M5     103.308
-214    RX1    1          phy_rx_cad1      60   M5     103.788
+213    RX1    1          phy_rx_cad1      59   M5     103.260
+214    RX1    1          phy_rx_cad1      60   M5     103.740
 215    RX1    1          phy_rx_cad1      61   M5     104.268
-216    RX1    1          phy_rx_cad1      62   M5     104.796
-217    RX1    1          phy_rx_cad1      63   M5     105.276
+216    RX1    1          phy_rx_cad1      62   M5     104.748
+217    RX1    1          phy_rx_cad1      63   M5     105.228
 218    TX1    1          phy_tx_cad1      0    M5     105.708
-219    TX1    1          phy_tx_cad1      1    M5     106.140
+219    TX1    1          phy_tx_cad1      1    M5     106.092
 220    TX1    1          phy_tx_cad1      2    M5     106.524
-221    TX1    1          phy_tx_cad1      3    M5     106.956
+221    TX1    1          phy_tx_cad1      3    M5     106.908
 222    TX1    1          phy_tx_cad1      4    M5     107.340
-223    TX1    1          phy_tx_cad1      5    M5     107.772
+223    TX1    1          phy_tx_cad1      5    M5     107.724
 224    TX1    1          phy_tx_cad1      6    M5     108.156
 225    TX1    1          phy_tx_cad1      7    M5     108.540
 226    TX1    1          phy_tx_cad1      8    M5     108.972
 227    TX1    1          phy_tx_cad1      9    M5     109.356
-228    TX1    1          phy_tx_cad1      10   M5     109.788
+228    TX1    1          phy_tx_cad1      10   M5     109.740
 229    TX1    1          phy_tx_cad1      11   M5     110.172
-230    TX1    1          phy_tx_cad1      12   M5     110.604
+230    TX1    1          phy_tx_cad1      12   M5     110.556
 231    TX1    1          phy_tx_cad1      13   M5     110.988
-232    TX1    1          phy_tx_cad1      14   M5     111.420
+232    TX1    1          phy_tx_cad1      14   M5     111.372
 233    TX1    1          phy_tx_cad1      15   M5     111.804
 234    TX1    1          phy_tx_cad1      16   M5     112.188
 235    TX1    1          phy_tx_cad1      17   M5     112.620
@@ -539,85 +539,85 @@ Index  Group  Byte lane  Signal           Bit  Layer  x (um)
 247    TX1    1          phy_tx_cad1      29   M5     117.468
 248    TX1    1          phy_tx_cad1      30   M5     117.900
 249    TX1    1          phy_tx_cad1      31   M5     118.284
-250    TX1    1          phy_tx_ctl1      0    M5     118.668
+250    TX1    1          phy_tx_ctl1      0    M5     118.716
 251    TX1    1          phy_tx_ctl1      1    M5     119.100
-252    TX1    1          phy_tx_ctl1      2    M5     119.484
+252    TX1    1          phy_tx_ctl1      2    M5     119.532
 253    TX1    1          phy_tx_ctl1      3    M5     119.916
 254    TX1    1          phy_tx_ctl1      4    M5     120.300
 255    TX1    1          phy_tx_ctl1      5    M5     120.732
 256    TX1    1          phy_tx_ctl1      6    M5     121.116
 257    TX1    1          phy_tx_ctl1      7    M5     121.548
 258    TX1    1          phy_tx_cad1      32   M5     121.932
-259    TX1    1          phy_tx_cad1      33   M5     122.316
+259    TX1    1          phy_tx_cad1      33   M5     122.364
 260    TX1    1          phy_tx_cad1      34   M5     122.748
-261    TX1    1          phy_tx_cad1      35   M5     123.132
+261    TX1    1          phy_tx_cad1      35   M5     123.180
 262    TX1    1          phy_tx_cad1      36   M5     123.564
-263    TX1    1          phy_tx_cad1      37   M5     123.948
+263    TX1    1          phy_tx_cad1      37   M5     123.996
 264    TX1    1          phy_tx_cad1      38   M5     124.380
-265    TX1    1          phy_tx_cad1      39   M5     124.764
-266    TX1    1          phy_tx_cad1      40   M5     125.148
+265    TX1    1          phy_tx_cad1      39   M5     124.812
+266    TX1    1          phy_tx_cad1      40   M5     125.196
 267    TX1    1          phy_tx_cad1      41   M5     125.580
-268    TX1    1          phy_tx_cad1      42   M5     125.964
+268    TX1    1          phy_tx_cad1      42   M5     126.012
 269    TX1    1          phy_tx_cad1      43   M5     126.396
-270    TX1    1          phy_tx_cad1      44   M5     126.780
+270    TX1    1          phy_tx_cad1      44   M5     126.828
 271    TX1    1          phy_tx_cad1      45   M5     127.212
-272    TX1    1          phy_tx_cad1      46   M5     127.596
+272    TX1    1          phy_tx_cad1      46   M5     127.644
 273    TX1    1          phy_tx_cad1      47   M5     128.028
-274    TX1    1          phy_tx_cad1      48   M5     128.412
-275    TX1    1          phy_tx_cad1      49   M5     128.796
-276    TX1    1          phy_tx_cad1      50   M5     129.228
-277    TX1    1          phy_tx_cad1      51   M5     129.612
-278    TX1    1          phy_tx_cad1      52   M5     130.044
-279    TX1    1          phy_tx_cad1      53   M5     130.428
+274    TX1    1          phy_tx_cad1      48   M5     128.460
+275    TX1    1          phy_tx_cad1      49   M5     128.844
+276    TX1    1          phy_tx_cad1      50   M5     129.276
+277    TX1    1          phy_tx_cad1      51   M5     129.660
+278    TX1    1          phy_tx_cad1      52   M5     130.092
+279    TX1    1          phy_tx_cad1      53   M5     130.476
 280    TX1    1          phy_tx_cad1      54   M5     130.860
-281    TX1    1          phy_tx_cad1      55   M5     131.244
+281    TX1    1          phy_tx_cad1      55   M5     131.292
 282    TX1    1          phy_tx_cad1      56   M5     131.676
-283    TX1    1          phy_tx_cad1      57   M5     132.060
-284    TX1    1          phy_tx_cad1      58   M5     132.444
-285    TX1    1          phy_tx_cad1      59   M5     132.876
-286    TX1    1          phy_tx_cad1      60   M5     133.260
-287    TX1    1          phy_tx_cad1      61   M5     133.692
-288    TX1    1          phy_tx_cad1      62   M5     134.076
-289    TX1    1          phy_tx_cad1      63   M5     134.508
-290    SB     sideband   phy_sb_rx_en     0    M5     135.180
-291    SB     sideband   phy_sb_rx_en     1    M5     136.140
-292    SB     sideband   phy_sb_rx_en     2    M5     137.100
-293    SB     sideband   phy_sb_rx_en     3    M5     138.060
-294    SB     sideband   phy_sb_tx_en     0    M5     139.020
-295    SB     sideband   phy_sb_tx_en     1    M5     139.980
-296    SB     sideband   phy_sb_tx_en     2    M5     140.940
-297    SB     sideband   phy_sb_tx_en     3    M5     141.900
-298    SB     sideband   phy_sb_freq_sel  0    M5     142.860
-299    SB     sideband   phy_sb_freq_sel  1    M5     143.820
-300    SB     sideband   phy_sb_freq_sel  2    M5     144.780
-301    SB     sideband   phy_sb_freq_sel  3    M5     145.740
-302    SB     sideband   phy_sb_freq_req  -    M5     146.700
-303    SB     sideband   phy_tx_clk       -    M5     147.660
-304    SB     sideband   phy_sb_freq_ack  -    M5     148.620
-305    SB     sideband   phy_sb_rx_lock   0    M5     149.580
-306    SB     sideband   phy_sb_rx_lock   1    M5     150.540
-307    SB     sideband   phy_sb_rx_lock   2    M5     151.500
-308    SB     sideband   phy_sb_rx_lock   3    M5     152.460
-309    SB     sideband   phy_sb_tx_lock   -    M5     153.420
-310    SB     sideband   phy_rst_n        -    M5     154.380
-311    RX2    2          phy_rx_cad2      0    M5     155.100
-312    RX2    2          phy_rx_cad2      1    M5     155.628
-313    RX2    2          phy_rx_cad2      2    M5     156.156
-314    RX2    2          phy_rx_cad2      3    M5     156.684
-315    RX2    2          phy_rx_cad2      4    M5     157.212
-316    RX2    2          phy_rx_cad2      5    M5     157.740
-317    RX2    2          phy_rx_cad2      6    M5     158.268
-318    RX2    2          phy_rx_cad2      7    M5     158.796
+283    TX1    1          phy_tx_cad1      57   M5     132.108
+284    TX1    1          phy_tx_cad1      58   M5     132.492
+285    TX1    1          phy_tx_cad1      59   M5     132.924
+286    TX1    1          phy_tx_cad1      60   M5     133.308
+287    TX1    1          phy_tx_cad1      61   M5     133.740
+288    TX1    1          phy_tx_cad1      62   M5     134.124
+289    TX1    1          phy_tx_cad1      63   M5     134.556
+290    SB     sideband   phy_sb_rx_en     0    M5     135.228
+291    SB     sideband   phy_sb_rx_en     1    M5     136.188
+292    SB     sideband   phy_sb_rx_en     2    M5     137.148
+293    SB     sideband   phy_sb_rx_en     3    M5     138.108
+294    SB     sideband   phy_sb_tx_en     0    M5     139.068
+295    SB     sideband   phy_sb_tx_en     1    M5     140.028
+296    SB     sideband   phy_sb_tx_en     2    M5     140.988
+297    SB     sideband   phy_sb_tx_en     3    M5     141.948
+298    SB     sideband   phy_sb_freq_sel  0    M5     142.908
+299    SB     sideband   phy_sb_freq_sel  1    M5     143.868
+300    SB     sideband   phy_sb_freq_sel  2    M5     144.828
+301    SB     sideband   phy_sb_freq_sel  3    M5     145.788
+302    SB     sideband   phy_sb_freq_req  -    M5     146.748
+303    SB     sideband   phy_tx_clk       -    M5     147.708
+304    SB     sideband   phy_sb_freq_ack  -    M5     148.668
+305    SB     sideband   phy_sb_rx_lock   0    M5     149.628
+306    SB     sideband   phy_sb_rx_lock   1    M5     150.588
+307    SB     sideband   phy_sb_rx_lock   2    M5     151.548
+308    SB     sideband   phy_sb_rx_lock   3    M5     152.508
+309    SB     sideband   phy_sb_tx_lock   -    M5     153.468
+310    SB     sideband   phy_rst_n        -    M5     154.428
+311    RX2    2          phy_rx_cad2      0    M5     155.148
+312    RX2    2          phy_rx_cad2      1    M5     155.676
+313    RX2    2          phy_rx_cad2      2    M5     156.204
+314    RX2    2          phy_rx_cad2      3    M5     156.732
+315    RX2    2          phy_rx_cad2      4    M5     157.260
+316    RX2    2          phy_rx_cad2      5    M5     157.788
+317    RX2    2          phy_rx_cad2      6    M5     158.316
+318    RX2    2          phy_rx_cad2      7    M5     158.844
 319    RX2    2          phy_rx_cad2      8    M5     159.324
 320    RX2    2          phy_rx_cad2      9    M5     159.852
 321    RX2    2          phy_rx_cad2      10   M5     160.380
 322    RX2    2          phy_rx_cad2      11   M5     160.908
-323    RX2    2          phy_rx_cad2      12   M5     161.388
-324    RX2    2          phy_rx_cad2      13   M5     161.916
-325    RX2    2          phy_rx_cad2      14   M5     162.444
-326    RX2    2          phy_rx_cad2      15   M5     162.972
-327    RX2    2          phy_rx_cad2      16   M5     163.500
-328    RX2    2          phy_rx_cad2      17   M5     164.028
+323    RX2    2          phy_rx_cad2      12   M5     161.436
+324    RX2    2          phy_rx_cad2      13   M5     161.964
+325    RX2    2          phy_rx_cad2      14   M5     162.492
+326    RX2    2          phy_rx_cad2      15   M5     163.020
+327    RX2    2          phy_rx_cad2      16   M5     163.548
+328    RX2    2          phy_rx_cad2      17   M5     164.076
 329    RX2    2          phy_rx_cad2      18   M5     164.556
 330    RX2    2          phy_rx_cad2      19   M5     165.084
 331    RX2    2          phy_rx_cad2      20   M5     165.612
@@ -626,7 +626,7 @@ Index  Group  Byte lane  Signal           Bit  Layer  x (um)
 334    RX2    2          phy_rx_cad2      23   M5     167.196
 335    RX2    2          phy_rx_cad2      24   M5     167.724
 336    RX2    2          phy_rx_cad2      25   M5     168.252
-337    RX2    2          phy_rx_cad2      26   M5     168.732
+337    RX2    2          phy_rx_cad2      26   M5     168.780
 338    RX2    2          phy_rx_cad2      27   M5     169.260
 339    RX2    2          phy_rx_cad2      28   M5     169.788
 340    RX2    2          phy_rx_cad2      29   M5     170.316
@@ -636,240 +636,240 @@ Index  Group  Byte lane  Signal           Bit  Layer  x (um)
 344    RX2    2          phy_rx_ctl2      1    M5     172.428
 345    RX2    2          phy_rx_ctl2      2    M5     172.956
 346    RX2    2          phy_rx_ctl2      3    M5     173.484
-347    RX2    2          phy_rx_ctl2      4    M5     174.012
-348    RX2    2          phy_rx_ctl2      5    M5     174.540
-349    RX2    2          phy_rx_ctl2      6    M5     175.068
-350    RX2    2          phy_rx_ctl2      7    M5     175.596
-351    RX2    2          phy_rx_clk2      -    M5     176.124
+347    RX2    2          phy_rx_ctl2      4    M5     173.964
+348    RX2    2          phy_rx_ctl2      5    M5     174.492
+349    RX2    2          phy_rx_ctl2      6    M5     175.020
+350    RX2    2          phy_rx_ctl2      7    M5     175.548
+351    RX2    2          phy_rx_clk2      -    M5     176.076
 352    RX2    2          phy_rx_cad2      32   M5     176.604
 353    RX2    2          phy_rx_cad2      33   M5     177.132
 354    RX2    2          phy_rx_cad2      34   M5     177.660
 355    RX2    2          phy_rx_cad2      35   M5     178.188
 356    RX2    2          phy_rx_cad2      36   M5     178.716
-357    RX2    2          phy_rx_cad2      37   M5     179.244
-358    RX2    2          phy_rx_cad2      38   M5     179.772
-359    RX2    2          phy_rx_cad2      39   M5     180.300
-360    RX2    2          phy_rx_cad2      40   M5     180.828
-361    RX2    2          phy_rx_cad2      41   M5     181.356
-362    RX2    2          phy_rx_cad2      42   M5     181.884
-363    RX2    2          phy_rx_cad2      43   M5     182.412
-364    RX2    2          phy_rx_cad2      44   M5     182.940
-365    RX2    2          phy_rx_cad2      45   M5     183.468
-366    RX2    2          phy_rx_cad2      46   M5     183.996
-367    RX2    2          phy_rx_cad2      47   M5     184.476
-368    RX2    2          phy_rx_cad2      48   M5     185.004
-369    RX2    2          phy_rx_cad2      49   M5     185.532
-370    RX2    2          phy_rx_cad2      50   M5     186.060
-371    RX2    2          phy_rx_cad2      51   M5     186.588
-372    RX2    2          phy_rx_cad2      52   M5     187.116
-373    RX2    2          phy_rx_cad2      53   M5     187.644
-374    RX2    2          phy_rx_cad2      54   M5     188.172
-375    RX2    2          phy_rx_cad2      55   M5     188.700
-376    RX2    2          phy_rx_cad2      56   M5     189.228
-377    RX2    2          phy_rx_cad2      57   M5     189.756
-378    RX2    2          phy_rx_cad2      58   M5     190.284
-379    RX2    2          phy_rx_cad2      59   M5     190.812
-380    RX2    2          phy_rx_cad2      60   M5     191.340
-381    RX2    2          phy_rx_cad2      61   M5     191.820
-382    RX2    2          phy_rx_cad2      62   M5     192.348
-383    RX2    2          phy_rx_cad2      63   M5     192.876
-384    TX2    2          phy_tx_cad2      0    M5     193.356
-385    TX2    2          phy_tx_cad2      1    M5     193.788
-386    TX2    2          phy_tx_cad2      2    M5     194.172
-387    TX2    2          phy_tx_cad2      3    M5     194.556
-388    TX2    2          phy_tx_cad2      4    M5     194.988
-389    TX2    2          phy_tx_cad2      5    M5     195.372
-390    TX2    2          phy_tx_cad2      6    M5     195.804
-391    TX2    2          phy_tx_cad2      7    M5     196.188
-392    TX2    2          phy_tx_cad2      8    M5     196.620
-393    TX2    2          phy_tx_cad2      9    M5     197.004
-394    TX2    2          phy_tx_cad2      10   M5     197.436
-395    TX2    2          phy_tx_cad2      11   M5     197.820
-396    TX2    2          phy_tx_cad2      12   M5     198.252
-397    TX2    2          phy_tx_cad2      13   M5     198.636
-398    TX2    2          phy_tx_cad2      14   M5     199.020
-399    TX2    2          phy_tx_cad2      15   M5     199.452
-400    TX2    2          phy_tx_cad2      16   M5     199.836
-401    TX2    2          phy_tx_cad2      17   M5     200.268
-402    TX2    2          phy_tx_cad2      18   M5     200.652
-403    TX2    2          phy_tx_cad2      19   M5     201.084
-404    TX2    2          phy_tx_cad2      20   M5     201.468
-405    TX2    2          phy_tx_cad2      21   M5     201.900
-406    TX2    2          phy_tx_cad2      22   M5     202.284
-407    TX2    2          phy_tx_cad2      23   M5     202.716
-408    TX2    2          phy_tx_cad2      24   M5     203.100
-409    TX2    2          phy_tx_cad2      25   M5     203.532
-410    TX2    2          phy_tx_cad2      26   M5     203.916
-411    TX2    2          phy_tx_cad2      27   M5     204.300
-412    TX2    2          phy_tx_cad2      28   M5     204.732
-413    TX2    2          phy_tx_cad2      29   M5     205.116
-414    TX2    2          phy_tx_cad2      30   M5     205.548
-415    TX2    2          phy_tx_cad2      31   M5     205.932
-416    TX2    2          phy_tx_ctl2      0    M5     206.364
-417    TX2    2          phy_tx_ctl2      1    M5     206.748
-418    TX2    2          phy_tx_ctl2      2    M5     207.180
-419    TX2    2          phy_tx_ctl2      3    M5     207.564
-420    TX2    2          phy_tx_ctl2      4    M5     207.996
-421    TX2    2          phy_tx_ctl2      5    M5     208.380
-422    TX2    2          phy_tx_ctl2      6    M5     208.812
-423    TX2    2          phy_tx_ctl2      7    M5     209.196
-424    TX2    2          phy_tx_cad2      32   M5     209.580
-425    TX2    2          phy_tx_cad2      33   M5     210.012
-426    TX2    2          phy_tx_cad2      34   M5     210.396
-427    TX2    2          phy_tx_cad2      35   M5     210.828
-428    TX2    2          phy_tx_cad2      36   M5     211.212
-429    TX2    2          phy_tx_cad2      37   M5     211.644
-430    TX2    2          phy_tx_cad2      38   M5     212.028
-431    TX2    2          phy_tx_cad2      39   M5     212.460
-432    TX2    2          phy_tx_cad2      40   M5     212.844
-433    TX2    2          phy_tx_cad2      41   M5     213.276
-434    TX2    2          phy_tx_cad2      42   M5     213.660
-435    TX2    2          phy_tx_cad2      43   M5     214.092
-436    TX2    2          phy_tx_cad2      44   M5     214.476
-437    TX2    2          phy_tx_cad2      45   M5     214.860
-438    TX2    2          phy_tx_cad2      46   M5     215.292
-439    TX2    2          phy_tx_cad2      47   M5     215.676
-440    TX2    2          phy_tx_cad2      48   M5     216.108
-441    TX2    2          phy_tx_cad2      49   M5     216.492
-442    TX2    2          phy_tx_cad2      50   M5     216.924
-443    TX2    2          phy_tx_cad2      51   M5     217.308
-444    TX2    2          phy_tx_cad2      52   M5     217.740
-445    TX2    2          phy_tx_cad2      53   M5     218.124
-446    TX2    2          phy_tx_cad2      54   M5     218.556
-447    TX2    2          phy_tx_cad2      55   M5     218.940
-448    TX2    2          phy_tx_cad2      56   M5     219.372
-449    TX2    2          phy_tx_cad2      57   M5     219.756
-450    TX2    2          phy_tx_cad2      58   M5     220.140
-451    TX2    2          phy_tx_cad2      59   M5     220.572
-452    TX2    2          phy_tx_cad2      60   M5     220.956
-453    TX2    2          phy_tx_cad2      61   M5     221.388
-454    TX2    2          phy_tx_cad2      62   M5     221.772
-455    TX2    2          phy_tx_cad2      63   M5     222.204
-456    RX3    3          phy_rx_cad3      0    M5     222.636
-457    RX3    3          phy_rx_cad3      1    M5     223.116
-458    RX3    3          phy_rx_cad3      2    M5     223.644
-459    RX3    3          phy_rx_cad3      3    M5     224.124
-460    RX3    3          phy_rx_cad3      4    M5     224.604
-461    RX3    3          phy_rx_cad3      5    M5     225.132
-462    RX3    3          phy_rx_cad3      6    M5     225.612
-463    RX3    3          phy_rx_cad3      7    M5     226.140
-464    RX3    3          phy_rx_cad3      8    M5     226.620
-465    RX3    3          phy_rx_cad3      9    M5     227.100
-466    RX3    3          phy_rx_cad3      10   M5     227.628
-467    RX3    3          phy_rx_cad3      11   M5     228.108
-468    RX3    3          phy_rx_cad3      12   M5     228.588
-469    RX3    3          phy_rx_cad3      13   M5     229.116
-470    RX3    3          phy_rx_cad3      14   M5     229.596
-471    RX3    3          phy_rx_cad3      15   M5     230.076
-472    RX3    3          phy_rx_cad3      16   M5     230.604
-473    RX3    3          phy_rx_cad3      17   M5     231.084
-474    RX3    3          phy_rx_cad3      18   M5     231.564
-475    RX3    3          phy_rx_cad3      19   M5     232.092
-476    RX3    3          phy_rx_cad3      20   M5     232.572
-477    RX3    3          phy_rx_cad3      21   M5     233.052
-478    RX3    3          phy_rx_cad3      22   M5     233.580
-479    RX3    3          phy_rx_cad3      23   M5     234.060
-480    RX3    3          phy_rx_cad3      24   M5     234.540
-481    RX3    3          phy_rx_cad3      25   M5     235.068
-482    RX3    3          phy_rx_cad3      26   M5     235.548
-483    RX3    3          phy_rx_cad3      27   M5     236.028
-484    RX3    3          phy_rx_cad3      28   M5     236.556
-485    RX3    3          phy_rx_cad3      29   M5     237.036
-486    RX3    3          phy_rx_cad3      30   M5     237.516
-487    RX3    3          phy_rx_cad3      31   M5     238.044
-488    RX3    3          phy_rx_ctl3      0    M5     238.524
-489    RX3    3          phy_rx_ctl3      1    M5     239.004
-490    RX3    3          phy_rx_ctl3      2    M5     239.532
-491    RX3    3          phy_rx_ctl3      3    M5     240.012
-492    RX3    3          phy_rx_ctl3      4    M5     240.492
-493    RX3    3          phy_rx_ctl3      5    M5     241.020
-494    RX3    3          phy_rx_ctl3      6    M5     241.500
-495    RX3    3          phy_rx_ctl3      7    M5     241.980
-496    RX3    3          phy_rx_clk3      -    M5     242.508
-497    RX3    3          phy_rx_cad3      32   M5     242.988
-498    RX3    3          phy_rx_cad3      33   M5     243.468
-499    RX3    3          phy_rx_cad3      34   M5     243.996
-500    RX3    3          phy_rx_cad3      35   M5     244.476
-501    RX3    3          phy_rx_cad3      36   M5     244.956
-502    RX3    3          phy_rx_cad3      37   M5     245.484
-503    RX3    3          phy_rx_cad3      38   M5     245.964
-504    RX3    3          phy_rx_cad3      39   M5     246.444
-505    RX3    3          phy_rx_cad3      40   M5     246.972
-506    RX3    3          phy_rx_cad3      41   M5     247.452
-507    RX3    3          phy_rx_cad3      42   M5     247.932
-508    RX3    3          phy_rx_cad3      43   M5     248.460
-509    RX3    3          phy_rx_cad3      44   M5     248.940
+357    RX2    2          phy_rx_cad2      37   M5     179.196
+358    RX2    2          phy_rx_cad2      38   M5     179.724
+359    RX2    2          phy_rx_cad2      39   M5     180.252
+360    RX2    2          phy_rx_cad2      40   M5     180.780
+361    RX2    2          phy_rx_cad2      41   M5     181.308
+362    RX2    2          phy_rx_cad2      42   M5     181.836
+363    RX2    2          phy_rx_cad2      43   M5     182.364
+364    RX2    2          phy_rx_cad2      44   M5     182.892
+365    RX2    2          phy_rx_cad2      45   M5     183.420
+366    RX2    2          phy_rx_cad2      46   M5     183.900
+367    RX2    2          phy_rx_cad2      47   M5     184.428
+368    RX2    2          phy_rx_cad2      48   M5     184.956
+369    RX2    2          phy_rx_cad2      49   M5     185.484
+370    RX2    2          phy_rx_cad2      50   M5     186.012
+371    RX2    2          phy_rx_cad2      51   M5     186.540
+372    RX2    2          phy_rx_cad2      52   M5     187.068
+373    RX2    2          phy_rx_cad2      53   M5     187.596
+374    RX2    2          phy_rx_cad2      54   M5     188.124
+375    RX2    2          phy_rx_cad2      55   M5     188.604
+376    RX2    2          phy_rx_cad2      56   M5     189.132
+377    RX2    2          phy_rx_cad2      57   M5     189.660
+378    RX2    2          phy_rx_cad2      58   M5     190.188
+379    RX2    2          phy_rx_cad2      59   M5     190.716
+380    RX2    2          phy_rx_cad2      60   M5     191.244
+381    RX2    2          phy_rx_cad2      61   M5     191.772
+382    RX2    2          phy_rx_cad2      62   M5     192.300
+383    RX2    2          phy_rx_cad2      63   M5     192.828
+384    TX2    2          phy_tx_cad2      0    M5     193.260
+385    TX2    2          phy_tx_cad2      1    M5     193.692
+386    TX2    2          phy_tx_cad2      2    M5     194.076
+387    TX2    2          phy_tx_cad2      3    M5     194.508
+388    TX2    2          phy_tx_cad2      4    M5     194.892
+389    TX2    2          phy_tx_cad2      5    M5     195.324
+390    TX2    2          phy_tx_cad2      6    M5     195.708
+391    TX2    2          phy_tx_cad2      7    M5     196.140
+392    TX2    2          phy_tx_cad2      8    M5     196.524
+393    TX2    2          phy_tx_cad2      9    M5     196.956
+394    TX2    2          phy_tx_cad2      10   M5     197.340
+395    TX2    2          phy_tx_cad2      11   M5     197.724
+396    TX2    2          phy_tx_cad2      12   M5     198.156
+397    TX2    2          phy_tx_cad2      13   M5     198.540
+398    TX2    2          phy_tx_cad2      14   M5     198.972
+399    TX2    2          phy_tx_cad2      15   M5     199.356
+400    TX2    2          phy_tx_cad2      16   M5     199.788
+401    TX2    2          phy_tx_cad2      17   M5     200.172
+402    TX2    2          phy_tx_cad2      18   M5     200.604
+403    TX2    2          phy_tx_cad2      19   M5     200.988
+404    TX2    2          phy_tx_cad2      20   M5     201.420
+405    TX2    2          phy_tx_cad2      21   M5     201.804
+406    TX2    2          phy_tx_cad2      22   M5     202.236
+407    TX2    2          phy_tx_cad2      23   M5     202.620
+408    TX2    2          phy_tx_cad2      24   M5     203.052
+409    TX2    2          phy_tx_cad2      25   M5     203.436
+410    TX2    2          phy_tx_cad2      26   M5     203.868
+411    TX2    2          phy_tx_cad2      27   M5     204.252
+412    TX2    2          phy_tx_cad2      28   M5     204.636
+413    TX2    2          phy_tx_cad2      29   M5     205.068
+414    TX2    2          phy_tx_cad2      30   M5     205.452
+415    TX2    2          phy_tx_cad2      31   M5     205.884
+416    TX2    2          phy_tx_ctl2      0    M5     206.268
+417    TX2    2          phy_tx_ctl2      1    M5     206.700
+418    TX2    2          phy_tx_ctl2      2    M5     207.084
+419    TX2    2          phy_tx_ctl2      3    M5     207.516
+420    TX2    2          phy_tx_ctl2      4    M5     207.900
+421    TX2    2          phy_tx_ctl2      5    M5     208.332
+422    TX2    2          phy_tx_ctl2      6    M5     208.716
+423    TX2    2          phy_tx_ctl2      7    M5     209.148
+424    TX2    2          phy_tx_cad2      32   M5     209.532
+425    TX2    2          phy_tx_cad2      33   M5     209.964
+426    TX2    2          phy_tx_cad2      34   M5     210.348
+427    TX2    2          phy_tx_cad2      35   M5     210.780
+428    TX2    2          phy_tx_cad2      36   M5     211.164
+429    TX2    2          phy_tx_cad2      37   M5     211.548
+430    TX2    2          phy_tx_cad2      38   M5     211.980
+431    TX2    2          phy_tx_cad2      39   M5     212.364
+432    TX2    2          phy_tx_cad2      40   M5     212.796
+433    TX2    2          phy_tx_cad2      41   M5     213.180
+434    TX2    2          phy_tx_cad2      42   M5     213.612
+435    TX2    2          phy_tx_cad2      43   M5     213.996
+436    TX2    2          phy_tx_cad2      44   M5     214.428
+437    TX2    2          phy_tx_cad2      45   M5     214.812
+438    TX2    2          phy_tx_cad2      46   M5     215.244
+439    TX2    2          phy_tx_cad2      47   M5     215.628
+440    TX2    2          phy_tx_cad2      48   M5     216.060
+441    TX2    2          phy_tx_cad2      49   M5     216.444
+442    TX2    2          phy_tx_cad2      50   M5     216.876
+443    TX2    2          phy_tx_cad2      51   M5     217.260
+444    TX2    2          phy_tx_cad2      52   M5     217.692
+445    TX2    2          phy_tx_cad2      53   M5     218.076
+446    TX2    2          phy_tx_cad2      54   M5     218.460
+447    TX2    2          phy_tx_cad2      55   M5     218.892
+448    TX2    2          phy_tx_cad2      56   M5     219.276
+449    TX2    2          phy_tx_cad2      57   M5     219.708
+450    TX2    2          phy_tx_cad2      58   M5     220.092
+451    TX2    2          phy_tx_cad2      59   M5     220.524
+452    TX2    2          phy_tx_cad2      60   M5     220.908
+453    TX2    2          phy_tx_cad2      61   M5     221.340
+454    TX2    2          phy_tx_cad2      62   M5     221.724
+455    TX2    2          phy_tx_cad2      63   M5     222.156
+456    RX3    3          phy_rx_cad3      0    M5     222.588
+457    RX3    3          phy_rx_cad3      1    M5     223.068
+458    RX3    3          phy_rx_cad3      2    M5     223.596
+459    RX3    3          phy_rx_cad3      3    M5     224.076
+460    RX3    3          phy_rx_cad3      4    M5     224.556
+461    RX3    3          phy_rx_cad3      5    M5     225.084
+462    RX3    3          phy_rx_cad3      6    M5     225.564
+463    RX3    3          phy_rx_cad3      7    M5     226.092
+464    RX3    3          phy_rx_cad3      8    M5     226.572
+465    RX3    3          phy_rx_cad3      9    M5     227.052
+466    RX3    3          phy_rx_cad3      10   M5     227.580
+467    RX3    3          phy_rx_cad3      11   M5     228.060
+468    RX3    3          phy_rx_cad3      12   M5     228.540
+469    RX3    3          phy_rx_cad3      13   M5     229.068
+470    RX3    3          phy_rx_cad3      14   M5     229.548
+471    RX3    3          phy_rx_cad3      15   M5     230.028
+472    RX3    3          phy_rx_cad3      16   M5     230.556
+473    RX3    3          phy_rx_cad3      17   M5     231.036
+474    RX3    3          phy_rx_cad3      18   M5     231.516
+475    RX3    3          phy_rx_cad3      19   M5     232.044
+476    RX3    3          phy_rx_cad3      20   M5     232.524
+477    RX3    3          phy_rx_cad3      21   M5     233.004
+478    RX3    3          phy_rx_cad3      22   M5     233.532
+479    RX3    3          phy_rx_cad3      23   M5     234.012
+480    RX3    3          phy_rx_cad3      24   M5     234.492
+481    RX3    3          phy_rx_cad3      25   M5     235.020
+482    RX3    3          phy_rx_cad3      26   M5     235.500
+483    RX3    3          phy_rx_cad3      27   M5     235.980
+484    RX3    3          phy_rx_cad3      28   M5     236.508
+485    RX3    3          phy_rx_cad3      29   M5     236.988
+486    RX3    3          phy_rx_cad3      30   M5     237.468
+487    RX3    3          phy_rx_cad3      31   M5     237.996
+488    RX3    3          phy_rx_ctl3      0    M5     238.476
+489    RX3    3          phy_rx_ctl3      1    M5     238.956
+490    RX3    3          phy_rx_ctl3      2    M5     239.484
+491    RX3    3          phy_rx_ctl3      3    M5     239.964
+492    RX3    3          phy_rx_ctl3      4    M5     240.444
+493    RX3    3          phy_rx_ctl3      5    M5     240.972
+494    RX3    3          phy_rx_ctl3      6    M5     241.452
+495    RX3    3          phy_rx_ctl3      7    M5     241.932
+496    RX3    3          phy_rx_clk3      -    M5     242.460
+497    RX3    3          phy_rx_cad3      32   M5     242.940
+498    RX3    3          phy_rx_cad3      33   M5     243.420
+499    RX3    3          phy_rx_cad3      34   M5     243.948
+500    RX3    3          phy_rx_cad3      35   M5     244.428
+501    RX3    3          phy_rx_cad3      36   M5     244.908
+502    RX3    3          phy_rx_cad3      37   M5     245.436
+503    RX3    3          phy_rx_cad3      38   M5     245.916
+504    RX3    3          phy_rx_cad3      39   M5     246.396
+505    RX3    3          phy_rx_cad3      40   M5     246.924
+506    RX3    3          phy_rx_cad3      41   M5     247.404
+507    RX3    3          phy_rx_cad3      42   M5     247.884
+508    RX3    3          phy_rx_cad3      43   M5     248.412
+509    RX3    3          phy_rx_cad3      44   M5     248.892
 510    RX3    3          phy_rx_cad3      45   M5     249.420
-511    RX3    3          phy_rx_cad3      46   M5     249.948
-512    RX3    3          phy_rx_cad3      47   M5     250.428
+511    RX3    3          phy_rx_cad3      46   M5     249.900
+512    RX3    3          phy_rx_cad3      47   M5     250.380
 513    RX3    3          phy_rx_cad3      48   M5     250.908
-514    RX3    3          phy_rx_cad3      49   M5     251.436
-515    RX3    3          phy_rx_cad3      50   M5     251.916
+514    RX3    3          phy_rx_cad3      49   M5     251.388
+515    RX3    3          phy_rx_cad3      50   M5     251.868
 516    RX3    3          phy_rx_cad3      51   M5     252.396
-517    RX3    3          phy_rx_cad3      52   M5     252.924
-518    RX3    3          phy_rx_cad3      53   M5     253.404
+517    RX3    3          phy_rx_cad3      52   M5     252.876
+518    RX3    3          phy_rx_cad3      53   M5     253.356
 519    RX3    3          phy_rx_cad3      54   M5     253.884
-520    RX3    3          phy_rx_cad3      55   M5     254.412
-521    RX3    3          phy_rx_cad3      56   M5     254.892
+520    RX3    3          phy_rx_cad3      55   M5     254.364
+521    RX3    3          phy_rx_cad3      56   M5     254.844
 522    RX3    3          phy_rx_cad3      57   M5     255.372
-523    RX3    3          phy_rx_cad3      58   M5     255.900
-524    RX3    3          phy_rx_cad3      59   M5     256.380
+523    RX3    3          phy_rx_cad3      58   M5     255.852
+524    RX3    3          phy_rx_cad3      59   M5     256.332
 525    RX3    3          phy_rx_cad3      60   M5     256.860
-526    RX3    3          phy_rx_cad3      61   M5     257.388
-527    RX3    3          phy_rx_cad3      62   M5     257.868
+526    RX3    3          phy_rx_cad3      61   M5     257.340
+527    RX3    3          phy_rx_cad3      62   M5     257.820
 528    RX3    3          phy_rx_cad3      63   M5     258.348
-529    TX3    3          phy_tx_cad3      0    M5     258.828
-530    TX3    3          phy_tx_cad3      1    M5     259.212
-531    TX3    3          phy_tx_cad3      2    M5     259.644
-532    TX3    3          phy_tx_cad3      3    M5     260.028
+529    TX3    3          phy_tx_cad3      0    M5     258.780
+530    TX3    3          phy_tx_cad3      1    M5     259.164
+531    TX3    3          phy_tx_cad3      2    M5     259.596
+532    TX3    3          phy_tx_cad3      3    M5     259.980
 533    TX3    3          phy_tx_cad3      4    M5     260.412
-534    TX3    3          phy_tx_cad3      5    M5     260.844
-535    TX3    3          phy_tx_cad3      6    M5     261.228
+534    TX3    3          phy_tx_cad3      5    M5     260.796
+535    TX3    3          phy_tx_cad3      6    M5     261.180
 536    TX3    3          phy_tx_cad3      7    M5     261.612
-537    TX3    3          phy_tx_cad3      8    M5     262.044
+537    TX3    3          phy_tx_cad3      8    M5     261.996
 538    TX3    3          phy_tx_cad3      9    M5     262.428
-539    TX3    3          phy_tx_cad3      10   M5     262.860
-540    TX3    3          phy_tx_cad3      11   M5     263.244
+539    TX3    3          phy_tx_cad3      10   M5     262.812
+540    TX3    3          phy_tx_cad3      11   M5     263.196
 541    TX3    3          phy_tx_cad3      12   M5     263.628
-542    TX3    3          phy_tx_cad3      13   M5     264.060
+542    TX3    3          phy_tx_cad3      13   M5     264.012
 543    TX3    3          phy_tx_cad3      14   M5     264.444
-544    TX3    3          phy_tx_cad3      15   M5     264.876
-545    TX3    3          phy_tx_cad3      16   M5     265.260
+544    TX3    3          phy_tx_cad3      15   M5     264.828
+545    TX3    3          phy_tx_cad3      16   M5     265.212
 546    TX3    3          phy_tx_cad3      17   M5     265.644
-547    TX3    3          phy_tx_cad3      18   M5     266.076
+547    TX3    3          phy_tx_cad3      18   M5     266.028
 548    TX3    3          phy_tx_cad3      19   M5     266.460
-549    TX3    3          phy_tx_cad3      20   M5     266.892
-550    TX3    3          phy_tx_cad3      21   M5     267.276
+549    TX3    3          phy_tx_cad3      20   M5     266.844
+550    TX3    3          phy_tx_cad3      21   M5     267.228
 551    TX3    3          phy_tx_cad3      22   M5     267.660
-552    TX3    3          phy_tx_cad3      23   M5     268.092
+552    TX3    3          phy_tx_cad3      23   M5     268.044
 553    TX3    3          phy_tx_cad3      24   M5     268.476
 554    TX3    3          phy_tx_cad3      25   M5     268.860
-555    TX3    3          phy_tx_cad3      26   M5     269.292
+555    TX3    3          phy_tx_cad3      26   M5     269.244
 556    TX3    3          phy_tx_cad3      27   M5     269.676
-557    TX3    3          phy_tx_cad3      28   M5     270.108
+557    TX3    3          phy_tx_cad3      28   M5     270.060
 558    TX3    3          phy_tx_cad3      29   M5     270.492
 559    TX3    3          phy_tx_cad3      30   M5     270.876
-560    TX3    3          phy_tx_cad3      31   M5     271.308
+560    TX3    3          phy_tx_cad3      31   M5     271.260
 561    TX3    3          phy_tx_ctl3      0    M5     271.692
-562    TX3    3          phy_tx_ctl3      1    M5     272.124
+562    TX3    3          phy_tx_ctl3      1    M5     272.076
 563    TX3    3          phy_tx_ctl3      2    M5     272.508
 564    TX3    3          phy_tx_ctl3      3    M5     272.892
-565    TX3    3          phy_tx_ctl3      4    M5     273.324
+565    TX3    3          phy_tx_ctl3      4    M5     273.276
 566    TX3    3          phy_tx_ctl3      5    M5     273.708
-567    TX3    3          phy_tx_ctl3      6    M5     274.140
+567    TX3    3          phy_tx_ctl3      6    M5     274.092
 568    TX3    3          phy_tx_ctl3      7    M5     274.524
 569    TX3    3          phy_tx_cad3      32   M5     274.908
-570    TX3    3          phy_tx_cad3      33   M5     275.340
+570    TX3    3          phy_tx_cad3      33   M5     275.292
 571    TX3    3          phy_tx_cad3      34   M5     275.724
 572    TX3    3          phy_tx_cad3      35   M5     276.108
 573    TX3    3          phy_tx_cad3      36   M5     276.540
 574    TX3    3          phy_tx_cad3      37   M5     276.924
-575    TX3    3          phy_tx_cad3      38   M5     277.356
+575    TX3    3          phy_tx_cad3      38   M5     277.308
 576    TX3    3          phy_tx_cad3      39   M5     277.740
 577    TX3    3          phy_tx_cad3      40   M5     278.124
 578    TX3    3          phy_tx_cad3      41   M5     278.556
 579    TX3    3          phy_tx_cad3      42   M5     278.940
-580    TX3    3          phy_tx_cad3      43   M5     279.372
+580    TX3    3          phy_tx_cad3      43   M5     279.324
 581    TX3    3          phy_tx_cad3      44   M5     279.756
 582    TX3    3          phy_tx_cad3      45   M5     280.140
 583    TX3    3          phy_tx_cad3      46   M5     280.572

@@ -81,7 +81,7 @@ one ASAP7 level on the build machine, and the clock tree, hold and repair
 cells come on top of the synthesized count. The macros are fixed by the
 requirements and do not scale with ``BIT_TIMES``, which stays at 4.
 
-The measured figures are the standard cells of each unit in run 013, in its
+The measured figures are the standard cells of each unit in run 015, in its
 synthesized netlist and in its routed netlist. Synthesis is flat and keeps
 unit names only on registers and macros, so every other cell is counted with
 the unit of the nearest register or macro that it feeds, as the floorplan
@@ -93,35 +93,36 @@ rewrites the table.
 
 .. begin cell table
 
-The table below is written by ``scripts/unit_cells.py`` from the synthesized and routed netlists of run 013.
+The table below is written by ``scripts/unit_cells.py`` from the synthesized and routed netlists of run 015.
 
 ==============================================================  =============  ==========================  ==========================
 Units                                                           Budget         Synthesized                 Routed
 ==============================================================  =============  ==========================  ==========================
-``htl_rx_lane``, each of 4                                      5,000          2,508, 2,330, 2,462, 2,330  3,493, 3,161, 3,421, 3,181
-``htl_rx_deskew`` and ``htl_rx_gearbox``                        2,500          1,618                       2,030
-``htl_rx_crc``                                                  10,000         10,669                      11,788
-``htl_rx_decode``, each of 2                                    2,000          1,735, 1,338                1,949, 1,600
-``htl_rx_buffer``, each of 2                                    6,000          17,586, 17,568              19,834, 19,964
-``htl_rx_stream``                                               3,500          4,319                       4,919
-``htl_tx_stream``                                               8,000          8,961                       12,175
-``htl_tx_framer``, each of 2                                    6,000          11,666, 11,671              13,430, 13,259
-``htl_retry``, each of 2                                        4,000          4,473, 4,219                5,589, 4,792
-transmit gearbox, window CRC, FIFO control and lanes            14,000         11,509                      13,128
-link control, ring node, registers, synchronizers and the rest  4,000          3,901                       7,633
-total                                                           about 100,000  120,863                     145,346
+``htl_rx_lane``, each of 4                                      5,000          2,498, 2,312, 2,434, 2,329  3,459, 3,121, 3,367, 3,171
+``htl_rx_deskew`` and ``htl_rx_gearbox``                        2,500          1,610                       1,917
+``htl_rx_crc``                                                  10,000         10,351                      11,113
+``htl_rx_decode``, each of 2                                    2,000          1,633, 1,331                1,747, 1,627
+``htl_rx_buffer``, each of 2                                    6,000          17,190, 17,140              19,488, 20,034
+``htl_rx_stream``                                               3,500          4,250                       4,840
+``htl_tx_stream``                                               8,000          8,699                       12,402
+``htl_tx_framer``, each of 2                                    6,000          11,570, 11,467              13,276, 12,771
+``htl_retry``, each of 2                                        4,000          4,353, 4,051                5,200, 4,610
+transmit gearbox, window CRC, FIFO control and lanes            14,000         11,472                      13,243
+link control, ring node, registers, synchronizers and the rest  4,000          3,799                       7,260
+total                                                           about 100,000  118,489                     142,646
 ==============================================================  =============  ==========================  ==========================
 
 .. end cell table
 
-Run 013 synthesized 120,863 standard cells, 28,166 of them registers, and
-ended with 145,346 after layout. The planned size is therefore corrected to
+Run 015 synthesized 118,489 standard cells, 28,170 of them registers, and
+ended with 142,646 after layout. The planned size is therefore corrected to
 these figures. The outline of section 7.1 was fixed from the frozen RTL of
 run 008, which synthesized 114,039 cells. The fixes after the freeze added
-6,824, most of them in the receive buffers (the credits of a window that a
-retrain cuts short, about 1,900 each) and the retry units (the register after
-the SRAMs, about 700 each), and they raise the starting utilization of the
-frozen outline from 61.9% to 63.8%.
+4,450, most of them in the receive buffers (the credits of a window that a
+retrain cuts short) and the retry units (the register after the SRAMs), and
+they raise the starting utilization of the frozen outline from 61.9% to
+63.3%. Run 013, before the transmit FIFO fixes, synthesized 120,863 cells
+from nearly the same RTL, so a small change can move the flat count by 2%.
 
 Two units account for most of the overrun. Each receive buffer holds about
 2,980 registers beside its SRAMs. The posted tags of the 96 slots that the
@@ -131,14 +132,14 @@ a staging of three rows of four dwords (288), the carried and marked data
 one of them is read or written in the same cycle as the SRAM access, and
 each is selected among 96 slots. That gave about 15,600 synthesized cells
 in run 008, against the 6,000 of the budget, which counted the storage as
-SRAM alone. The credit hold of a cut-short window brings it to about 17,600
-in run 013, and about 19,900 after layout. A synthesis of the same RTL (commit
+SRAM alone. The credit hold of a cut-short window brings it to about 17,200
+in run 015, and about 19,600 after layout. A synthesis of the same RTL (commit
 ``b4224a2``) with every unit as a level of its own gave 17,400, so the flat
 count moves some of that logic to the neighbouring units. Each framer holds 12 dwords of alignment staging and 12
 parked dwords for a replay (912 flops of 38 bits a dword), which are shifted
 every cycle by the number of dwords taken, and about 500 flops of planned
-sources and built beats. That gives about 11,700 synthesized cells against
-6,000, and about 13,300 after layout. The CRC checker and the two streams are
+sources and built beats. That gives about 11,500 synthesized cells against
+6,000, and about 13,000 after layout. The CRC checker and the two streams are
 3 to 14% over their budgets, and were not examined further. The receive
 lanes, at half their budget, and the transmit lane group give part of it
 back.
@@ -968,8 +969,8 @@ unganged, W, retry       ``latency +lanes=W +ganged=0 +retry=1``, W = 2 to 16
 unganged, W, non-retry   ``latency +lanes=W +ganged=0 +retry=0``, W = 2 to 16
 =======================  =========================================================
 
-The figures below were measured at commit c07a9c3, on the RTL by
-``make latency`` and on the routed netlist of run 013 by
+The figures below were measured at commit ``5f6b910``, on the RTL by
+``make latency`` and on the routed netlist of run 015 by
 ``make check-latency-netlist``. The last column gives the largest receive
 latency over every packet of a short run, queueing included, which no limit
 applies to.
@@ -988,11 +989,11 @@ ganged, 8, non-retry     9            9                                      11
 ganged, 16, retry        9            9                                      11
 ganged, 16, non-retry    10           10                                     14
 ganged, 32, non-retry    10           10                                     23
-unganged, 2, retry       8            8                                      13
+unganged, 2, retry       8            8                                      12
 unganged, 2, non-retry   9            9                                      13
 unganged, 4, retry       8            8                                      13
 unganged, 4, non-retry   9            9                                      16
-unganged, 8, retry       8            8                                      14
+unganged, 8, retry       8            8                                      13
 unganged, 8, non-retry   9            9                                      16
 unganged, 16, retry      9            9                                      25
 unganged, 16, non-retry  10           10                                     47
@@ -1253,53 +1254,54 @@ flow's extraction, which read -29.2 ps where sign-off read -33.8 ps in run
 
 .. begin bus table
 
-The table below is written by ``scripts/bus_plan.py`` from the routed layout of run 013.
+The table below is written by ``scripts/bus_plan.py`` from the routed layout of run 015.
 
 =================================  ===================================  ====  =========  =========  =================  =========  =============
 Bus                                Stage                                Ends  Span (um)  Wire (um)  Layers             Repeaters  Slack SS (ps)
 =================================  ===================================  ====  =========  =========  =================  =========  =============
-lane band to receive gearbox       ``u_rx_lane`` to ``u_rx_deskew``     158   183        221        M2 M4 M6           4          109.1
-                                   ``u_rx_deskew`` to ``u_rx_gearbox``  380   161        274        M2 M3 M4 M5 M6     5          79.8
-CRC and decode to receive buffers  ``u_rx_gearbox`` to ``u_rx_crc``     1035  147        148        M2 M3 M4 M5 M6 M7  7          14.9
-                                   ``u_rx_crc`` to ``u_rx_decode``      634   183        239        M2 M3 M4 M5 M6     6          28.6
-                                   ``u_rx_decode`` to ``u_rx_buffer``   4427  255        285        M2 M3 M4 M5 M6     9          15.0
-receive buffers to ``fab_rx_``     ``u_rx_buffer`` to ``u_rx_stream``   817   262        301        M3 M4 M5 M6 M7     9          14.3
-                                   ``u_rx_stream`` to ``fab_rx_``       150   73         88         M2 M3 M4 M5 M6     2          62.3
-``fab_tx_`` to framers             ``fab_tx_`` to ``u_tx_stream``       150   128        131        M2 M3 M4 M6        8          56.6
-                                   ``u_tx_stream`` to ``u_tx_framer``   1065  179        214        M2 M3 M4 M5 M6     7          24.2
-framers to transmit lanes          ``u_tx_framer`` to ``u_retry``       1187  152        269        M2 M3 M4 M5 M6     8          21.4
-                                   ``u_tx_framer`` to ``u_tx_gearbox``  273   95         103        M3 M5 M7           3          313.4
-                                   ``u_tx_framer`` to ``u_tx_crc``      285   175        253        M3 M4 M5 M6        4          29.5
-                                   ``u_tx_gearbox`` to ``u_tx_crc``     313   160        214        M2 M3 M4 M6        6          15.6
-                                   ``u_tx_crc`` to ``u_tx_lane``        2477  147        164        M2 M3 M4 M6        4          107.2
-replay loop                        ``u_rx_decode`` to ``u_retry``       57    29         30         M2 M3 M4 M5        5          12.3
-                                   ``u_retry`` to ``u_tx_framer``       1091  227        321        M2 M3 M4 M5 M6     9          20.2
-                                   ``u_tx_framer`` to ``u_tx_gearbox``  273   95         103        M3 M5 M7           3          313.4
-                                   ``u_tx_framer`` to ``u_tx_crc``      285   175        253        M3 M4 M5 M6        4          29.5
-                                   ``u_tx_gearbox`` to ``u_tx_crc``     313   160        214        M2 M3 M4 M6        6          15.6
-                                   ``u_tx_crc`` to ``u_tx_lane``        2477  147        164        M2 M3 M4 M6        4          107.2
+lane band to receive gearbox       ``u_rx_lane`` to ``u_rx_deskew``     159   174        192        M2 M4 M6           8          122.8
+                                   ``u_rx_deskew`` to ``u_rx_gearbox``  384   170        226        M2 M3 M4 M5 M6     6          101.6
+CRC and decode to receive buffers  ``u_rx_gearbox`` to ``u_rx_crc``     1031  171        192        M2 M3 M4 M5 M7     6          35.5
+                                   ``u_rx_crc`` to ``u_rx_decode``      608   222        256        M3 M4 M5 M6        5          37.2
+                                   ``u_rx_decode`` to ``u_rx_buffer``   4423  163        222        M2 M3 M4 M5 M6     8          16.9
+receive buffers to ``fab_rx_``     ``u_rx_buffer`` to ``u_rx_stream``   817   229        239        M3 M4 M5 M6 M7     9          29.2
+                                   ``u_rx_stream`` to ``fab_rx_``       150   76         78         M2 M3 M4 M6        2          106.3
+``fab_tx_`` to framers             ``fab_tx_`` to ``u_tx_stream``       150   171        173        M2 M3 M4 M5 M6     10         67.9
+                                   ``u_tx_stream`` to ``u_tx_framer``   1041  150        234        M2 M3 M4 M5 M6 M7  7          30.5
+framers to transmit lanes          ``u_tx_framer`` to ``u_retry``       1182  172        174        M2 M3 M4 M5        8          31.9
+                                   ``u_tx_framer`` to ``u_tx_gearbox``  276   75         85         M3 M4 M5 M7        5          367.0
+                                   ``u_tx_framer`` to ``u_tx_crc``      290   209        293        M3 M4 M5 M6 M7     4          49.1
+                                   ``u_tx_gearbox`` to ``u_tx_crc``     313   165        289        M3 M4 M5 M6        5          41.0
+                                   ``u_tx_crc`` to ``u_tx_lane``        2481  171        185        M2 M3 M4 M6        5          144.1
+replay loop                        ``u_rx_decode`` to ``u_retry``       54    122        128        M2 M3 M4 M5        4          32.7
+                                   ``u_retry`` to ``u_tx_framer``       1088  164        165        M2 M3 M4 M5        9          36.1
+                                   ``u_tx_framer`` to ``u_tx_gearbox``  276   75         85         M3 M4 M5 M7        5          367.0
+                                   ``u_tx_framer`` to ``u_tx_crc``      290   209        293        M3 M4 M5 M6 M7     4          49.1
+                                   ``u_tx_gearbox`` to ``u_tx_crc``     313   165        289        M3 M4 M5 M6        5          41.0
+                                   ``u_tx_crc`` to ``u_tx_lane``        2481  171        185        M2 M3 M4 M6        5          144.1
 =================================  ===================================  ====  =========  =========  =================  =========  =============
 
 .. end bus table
 
-The routed layout does not keep to the plan's 150 um. Ten stages span more
-than 150 um between two registers on the 288.7 x 179.8 um die. The longest
-are the read from a receive SRAM to the receive stream's registers (262 um)
-and the decode's write into the receive buffer (255 um), and the replay read
-from the retry unit's output register to the framer's staging (227 um, where
-run 008 had 294 um from the SRAM itself). None has a station between its
-ends, and every stage meets setup at SS, the closest being the acknowledge
-from the decode into the retry unit at +12.3 ps. A station in one of these stages would add a cycle
-to the receive or replay latency, and the replay has none to spare (15 of 16
-cycles), so none is added while the stages meet timing.
+The routed layout does not keep to the plan's 150 um. Twelve stages span
+more than 150 um between two registers on the 288.7 x 179.8 um die. The
+longest are the read from a receive SRAM to the receive stream's registers
+(229 um), the CRC checker's output into the decode (222 um) and the framer's
+output into the transmit window CRC (209 um), and the replay read from the
+retry unit's output register to the framer's staging spans 164 um, where run
+008 had 294 um from the SRAM itself. None has a station between its ends, and
+every stage meets setup at SS, the closest being the decode's write into the
+receive buffer at +16.9 ps. A station in one of these stages would add a
+cycle to the receive or replay latency, and the replay has none to spare (15
+of 16 cycles), so none is added while the stages meet timing.
 
 The receive and replay latencies of the sustained workload are given below,
 from ``make latency`` and ``make check-latency-netlist`` at commit
-``c07a9c3`` on the RTL and on the routed netlist of run 013. Both hold in
+``5f6b910`` on the RTL and on the routed netlist of run 015. Both hold in
 that run, and section 5.5 gives the other 17 cases.
 
 ==================  ===========  ===========  ========================
-Latency             Limit        RTL          Routed netlist (run 013)
+Latency             Limit        RTL          Routed netlist (run 015)
 ==================  ===========  ===========  ========================
 receive             12 cycles    8 cycles     8 cycles
 replay              16 cycles    15 cycles    15 cycles

@@ -30,3 +30,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 013c,a9c9332,final,15.4,0,2.7,48,0,34779
 013d,c07a9c3,final,9.9,0,8.1,92,0,34678
 013,8c1a16a,final,10.3,0,8.9,80,0,34738
+014,358d934,place,-97.6,-50043,,,,
+014,358d934,final,8.4,0,9.5,129,0,34537
+015,5f6b910,final,7.4,0,7.5,110,0,34640
