@@ -157,6 +157,5 @@ leave memory to this run.
 
 The own checks ran on the working checkout's layout, whose final DEF equals
 the clean clones'. The hand-off views were written from the working
-checkout's layout and read back against the sign-off run at commit
-``da212c2`` on the same layout. Replay latency was measured at 32 lanes,
+checkout's layout and read back against the release's sign-off run. Replay latency was measured at 32 lanes,
 ganged, only.

@@ -45,8 +45,9 @@ supply pins stand on M9.
 
 ``make handoff-checks`` read each view of run 015 in a session of its own and
 ended with ``PASS hand-off views read back``, against the sign-off run at
-commit ``da212c2`` on the same layout (its final DEF equals run 015's). The
-LEF and the GDS matched the routed DEF.
+commit ``da212c2`` on the same layout (its final DEF equals run 015's).
+``make handoff-readback`` against the release's own sign-off run then gave
+the same figures in every line. The LEF and the GDS matched the routed DEF.
 
 .. code-block:: text
 
@@ -195,17 +196,17 @@ receive latency of 8 to 10 cycles in all 18 cases and a replay latency of
 5  Protocol models
 -------------------------------
 
-``make model`` ran once at commit ``7757879``, whose models and RTL are those
-of the release, and both models passed.
+``make model`` ran once at the release commit ``7e55fa9``, in the clean
+clone of the sign-off run, and both models passed.
 
 .. code-block:: text
 
-   link_messages: exit 0, 223 s wall
+   link_messages: exit 0, 270 s wall
      No error found.
-     7453035 states, 31137716 rules fired in 223s.
-   replay_pipeline: exit 0, 16 s wall
+     7453035 states, 31137716 rules fired in 270s.
+   replay_pipeline: exit 0, 17 s wall
      No error found.
-     82752 states, 1377168 rules fired in 16s.
+     82752 states, 1377168 rules fired in 17s.
 
 -------------------------------
 6  Not run or open
@@ -214,8 +215,7 @@ of the release, and both models passed.
 * The open items of the README, section 3, and the rows of
   ``signoff/pending`` go with the release.
 * The views were written from the working checkout's layout, whose final DEF
-  equals the clean clone's, and read back against a sign-off run on that
-  layout at commit ``da212c2``.
+  equals the clean clone's.
 * The read-back reports timing differences without a limit of its own. It
   fails only on a view that does not match the DEF or cannot be timed, and
   its figures at the ``fab_`` and ``ring_`` ports rest on the mean arrival.
