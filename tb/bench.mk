@@ -21,7 +21,7 @@ CORE_PERIOD := 0.709
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 -Itb
 
-.PHONY: bench bench-seeds bench-sim loopback latency latency-test reset-x reset-x-test
+.PHONY: bench bench-seeds bench-misses bench-sim loopback latency latency-test reset-x reset-x-test
 
 # ============================================================================
 # Bench runs in Verilator, as sign-off builds them
@@ -63,6 +63,39 @@ bench-seeds: $(BENCH_DIR)/vl/obj/V$(BENCH_TOP)
 	done; \
 	echo "bench-seeds: $$failed of $$total runs failed, seeds 1 to $(BENCH_SEEDS)"; \
 	test $$total -eq $$(( $(words $(BENCH_TESTS)) * $(BENCH_SEEDS) )) && test $$failed -eq 0
+
+# ============================================================================
+# Listed misses
+# ============================================================================
+
+# Runs that fail on the present RTL and stand as listed misses in the README,
+# each as test@seeds:plusargs. Every run is reported, and an entry fails the
+# target only if it passes at all its seeds, so that the list is brought up
+# to date when the RTL changes. Both entries are the round robin at fab_rx_
+# passing over a VC whose read-ahead ran dry, in the default workload and
+# with packets of one to four data dwords.
+BENCH_MISSES := workload@22,28,39,77 \
+                workload@1-10:+vc_turn_packets=600:+vc_turn_longest=3
+
+bench-misses: $(BENCH_DIR)/vl/obj/V$(BENCH_TOP)
+	@mkdir -p $(BENCH_DIR)/misses
+	@rm -f $(BENCH_DIR)/misses/*.log
+	@stale=0; \
+	for entry in $(BENCH_MISSES); do \
+	  test=$${entry%%@*}; rest=$${entry#*@}; seeds=$${rest%%:*}; \
+	  case $$rest in *:*) args=$$(echo $${rest#*:} | tr ':' ' ');; *) args="";; esac; \
+	  case $$seeds in *-*) seeds=$$(seq $${seeds%-*} $${seeds#*-});; *) seeds=$$(echo $$seeds | tr ',' ' ');; esac; \
+	  failed=0; \
+	  for seed in $$seeds; do \
+	    log=$(BENCH_DIR)/misses/$${test}_$${seed}_$$(echo "$$args" | tr -cd '0-9_').log; \
+	    $< +test=$$test +seed=$$seed +period_ns=$(CORE_PERIOD) $$args > $$log 2>&1; \
+	    if tail -n 5 $$log | grep -q "^BENCH PASS$$"; then verdict=pass; \
+	    else verdict="FAIL (listed miss)"; failed=$$((failed + 1)); fi; \
+	    printf "%-10s seed %-3d %-44s %s\n" $$test $$seed "$$args" "$$verdict"; \
+	  done; \
+	  test $$failed -gt 0 || { echo "bench-misses: $$entry passes at every seed"; stale=1; }; \
+	done; \
+	test $$stale -eq 0 || { echo "bench-misses: a listed miss passes: update the list"; exit 1; }
 
 # ============================================================================
 # Bench runs in the four-state simulator

@@ -70,6 +70,79 @@ module htl_fabric (
   int          rx_vc[2];
   int          in_reset_cycles;
 
+  // ==========================================================================
+  // Round robin among the VCs of a sublink at fab_rx_
+  // ==========================================================================
+
+  // Interface specification, Order at fab_rx_: among the VCs whose head may
+  // go, the block picks round robin, starting after the VC it started last.
+  // While vc_turn_check is set, every packet start is held against that
+  // rule: no VC that the rule puts ahead of the started one may have been
+  // certain to be able to go when the block chose.
+  //
+  // The port shows the start, not the choice. The output register and the
+  // skid buffer hold at most five beats and the fabric takes one a cycle
+  // while fab_rx_ready is high, so only starts after VC_TURN_CHOICE cycles in
+  // a row of fab_rx_ready high are judged, and the choice is then taken to
+  // lie no more than VC_TURN_CHOICE cycles back. A VC is certain to be able
+  // to go when its oldest packet left the far end VC_TURN_READY cycles
+  // before that (link, deskew and CRC, as for the sublink wait), its oldest
+  // unused fabric credit was returned VC_TURN_CREDIT cycles before it (the
+  // pulse and the block's credit register), and it is posted or has PASSPW
+  // set, so that no posted packet holds it back.
+  localparam int VC_TURN_CHOICE = 12;
+  localparam int VC_TURN_READY  = 40;
+  localparam int VC_TURN_CREDIT = 4;
+
+  bit     vc_turn_check;
+  int     vc_turn_ready_run;
+  int     vc_turn_last[2] = '{-1, -1};
+  longint vc_turn_judged;
+  longint vc_turn_misses;
+  longint credit_cycle[6][$];
+  longint vc_start_cycle[6];
+
+  function automatic bit vc_turn_certain(int s, int v);
+    htl_packet_queue queue;
+    htl_packet       head;
+    queue = scoreboard.rx_expected[3 * s + v];
+    if (queue.items.size() == 0) return 0;
+    head = queue.items[0];
+    if (head.sent_time == 0) return 0;
+    if (v != 0 && !head.passpw) return 0;
+    if ($realtime - head.sent_time < (VC_TURN_READY + VC_TURN_CHOICE) * scoreboard.core_period) return 0;
+    if (credit_cycle[3 * s + v].size() == 0) return 0;
+    return credit_cycle[3 * s + v][0] <= cycle - VC_TURN_CHOICE - VC_TURN_CREDIT;
+  endfunction
+
+  function automatic string vc_turn_head(int s, int v);
+    htl_packet_queue queue;
+    queue = scoreboard.rx_expected[3 * s + v];
+    return $sformatf("%s, left the far end %0.0f cycles before", queue.items[0].show(),
+                     ($realtime - queue.items[0].sent_time) / scoreboard.core_period);
+  endfunction
+
+  // start of a packet of VC v on sublink s, before its credit is counted used
+  function automatic void vc_turn_start(int s, int v, bit [31:0] dword);
+    int last;
+    last = vc_turn_last[s];
+    vc_turn_last[s] = v;
+    vc_start_cycle[3 * s + v] = cycle;
+    if (!vc_turn_check || last < 0 || vc_turn_ready_run < VC_TURN_CHOICE) return;
+    vc_turn_judged++;
+    for (int n = 1; n < 3; n++) begin
+      int ahead;
+      ahead = (last + n) % 3;
+      if (ahead == v) break;
+      if (vc_turn_certain(s, ahead)) begin
+        vc_turn_misses++;
+        report_error($sformatf("fab_rx: sublink %0d started vc %0d (%h) after vc %0d while vc %0d could go (%s; its last start %0d cycles before)",
+                               s, v, dword, last, ahead, vc_turn_head(s, ahead), cycle - vc_start_cycle[3 * s + ahead]));
+        break;
+      end
+    end
+  endfunction
+
   function automatic void rx_beat();
     int  s;
     bit  ended;
@@ -101,6 +174,8 @@ module htl_fabric (
         end
         if (v > 2) v = 2;
         rx_vc[s] = v;
+        vc_turn_start(s, v, dword);
+        if (credit_cycle[3 * s + v].size() != 0) void'(credit_cycle[3 * s + v].pop_front());
         if (credit_held[3 * s + v] <= 0) begin
           report_error($sformatf("fab_rx: packet %h presented without a fabric credit (sublink %0d vc %0d)",
                                  dword, s, v));
@@ -146,7 +221,10 @@ module htl_fabric (
         credit_pending[i] = 0;
         credit_held[i]    = 0;
         tx_credit[i]      = 0;
+        credit_cycle[i].delete();
       end
+      vc_turn_last      = '{-1, -1};
+      vc_turn_ready_run = 0;
       rx_packet[0].delete();
       rx_packet[1].delete();
       credits_armed = 0;
@@ -171,6 +249,7 @@ module htl_fabric (
         report_error("fab_tx_ready not high in the second cycle after core reset");
       end
 
+      vc_turn_ready_run = fab_rx_ready ? vc_turn_ready_run + 1 : 0;
       if (fab_rx_valid === 1'b1 && fab_rx_ready) rx_beat();
 
       pulses = 6'b0;
@@ -181,6 +260,7 @@ module htl_fabric (
             credit_pending[i]--;
             credit_held[i]++;
             credit_returned[i]++;
+            credit_cycle[i].push_back(cycle);
           end
         end
       end

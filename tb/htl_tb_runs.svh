@@ -53,6 +53,7 @@ task automatic run_workload();
   if (far_end.link[0].forced_errors != 1) report_error("the forced CRC error never happened");
   $display("far end replayed %0d packets after the forced error", far_end.link[0].replayed_packets);
   backlog_test();
+  vc_turn_test();
 endtask
 
 // committed posted writes of sublink 0 not yet at fab_rx_
@@ -88,6 +89,49 @@ task automatic backlog_test();
   check_credits = 1;
   $display("fab_rx_: %0d idle cycles with a backlog", gaps);
   if (gaps != 0) report_error($sformatf("fab_rx_ idle in %0d cycles with 3 or more committed writes waiting", gaps));
+  check_credits_home(0);
+endtask
+
+// Packets of all three VCs, with one to eight data dwords, fill the buffers
+// while the fabric holds fab_rx_, and more wait at the far end for link
+// credits. The buffers then drain under the round-robin check while the far
+// end keeps them filled, so that packets are committed in the cycles in
+// which the block chooses. Requests and responses carry PASSPW, so that only
+// the VC rule orders them. +vc_turn_packets and +vc_turn_longest (the count
+// field's largest value) change the traffic.
+//
+// The check fails on the present RTL when a VC's read-ahead of its next
+// command runs dry and the round robin passes over it. The default run
+// meets this at 4 of seeds 1 to 100, and packets of one to four data dwords
+// (+vc_turn_packets=600 +vc_turn_longest=3) at about half of them. Both are
+// listed misses (make bench-misses).
+int vc_turn_packets = 1200;
+int vc_turn_longest = 7;
+task automatic vc_turn_test();
+  $display("[%0t] fab_rx_ round robin among the VCs", $time);
+  check_credits = 0;
+  fabric.ready_pct = 0;
+  void'($value$plusargs("vc_turn_packets=%d", vc_turn_packets));
+  void'($value$plusargs("vc_turn_longest=%d", vc_turn_longest));
+  for (int i = 0; i < vc_turn_packets; i++) begin
+    case (i % 3)
+      0:       far_send(0, CMD_WR_POSTED, $urandom_range(0, vc_turn_longest));
+      1:       far_send(0, $urandom_range(0, 1) ? CMD_WR_NONPOSTED : CMD_RD_REQUEST, $urandom_range(0, vc_turn_longest), 1);
+      default: far_send(0, $urandom_range(0, 1) ? CMD_RD_RESPONSE : CMD_TGT_DONE, $urandom_range(0, vc_turn_longest), 1);
+    endcase
+  end
+  core_wait(600);
+  fabric.vc_turn_judged = 0;
+  fabric.vc_turn_misses = 0;
+  fabric.vc_turn_check  = 1;
+  fabric.ready_pct      = 100;
+  drain();
+  fabric.vc_turn_check = 0;
+  check_credits = 1;
+  $display("FIGURE fab_rx_vc_turn_judged %0d", fabric.vc_turn_judged);
+  if (fabric.vc_turn_judged < vc_turn_packets * 5 / 6) begin
+    report_error($sformatf("fab_rx_: only %0d of %0d starts judged by the round-robin check", fabric.vc_turn_judged, vc_turn_packets));
+  end
   check_credits_home(0);
 endtask
 
