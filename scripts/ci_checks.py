@@ -73,6 +73,8 @@ STEPS = [
          "ci_latency",           10, 3, []),
     Step("bench-seeds",          "function", ["bench-seeds", "BENCH_SEEDS=20", "BENCH_JOBS=3"],
          "ci_bench_seeds",       10, 3, []),
+    Step("bench-misses",         "function", ["bench-misses"],
+         "ci_bench_misses",      10, 1, []),
 
     Step("reset-x",              "placed",   ["reset-x"],
          "ci_reset_x",            5, 1, []),
