@@ -151,4 +151,12 @@ D7    After a core reset alone, the transmit FIFO   medium    A core reset is a 
       the output register take 6.4 to 7.9 ns at               fourth ``core_clk`` edge (interface
       full rate, and the bench checked 10 cycles.             specification, section 8; specification,
                                                               section 3.2).
+D8    At ``fab_rx_`` the round robin among the      medium    None in the RTL yet. The order within a VC    ``make bench-misses``. The
+      VCs of a sublink passes over a VC whose                 and the PASSPW rule hold, nothing is lost,    ``workload`` run fails at 4 of
+      head packet can go, when that VC started a              and the VC passed over leaves in a later      seeds 1 to 100, and at 48 of 100
+      packet 3 to 8 cycles before. The buffer                 turn. The read-ahead has one memory port      with packets of one to four data
+      reads each VC's next command ahead, and when            for all three VCs in a cycle with a start,    dwords. Both are listed misses.
+      packets start in most cycles the read-ahead             so it cannot refill every VC when packets     The check fails with the receive
+      cannot keep up, as reading the logic shows.             start in most cycles. The interface's rule    buffer's head-ready mutant at
+                                                              stands, and the case is open.                 seeds 1 to 20
 ====  ============================================  ========  ============================================  ==================================

@@ -225,7 +225,11 @@ cycles.
 Within a sublink, packets of one VC leave in arrival order. A posted packet
 may pass packets of the other VCs. A nonposted or response packet with PASSPW
 0 leaves only after every posted packet received before it has left. Among
-the VCs that may go, the block picks round robin.
+the VCs that may go, the block picks round robin. The present RTL does not
+always keep this rule. When packets start in most cycles, a VC that started a
+packet 3 to 8 cycles before can be passed over while its next command is read
+from the buffer memory (design review, row D8). The order within a VC and the
+PASSPW rule still hold.
 
 Between the sublinks no order is kept, and a packet of one sublink may leave
 before or after an earlier packet of the other. The port is granted to one

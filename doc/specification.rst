@@ -1470,7 +1470,9 @@ run that covers each review case.
 Run             Content
 ==============  ==============================================================
 ``workload``    sustained workload (below), then one forced CRC error with
-                replay
+                replay, a backlog of posted writes behind a held ``fab_rx_``,
+                and the round robin among the VCs at ``fab_rx_`` while the
+                buffers drain
 ``widths``      ganged links of 2, 4, 8 and 16 lanes, each trained by a retrain
 ``unganged``    traffic on both sublinks, sublink 0 blocked while sublink 1
                 goes on, a frequency change while sublink 1 is busy
@@ -1531,4 +1533,6 @@ Target                             Check
 ``floorplan-check``                utilization, keep-outs, pin sides and order, macro
                                    orientation, chains and routing layers of the placed design
 ``model``                          both protocol models
+``bench-misses``                   the bench's listed misses, each at seeds 1 to 10; it fails
+                                   only if a listed miss passes at every seed
 =================================  ===========================================================
