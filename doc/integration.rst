@@ -192,8 +192,8 @@ package to every cell, the chip's own grid, bumps and package above the
 block's M9 straps must stay within B - 3% over the block. The block assumes
 a 50 um bump pitch for each rail with 16 um pads (specification, section
 9.3). A chip with sparser supply bumps over the block must run the block's
-drop analysis again with its own sites. The sign-off run on run 015 read
-1.70% on VDD and 1.72% on VSS, within the block's share.
+drop analysis again with its own sites. The release's sign-off run (run
+record 016) read 1.68% on VDD and 1.71% on VSS, within the block's share.
 
 -------------------------------
 8  Hand-off views

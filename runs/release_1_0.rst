@@ -8,33 +8,33 @@ Release 1.0: hand-off of htl
 
 Release 1.0 hands over the routed layout of run 015 with the views that
 ``make handoff`` writes from it. Its sign-off run is ``make signoff`` in a
-clean clone of commit ``7e55fa9``, which built the layout from its own
-committed files; the clone's final DEF equals run 015's.
+clean clone of commit ``6691429``, which built the layout from its own
+committed files. The flow's reports of the clean clones equal run 015's.
 
 ==============================  ===========================================
 Item                            State
 ==============================  ===========================================
-release commit                  ``7e55fa9``, documents after it
+release commit                  ``6691429``, documents after it
 layout                          run 015 (layout inputs of ``5f6b910``)
-sign-off verdict                SIGNOFF FAIL (26 passed, record failed,
-                                mutants open)
+sign-off verdict                SIGNOFF PASS
 date                            2026-12-22
-hand-off views                  written from run 015
+hand-off views                  written in the clean clone of ``c542598``
 ==============================  ===========================================
 
-The block is not signed off. The record check failed because
-``runs/signoff.csv`` still holds the figures of the sign-off run on run 013,
-and two of them moved beyond its margin; a sign-off run with ``--record``
-writes the new figures, and none was run on run 015. The mutant check's draw
-over all modules caught 25 of 30 against 85% and stands in
-``signoff/pending``. Every other check passed (run record 015, section 4).
+The block is signed off (run record 016, section 4). The sign-off run with
+``--record`` on commit ``c542598``, which differs from the release commit
+only in ``runs/signoff.csv``, also ended SIGNOFF PASS and wrote that file.
+The project's open targets (setup after placement, the global-route
+overflow and the round robin at ``fab_rx_``) stand in ``signoff/pending``
+and in the README, section 3.
 
 -------------------------------
 1  Views
 -------------------------------
 
 ``make handoff`` wrote the views of run 015's layout in 2 minutes 43 seconds
-on 4 threads, while a sign-off run shared the machine. Each view is listed
+on 4 threads, while a sign-off run shared the machine, and wrote them again
+in the clean clone of ``c542598`` from the layout that the clone built. Each view is listed
 with what it holds in the integration notes, section 8. The abstract's
 obstructions cover M1 to M7 over the whole die and the M8 straps, and the
 supply pins stand on M9.
@@ -46,8 +46,12 @@ supply pins stand on M9.
 ``make handoff-checks`` read each view of run 015 in a session of its own and
 ended with ``PASS hand-off views read back``, against the sign-off run at
 commit ``da212c2`` on the same layout (its final DEF equals run 015's).
-``make handoff-readback`` against the release's own sign-off run then gave
-the same figures in every line. The LEF and the GDS matched the routed DEF.
+``make handoff-readback`` against the sign-off run at ``7e55fa9`` then gave
+the same figures in every line. ``make handoff-checks`` ran again in the
+clean clone of ``c542598``, on the views and the layout built there and
+against that clone's own sign-off run (run 016 A), in 6 minutes, and again
+gave the same figures in every line, with ``PASS hand-off views read back``
+and ``PASS lane order``. The LEF and the GDS matched the routed DEF.
 
 .. code-block:: text
 
@@ -196,17 +200,17 @@ receive latency of 8 to 10 cycles in all 18 cases and a replay latency of
 5  Protocol models
 -------------------------------
 
-``make model`` ran once at the release commit ``7e55fa9``, in the clean
-clone of the sign-off run, and both models passed.
+``make model`` ran once at the release commit ``6691429``, in the clean
+clone of its sign-off run after that run ended, and both models passed.
 
 .. code-block:: text
 
-   link_messages: exit 0, 270 s wall
+   link_messages: exit 0, 163 s wall
      No error found.
-     7453035 states, 31137716 rules fired in 270s.
-   replay_pipeline: exit 0, 17 s wall
+     7453035 states, 31137716 rules fired in 163s.
+   replay_pipeline: exit 0, 12 s wall
      No error found.
-     82752 states, 1377168 rules fired in 17s.
+     82752 states, 1377168 rules fired in 12s.
 
 -------------------------------
 6  Not run or open
@@ -214,8 +218,8 @@ clone of the sign-off run, and both models passed.
 
 * The open items of the README, section 3, and the rows of
   ``signoff/pending`` go with the release.
-* The views were written from the working checkout's layout, whose final DEF
-  equals the clean clone's.
+* The views were written in the clean clone of ``c542598``, whose final DEF
+  equals that of the release commit's clone byte for byte.
 * The read-back reports timing differences without a limit of its own. It
   fails only on a view that does not match the DEF or cannot be timed, and
   its figures at the ``fab_`` and ``ring_`` ports rest on the mean arrival.
