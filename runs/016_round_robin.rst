@@ -107,7 +107,11 @@ Sign-off's bench and mutant checks alone, on the bench of commit
 The draw over all modules caught 26 of 30 (86.7%) against the
 specification's 85%, and the control draw 15 of 20. The four survivors of
 the draw over all modules are 0, 4, 10 and 21, with the causes given in run
-record 015, section 3. The pending row was then removed.
+record 015, section 3. The pending row was then removed. Control survivor
+103 (the response VC's read-ahead never takes a command from the row write)
+was run from the same bench binary at seeds 1 to 20. It fails the workload
+run at seed 12 only, by passing over VC 2 as the unchanged RTL does at other
+seeds.
 
 -------------------------------
 4  Sign-off
