@@ -3,11 +3,12 @@
 .. ---------------------------------------------------------------------------
 
 ================================================
-Run 016: round robin at fab_rx_ and sign-off
+Run 016: round robin at ``fab_rx_`` and sign-off
 ================================================
 
-Run 016 is the sign-off run with ``--record`` in a clean clone of commit
-``c542598``. The layout inputs are those of run 015, and only the bench, the
+Run 016 is two sign-off runs in clean clones, 016 A with ``--record`` on
+commit ``c542598`` and 016 B on commit ``6691429``, which adds the recorded
+figures. The layout inputs are those of run 015, and only the bench, the
 CI schedule, ``signoff/pending`` and the documents changed. The bench now
 checks the round robin among the VCs at ``fab_rx_``, which catches the last
 mutant of the draw over all modules that changes what the ports show.
