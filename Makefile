@@ -8,7 +8,7 @@ THREADS  ?= 8
 SIGNOFF  ?= signoff
 CONFIG   := signoff/$(TOP).toml
 
-.PHONY: all ci ci-signoff-function signoff signoff-early lock-check help
+.PHONY: all ci ci-times test-ci-times ci-signoff-function signoff signoff-early lock-check help
 
 all: synth
 
@@ -52,6 +52,13 @@ ci-signoff-function:
 # Steps, their groups, threads and pending keys stand in scripts/ci_checks.py.
 ci:
 	python3 scripts/ci_checks.py --logs $(BUILD)/ci
+
+# The step times of the last CI run into the README's CI table
+ci-times:
+	python3 scripts/ci_times.py --times $(BUILD)/ci/times.csv --readme README.rst
+
+test-ci-times:
+	python3 tests/checks/test_ci_times.py
 
 help:
 	@echo "make ci | synth | floorplan | place | cts | route | final | gds | handoff | bench | model | signoff"

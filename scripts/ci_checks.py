@@ -363,6 +363,13 @@ def main():
             for line in text.splitlines()[-15:]:
                 print(f"    | {line}")
 
+    # Step times for the README's table (scripts/ci_times.py)
+    with (args.logs / "times.csv").open("w") as handle:
+        handle.write("step,state,seconds\n")
+        for step in steps:
+            state, verdict, seconds, log = runner.results[step.name]
+            handle.write(f"{step.name},{state},{seconds:.0f}\n")
+
     if opened:
         print(f"{opened} steps open, each listed in signoff/pending")
     print(f"ci: {passed} passed, {opened} open, {failed} failed in {minutes:.1f} min")
