@@ -21,6 +21,7 @@ include flow/flow.mk
 include tb/bench.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 # ============================================================================
 # Sign-off

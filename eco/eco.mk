@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# eco.mk                          functional ECO 1, patched copy and checks
+# ----------------------------------------------------------------------------
+
+# Release 1.0 is built from the project's own files. The ECO applies its
+# patches to a copy of those files under the build folder and runs the
+# project's targets there, with a build folder of its own.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_BUILD   := $(abspath $(ECO_DIR)/build)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_TREES   := Makefile design.json rtl tb tests tools constraints flow scripts model
+ECO_STAMP   := $(ECO_DIR)/src.sha256
+ECO_DESIGN  := $(ECO_DIR)/design.json
+ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) THREADS=$(THREADS)
+ECO_NETLIST := $(ECO_BUILD)/$(TOP)/synth/$(TOP).v
+
+.PHONY: eco-src eco-synth eco-bench eco-bench-seeds eco-vc-turn eco-latency eco-reset-x
+
+# ============================================================================
+# Patched copy
+# ============================================================================
+
+# The copy is made again only when a file it is made from changes content.
+$(ECO_STAMP): content-check
+	@mkdir -p $(@D)
+	@find $(ECO_TREES) $(ECO_PATCHES) eco/eco.mk scripts/eco_design.py -type f -print0 | sort -z \
+	  | xargs -0 sha256sum > $@.new
+	@if cmp -s $@.new $@ && test -f $(ECO_DESIGN); then rm $@.new; else \
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_TREES) $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	  done && \
+	  python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DESIGN) && \
+	  mv $@.new $@ && echo "eco: patched copy in $(ECO_SRC)"; fi
+
+eco-src: $(ECO_STAMP)
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+eco-synth: eco-src
+	$(ECO_MAKE) synth
+
+$(ECO_NETLIST): eco-synth
+
+# ============================================================================
+# Bench, latency and reset checks on the patched RTL
+# ============================================================================
+
+ECO_BENCH := $(ECO_BUILD)/tb/vl/obj/Vhtl_tb
+
+eco-bench: eco-src
+	$(ECO_MAKE) bench
+
+eco-bench-seeds: eco-src
+	$(ECO_MAKE) bench-seeds BENCH_SEEDS=$(BENCH_SEEDS) BENCH_JOBS=$(BENCH_JOBS)
+
+eco-latency: eco-src
+	$(ECO_MAKE) latency LATENCY_JOBS=$(LATENCY_JOBS)
+
+eco-reset-x: eco-src
+	$(ECO_MAKE) reset-x
+
+# The round-robin cases that release 1.0 lists as misses, and seeds 1 to
+# ECO_VC_SEEDS of both traffic settings, must all pass on the patched RTL.
+ECO_VC_SEEDS ?= 100
+ECO_VC_JOBS  ?= 4
+ECO_VC_DIR    = $(ECO_BUILD)/tb/vc_turn
+
+eco-vc-turn: eco-src
+	@$(ECO_MAKE) $(ECO_BENCH)
+	@mkdir -p $(ECO_VC_DIR)
+	@rm -f $(ECO_VC_DIR)/*.log
+	@for seed in $$(seq 1 $(ECO_VC_SEEDS)); do echo "default $$seed"; echo "short $$seed"; done \
+	  | xargs -P $(ECO_VC_JOBS) -n 2 sh -c 'case $$0 in short) extra="+vc_turn_packets=600 +vc_turn_longest=3";; *) extra="";; esac; \
+	    $(ECO_BENCH) +test=workload +seed=$$1 +period_ns=$(CORE_PERIOD) $$extra > $(ECO_VC_DIR)/$$0_$$1.log 2>&1'
+	@total=0; failed=0; \
+	for log in $(ECO_VC_DIR)/*.log; do \
+	  total=$$((total + 1)); \
+	  if ! tail -n 5 $$log | grep -q "^BENCH PASS$$"; then failed=$$((failed + 1)); echo "FAIL $$(basename $$log .log)"; fi; \
+	done; \
+	echo "eco-vc-turn: $$failed of $$total workload runs failed, seeds 1 to $(ECO_VC_SEEDS), default and short packets"; \
+	test $$total -eq $$((2 * $(ECO_VC_SEEDS))) && test $$failed -eq 0
