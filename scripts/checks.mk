@@ -137,6 +137,20 @@ test-check-route:
 	  --pnr "$(PNR_EXE)" --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/route_test
 
 # ============================================================================
+# Worst endpoints of a sign-off run, by path class
+# ============================================================================
+
+WORST_SIGNOFF ?= $(BUILD)/signoff/full
+
+.PHONY: worst-endpoints test-worst-endpoints
+
+worst-endpoints:
+	python3 scripts/worst_endpoints.py $(WORST_SIGNOFF) $(TOP) --out $(CHECKS_DIR)/worst_endpoints.rst
+
+test-worst-endpoints:
+	python3 tests/checks/test_worst_endpoints.py
+
+# ============================================================================
 # Groups
 # ============================================================================
 
@@ -144,7 +158,7 @@ test-check-route:
 LAYOUT_CHECKS = check-route check-clock check-slvt check-scan
 ALL_CHECKS    = $(LAYOUT_CHECKS) check-latency-netlist
 CHECK_TESTS   = test-check-utilization test-check-clock test-check-slvt test-check-scan test-check-latency-netlist \
-                test-check-route
+                test-check-route test-worst-endpoints
 
 define run_each
 	@failed=0; for target in $(1); do \
