@@ -22,17 +22,21 @@ ECO_NETLIST := $(ECO_BUILD)/$(TOP)/synth/$(TOP).v
 # ============================================================================
 
 # The copy is made again only when a file it is made from changes content.
+# Steps that run side by side take a lock, so that no step copies while
+# another reads the copy.
+ECO_COPY = find $(ECO_TREES) $(ECO_PATCHES) eco/eco.mk scripts/eco_design.py -type f -print0 | sort -z \
+  | xargs -0 sha256sum > $(ECO_STAMP).new; \
+  if cmp -s $(ECO_STAMP).new $(ECO_STAMP) && test -f $(ECO_DESIGN); then rm $(ECO_STAMP).new; else \
+    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_TREES) $(ECO_SRC)/ && \
+    for patch in $(ECO_PATCHES); do \
+      patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+    done && \
+    python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DESIGN) && \
+    mv $(ECO_STAMP).new $(ECO_STAMP) && echo "eco: patched copy in $(ECO_SRC)"; fi
+
 $(ECO_STAMP): content-check
 	@mkdir -p $(@D)
-	@find $(ECO_TREES) $(ECO_PATCHES) eco/eco.mk scripts/eco_design.py -type f -print0 | sort -z \
-	  | xargs -0 sha256sum > $@.new
-	@if cmp -s $@.new $@ && test -f $(ECO_DESIGN); then rm $@.new; else \
-	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_TREES) $(ECO_SRC)/ && \
-	  for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	  done && \
-	  python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DESIGN) && \
-	  mv $@.new $@ && echo "eco: patched copy in $(ECO_SRC)"; fi
+	@flock $(ECO_DIR)/copy.lock sh -c '$(ECO_COPY)'
 
 eco-src: $(ECO_STAMP)
 

@@ -1,6 +1,15 @@
 diff -ruN a/rtl/htl_rx_buffer.sv b/rtl/htl_rx_buffer.sv
 --- a/rtl/htl_rx_buffer.sv
 +++ b/rtl/htl_rx_buffer.sv
+@@ -671,7 +671,7 @@
+       restore_read_next[v] = 1'b0;
+       if (wr_discard) begin
+         write_pointer_next[v] = data_commit_next[v];
+-        spill_pending_next[v] = 1'b0;
++        spill_pending_next[v] = spill_blocked[v];
+         readable_next[v]      = data_commit_next[v];
+         if (committed && 3'(offset) + commit_count >= 3'd4) begin
+           stage_next[v] = spill;
 @@ -820,6 +820,7 @@
    logic [2:0]          next_passpw;
    ahead_t [2:0]        head_entry;
@@ -13,29 +22,30 @@ diff -ruN a/rtl/htl_rx_buffer.sv b/rtl/htl_rx_buffer.sv
        place    = count_reg - 2'(consumed);
      end
  
-+    assign ahead_idle[v] = (count_reg == 2'd0) & ~flight_reg;
++    assign ahead_idle[v] = (count_reg == 2'd0) & ~load;
 +
      always_ff @(posedge clk) begin
        if (!rst_n) begin
          count_reg  <= '0;
-@@ -1479,6 +1482,24 @@
+@@ -1479,6 +1482,25 @@
           & ((vc == VC_POSTED) | passpw | cleared);
    endfunction
  
-+  // A committed head whose row is in the memory but whose command has not
-+  // been read ahead yet cannot be offered, and the round robin would pass
-+  // over its VC. While any VC has such a head, no head of the sublink is
-+  // offered, so the choice waits for the read-ahead. The hold is judged from
-+  // registers and acts a cycle later, when the VC that just started is last
-+  // in turn anyway.
++  // A committed head whose command is in the memory, or waits there as a
++  // lone even response for a write port, but is not read ahead yet cannot
++  // be offered, and the round robin would pass over its VC. While any VC
++  // has such a head, no head of the sublink is offered, so the choice waits
++  // for the command. The hold is judged from registers and acts a cycle
++  // later, when the VC that just started is last in turn anyway.
 +  logic [2:0] head_unread;
++  logic       pair_waiting;
 +  (* keep *) logic hold_heads;
 +
 +  always_comb begin
++    pair_waiting = pair_valid_reg & ~pair_written_reg & (pair_slot_reg == head_reg[VC_RESPONSE]);
 +    for (int v = 0; v < 3; v++) begin
-+      head_unread[v] = ahead_idle[v]
-+                     & slot_cleared(commit_reg[v] - head_reg[v])
-+                     & slot_cleared(written_reg[v] - head_reg[v]);
++      head_unread[v] = ahead_idle[v] & slot_cleared(commit_reg[v] - head_reg[v])
++                     & (slot_cleared(written_reg[v] - head_reg[v]) | ((v == VC_RESPONSE) & pair_waiting));
 +    end
 +    hold_heads = |head_unread;
 +  end
@@ -43,7 +53,7 @@ diff -ruN a/rtl/htl_rx_buffer.sv b/rtl/htl_rx_buffer.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        posted_departed_reg <= '0;
-@@ -1486,7 +1507,7 @@
+@@ -1486,7 +1508,7 @@
      end else begin
        posted_departed_reg <= posted_departed_next;
        for (int v = 0; v < 3; v++) begin
