@@ -16,6 +16,8 @@ ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) THR
 ECO_NETLIST := $(ECO_BUILD)/$(TOP)/synth/$(TOP).v
 
 .PHONY: eco-src eco-synth eco-bench eco-bench-seeds eco-vc-turn eco-latency eco-reset-x
+.PHONY: eco-bench-misses eco-release-misses eco-equiv eco-check-layout eco-latency-netlist eco-floorplan-check
+.PHONY: eco-final eco-signoff-function
 
 # ============================================================================
 # Patched copy
@@ -87,3 +89,49 @@ eco-vc-turn: eco-src
 	done; \
 	echo "eco-vc-turn: $$failed of $$total workload runs failed, seeds 1 to $(ECO_VC_SEEDS), default and short packets"; \
 	test $$total -eq $$((2 * $(ECO_VC_SEEDS))) && test $$failed -eq 0
+
+# The listed misses of the patched bench: runs that fail on the ECO's RTL
+eco-bench-misses: eco-src
+	$(ECO_MAKE) bench-misses
+
+# The patched bench on the release RTL, whose listed misses are the
+# round-robin runs as well
+ECO_RELEASE_RTL    = $(abspath $(RTL_FILES) $(wildcard rtl/macros/*.v))
+ECO_RELEASE_MISSES = workload@22,28,39,77 workload@1-10:+vc_turn_packets=600:+vc_turn_longest=3 \
+                     nonretry_fatal2@1-10 nonretry_held@1-10
+
+eco-release-misses: eco-src
+	$(ECO_MAKE) BUILD=$(ECO_BUILD)/release bench-misses BENCH_RTL="$(ECO_RELEASE_RTL)" \
+	  BENCH_MISSES="$(ECO_RELEASE_MISSES)"
+
+# ============================================================================
+# Layout of the ECO and its checks
+# ============================================================================
+
+include eco/layout.mk
+
+ECO_FINAL   := $(abspath $(ECO_DIR)/final)
+ECO_CHECKS   = CHECK_LAYOUT=$(abspath $(ECO_DIR)) CHECK_STAGE=final \
+               CHECK_RESULTS=$(ECO_LAYOUT_RESULTS) CHECK_REPORTS=$(abspath $(ECO_DIR)/work/reports/asap7/$(TOP)/eco1) \
+               CHECK_ROUTE_DB=$(ECO_LAYOUT_RESULTS)/6_final.odb
+
+eco-final: eco-synth eco-layout
+
+# The netlist of the ECO against the patched RTL
+eco-equiv: eco-final
+	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_THREADS=$(EQUIV_THREADS)
+
+eco-check-layout: eco-final
+	$(ECO_MAKE) check-layout $(ECO_CHECKS) CHECK_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
+
+eco-latency-netlist: eco-final
+	$(ECO_MAKE) check-latency-netlist CHECK_LATENCY_NETLIST=$(ECO_FINAL)/$(TOP).v LATENCY_JOBS=$(LATENCY_JOBS)
+
+# The floorplan and scan targets, held to the ECO's layout
+eco-floorplan-check: eco-final
+	python3 flow/check_floorplan.py --config flow/config.mk --lef $(LAYOUT_LEFS) \
+	  --floorplan-def $(LAYOUT_HOME)/floorplan/$(TOP).def --placed-def $(ECO_FINAL)/$(TOP).def
+
+# Sign-off's function checks at the ECO level
+eco-signoff-function: eco-src
+	$(SIGNOFF) run signoff/htl_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco1 -j $(THREADS)
