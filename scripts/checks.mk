@@ -17,6 +17,7 @@ CHECK_THREADS  ?= 4
 CHECK_JOBS     ?= 1
 CHECK_RESULTS  ?= $(CHECK_LAYOUT)/work/results/asap7/$(TOP)/base
 CHECK_REPORTS  ?= $(CHECK_LAYOUT)/work/reports/asap7/$(TOP)/base
+CHECK_ROUTE_DB ?= $(CHECK_RESULTS)/5_route.odb
 
 # The simulator's command line comes from the tools include; it takes the
 # top module, then the files and plusargs.
@@ -127,7 +128,7 @@ test-check-latency-netlist: latency-test
 # Always the routed stage, in the flow's corners and constraints; an item
 # that signoff/pending lists is reported open.
 check-route:
-	python3 scripts/check_route.py --db $(CHECK_RESULTS)/5_route.odb \
+	python3 scripts/check_route.py --db $(CHECK_ROUTE_DB) \
 	  --drc-report $(CHECK_REPORTS)/5_route_drc.rpt --pnr "$(PNR_EXE)" \
 	  --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/route
 

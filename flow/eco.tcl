@@ -1,0 +1,358 @@
+# ----------------------------------------------------------------------------
+# eco.tcl                         functional ECO on the routed release
+# ----------------------------------------------------------------------------
+
+# make eco-layout runs this in the flow's environment of variant eco1.
+# HTL_ECO_BASE is the release's results folder, HTL_ECO_PATCH the patch
+# that scripts/eco_patch.py wrote; results go to RESULTS_DIR.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set stage_start [clock seconds]
+set base        $::env(HTL_ECO_BASE)
+set drc_report  $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# Worst slack by corner, on the parasitics last read
+proc eco_timing {label} {
+  puts "ECO timing $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  foreach corner $::env(CORNERS) {
+    puts "Corner $corner"
+    report_checks -scenes $corner -path_delay max -format slack_only
+    report_checks -scenes $corner -path_delay min -format slack_only
+  }
+}
+
+# One corner of extraction rules serves both timing corners.
+proc eco_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
+
+# Master, place and placement status of every cell but fill
+proc eco_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+# Pins of every signal net, with the place of their cells
+proc eco_net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Cells that are new or have another master are free to move; every other
+# cell is LOCKED for the legaliser and PLACED again after it.
+proc eco_place_changed {block cells} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] ||
+        [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Cells of the release that no longer stand where they stood
+proc eco_moved {block cells} {
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] &&
+        [lrange [dict get $cells $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+      lappend moved $inst
+    }
+  }
+  return $moved
+}
+
+# Nets whose pins changed lose their wires and are routed again.
+proc eco_route_changed {block pins_before} {
+  global_route -end_incremental
+  set pins_after [eco_net_pins $block]
+  set changed {}
+  dict for {name terms} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed $name
+    }
+  }
+  puts "ECO: [llength $changed] nets with changed pins to route"
+
+  # A route that ends with markers goes on from its own wires when called
+  # again, while the count falls.
+  detailed_route -output_drc $::drc_report -verbose 1
+  set markers [detailed_route_num_drvs]
+  for {set call 0} {$call < 4 && $markers > 0} {incr call} {
+    detailed_route -output_drc $::drc_report -verbose 1
+    set previous $markers
+    set markers [detailed_route_num_drvs]
+    if {$markers >= $previous} {
+      break
+    }
+  }
+  puts "ECO: detailed route ends with $markers markers"
+  if {$markers > 0} {
+    error "ECO: $markers router markers left, see $::drc_report"
+  }
+  return $changed
+}
+
+# ============================================================================
+# Release database
+# ============================================================================
+
+read_db  $base/6_final.odb
+read_sdc $base/6_final.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+read_spef $base/6_final.spef
+eco_timing release
+set setup_release [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_release  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# Fill comes out everywhere and is placed again at the end. The filler
+# placer names a cell by its row and site, so every gap that the ECO leaves
+# alone gets back the same cells under the same names.
+remove_fillers
+
+set cells_before [eco_cells $block]
+set pins_before  [eco_net_pins $block]
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+global_route -start_incremental
+source $::env(HTL_ECO_PATCH)
+
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend new_cells $inst
+    set is_new($inst) 1
+  }
+}
+puts "ECO: [llength $new_cells] cells added by the patch"
+
+# ============================================================================
+# Placement of the new cells
+# ============================================================================
+
+# Each new cell starts at the mean of the cells that drive its inputs and
+# of those that its outputs drive. New cells take their neighbours' last
+# estimate, so that a chain settles between its fixed ends.
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst ||
+            [$iterm isOutputSignal] == [$other isOutputSignal]} {
+          continue
+        }
+        if {[info exists estimate($other_inst)]} {
+          lassign $estimate($other_inst) x y
+        } elseif {![info exists is_new($other_inst)]} {
+          set box [$other_inst getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+          continue
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      set estimate($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+
+foreach inst $new_cells {
+  if {![info exists estimate($inst)]} {
+    error "ECO: new cell [$inst getName] has no placed neighbour"
+  }
+  lassign $estimate($inst) x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+eco_place_changed $block $cells_before
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set rerouted [eco_route_changed $block $pins_before]
+
+eco_extract
+eco_timing "after routing"
+
+# ============================================================================
+# Timing repair, only where the ECO took slack below the release's
+# ============================================================================
+
+# The release's worst slacks were signed off, so the repair aims at them
+# (at 0 if one was negative). A shortfall under 1 ps is extraction noise.
+# Setup is mended by sizing alone, hold by new buffers; both go through
+# another incremental place and route of the cells they touch.
+set setup_aim   [expr {max(0.0, $setup_release)}]
+set hold_aim    [expr {max(0.0, $hold_release)}]
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_short [expr {$setup_worst < $setup_aim - 1.0}]
+set hold_short  [expr {$hold_worst < $hold_aim - 1.0}]
+puts [format "ECO: setup %.2f against %.2f, hold %.2f against %.2f" \
+  $setup_worst $setup_aim $hold_worst $hold_aim]
+
+if {$setup_short || $hold_short} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set pins_repair  [eco_net_pins $block]
+  set cells_repair [eco_cells $block]
+  global_route -start_incremental
+
+  # A cell of the release may not move. Where the repair moved one to fit
+  # a larger size, the cell gets its old size and place back and is left
+  # alone by the next try.
+  set held_size {}
+  for {set try 0} {$try < 3} {incr try} {
+    if {$setup_short} {
+      repair_timing -setup -setup_margin $setup_aim -hold_margin $hold_aim \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+    }
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_aim - 1.0} {
+      repair_timing -hold -hold_margin $hold_aim -verbose
+    }
+    set moved [eco_moved $block $cells_before]
+    if {[llength $moved] == 0} {
+      break
+    }
+    foreach inst $moved {
+      lassign [dict get $cells_before [$inst getName]] master location orient
+      puts "ECO: [$inst getName] keeps $master and its place"
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setDoNotTouch 1
+      lappend held_size $inst
+    }
+  }
+  foreach inst $held_size {
+    $inst setDoNotTouch 0
+  }
+  eco_place_changed $block $cells_repair
+  set rerouted [lsort -unique [concat $rerouted [eco_route_changed $block $pins_repair]]]
+  eco_extract
+  eco_timing "after repair"
+}
+
+# ============================================================================
+# Changes against the release
+# ============================================================================
+
+# A resized cell may have been moved to fit; any other cell must not move.
+set cells_after [eco_cells $block]
+set added   {}
+set removed {}
+set resized {}
+set moved   {}
+dict for {name cell} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend removed $name
+    continue
+  }
+  set now [dict get $cells_after $name]
+  set place [expr {[lrange $now 1 2] eq [lrange $cell 1 2] ? "kept" : "moved"}]
+  if {[lindex $now 0] ne [lindex $cell 0]} {
+    lappend resized "$name [lindex $cell 0] [lindex $now 0] $place"
+  } elseif {$place eq "moved"} {
+    lappend moved $name
+  }
+}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend added "$name [lindex $cell 0]"
+  }
+}
+
+set changes [open $::env(REPORTS_DIR)/6_eco_changes.rpt w]
+foreach {kind items} [list cells_added $added cells_removed $removed cells_resized $resized \
+                        cells_moved $moved nets_rerouted $rerouted] {
+  puts "ECO: $kind [llength $items]"
+  foreach item $items {
+    puts $changes "$kind $item"
+  }
+}
+close $changes
+if {[llength $moved] > 0} {
+  error "ECO: [llength $moved] cells of the release moved"
+}
+
+# ============================================================================
+# Fill and supplies
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db      $::env(RESULTS_DIR)/6_final.odb
+write_def     $::env(RESULTS_DIR)/6_final.def
+write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/6_final.v
+write_sdc     $::env(RESULTS_DIR)/6_final.sdc
+
+puts "ECO: stage took [expr {[clock seconds] - $stage_start}] s"
