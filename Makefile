@@ -8,7 +8,7 @@ THREADS  ?= 8
 SIGNOFF  ?= signoff
 CONFIG   := signoff/$(TOP).toml
 
-.PHONY: all ci ci-times test-ci-times ci-signoff-function signoff signoff-early lock-check help
+.PHONY: all ci ci-times test-ci-times ci-signoff-function signoff signoff-release signoff-eco1 signoff-early lock-check help
 
 all: synth
 
@@ -36,8 +36,17 @@ lock-check:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-signoff: gds
+# Both levels are signed off: release 1.0 (htl) and functional ECO 1 on its
+# routed database (htl_eco1), one after the other.
+signoff: gds eco-final
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/htl_eco1.toml -D build=$(BUILD) --out $(BUILD)/signoff/eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-release: gds
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-eco1: gds eco-final
+	$(SIGNOFF) run signoff/htl_eco1.toml -D build=$(BUILD) --out $(BUILD)/signoff/eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-early:
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(BUILD)/signoff/early -j $(THREADS)
