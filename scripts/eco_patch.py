@@ -477,9 +477,9 @@ def write_patch(args, netlist, roots):
             name = new_name(args.prefix, hold_low)
             vt = VT_SUFFIX.search(root_master).group(1)
             lines.append(f"eco_net {tcl_word(hold_low)} {name}")
-            lines.append(f"eco_cell {name} INVx1_ASAP7_75t_{vt} [list A {tcl_word(same.get(root, root))} Y {tcl_word(hold_low)}]")
+            lines.append(f"eco_cell {name}_gate INVx1_ASAP7_75t_{vt} [list A {tcl_word(same.get(root, root))} Y {tcl_word(hold_low)}]")
             record.append(f"net_added {name} NOT {root}")
-            record.append(f"cell_added {name} INVx1_ASAP7_75t_{vt} NOT {root}")
+            record.append(f"cell_added {name}_gate INVx1_ASAP7_75t_{vt} NOT {root}")
         lines.append("")
 
         # Clears or sets at the D pins
@@ -500,6 +500,15 @@ def write_patch(args, netlist, roots):
         lines.append("")
         print(f"patch: {root}: {copied} gates copied or found, {len(leaves)} register outputs and ports read, "
               f"{len(registers)} registers {'cleared' if mode == 'clear' else 'set'}")
+
+    # A netlist reader refuses a cell and a net of one name.
+    cells = {line.split()[1] for line in lines if line.startswith("eco_cell ")}
+    cells |= {line.split()[3] for line in lines if line.startswith(("eco_clear ", "eco_set ", "eco_inverter "))}
+    nets = {line.split()[2] for line in lines if line.startswith("eco_net ")}
+    nets |= {line.split()[4] for line in lines if line.startswith(("eco_clear ", "eco_set ", "eco_inverter "))}
+    both = sorted(cells & nets)
+    if both:
+        raise PatchError(f"{len(both)} names would be both a cell and a net, first {both[0]}")
 
     # The patch appears only when it is whole.
     partial = args.tcl.with_name(args.tcl.name + ".part")
