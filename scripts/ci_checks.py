@@ -50,6 +50,7 @@ Step = namedtuple("Step", "name group command key limit threads needs")
 ROUTED       = "CHECK_STAGE=route"
 EQUIV_ROUTED = "EQUIV_NETLIST=$(abspath $(BUILD)/$(TOP)/route/$(TOP).v)"
 
+# The ECO's bench runs share one bench build, so they stand in one group.
 # Routing starts from the placed stage as the placement step left it (-o
 # place), so that the placed DEF is not written again while the placed
 # group reads it.
@@ -66,6 +67,18 @@ STEPS = [
          "ci_equivalence",       10, 4, ["layout"]),
     Step("latency-netlist",      "layout",   ["check-latency-netlist", ROUTED, "LATENCY_JOBS=4"],
          "ci_latency_netlist",   10, 4, ["layout"]),
+    Step("final",                "layout",   ["final", "-o", "route", "THREADS=8"],
+         "ci_final",             10, 8, ["layout"]),
+    Step("eco-layout",           "layout",   ["eco-final", "THREADS=8"],
+         "ci_eco_layout",        10, 8, ["final"]),
+    Step("eco-layout-checks",    "layout",   ["eco-check-layout", "CHECK_JOBS=4", "CHECK_THREADS=2"],
+         "ci_eco_layout_checks", 20, 8, ["eco-layout"]),
+    Step("eco-equivalence",      "layout",   ["eco-equiv", "EQUIV_THREADS=4"],
+         "ci_eco_equivalence",   10, 4, ["eco-layout"]),
+    Step("eco-latency-netlist",  "layout",   ["eco-latency-netlist", "LATENCY_JOBS=4"],
+         "ci_eco_latency_netlist", 10, 4, ["eco-layout"]),
+    Step("eco-signoff-function", "layout",   ["eco-signoff-function", "THREADS=8"],
+         "ci_eco_signoff_function", 40, 8, []),
 
     Step("signoff-function",     "function", ["ci-signoff-function", "THREADS=5"],
          "ci_signoff_function",  45, 5, []),
@@ -75,6 +88,14 @@ STEPS = [
          "ci_bench_seeds",       10, 3, []),
     Step("bench-misses",         "function", ["bench-misses"],
          "ci_bench_misses",      10, 1, []),
+    Step("eco-vc-turn",          "function", ["eco-vc-turn", "ECO_VC_JOBS=5"],
+         "ci_eco_vc_turn",       20, 5, []),
+    Step("eco-bench-seeds",      "function", ["eco-bench-seeds", "BENCH_SEEDS=20", "BENCH_JOBS=5"],
+         "ci_eco_bench_seeds",   15, 5, []),
+    Step("eco-bench-misses",     "function", ["eco-bench-misses"],
+         "ci_eco_bench_misses",  10, 1, []),
+    Step("eco-release-misses",   "function", ["eco-release-misses"],
+         "ci_eco_release_misses", 15, 1, []),
 
     Step("reset-x",              "placed",   ["reset-x"],
          "ci_reset_x",            5, 1, []),
@@ -84,6 +105,14 @@ STEPS = [
          "ci_floorplan_fault",    5, 1, ["placement"]),
     Step("signoff-early",        "placed",   ["signoff-early", "THREADS=2"],
          "ci_signoff_early",     35, 2, ["placement"]),
+    Step("eco-latency",          "placed",   ["eco-latency", "LATENCY_JOBS=2"],
+         "ci_eco_latency",       10, 2, []),
+    Step("eco-reset-x",          "placed",   ["eco-reset-x"],
+         "ci_eco_reset_x",        5, 1, []),
+    Step("eco-floorplan-check",  "placed",   ["eco-floorplan-check"],
+         "ci_eco_floorplan_check", 5, 1, ["eco-layout"]),
+    Step("tests-own-checks",     "placed",   ["test-ci-times", "test-worst-endpoints"],
+         "ci_tests_own_checks",   5, 1, []),
 ]
 
 # Make prints these when a target or a command is missing.
