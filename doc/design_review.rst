@@ -151,12 +151,73 @@ D7    After a core reset alone, the transmit FIFO   medium    A core reset is a 
       the output register take 6.4 to 7.9 ns at               fourth ``core_clk`` edge (interface
       full rate, and the bench checked 10 cycles.             specification, section 8; specification,
                                                               section 3.2).
-D8    At ``fab_rx_`` the round robin among the      medium    None in the RTL yet. The order within a VC    ``make bench-misses``. The
-      VCs of a sublink passes over a VC whose                 and the PASSPW rule hold, nothing is lost,    ``workload`` run fails at 4 of
-      head packet can go, when that VC started a              and the VC passed over leaves in a later      seeds 1 to 100, and at 48 of 100
-      packet 3 to 8 cycles before. The buffer                 turn. The read-ahead has one memory port      with packets of one to four data
-      reads each VC's next command ahead, and when            for all three VCs in a cycle with a start,    dwords. Both are listed misses.
-      packets start in most cycles the read-ahead             so it cannot refill every VC when packets     The check fails with the receive
-      cannot keep up, as reading the logic shows.             start in most cycles. The interface's rule    buffer's head-ready mutant at
-                                                              stands, and the case is open.                 seeds 1 to 20
+D8    At ``fab_rx_`` the round robin among the      medium    Release 1.1 (functional ECO 1, section 2):    ``make eco-vc-turn``: the
+      VCs of a sublink passes over a VC whose                 while a VC has a committed head whose         ``workload`` run passes at seeds
+      head packet can go, when that VC started a              command is not read ahead, no packet of the   1 to 100 with both packet
+      packet 3 to 8 cycles before. The buffer                 sublink starts. Release 1.0 keeps the miss,   settings. On release 1.0 it fails
+      reads each VC's next command ahead, and when            and the order within a VC and the PASSPW      at 4 and 48 of them (``make
+      packets start in most cycles the read-ahead             rule hold in both.                            bench-misses``)
+      cannot keep up, as reading the logic shows.
 ====  ============================================  ========  ============================================  ==================================
+
+-------------------------------
+2  Review of functional ECO 1
+-------------------------------
+
+The change of the receive buffer for row D8 was reviewed before it was
+written into the layout, by one reviewer who had only the specification and
+the proposed change. The reviewer worked the cases below through the
+patched RTL in a harness of the two receive buffers and the receive stream,
+driven at the decode outputs, which checks every dword at ``fab_rx_`` and
+counts the VCs passed over. The harness is the project's unit bench of the
+receive buffer. Figures are summed over the seeds named, each run 20,000
+cycles.
+
+====  ============================================  ========  ============================================  ==================================
+No.   Failing case                                  Severity  Fix, or reason for none                       Covered by
+====  ============================================  ========  ============================================  ==================================
+E1    In non-retry mode a one-dword response in an  medium    The hold also covers an even response that    unit bench, one-dword responses
+      even slot is committed at once, but its row             waits in the pair register. A head whose      in non-retry mode, seeds 1 to 5:
+      waits for a free write port, which                      full row waits in the one-row queue is still  600 pass-overs before the fix, 16
+      two-dword commands can take in every beat.              passed over for 3 to 11 cycles. That case     after it
+      The proposed hold looked only at heads                  is open.
+      whose row was written, so the response was
+      passed over for up to 14 cycles.
+E2    The hold stops every start of the sublink     medium    None in ECO 1. The rate rests on the          unit bench, settings with
+      while one VC's read-ahead is dry, for 1 to 4            read-ahead's one free macro in a start        one-dword packets, seeds 1 to 5:
+      cycles. With one-dword packets of three VCs             cycle, and a faster read-ahead needs more     0.9156 beats a cycle against
+      the rate at ``fab_rx_`` falls from 0.968 to             memory ports or command fields in flip-       0.9678 on release 1.0. The
+      0.916 beats a cycle, with two VCs from 0.919            flops. The interface gives the rate as at     64-byte workload stays at 1.0000
+      to 0.859, and with one to four data dwords              most one packet a beat.
+      from 0.9998 to 0.9957.
+E3    A packet committed in the beat of a later     high      A rollback keeps the pending write of a       unit bench, rollback every 300
+      failing dword, whose data runs into a new               spill that the commit in that beat needs      cycles, retry and non-retry mode,
+      buffer entry, left with stale dwords: the               (ECO 1). Release 1.0 has the fault.           seeds 1 to 10: 18 data errors on
+      rollback dropped the write of that entry.                                                             release 1.0, none on release 1.1
+E4    A rollback that splits a pair of responses    medium    None yet. The row that holds the even         unit bench, rollback setting,
+      leaves the committed even response's row in             response is counted as written only when the  seed 5: the response, committed
+      the memory but not counted as written, so it            next response of the VC completes it again.   at cycle 1179, waits until 1229.
+      waits until the next response of the VC                 Both releases have it.                        An earlier form of the hold that
+      arrives.                                                                                              waited for such heads stalled
+                                                                                                            the sublink for 45 cycles there
+E5    In non-retry mode, held packets are told      medium    None yet. A fix keeps a passed and a frozen   bench runs ``nonretry_fatal2``
+      apart by a 2-bit window number. After a                 flag for each slot in place of the window     and ``nonretry_held``: both fail
+      second FATAL the first FATAL's packets                  number (about 150 flip-flops in each          every run, seeds 1 to 200 on
+      return their credits, and a packet held past            buffer), which ECO 1's stage does not         release 1.0 and 1 to 20 on
+      four windows loses its credits when a later             place. The weakness of row D3 is thereby      release 1.1 (``make
+      window of the same number fails.                        shown as a fault.                             eco-release-misses``, ``make
+                                                                                                            eco-bench-misses``)
+E6    A packet that starts in a failing window and  low       None yet. The slot keeps only the window of   a scratch run of the same bench;
+      ends in the next one before the check gets              its last dword.                               not in the project
+      its credits back, although the failing
+      window covers it.
+====  ============================================  ========  ============================================  ==================================
+
+The reviewer found no fault in the other cases worked through, each of
+which ran in the unit bench on both releases: the argument that the hold may
+act one cycle late, order within a VC, the PASSPW order, the wait of one
+sublink behind the other (at most 8 beats), credit return, a rollback in
+mid-traffic apart from E3, a core reset alone in mid-traffic and the first
+cycle after it, and the receive latency (at most 11 cycles, or 12 with
+rollbacks). Resets of the other domains reach the receive buffer only as the
+discard that they cause, which the unit bench drives.

@@ -165,8 +165,10 @@ specification), and ``dw_end`` must agree with it. The fabric may use the
 full freedom of these rules on ``fab_tx_``. On ``fab_rx_`` the block starts
 at most one packet in each beat, and every dword of a beat belongs to one VC.
 64-byte writes are packed without gaps, 4.5 beats a packet. A stream of
-one-dword packets leaves at one packet a beat, fewer than a 32-lane link can
-bring, so link credits then hold the far end back.
+one-dword packets leaves at one packet a beat at most, fewer than a 32-lane
+link can bring, so link credits then hold the far end back. The wait of the
+round robin for the read-ahead (section 2.5) lowers that rate in release 1.1
+(see the specification, section 6).
 
 2.2  Fabric receive credits
 ===========================
@@ -225,11 +227,15 @@ cycles.
 Within a sublink, packets of one VC leave in arrival order. A posted packet
 may pass packets of the other VCs. A nonposted or response packet with PASSPW
 0 leaves only after every posted packet received before it has left. Among
-the VCs that may go, the block picks round robin. The present RTL does not
-always keep this rule. When packets start in most cycles, a VC that started a
-packet 3 to 8 cycles before can be passed over while its next command is read
-from the buffer memory (design review, row D8). The order within a VC and the
-PASSPW rule still hold.
+the VCs that may go, the block picks round robin.
+
+Release 1.0 does not always keep the round robin. When packets start in most
+cycles, a VC that started a packet 3 to 8 cycles before can be passed over
+while its next command is read from the buffer memory (design review, row
+D8). Release 1.1 keeps it. While a VC has a packet that may go but whose
+command the buffer has not yet read ahead, no packet of the sublink starts,
+so that the choice is made once the head of every VC is known. In both
+releases the order within a VC and the PASSPW rule hold.
 
 Between the sublinks no order is kept, and a packet of one sublink may leave
 before or after an earlier packet of the other. The port is granted to one

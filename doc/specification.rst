@@ -1001,7 +1001,14 @@ unganged, 16, non-retry  10           10                                     47
 
 In the ganged 32-lane non-retry case the packets with nothing ahead that
 took 10 cycles were read requests, two cycles more than the stages of
-section 5.3 give. The cause has not been traced.
+section 5.3 give. A nonposted or response packet with PASSPW 0 is cleared to
+pass one cycle after its slot is allocated, because the clearance pointer
+steps from the registered allocation pointer and posted tag, even with no
+posted packet ahead. A read request's command and commit share a beat, so
+the clearance and the head-ready register each add a cycle (a trace of a
+read request with PASSPW 0 at seed 1: decode at cycle 957, clearance at
+959, start at 960, ``fab_rx_`` at 962). The same request with PASSPW 1 takes
+9 cycles.
 
 -------------------------------
 6  Memories
@@ -1105,6 +1112,28 @@ held even response can come from before a run of busy beats, so n busy beats
 complete at most 2n + 1 rows against the 2n written, and the queue never
 holds more than one row. A row is written in the cycle after its last command
 dword arrives, and it is read only after that.
+
+Each VC keeps the length, PASSPW and macro of its next three commands, read
+ahead from the command memories or taken from the row write, so that the VC
+choice and the beat plan start from registers. A start reads its head's row
+from one macro, and only the other macro serves the read-ahead in that
+cycle, so when short packets start in most cycles a VC can use up its
+read-ahead while its next command is still in the memory. Release 1.0 then
+passes over that VC. In release 1.1 no head of a sublink is offered while
+any of its VCs has a committed head whose command is not read ahead yet and
+whose row is in the memory, or waits as a lone even response for a write
+port. The hold is judged from registers and so acts one cycle later. The VC
+that started in the cycle before is last in turn then, so the round robin
+never passes over a VC for want of its read-ahead. In a cycle of hold no
+packet starts, both macros serve the read-ahead, and an open packet goes
+on. A hold lasts 1 to 4 cycles, and it lowers the rate of one-dword packets
+at ``fab_rx_`` from 0.968 to 0.916 beats a cycle with three VCs busy (unit
+bench of the receive buffer, five seeds). The 64-byte workload keeps one
+beat a cycle.
+
+A rollback in the beat of a commit whose data runs into a new entry keeps
+the pending write of that entry in release 1.1, so that the committed packet
+reads its own data. Release 1.0 drops the write (design review, row E3).
 
 Every macro obstructs M1 to M4 only and has its signal pins on M4 along its
 west edge (139 pins on a 256x64, 75 on a 256x32 and 210 on a 128x64), so M5
@@ -1479,6 +1508,13 @@ Run             Content
 ``nonretry``    a corrupted window is fatal and loses nothing, and FATAL is
                 left only through OFF. An unknown command discards until a
                 retrain, and the link then stays ACTIVE and passes its windows
+``nonretry_``   (ECO 1 bench) a second FATAL before the held packets of the
+``fatal2``      first leave: the first FATAL's packets and the second's stay
+                held, those of a window between them return their credits
+``nonretry_``   (ECO 1 bench) packets held past four windows, then a FATAL of a
+``held``        window of the same number: only that window's packets stay
+                held. Both runs fail on release 1.0 and 1.1 (design review,
+                row E5) and stand as listed misses
 ``freq``        training, a frequency change, traffic after a relock at half
                 the lane rate, a relock that never comes
 ``resets``      each reset alone in mid-traffic, and an access in the first
