@@ -21,11 +21,11 @@ gds   = "$build/eco/final/htl.gds"
 # Against the release layout
 # ============================================================================
 
+# Fill is taken out and placed again around the new cells; the placement
+# check does not count fill, so no cell needs an exception.
 [frozen]
 start  = "$build/htl/final/htl.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill and decap cells are taken out where the patch's cells are placed and the free rows are filled again"
 
 # ============================================================================
 # Size of the patch
