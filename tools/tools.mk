@@ -9,7 +9,8 @@
 SYNTH     ?= gatesyn
 PNR_EXE   ?= $(shell command -v laypnr)
 SIM       ?= poppy
-SIM_RUN   ?= $(SIM) sim --top
+SIM_THREADS ?= 2
+SIM_RUN   ?= $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top
 EQUIV     ?= eqcheck
 PYTHON    ?= python3
 FLOW_HOME ?= /opt/orfs/flow
