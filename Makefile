@@ -19,6 +19,7 @@ all: synth
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tests/rx_buffer/rx_buffer.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include eco/eco.mk

@@ -17,7 +17,7 @@ ECO_NETLIST := $(ECO_BUILD)/$(TOP)/synth/$(TOP).v
 
 .PHONY: eco-src eco-synth eco-bench eco-bench-seeds eco-vc-turn eco-latency eco-reset-x
 .PHONY: eco-bench-misses eco-release-misses eco-equiv eco-check-layout eco-latency-netlist eco-floorplan-check
-.PHONY: eco-final eco-signoff-function
+.PHONY: eco-final eco-signoff-function eco-rx-buffer
 
 # ============================================================================
 # Patched copy
@@ -68,6 +68,11 @@ eco-latency: eco-src
 
 eco-reset-x: eco-src
 	$(ECO_MAKE) reset-x
+
+# The receive buffer's unit bench on the patched RTL, held to the clean
+# verdict with the allowances of its runner
+eco-rx-buffer: eco-src
+	$(ECO_MAKE) rx-buffer RX_BUFFER_EXPECT=clean
 
 # The round-robin cases that release 1.0 lists as misses, and seeds 1 to
 # ECO_VC_SEEDS of both traffic settings, must all pass on the patched RTL.
