@@ -111,6 +111,12 @@ STEPS = [
          "ci_eco_reset_x",        5, 1, []),
     Step("eco-floorplan-check",  "placed",   ["eco-floorplan-check"],
          "ci_eco_floorplan_check", 5, 1, ["eco-layout"]),
+    Step("rx-buffer",            "placed",   ["rx-buffer", "RX_BUFFER_JOBS=1"],
+         "ci_rx_buffer",         10, 2, []),
+    Step("rx-buffer-test",       "placed",   ["rx-buffer-test", "RX_BUFFER_JOBS=1"],
+         "ci_rx_buffer_test",     5, 2, []),
+    Step("eco-rx-buffer",        "placed",   ["eco-rx-buffer", "RX_BUFFER_JOBS=1"],
+         "ci_eco_rx_buffer",     10, 2, []),
     Step("tests-own-checks",     "placed",   ["test-ci-times", "test-worst-endpoints"],
          "ci_tests_own_checks",   5, 1, []),
 ]
