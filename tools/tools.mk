@@ -9,7 +9,7 @@
 SYNTH     ?= gatesyn
 PNR_EXE   ?= $(shell command -v laypnr)
 SIM       ?= poppy
-SIM_THREADS ?= 2
+SIM_THREADS ?= 1
 SIM_RUN   ?= $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top
 EQUIV     ?= eqcheck
 PYTHON    ?= python3
