@@ -17,7 +17,7 @@ ECO_NETLIST := $(ECO_BUILD)/$(TOP)/synth/$(TOP).v
 
 .PHONY: eco-src eco-synth eco-bench eco-bench-seeds eco-vc-turn eco-latency eco-reset-x
 .PHONY: eco-bench-misses eco-release-misses eco-equiv eco-check-layout eco-latency-netlist eco-floorplan-check
-.PHONY: eco-final eco-signoff-function eco-rx-buffer
+.PHONY: eco-final eco-signoff-function eco-rx-buffer eco-picture
 
 # ============================================================================
 # Patched copy
@@ -140,3 +140,9 @@ eco-floorplan-check: eco-final
 # Sign-off's function checks at the ECO level
 eco-signoff-function: eco-src
 	$(SIGNOFF) run signoff/htl_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco1 -j $(THREADS)
+
+# The layout with the ECO's new cells picked out
+eco-picture: eco-final
+	QT_QPA_PLATFORM=offscreen HTL_DEF_IN=$(ECO_FINAL)/$(TOP).def HTL_PICTURE=$(abspath $(ECO_DIR))/eco_cells.png \
+	  HTL_PICTURE_WIDTH=$(PICTURE_WIDTH) HTL_PICTURE_HIGHLIGHT='$(ECO_LAYOUT_PREFIX)*' ASAP7_LEF=$(ASAP7_LEF) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl

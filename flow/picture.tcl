@@ -26,6 +26,10 @@ proc htl_picture {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Detailed view" visible true
+  if {[info exists ::env(HTL_PICTURE_HIGHLIGHT)]} {
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    select -type Inst -name $::env(HTL_PICTURE_HIGHLIGHT) -highlight 0
+  }
   set width [expr {[info exists ::env(HTL_PICTURE_WIDTH)] ? $::env(HTL_PICTURE_WIDTH) : 1200}]
   if {[info exists ::env(HTL_PICTURE_AREA)]} {
     save_image -area $::env(HTL_PICTURE_AREA) -width $width $::env(HTL_PICTURE)
