@@ -50,7 +50,9 @@ Step = namedtuple("Step", "name group command key limit threads needs")
 ROUTED       = "CHECK_STAGE=route"
 EQUIV_ROUTED = "EQUIV_NETLIST=$(abspath $(BUILD)/$(TOP)/route/$(TOP).v)"
 
-# The ECO's bench runs share one bench build, so they stand in one group.
+# The ECO's bench runs share one bench build, so they stand in one group,
+# and the steps that bring the ECO's layout up to date stand in the layout
+# group, whose steps never run side by side.
 # Routing starts from the placed stage as the placement step left it (-o
 # place), so that the placed DEF is not written again while the placed
 # group reads it.
@@ -77,6 +79,8 @@ STEPS = [
          "ci_eco_equivalence",   10, 4, ["eco-layout"]),
     Step("eco-latency-netlist",  "layout",   ["eco-latency-netlist", "LATENCY_JOBS=4"],
          "ci_eco_latency_netlist", 10, 4, ["eco-layout"]),
+    Step("eco-floorplan-check",  "layout",   ["eco-floorplan-check"],
+         "ci_eco_floorplan_check", 5, 1, ["eco-layout"]),
     Step("eco-signoff-function", "layout",   ["eco-signoff-function", "THREADS=8"],
          "ci_eco_signoff_function", 40, 8, []),
 
@@ -109,8 +113,6 @@ STEPS = [
          "ci_eco_latency",       10, 2, []),
     Step("eco-reset-x",          "placed",   ["eco-reset-x"],
          "ci_eco_reset_x",        5, 1, []),
-    Step("eco-floorplan-check",  "placed",   ["eco-floorplan-check"],
-         "ci_eco_floorplan_check", 5, 1, ["eco-layout"]),
     Step("rx-buffer",            "placed",   ["rx-buffer", "RX_BUFFER_JOBS=2"],
          "ci_rx_buffer",         10, 2, []),
     Step("rx-buffer-test",       "placed",   ["rx-buffer-test", "RX_BUFFER_JOBS=2"],
