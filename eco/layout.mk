@@ -51,8 +51,8 @@ $(ECO_LAYOUT_STAMP): eco-layout-content-check $(ECO_NETLIST) $(ECO_LAYOUT_RELEAS
 	@mkdir -p $(@D)
 	@{ sha256sum $(ECO_NETLIST) $(ECO_LAYOUT_RELEASE) scripts/eco_patch.py flow/eco.tcl \
 	    flow/config.mk flow/parasitics.tcl; \
-	  echo "settings $(ECO_LAYOUT_PREFIX) $(ECO_LAYOUT_CLEARS) $(ECO_LAYOUT_SETS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  echo "settings $(ECO_LAYOUT_PREFIX) $(ECO_LAYOUT_CLEARS) $(ECO_LAYOUT_SETS)"; } > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # ============================================================================
 # Patch
