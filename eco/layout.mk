@@ -49,10 +49,11 @@ ECO_LAYOUT_STAMP = $(ECO_LAYOUT_PATCH_DIR)/inputs.sha256
 
 $(ECO_LAYOUT_STAMP): eco-layout-content-check $(ECO_NETLIST) $(ECO_LAYOUT_RELEASE)
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_NETLIST) $(ECO_LAYOUT_RELEASE) scripts/eco_patch.py flow/eco.tcl \
+	@new=$@.new.$$$$; \
+	{ sha256sum $(ECO_NETLIST) $(ECO_LAYOUT_RELEASE) scripts/eco_patch.py flow/eco.tcl \
 	    flow/config.mk flow/parasitics.tcl; \
-	  echo "settings $(ECO_LAYOUT_PREFIX) $(ECO_LAYOUT_CLEARS) $(ECO_LAYOUT_SETS)"; } > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	  echo "settings $(ECO_LAYOUT_PREFIX) $(ECO_LAYOUT_CLEARS) $(ECO_LAYOUT_SETS)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # ============================================================================
 # Patch
