@@ -17,7 +17,7 @@ ECO_NETLIST := $(ECO_BUILD)/$(TOP)/synth/$(TOP).v
 
 .PHONY: eco-src eco-synth eco-bench eco-bench-seeds eco-vc-turn eco-latency eco-reset-x
 .PHONY: eco-bench-misses eco-release-misses eco-equiv eco-check-layout eco-latency-netlist eco-floorplan-check
-.PHONY: eco-final eco-signoff-function eco-rx-buffer eco-picture
+.PHONY: eco-final eco-signoff-function eco-rx-buffer eco-picture eco-reset-x-netlist
 
 # ============================================================================
 # Patched copy
@@ -131,6 +131,12 @@ eco-check-layout: eco-final
 
 eco-latency-netlist: eco-final
 	$(ECO_MAKE) check-latency-netlist CHECK_LATENCY_NETLIST=$(ECO_FINAL)/$(TOP).v LATENCY_JOBS=$(LATENCY_JOBS)
+
+# The four-state reset check on the ECO's routed netlist
+eco-reset-x-netlist: eco-final
+	python3 scripts/reset_x_netlist.py --netlist $(ECO_FINAL)/$(TOP).v \
+	  --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --sim-run "$(SIM_RUN)" \
+	  --build $(ECO_BUILD)/checks/reset_x
 
 # The floorplan and scan targets, held to the ECO's layout
 eco-floorplan-check: eco-final

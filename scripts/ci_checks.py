@@ -81,6 +81,8 @@ STEPS = [
          "ci_eco_latency_netlist", 10, 4, ["eco-layout"]),
     Step("eco-floorplan-check",  "layout",   ["eco-floorplan-check"],
          "ci_eco_floorplan_check", 5, 1, ["eco-layout"]),
+    Step("eco-reset-x-netlist",  "layout",   ["eco-reset-x-netlist"],
+         "ci_eco_reset_x_netlist", 5, 1, ["eco-layout"]),
     Step("eco-signoff-function", "layout",   ["eco-signoff-function", "THREADS=8"],
          "ci_eco_signoff_function", 40, 8, []),
 

@@ -130,7 +130,10 @@ module htl_reset_x_tb;
     if ($isunknown(fab_tx_ready))    unknown = {unknown, " fab_tx_ready"};
     if ($isunknown(fab_tx_credit))   unknown = {unknown, " fab_tx_credit"};
     if ($isunknown(ring_out_valid))  unknown = {unknown, " ring_out_valid"};
-    if ($isunknown(scan_out))        unknown = {unknown, " scan_out"};
+    // In a netlist scan_out comes from the chains' last flops, which have no
+    // reset; +netlist leaves it out.
+    if (!$test$plusargs("netlist") && $isunknown(scan_out))
+      unknown = {unknown, " scan_out"};
     checks++;
     if (unknown != "") begin
       errors++;
