@@ -203,7 +203,7 @@ E4    A rollback that splits a pair of responses    medium    None yet. The row 
 E5    In non-retry mode, held packets are told      medium    None yet. A fix keeps a passed and a frozen   bench runs ``nonretry_fatal2``
       apart by a 2-bit window number. After a                 flag for each slot in place of the window     and ``nonretry_held``: both fail
       second FATAL the first FATAL's packets                  number (about 150 flip-flops in each          every run, seeds 1 to 200 on
-      return their credits, and a packet held past            buffer), which ECO 1's stage does not         release 1.0 and 1 to 20 on
+      return their credits, and a packet held past            buffer), which ECO 1's stage does not         release 1.0 and 1 to 10 on
       four windows loses its credits when a later             place. The weakness of row D3 is thereby      release 1.1 (``make
       window of the same number fails.                        shown as a fault.                             eco-release-misses``, ``make
                                                                                                             eco-bench-misses``)

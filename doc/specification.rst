@@ -1571,4 +1571,12 @@ Target                             Check
 ``model``                          both protocol models
 ``bench-misses``                   the bench's listed misses, each at seeds 1 to 10; it fails
                                    only if a listed miss passes at every seed
+``rx-buffer``                      the receive buffer's unit bench (both buffers and the stream
+                                   at the decode outputs) in 16 settings, every dword checked
+                                   and the round robin's pass-overs counted
+``eco-vc-turn``                    release 1.1: the workload run at seeds 1 to 100 with both
+                                   packet settings
+``eco-check-layout``, ``eco-...``  release 1.1: the checks above on the ECO's database and
+                                   netlist, its equivalence to the patched RTL, and the reset
+                                   check on its netlist (``eco-reset-x-netlist``)
 =================================  ===========================================================
