@@ -36,7 +36,7 @@ SYNTH_DIR     := $(BUILD)/$(TOP)/synth
 SYNTH_NETLIST := $(abspath $(SYNTH_DIR)/htl.v)
 SYNTH_SDC     ?= constraints/$(TOP)_func.sdc
 
-.PHONY: synth equiv content-check
+.PHONY: synth equiv equiv-netlists content-check
 
 synth: $(SYNTH_NETLIST)
 
@@ -82,3 +82,18 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  --remove-port scan_out \
 	  $(addprefix --clock ,$(EQUIV_CLOCKS)) --threads $(EQUIV_THREADS)
 	cd $$(readlink -f $(EQUIV_DIR)) && /usr/bin/time -f "eqcheck took %e s" $(EQUIV) --config job.yaml
+
+# A netlist against another netlist, such as the ECO's routed netlist against
+# the synthesized netlist of the same RTL, whose own proof against the RTL is
+# the equiv target above
+EQUIV_GOLDEN      ?= $(SYNTH_NETLIST)
+EQUIV_NETLIST_DIR := $(BUILD)/$(TOP)/equiv_netlists
+
+equiv-netlists: $(EQUIV_NETLIST) $(EQUIV_GOLDEN)
+	rm -rf $(EQUIV_NETLIST_DIR)
+	mkdir -p $(EQUIV_NETLIST_DIR)/in
+	{ cat $(SYNTH_DIR)/libraries.txt; printf '%s\n' $(EQUIV_EXTRA_LIBS); } > $(EQUIV_NETLIST_DIR)/libraries.txt
+	$(PYTHON) tools/eqcheck/prepare.py --run-dir $(EQUIV_NETLIST_DIR) --top $(TOP) --netlist $(EQUIV_NETLIST) \
+	  --golden-netlist $(EQUIV_GOLDEN) --libraries $(EQUIV_NETLIST_DIR)/libraries.txt --remove-port scan_out \
+	  $(addprefix --clock ,$(EQUIV_CLOCKS)) --threads $(EQUIV_THREADS)
+	cd $$(readlink -f $(EQUIV_NETLIST_DIR)) && /usr/bin/time -f "eqcheck took %e s" $(EQUIV) --config job.yaml

@@ -13,6 +13,10 @@ ref --remove-port, and the netlist copy keeps their drivers on a plain wire.
 Where the findings of gatesyn ref name an x (a read past the end of an array,
 say), an x of the RTL may take any value in the netlist, as in the sign-off
 equivalence check; otherwise the netlist must agree for every value.
+
+With --golden-netlist the reference is another netlist, such as the
+synthesized one against the ECO's, read without hints and without its scan
+outputs as well.
 """
 
 import argparse
@@ -65,15 +69,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run-dir", required=True, type=pathlib.Path)
     parser.add_argument("--netlist", required=True, type=pathlib.Path)
-    parser.add_argument("--hints", required=True, type=pathlib.Path, help="folder of write_hints")
+    parser.add_argument("--hints", type=pathlib.Path, help="folder of write_hints")
     parser.add_argument("--libraries", required=True, type=pathlib.Path, help="one Liberty file a line")
-    parser.add_argument("--findings", required=True, type=pathlib.Path, help="findings of gatesyn ref")
+    parser.add_argument("--findings", type=pathlib.Path, help="findings of gatesyn ref")
+    parser.add_argument("--golden-netlist", type=pathlib.Path, help="a netlist as the reference")
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", required=True, action="append")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall-seconds", type=int, default=3600)
     arguments = parser.parse_args()
+    if arguments.golden_netlist is None and (arguments.hints is None or arguments.findings is None):
+        sys.exit("prepare: the RTL reference needs --hints and --findings")
 
     inputs = arguments.run_dir / "in"
     inputs.mkdir(parents=True, exist_ok=True)
@@ -84,32 +91,53 @@ def main():
         text = remove_port(text, arguments.top, port)
     (inputs / "netlist.v").write_text(text)
 
+    libraries = [line.strip() for line in arguments.libraries.read_text().splitlines() if line.strip()]
+    common = [
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
+        f"liberty_files: {quoted(libraries)}",
+        "mode: replace",
+    ]
+    tail = [
+        f"clock: {quoted(arguments.clock)}",
+        "control_rule: off",
+        "constants: {scan_en: 0}",
+    ]
+    budget = [
+        f"threads: {arguments.threads}",
+        f"budget_wall_s: {arguments.wall_seconds}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+
+    # netlist against netlist
+    if arguments.golden_netlist is not None:
+        text = arguments.golden_netlist.read_text()
+        for port in arguments.remove_port:
+            text = remove_port(text, arguments.top, port)
+        (inputs / "golden.v").write_text(text)
+        lines = ["input_paths:", "  - in/golden.v", "  - in/netlist.v", *common,
+                 "golden_x: free", *tail, "clock_gates: as_enables", *budget]
+        (arguments.run_dir / "job.yaml").write_text("\n".join(lines) + "\n")
+        return
+
     # hints
     if (inputs / "hints").exists():
         shutil.rmtree(inputs / "hints")
     shutil.copytree(arguments.hints, inputs / "hints")
 
     # job
-    libraries = [line.strip() for line in arguments.libraries.read_text().splitlines() if line.strip()]
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
         "  - ['in/netlist.v', 'in/ref.v.boxes']",
-        f"verilog_design1_top: '{arguments.top}'",
-        f"verilog_design2_top: '{arguments.top}'",
-        f"liberty_files: {quoted(libraries)}",
-        "mode: replace",
+        *common,
         f"golden_x: {golden_x(arguments.findings)}",
         "coarse_cells: true",
-        f"clock: {quoted(arguments.clock)}",
-        "control_rule: off",
-        "constants: {scan_en: 0}",
+        *tail,
         "hints: ['in/hints']",
         *needed_keys(arguments.hints),
-        f"threads: {arguments.threads}",
-        f"budget_wall_s: {arguments.wall_seconds}",
-        "report_json: 'report.json'",
-        "log_file: 'eqcheck.log'",
+        *budget,
     ]
     (arguments.run_dir / "job.yaml").write_text("\n".join(lines) + "\n")
 
