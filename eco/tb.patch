@@ -1,7 +1,7 @@
 diff -ruN a/tb/bench.mk b/tb/bench.mk
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -71,11 +71,13 @@
+@@ -71,11 +71,10 @@
  # Runs that fail on the present RTL and stand as listed misses in the README,
  # each as test@seeds:plusargs. Every run is reported, and an entry fails the
  # target only if it passes at all its seeds, so that the list is brought up
@@ -10,32 +10,30 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
 -# with packets of one to four data dwords.
 -BENCH_MISSES := workload@22,28,39,77 \
 -                workload@1-10:+vc_turn_packets=600:+vc_turn_longest=3
-+# to date when the RTL changes. Both entries are credits of held packets in
-+# non-retry mode judged by a window number that has come round again: after
-+# a second FATAL, and after a FATAL four windows after the packets' own
-+# window passed. The round-robin entries of release 1.0 pass on this RTL and
-+# are run with the round-robin seeds instead.
-+BENCH_MISSES ?= nonretry_fatal2@1-10 \
-+                nonretry_held@1-10
++# to date when the RTL changes. The patched RTL has no listed miss: the
++# round-robin entries of release 1.0 and its non-retry credit runs pass here,
++# and run with the seeds of their own targets.
++BENCH_MISSES ?=
  
  bench-misses: $(BENCH_DIR)/vl/obj/V$(BENCH_TOP)
  	@mkdir -p $(BENCH_DIR)/misses
 diff -ruN a/tb/htl_tb.sv b/tb/htl_tb.sv
 --- a/tb/htl_tb.sv
 +++ b/tb/htl_tb.sv
-@@ -727,6 +727,8 @@
+@@ -727,6 +727,9 @@
        "widths":   fork run_widths(); join
        "unganged": fork run_unganged(); join
        "nonretry": fork run_nonretry(); join
 +      "nonretry_fatal2": fork run_nonretry_fatal2(); join
 +      "nonretry_held":   fork run_nonretry_held(); join
++      "nonretry_open_held": fork run_nonretry_open_held(); join
        "freq":     fork run_freq(); join
        "resets":   fork run_resets(); join
        "credits":  fork run_credits(); join
 diff -ruN a/tb/htl_tb_runs.svh b/tb/htl_tb_runs.svh
 --- a/tb/htl_tb_runs.svh
 +++ b/tb/htl_tb_runs.svh
-@@ -779,6 +779,298 @@
+@@ -779,6 +779,352 @@
  endtask
  
  // ============================================================================
@@ -328,6 +326,60 @@ diff -ruN a/tb/htl_tb_runs.svh b/tb/htl_tb_runs.svh
 +  add_credits(failing, held_cmd, held_data);
 +  check_credits_held("window failed four windows after one that passed, packets left", held_cmd, held_data);
 +  held_end(held_cmd, held_data);
++endtask
++
++// A packet that is open at fab_rx_ when its window passes, and stays open
++// while the 2-bit window number comes round: three 64-byte posted writes of
++// one window are pulled at once with fab_rx_ready low, so the second stays
++// open in the buffer. Four windows later a window of the same number fails.
++// With +leave_early=1 the packets leave before that check. No packet lies
++// in the failing window, so all return their credits (specification,
++// section 4.9). The continuous credit check counts packets in the stream's
++// skid buffer as buffer space, so it is off while fab_rx_ready is low.
++task automatic run_nonretry_open_held();
++  htl_link_end link;
++  htl_packet   group[$];
++  int          number;
++  int          window;
++  int          cycles;
++  int          leave_early;
++  link = far_end.link[0];
++  if (!$value$plusargs("leave_early=%d", leave_early)) leave_early = $urandom_range(0, 1);
++
++  hold_fab_rx();
++  link_bringup(1, 0, 4);
++  number = $urandom_range(0, 3);
++  check_credits = 0;
++  fabric.ready_pct = 0;
++  for (int v = 0; v < 3; v++) fabric.withhold[v] = 0;
++  for (int i = 0; i < 3; i++) group.push_back(make_packet(CMD_WR_POSTED, 15, 0, 0));
++  send_in_window("open packet window", group, number, SLOT_OFFSET + 8, window);
++  core_wait(30);
++  if (link.tx_time >= longint'(window + 1) * WINDOW + SLOT_OFFSET) begin
++    report_error("open_held: the window was checked before the packets were pulled");
++  end
++
++  // the next window of the same number, after its own check slot
++  while (link.tx_time < longint'(window + 4) * WINDOW + SLOT_OFFSET + 64) begin
++    if (held_wait_over("open_held: fifth window", cycles)) return;
++    core_wait(1);
++  end
++  if (leave_early) begin
++    fabric.ready_pct = 100;
++    cycles = 0;
++    while (scoreboard.rx_pending() != 0) begin
++      if (held_wait_over("open_held: early leave", cycles)) return;
++      core_wait(1);
++    end
++  end
++  fail_window("open_held: same-number window", window + 4, 1);
++  fatal_reconnect();
++  fabric.ready_pct = 100;
++  drain();
++  check_credits = 1;
++  core_wait(300);
++  check_credits_held("open_held: packets of a passed window, FATAL of the same number later", none_held, none_held);
++  held_end(none_held, none_held);
 +endtask
 +
 +// ============================================================================
