@@ -15,9 +15,16 @@ ECO_DESIGN  := $(ECO_DIR)/design.json
 ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 ECO_NETLIST := $(ECO_BUILD)/$(TOP)/synth/$(TOP).v
 
+# Runs that sign-off's bench, gate simulation and mutants take at the ECO
+# level beside the project's: the non-retry credit runs of design review
+# row D3, and a round-robin seed of each traffic setting that fails on
+# release 1.0.
+ECO_BENCH_RUNS := "+test=nonretry_fatal2" "+test=nonretry_held" "+test=workload +seed=22" \
+                  "+test=workload +seed=4 +vc_turn_packets=600 +vc_turn_longest=3"
+
 .PHONY: eco-src eco-synth eco-bench eco-bench-seeds eco-vc-turn eco-latency eco-reset-x
-.PHONY: eco-bench-misses eco-release-misses eco-equiv eco-check-layout eco-latency-netlist eco-floorplan-check
-.PHONY: eco-final eco-signoff-function eco-rx-buffer eco-picture eco-reset-x-netlist
+.PHONY: eco-bench-misses eco-held-credits eco-release-misses eco-equiv eco-check-layout eco-latency-netlist eco-floorplan-check
+.PHONY: eco-final eco-signoff-function eco-rx-buffer eco-picture eco-reset-x-netlist eco-vc-turn-netlist
 
 # ============================================================================
 # Patched copy
@@ -33,7 +40,8 @@ ECO_COPY = find $(ECO_TREES) $(ECO_PATCHES) eco/eco.mk scripts/eco_design.py -ty
     for patch in $(ECO_PATCHES); do \
       patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
     done && \
-    python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DESIGN) && \
+    python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DESIGN) \
+      --plusargs $(ECO_BENCH_RUNS) && \
     mv $(ECO_STAMP).new $(ECO_STAMP) && echo "eco: patched copy in $(ECO_SRC)"; fi
 
 $(ECO_STAMP): content-check
@@ -95,15 +103,24 @@ eco-vc-turn: eco-src
 	echo "eco-vc-turn: $$failed of $$total workload runs failed, seeds 1 to $(ECO_VC_SEEDS), default and short packets"; \
 	test $$total -eq $$((2 * $(ECO_VC_SEEDS))) && test $$failed -eq 0
 
-# The listed misses of the patched bench: runs that fail on the ECO's RTL
+# The patched bench has no listed miss on the ECO's RTL; the target checks
+# that the list is empty and stays so.
 eco-bench-misses: eco-src
 	$(ECO_MAKE) bench-misses
+
+# The non-retry credit runs of design review row D3, which fail on release
+# 1.0, must pass on the patched RTL at seeds 1 to ECO_HELD_SEEDS.
+ECO_HELD_SEEDS ?= 100
+
+eco-held-credits: eco-src
+	$(ECO_MAKE) BUILD=$(ECO_BUILD)/held bench-seeds BENCH_TESTS="nonretry_fatal2 nonretry_held nonretry_open_held" \
+	  BENCH_SEEDS=$(ECO_HELD_SEEDS) BENCH_JOBS=$(BENCH_JOBS)
 
 # The patched bench on the release RTL, whose listed misses are the
 # round-robin runs as well
 ECO_RELEASE_RTL    = $(abspath $(RTL_FILES) $(wildcard rtl/macros/*.v))
 ECO_RELEASE_MISSES = workload@22,28,39,77 workload@1-10:+vc_turn_packets=600:+vc_turn_longest=3 \
-                     nonretry_fatal2@1-10 nonretry_held@1-10
+                     nonretry_fatal2@1-10 nonretry_held@1-10 nonretry_open_held@1-10
 
 eco-release-misses: eco-src
 	$(ECO_MAKE) BUILD=$(ECO_BUILD)/release bench-misses BENCH_RTL="$(ECO_RELEASE_RTL)" \
@@ -122,15 +139,31 @@ ECO_CHECKS   = CHECK_LAYOUT=$(abspath $(ECO_DIR)) CHECK_STAGE=final \
 
 eco-final: eco-synth eco-layout
 
-# The netlist of the ECO against the patched RTL
+# The netlist of the ECO against the patched RTL, in two proofs: the patched
+# RTL's synthesized netlist against the RTL, and the ECO's netlist against
+# that netlist. The ECO's netlist keeps the release's logic outside the
+# change, which its synthesis mapped otherwise than the patched one, and a
+# proof straight from the RTL found no relation between the registers.
 eco-equiv: eco-final
-	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_THREADS=$(EQUIV_THREADS)
+	$(ECO_MAKE) equiv EQUIV_THREADS=$(EQUIV_THREADS)
+	$(ECO_MAKE) equiv-netlists EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_THREADS=$(EQUIV_THREADS)
 
 eco-check-layout: eco-final
 	$(ECO_MAKE) check-layout $(ECO_CHECKS) CHECK_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
 eco-latency-netlist: eco-final
 	$(ECO_MAKE) check-latency-netlist CHECK_LATENCY_NETLIST=$(ECO_FINAL)/$(TOP).v LATENCY_JOBS=$(LATENCY_JOBS)
+
+# The round robin on release 1.0's and the ECO's routed netlists, seeds 1 to
+# ECO_VC_NETLIST_SEEDS of both traffic settings: the ECO passes every run,
+# and release 1.0 must fail some
+ECO_VC_NETLIST_SEEDS ?= 25
+
+eco-vc-turn-netlist: eco-final
+	python3 scripts/vc_turn_netlist.py --release $(LAYOUT_HOME)/final/$(TOP).v --eco $(ECO_FINAL)/$(TOP).v \
+	  --design $(ECO_DESIGN) --macros $(ECO_SRC)/rtl/macros/*.v \
+	  --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --sim-run "$(SIM_RUN)" \
+	  --seeds $(ECO_VC_NETLIST_SEEDS) --jobs $(ECO_VC_JOBS) --build $(ECO_BUILD)/checks/vc_turn_netlist
 
 # The four-state reset check on the ECO's routed netlist
 eco-reset-x-netlist: eco-final
@@ -150,5 +183,5 @@ eco-signoff-function: eco-src
 # The layout with the ECO's new cells picked out
 eco-picture: eco-final
 	QT_QPA_PLATFORM=offscreen HTL_DEF_IN=$(ECO_FINAL)/$(TOP).def HTL_PICTURE=$(abspath $(ECO_DIR))/eco_cells.png \
-	  HTL_PICTURE_WIDTH=$(PICTURE_WIDTH) HTL_PICTURE_HIGHLIGHT='$(ECO_LAYOUT_PREFIX)*' ASAP7_LEF=$(ASAP7_LEF) \
+	  HTL_PICTURE_WIDTH=$(PICTURE_WIDTH) HTL_PICTURE_HIGHLIGHT='$(ECO_LAYOUT_PREFIX)* u_rx_buffer*.slot_*' ASAP7_LEF=$(ASAP7_LEF) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl

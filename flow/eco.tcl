@@ -65,8 +65,10 @@ proc eco_net_pins {block} {
 }
 
 # Cells that are new or have another master are free to move; every other
-# cell is LOCKED for the legaliser and PLACED again after it.
-proc eco_place_changed {block cells} {
+# cell is LOCKED for the placers and PLACED again after them. With spread
+# set, the new cells are first spread from their starting places to the
+# flow's placement density, so that they do not crowd one spot.
+proc eco_place_changed {block cells {spread 0}} {
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -79,11 +81,77 @@ proc eco_place_changed {block cells} {
       lappend held $inst
     }
   }
+  if {$spread} {
+    global_placement -incremental -skip_routability -density $::env(PLACE_DENSITY)
+  }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# The new cones put many loads on some register outputs. Buffer trees and
+# sizes come from the repair of slew, load and fanout, for which every cell
+# of the release is marked do-not-touch, so that only the ECO's cells and
+# new buffers change.
+proc eco_repair_design {block cells} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -verbose
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
+# A net of the release that the new logic reads keeps its old loads alone:
+# the new loads move behind one buffer beside the driver, so that the
+# release's paths see one small load more. Clock and scan pins stay, and a
+# net that has no load of the release left (an old D net that now feeds
+# only its new gate) needs no buffer.
+proc eco_isolate {block cells} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    set kept 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[dict exists $cells [[$iterm getInst] getName]]} {
+        incr kept
+      } elseif {[[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || $kept == 0 || [llength $loads] == 0 ||
+        ![dict exists $cells [$driver getName]]} {
+      continue
+    }
+    regexp {_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> flavour
+    incr count
+    set buffer [odb::dbInst_create $block \
+      [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour] eco1_isolation_$count]
+    set output [odb::dbNet_create $block eco1_isolated_$count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "ECO: $count nets of the release give their new loads a buffer"
 }
 
 # Cells of the release that no longer stand where they stood
@@ -132,6 +200,244 @@ proc eco_route_changed {block pins_before} {
     error "ECO: $markers router markers left, see $::drc_report"
   }
   return $changed
+}
+
+# ============================================================================
+# New flops: clock, scan enable and scan chain
+# ============================================================================
+
+# Chains 0 to 7 run on core_clk and are kept balanced, as the scan plan of
+# the specification asks; a new flop joins the chain of a near flop.
+set core_chains {0 1 2 3 4 5 6 7}
+
+# New flops are clocked in groups of at most leaf_size by copies of leaf
+# buffers that drive more than leaf_sinks pins. The fabric port registers'
+# own clock buffers, which the tree set to their arrival window, are not
+# copied.
+set leaf_sinks  20
+set leaf_size   16
+
+# The flop that a scan net shifts into, through buffers and inverters, or
+# the scan output port
+proc eco_chain_next {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop $inst]
+    }
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set below [eco_chain_next [[$inst findITerm Y] getNet]]
+      if {$below ne {}} {
+        return $below
+      }
+    }
+  }
+  return {}
+}
+
+proc eco_chain {block number} {
+  set bterm [$block findBTerm "scan_in\[$number\]"]
+  if {$bterm eq "NULL"} {
+    error "ECO: no port scan_in\[$number\]"
+  }
+  set members {}
+  set next [eco_chain_next [$bterm getNet]]
+  while {[lindex $next 0] eq "flop"} {
+    set flop [lindex $next 1]
+    lappend members $flop
+    if {[llength $members] > 100000} {
+      error "ECO: chain $number does not end"
+    }
+    set next [eco_chain_next [[$flop findITerm QN] getNet]]
+  }
+  if {[lindex $next 0] ne "port" || [[lindex $next 1] getName] ne "scan_out\[$number\]"} {
+    error "ECO: chain $number does not reach scan_out\[$number\]"
+  }
+  return $members
+}
+
+# A clock pin on a tree that no clock gate interrupts
+proc eco_free_clock {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|HB|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set iterm [$driver findITerm A]
+  }
+  return 0
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The nearest of the candidates {inst x y} that the filter accepts
+proc eco_nearest {inst candidates filter} {
+  lassign [eco_centre $inst] x y
+  set best {}
+  set best_distance {}
+  foreach candidate $candidates {
+    lassign $candidate other other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {($best eq {} || $distance < $best_distance) && [{*}$filter $other]} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc eco_chain_has_room {inst} {
+  return [expr {[dict get $::eco_room [dict get $::eco_chain_of $inst]] > 0}]
+}
+
+# The leaf buffer that drives a clock net
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc eco_stitch {block flops} {
+  # Chains as the release left them, less the removed flops
+  set ::eco_chain_of [dict create]
+  set lengths {}
+  set members {}
+  set leaves {}
+  foreach number $::core_chains {
+    set chain [eco_chain $block $number]
+    lappend lengths [llength $chain]
+    foreach inst $chain {
+      dict set ::eco_chain_of $inst $number
+      lassign [eco_centre $inst] x y
+      lappend members [list $inst $x $y]
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {![info exists leaf_ok($clock_net)]} {
+        set driver [eco_net_driver $clock_net]
+        set leaf_ok($clock_net) [expr {$driver ne {} &&
+          ![string match port_clock_buffer* [$driver getName]] &&
+          [llength [$clock_net getITerms]] > $::leaf_sinks &&
+          [eco_free_clock [$inst findITerm CLK]]}]
+      }
+      if {$leaf_ok($clock_net)} {
+        lappend leaves [list $clock_net]
+      }
+    }
+  }
+
+  # Each chain is filled up to an equal share of the new total.
+  set total [expr [join $lengths +] + [llength $flops]]
+  set count [llength $::core_chains]
+  set ::eco_room [dict create]
+  foreach number $::core_chains length $lengths {
+    set share [expr {$total / $count + ($number < $total % $count ? 1 : 0)}]
+    dict set ::eco_room $number [expr {max(0, $share - $length)}]
+  }
+  puts "ECO: core chains of $lengths flops take [llength $flops] new flops, room [dict values $::eco_room]"
+
+  foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+    set next [eco_nearest $flop $members eco_chain_has_room]
+    if {$next eq {}} {
+      error "ECO: no chain has room for [$flop getName]"
+    }
+    set number [dict get $::eco_chain_of $next]
+    dict incr ::eco_room $number -1
+
+    # The new flop shifts into the chain just ahead of its neighbour.
+    set serial [$next findITerm SI]
+    set serial_net [$serial getNet]
+    $serial disconnect
+    [$flop findITerm SI] connect $serial_net
+    $serial connect [[$flop findITerm QN] getNet]
+    [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+
+    puts "ECO: [$flop getName] ahead of [$next getName] on chain $number"
+  }
+
+  set lengths {}
+  foreach number $::core_chains {
+    lappend lengths [llength [eco_chain $block $number]]
+  }
+  puts "ECO: core chains now $lengths flops"
+
+  # Clock: the new flops are cut by place into groups of at most leaf_size,
+  # and each group gets a leaf buffer of its own, a copy of the nearest leaf
+  # buffer of an ungated core_clk branch fed from the same net, so that the
+  # release's leaves keep their loads.
+  set drivers {}
+  foreach leaf $leaves {
+    set driver [eco_net_driver [lindex $leaf 0]]
+    if {![info exists driver_seen($driver)]} {
+      set driver_seen($driver) 1
+      lappend drivers [list $driver {*}[eco_centre $driver]]
+    }
+  }
+  set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[eco_centre $flop]}]]
+  set groups [expr {int(ceil(double([llength $flops]) / $::leaf_size))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {int(ceil(double([llength $by_x]) / $columns))}]
+  set count 0
+  for {set first 0} {$first < [llength $by_x]} {incr first $per_column} {
+    set column [lsort -integer -index 2 [lrange $by_x $first [expr {$first + $per_column - 1}]]]
+    for {set start 0} {$start < [llength $column]} {incr start $::leaf_size} {
+      set group [lrange $column $start [expr {$start + $::leaf_size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set best {}
+      foreach candidate $drivers {
+        lassign $candidate driver driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best $driver
+          set best_distance $distance
+        }
+      }
+      incr count
+      set buffer [odb::dbInst_create $block [$best getMaster] eco1_clock_leaf_$count]
+      set net [odb::dbNet_create $block eco1_clock_net_$count]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$best findITerm A] getNet]
+      [$buffer findITerm Y] connect $net
+      foreach item $group {
+        [[lindex $item 0] findITerm CLK] connect $net
+      }
+      set master [$best getMaster]
+      $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+      $buffer setPlacementStatus PLACED
+      puts "ECO: eco1_clock_leaf_$count beside [$best getName] clocks [llength $group] new flops"
+    }
+  }
 }
 
 # ============================================================================
@@ -225,7 +531,16 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+if {[llength $::eco_flops] > 0} {
+  eco_stitch $block $::eco_flops
+}
+
+eco_place_changed $block $cells_before 1
+eco_isolate $block $cells_before
+eco_repair_design $block $cells_before
 eco_place_changed $block $cells_before
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+eco_timing placed
 
 # ============================================================================
 # Routing

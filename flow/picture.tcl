@@ -28,7 +28,9 @@ proc htl_picture {} {
   gui::set_display_controls "Misc/Detailed view" visible true
   if {[info exists ::env(HTL_PICTURE_HIGHLIGHT)]} {
     gui::set_display_controls "Instances/StdCells/*" visible false
-    select -type Inst -name $::env(HTL_PICTURE_HIGHLIGHT) -highlight 0
+    foreach pattern $::env(HTL_PICTURE_HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
   }
   set width [expr {[info exists ::env(HTL_PICTURE_WIDTH)] ? $::env(HTL_PICTURE_WIDTH) : 1200}]
   if {[info exists ::env(HTL_PICTURE_AREA)]} {

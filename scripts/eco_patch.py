@@ -10,6 +10,13 @@ while its net is 1 (its D pin is fed by AND(old D, NOT net)), and each one
 named with --set is set while its net is 1 (OR(old D, net)). A copied inverter of a
 register output is replaced, at run time, by an inverter that the layout
 already has on that output, so that the register takes no new load there.
+
+Registers named with --replace get the whole cone of their new D net, and
+the gates that fed only their old D net are removed. Registers named with
+--add are new scan flops with their D cones; the ECO stage gives them a
+clock, scan enable and place in a chain. Registers named with --remove,
+which the new netlist no longer has, leave their scan chain and are
+removed with the gates that fed only them.
 """
 
 import argparse
@@ -234,6 +241,30 @@ def cleared_registers(netlist, root, base):
     return named
 
 
+def named_registers(netlist, base):
+    """Registers of the new netlist named BASE[n]... or BASE$..."""
+    pattern = re.compile(re.escape(base) + r"(\[\d+\])*\$")
+    return sorted(name for name, (master, _) in netlist.cells.items()
+                  if pattern.match(name) and is_register(netlist.master_pins(name)))
+
+
+def register_data(netlist, register):
+    net = netlist.cells[register][1].get("D")
+    if net is None:
+        raise PatchError(f"register {register} has no D net")
+    return net
+
+
+SCAN_TWIN = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(\w+)$")
+
+
+def scan_twin(master):
+    match = SCAN_TWIN.match(master)
+    if not match:
+        raise PatchError(f"{master} has no scan flop of the same function")
+    return f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+
+
 # ============================================================================
 # Patch
 # ============================================================================
@@ -250,6 +281,9 @@ HEADER = """\
 set block [ord::get_db_block]
 array unset eco_nets
 array unset eco_created
+set eco_swept   {{}}
+set eco_removed {{}}
+set eco_flops   {{}}
 
 proc eco_master {{name}} {{
   set master [[ord::get_db] findMaster $name]
@@ -372,6 +406,164 @@ proc eco_clear {{register hold_low gate next}} {{
   eco_cell $gate $master [list A $register.D B $hold_low Y $register.next]
 }}
 
+# The D pin of a register takes the copied cone; its old net is kept for the
+# sweep of dead gates.
+proc eco_replace {{register key}} {{
+  set flop [$::block findInst $register]
+  if {{$flop eq "NULL"}} {{
+    error "ECO: no register $register in the database"
+  }}
+  set data [$flop findITerm D]
+  set old [$data getNet]
+  if {{$old eq "NULL"}} {{
+    error "ECO: register $register has no D net"
+  }}
+  lappend ::eco_swept $old
+  $data disconnect
+  $data connect $::eco_nets($key)
+}}
+
+# A new scan flop with its output net; D follows with its cone, and the ECO
+# stage connects CLK, SE and SI.
+proc eco_flop {{name master key net_name}} {{
+  eco_net $key $net_name
+  set inst [eco_cell $name $master [list QN $key]]
+  lappend ::eco_flops $inst
+}}
+
+proc eco_data {{name key}} {{
+  set inst [$::block findInst $name]
+  [$inst findITerm D] connect $::eco_nets($key)
+}}
+
+# Input nets of a cell, for the sweep
+proc eco_inputs {{inst}} {{
+  set nets {{}}
+  foreach iterm [$inst getITerms] {{
+    if {{[$iterm isInputSignal] && [$iterm getNet] ne "NULL"}} {{
+      lappend nets [$iterm getNet]
+    }}
+  }}
+  return $nets
+}}
+
+# Loads on the scan path below a net: SI pins, and buffers or inverters
+# that lead to SI pins or scan outputs.
+proc eco_scan_loads {{net}} {{
+  set found {{}}
+  foreach iterm [$net getITerms] {{
+    if {{[$iterm isOutputSignal]}} {{
+      continue
+    }}
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {{[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"}} {{
+      lappend found $iterm
+    }} elseif {{[regexp {{^(BUF|HB|INV)}} $master]}} {{
+      set output [[$inst findITerm Y] getNet]
+      if {{$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [eco_scan_loads $output]] > 0)}} {{
+        lappend found $iterm
+      }}
+    }}
+  }}
+  return $found
+}}
+
+# Each register of the release whose name starts with BASE leaves its chain
+# (what its QN shifted into now takes its SI net) and is removed.
+proc eco_remove {{base}} {{
+  set removed 0
+  foreach inst [$::block getInsts] {{
+    set name [$inst getName]
+    if {{[string first $base $name] != 0 ||
+        [string index $name [string length $base]] ni [list [format %c 92] [format %c 36]]}} {{
+      continue
+    }}
+    set serial [[$inst findITerm SI] getNet]
+    set output [[$inst findITerm QN] getNet]
+    if {{$serial eq "NULL" || $output eq "NULL"}} {{
+      error "ECO: register $name is on no scan chain"
+    }}
+    foreach iterm [eco_scan_loads $output] {{
+      $iterm disconnect
+      $iterm connect $serial
+    }}
+    foreach pin {{D SE SI}} {{
+      set net [[$inst findITerm $pin] getNet]
+      if {{$net ne "NULL"}} {{
+        lappend ::eco_swept $net
+      }}
+    }}
+    lappend ::eco_swept $output
+    set clock [[$inst findITerm CLK] getNet]
+    lappend ::eco_removed $name
+    odb::dbInst_destroy $inst
+    if {{$clock ne "NULL" && [llength [$clock getITerms]] < 2}} {{
+      error "ECO: removing $name leaves the clock net [$clock getName] without a sink"
+    }}
+    incr removed
+  }}
+  if {{$removed == 0}} {{
+    error "ECO: no register of the database is named $base"
+  }}
+  puts "ECO: $removed registers $base removed"
+}}
+
+# Gates whose outputs drive nothing go, and then the gates that fed only
+# them. Clock tree cells, registers and macros are never swept.
+proc eco_sweep {{}} {{
+  set pending $::eco_swept
+  set ::eco_swept {{}}
+  while {{[llength $pending] > 0}} {{
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {{[info exists done($net)]}} {{
+      continue
+    }}
+    if {{[llength [$net getBTerms]] > 0}} {{
+      continue
+    }}
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {{
+      if {{[$iterm isOutputSignal]}} {{
+        set driver [$iterm getInst]
+      }} else {{
+        incr loads
+      }}
+    }}
+    if {{$loads > 0}} {{
+      continue
+    }}
+    set done($net) 1
+    if {{$driver eq "NULL"}} {{
+      odb::dbNet_destroy $net
+      continue
+    }}
+    set master [$driver getMaster]
+    if {{[$master isBlock] || [regexp {{^(SDF|DFF|ICG|CKINV|DLL)}} [$master getName]]}} {{
+      continue
+    }}
+    set outputs_used 0
+    foreach iterm [$driver getITerms] {{
+      if {{[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net}} {{
+        set other [$iterm getNet]
+        if {{[llength [$other getITerms]] > 1 || [llength [$other getBTerms]] > 0}} {{
+          set outputs_used 1
+        }}
+      }}
+    }}
+    if {{$outputs_used}} {{
+      continue
+    }}
+    set inputs [eco_inputs $driver]
+    lappend ::eco_removed [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend pending {{*}}$inputs
+  }}
+}}
+
 proc eco_set {{register term gate next}} {{
   set flop [$::block findInst $register]
   if {{$flop eq "NULL"}} {{
@@ -401,31 +593,95 @@ proc eco_set {{register term gate next}} {{
 """
 
 
-def write_patch(args, netlist, roots):
+def write_gates(args, netlist, gates, cone_nets, leaves, state, lines, record):
+    """Copies the cone's gates once each; returns how many were copied or found"""
+    created, inverted, same = state["created"], state["inverted"], state["same"]
+    copied = 0
+    for gate in gates:
+        if gate in created:
+            continue
+        master, pins = netlist.cells[gate]
+        directions = netlist.master_pins(gate)
+        # The inverters of one register output are one function, so the
+        # first stands for the others.
+        if INVERTER.match(master) and leaves.get(pins["A"], ("",))[0] == "register":
+            name = new_name(args.prefix, gate)
+            created[gate] = name
+            if pins["A"] in inverted:
+                same[pins["Y"]] = inverted[pins["A"]]
+                continue
+            inverted[pins["A"]] = pins["Y"]
+            copied += 1
+            lines.append(f"eco_inverter {tcl_word(pins['Y'])} {tcl_word(pins['A'])} {name} "
+                         f"{new_name(args.prefix, pins['Y'])} {master}")
+            record.append(f"cell_added_or_found {name} {master} {gate}, inverter of {pins['A']}")
+            continue
+        # An output that the cone does not read stays open.
+        used = {pin: net for pin, net in sorted(pins.items()) if net in cone_nets or net in leaves}
+        for pin, net in used.items():
+            if directions.get(pin) == "OUTPUT":
+                name = new_name(args.prefix, net)
+                lines.append(f"eco_net {tcl_word(net)} {name}")
+                record.append(f"net_added {name} {net}")
+        connections = " ".join(f"{pin} {tcl_word(same.get(net, net))}" for pin, net in used.items())
+        name = new_name(args.prefix, gate)
+        created[gate] = name
+        copied += 1
+        lines.append(f"eco_cell {name} {master} [list {connections}]")
+        record.append(f"cell_added {name} {master} {gate}")
+    return copied
+
+
+def write_leaves(leaves, state, lines, record):
+    """Register outputs and ports that a cone reads, each looked up once"""
+    for net, leaf in sorted(leaves.items()):
+        if net in state["leaves"]:
+            continue
+        state["leaves"].add(net)
+        if leaf[0] == "register" and leaf[1] in state["added"]:
+            continue
+        if leaf[0] == "register":
+            lines.append(f"eco_register_output {tcl_word(net)} "
+                         f"{tcl_word(database_name(leaf[1]))} {leaf[2]}")
+            record.append(f"net_loaded {leaf[2]} of {database_name(leaf[1])}")
+        else:
+            lines.append(f"eco_port {tcl_word(net)} {tcl_word(database_name(leaf[1]))}")
+            record.append(f"net_loaded port {database_name(leaf[1])}")
+
+
+def section(lines, title):
+    lines.append("# " + "=" * 76)
+    lines.append(f"# {title}")
+    lines.append("# " + "=" * 76)
+    lines.append("")
+
+
+def write_patch(args, netlist, roots, added, replaced, removed):
     lines = [HEADER.format(name=args.tcl.name, netlist=args.netlist)]
     record = []
-    created = {}
-    inverted, same = {}, {}
+    state = {"created": {}, "inverted": {}, "same": {}, "leaves": set(), "added": set(added)}
+    same = state["same"]
+
+    # New flops come first, so that every cone can read their outputs.
+    if added:
+        section(lines, "New scan flops")
+        for register in added:
+            master, pins = netlist.cells[register]
+            twin = scan_twin(master)
+            output = pins.get("QN")
+            if output is None:
+                raise PatchError(f"new register {register} has no QN net")
+            lines.append(f"eco_flop {tcl_word(database_name(register))} {twin} {tcl_word(output)} "
+                         f"{new_name(args.prefix, output)}")
+            record.append(f"cell_added {database_name(register)} {twin} {register}")
+            record.append(f"net_added {new_name(args.prefix, output)} {output}")
+        lines.append("")
+        print(f"patch: {len(added)} new scan flops")
 
     for root, base, mode in roots:
         gates, cone_nets, leaves = fan_in_cone(netlist, root)
-        registers = cleared_registers(netlist, root, base)
-        copied = 0
-
-        lines.append("# " + "=" * 76)
-        lines.append(f"# {root}")
-        lines.append("# " + "=" * 76)
-        lines.append("")
-
-        # Register outputs and ports
-        for net, leaf in sorted(leaves.items()):
-            if leaf[0] == "register":
-                lines.append(f"eco_register_output {tcl_word(net)} "
-                             f"{tcl_word(database_name(leaf[1]))} {leaf[2]}")
-                record.append(f"net_loaded {leaf[2]} of {database_name(leaf[1])}")
-            else:
-                lines.append(f"eco_port {tcl_word(net)} {tcl_word(database_name(leaf[1]))}")
-                record.append(f"net_loaded port {database_name(leaf[1])}")
+        section(lines, f"{root} ({mode} {base})")
+        write_leaves(leaves, state, lines, record)
         lines.append("")
 
         # A root driven by an inverter gives its complement for free. A set
@@ -433,46 +689,14 @@ def write_patch(args, netlist, roots):
         root_driver = netlist.drivers[root][0]
         root_master = netlist.cells[root_driver][0]
         inverter = INVERTER.match(root_master) if mode == "clear" else None
-        if mode == "set":
-            hold_low = root
-        elif inverter:
+        hold_low = root
+        if inverter:
             gates.remove(root_driver)
             hold_low = netlist.cells[root_driver][1]["A"]
-        else:
+        elif mode == "clear":
             hold_low = root + ".inverted"
 
-        # Gates of the cone. The inverters of one register output are one
-        # function, so the first stands for the others.
-        for gate in gates:
-            if gate in created:
-                continue
-            master, pins = netlist.cells[gate]
-            directions = netlist.master_pins(gate)
-            if INVERTER.match(master) and leaves.get(pins["A"], ("",))[0] == "register":
-                name = new_name(args.prefix, gate)
-                created[gate] = name
-                if pins["A"] in inverted:
-                    same[pins["Y"]] = inverted[pins["A"]]
-                    continue
-                inverted[pins["A"]] = pins["Y"]
-                copied += 1
-                lines.append(f"eco_inverter {tcl_word(pins['Y'])} {tcl_word(pins['A'])} {name} "
-                             f"{new_name(args.prefix, pins['Y'])} {master}")
-                record.append(f"cell_added_or_found {name} {master} {gate}, inverter of {pins['A']}")
-                continue
-            # An output that the cone does not read stays open.
-            used = {pin: net for pin, net in sorted(pins.items()) if net in cone_nets or net in leaves}
-            for pin, net in used.items():
-                if directions.get(pin) == "OUTPUT":
-                    name = new_name(args.prefix, net)
-                    lines.append(f"eco_net {tcl_word(net)} {name}")
-                    record.append(f"net_added {name} {net}")
-            connections = " ".join(f"{pin} {tcl_word(same.get(net, net))}" for pin, net in used.items())
-            name = new_name(args.prefix, gate)
-            created[gate] = name
-            copied += 1
-            lines.append(f"eco_cell {name} {master} [list {connections}]")
-            record.append(f"cell_added {name} {master} {gate}")
+        copied = write_gates(args, netlist, gates, cone_nets, leaves, state, lines, record)
         if mode == "clear" and not inverter:
             name = new_name(args.prefix, hold_low)
             vt = VT_SUFFIX.search(root_master).group(1)
@@ -482,30 +706,57 @@ def write_patch(args, netlist, roots):
             record.append(f"cell_added {name}_gate INVx1_ASAP7_75t_{vt} NOT {root}")
         lines.append("")
 
-        # Clears or sets at the D pins
-        for register in registers:
-            suffix = re.sub(r"^" + re.escape(base), "", register)
-            index = re.match(r"\[(\d+)\]", suffix)
-            stem = new_name(args.prefix, base + ("_" + index.group(1) if index else ""))
-            gate, data = stem + "_" + mode, stem + "_next"
-            lines.append(f"eco_{mode} {tcl_word(database_name(register))} {tcl_word(same.get(hold_low, hold_low))} "
-                         f"{gate} {data}")
-            if mode == "clear":
-                record.append(f"cell_added {gate} AND2x2 of the D driver's flavour, D AND NOT {root}")
-            else:
-                record.append(f"cell_added {gate} OR2x2 of the D driver's flavour, D OR {root}")
-            record.append(f"net_added {data} D of {database_name(register)}")
-            record.append(f"net_loaded old D of {database_name(register)}")
-            record.append(f"pin_moved D of {database_name(register)} to {data}")
+        if mode in ("clear", "set"):
+            registers = cleared_registers(netlist, root, base)
+            for register in registers:
+                suffix = re.sub(r"^" + re.escape(base), "", register)
+                index = re.match(r"\[(\d+)\]", suffix)
+                stem = new_name(args.prefix, base + ("_" + index.group(1) if index else ""))
+                gate, data = stem + "_" + mode, stem + "_next"
+                lines.append(f"eco_{mode} {tcl_word(database_name(register))} {tcl_word(same.get(hold_low, hold_low))} "
+                             f"{gate} {data}")
+                if mode == "clear":
+                    record.append(f"cell_added {gate} AND2x2 of the D driver's flavour, D AND NOT {root}")
+                else:
+                    record.append(f"cell_added {gate} OR2x2 of the D driver's flavour, D OR {root}")
+                record.append(f"net_added {data} D of {database_name(register)}")
+                record.append(f"net_loaded old D of {database_name(register)}")
+                record.append(f"pin_moved D of {database_name(register)} to {data}")
+            verb = "cleared" if mode == "clear" else "set"
+            print(f"patch: {root}: {copied} gates copied or found, {len(leaves)} register outputs and ports read, "
+                  f"{len(registers)} registers {verb}")
+        elif mode == "replace":
+            lines.append(f"eco_replace {tcl_word(database_name(base))} {tcl_word(same.get(root, root))}")
+            record.append(f"pin_moved D of {database_name(base)} to the copy of {root}")
+        else:
+            lines.append(f"eco_data {tcl_word(database_name(base))} {tcl_word(same.get(root, root))}")
+            record.append(f"pin_connected D of {database_name(base)} to the copy of {root}")
         lines.append("")
-        print(f"patch: {root}: {copied} gates copied or found, {len(leaves)} register outputs and ports read, "
-              f"{len(registers)} registers {'cleared' if mode == 'clear' else 'set'}")
+        if mode in ("replace", "add"):
+            state.setdefault("counts", {}).setdefault(mode, [0, 0])
+            state["counts"][mode][0] += 1
+            state["counts"][mode][1] += copied
+
+    for mode, (registers, copied) in sorted(state.get("counts", {}).items()):
+        print(f"patch: {registers} registers {'with new D cones' if mode == 'replace' else 'new'}, "
+              f"{copied} gates copied or found for them")
+
+    # Registers that the new netlist no longer has, then every gate left
+    # without a load
+    if removed or replaced:
+        section(lines, "Removed registers and dead gates")
+        for base in removed:
+            lines.append(f"eco_remove {tcl_word(database_name(base))}")
+            record.append(f"cells_removed {database_name(base)}*")
+        lines.append("eco_sweep")
+        lines.append('puts "ECO: [llength $::eco_removed] cells removed"')
+        lines.append("")
 
     # A netlist reader refuses a cell and a net of one name.
-    cells = {line.split()[1] for line in lines if line.startswith("eco_cell ")}
+    cells = {line.split()[1] for line in lines if line.startswith(("eco_cell ", "eco_flop "))}
     cells |= {line.split()[3] for line in lines if line.startswith(("eco_clear ", "eco_set ", "eco_inverter "))}
     nets = {line.split()[2] for line in lines if line.startswith("eco_net ")}
-    nets |= {line.split()[4] for line in lines if line.startswith(("eco_clear ", "eco_set ", "eco_inverter "))}
+    nets |= {line.split()[4] for line in lines if line.startswith(("eco_clear ", "eco_set ", "eco_inverter ", "eco_flop "))}
     both = sorted(cells & nets)
     if both:
         raise PatchError(f"{len(both)} names would be both a cell and a net, first {both[0]}")
@@ -529,6 +780,12 @@ def main():
                         help="kept net, and the register name (without index) that it clears")
     parser.add_argument("--set", nargs=2, action="append", default=[], metavar=("NET", "REGISTER"),
                         help="kept net, and the register name that it sets")
+    parser.add_argument("--replace", action="append", default=[], metavar="REGISTER",
+                        help="register name (without index) whose D cone is copied whole")
+    parser.add_argument("--add", action="append", default=[], metavar="REGISTER",
+                        help="register name (without index) that only the new netlist has")
+    parser.add_argument("--remove", action="append", default=[], metavar="REGISTER",
+                        help="register name (without index) that the new netlist no longer has")
     parser.add_argument("--prefix", default="eco1_", help="start of every new name")
     parser.add_argument("--tcl", type=Path, required=True, help="patch to write")
     parser.add_argument("--record", type=Path, required=True, help="list of changes to write")
@@ -537,13 +794,29 @@ def main():
     try:
         roots = [(root, base, "clear") for root, base in args.clear] + \
                 [(root, base, "set") for root, base in args.set]
-        if not roots:
-            raise PatchError("no --clear or --set given")
+        if not roots and not args.replace and not args.add:
+            raise PatchError("no --clear, --set, --replace or --add given")
         netlist = Netlist(args.netlist, read_lef_pins(args.lef))
         for root, _, _ in roots:
             if root not in netlist.drivers:
                 raise PatchError(f"no net {root} with a driver in {args.netlist}")
-        write_patch(args, netlist, roots)
+        replaced, added = [], []
+        for base in args.replace:
+            named = named_registers(netlist, base)
+            if not named:
+                raise PatchError(f"no register of the new netlist is named {base}")
+            replaced += named
+        for base in args.add:
+            named = named_registers(netlist, base)
+            if not named:
+                raise PatchError(f"no register of the new netlist is named {base}")
+            added += named
+        for base in args.remove:
+            if named_registers(netlist, base):
+                raise PatchError(f"the new netlist still has registers named {base}")
+        roots += [(register_data(netlist, register), register, "replace") for register in replaced]
+        roots += [(register_data(netlist, register), register, "add") for register in added]
+        write_patch(args, netlist, roots, added, replaced, args.remove)
     except (PatchError, OSError) as error:
         print(f"patch: FAIL, {error}")
         return 1
