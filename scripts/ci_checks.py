@@ -83,6 +83,12 @@ STEPS = [
          "ci_eco_floorplan_check", 5, 1, ["eco-layout"]),
     Step("eco-reset-x-netlist",  "layout",   ["eco-reset-x-netlist"],
          "ci_eco_reset_x_netlist", 5, 1, ["eco-layout"]),
+    Step("eco-vc-turn-netlist",  "layout",   ["eco-vc-turn-netlist", "ECO_VC_JOBS=8"],
+         "ci_eco_vc_turn_netlist", 10, 8, ["eco-layout"]),
+    Step("eco-frozen-except",    "layout",   ["eco-frozen-except", "test-eco-frozen-except"],
+         "ci_eco_frozen_except",  5, 1, ["eco-layout"]),
+    Step("eco-pin-table-check",  "layout",   ["eco-pin-table-check", "eco-pin-table-check-test"],
+         "ci_eco_pin_table_check", 5, 1, ["eco-layout"]),
     Step("eco-signoff-function", "layout",   ["eco-signoff-function", "THREADS=8"],
          "ci_eco_signoff_function", 40, 8, []),
 
@@ -100,6 +106,8 @@ STEPS = [
          "ci_eco_bench_seeds",   15, 5, []),
     Step("eco-bench-misses",     "function", ["eco-bench-misses"],
          "ci_eco_bench_misses",  10, 1, []),
+    Step("eco-held-credits",     "function", ["eco-held-credits", "BENCH_JOBS=5"],
+         "ci_eco_held_credits",  10, 5, []),
     Step("eco-release-misses",   "function", ["eco-release-misses"],
          "ci_eco_release_misses", 15, 1, []),
 
