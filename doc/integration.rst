@@ -179,21 +179,26 @@ mode both test inputs must be tied to 0.
 -------------------------------
 
 The block has one supply pair, VDD and VSS. Its grid rises to straps on M8
-and M9 at a 21.6 um pitch, and its supply pins are its 13 VDD and 14 VSS
-straps on M9, 1.6 um wide, which run the full height of the core. M8 and M9
-are the chip's power layers. The block's M8 straps are obstructions in its
-abstract, and the chip connects its bumps or its own grid to the M9 straps.
+and M9 at a 10.8 um pitch for each rail, and its supply pins are its 26 VDD
+and 27 VSS straps on M9, 1.6 um wide, which run the full height of the core.
+M8 and M9 are the chip's power layers. The block's M8 straps are
+obstructions in its abstract, and the chip connects its bumps or its own
+grid to the M9 straps.
 
-The block's static IR drop, measured from the assumed bump sites down to
-every cell and macro pin, is held within 3% of the supply per rail (19 mV at
-0.63 V). The drops of the levels add, so that 3% is the share of the chip's
-drop budget that the block takes. If the chip allows a drop of B% from the
-package to every cell, the chip's own grid, bumps and package above the
-block's M9 straps must stay within B - 3% over the block. The block assumes
-a 50 um bump pitch for each rail with 16 um pads (specification, section
-9.3). A chip with sparser supply bumps over the block must run the block's
-drop analysis again with its own sites. The release's sign-off run (run
-record 016) read 1.68% on VDD and 1.71% on VSS, within the block's share.
+The block's static IR drop, from its M9 straps down to every cell and macro
+pin, is held within 3% of the supply per rail (18.9 mV at 0.63 V). The drops
+of the levels add, so that 3% is the share of the chip's drop budget that
+the block takes. If the chip allows a drop of B% from the package to every
+cell, the chip's own grid, bumps and package above the block's M9 straps
+must stay within B - 3% over the block. The specification assumes a 50 um
+bump pitch for each rail with 16 um pads (specification, section 9.3); the
+sign-off drop check does not model those sites, since it holds every M9
+strap at the ideal voltage along its whole length (section 9.1). The
+release's sign-off run on commit ``e604f3a`` read 11.8 mV on VDD and
+12.0 mV on VSS, which the check states as 1.68% and 1.71% of the typical
+corner's 0.7 V; against 0.63 V they are 1.87% and 1.90%, within the block's
+share. Both figures are estimates, since the SRAMs draw most of the power by
+typical, abstract models (section 9.1).
 
 -------------------------------
 8  Hand-off views
@@ -261,17 +266,93 @@ hold there with the block's netlist and SPEF as well.
 9  SRAM estimates
 -------------------------------
 
-The kit's SRAMs have abstract views only, with one typical timing view and
-no layout. The figures below therefore are estimates.
+The kit's SRAMs have abstract views only, with one typical timing and power
+view and no layout. The figures below therefore are estimates.
 
 * Every path into or out of an SRAM, at every corner. The constraints derate
   the SRAMs' typical view by 10% each way.
-* The macro power of 2.5 mW for each 256-word macro and 1.5 mW for each
-  128x64 macro, 54 mW for the 28 macros, and with it the static IR drop,
-  whose worst points lie at the receive SRAMs.
+* The block's power, of which the SRAMs drew 224.5 mW of 292.2 mW in the
+  sign-off run on commit ``e604f3a``, and the static IR drop that rests on
+  it (section 9.1).
 * The GDS and the DRC and LVS checks, which see the SRAMs as outlines.
 * The replay latency, whose path reads a retry SRAM, as far as it rests on
   the SRAM's one-cycle read.
+
+9.1  Power and drop
+===============================
+
+The figures of this section come from the sign-off run of release 1.0's
+level on commit ``e604f3a`` (run record 017). Its power check ran the
+testbench's sustained workload (``workload``, seed 1, 5,370 ns with
+``core_clk`` at 0.710 ns) on the routed netlist, in the functional mode at
+the typical corner (TT, 0.7 V, 25 C) with extracted parasitics. The activity
+comes from a simulation without cell delays, so glitch power is not counted.
+No power or drop was computed at the slow corner.
+
+The block drew 292.2 mW in that run, as the table below divides it. The
+Liberty column is the power that the kit's cell models and the SRAMs'
+typical models give for the workload's activity. The added column is what
+the sign-off configuration adds to each SRAM instance: the specification's
+macro powers of section 9.2, 2.5 mW for each 256-word macro and 1.5 mW for
+each 128x64 macro.
+
+==============================  =====  ============  ==========  ==========
+Part                            Count  Liberty (mW)  Added (mW)  Total (mW)
+==============================  =====  ============  ==========  ==========
+standard cells, clock tree                     20.6         0.0        20.6
+standard cells, sequential                     31.1         0.0        31.1
+standard cells, combinational                  16.0         0.0        16.0
+``fakeram_256x64``              8              31.4        20.0        51.4
+``fakeram7_256x32``             4              15.7        10.0        25.7
+``fakeregfile_128x64``          16            123.4        24.0       147.4
+total                                         238.2        54.0       292.2
+==============================  =====  ============  ==========  ==========
+
+The standard cells draw 67.8 mW and the 28 SRAMs 224.5 mW. The
+specification's 54 mW for the SRAMs is thus counted on top of their models'
+own 170.5 mW, not in place of it. Nearly all of the models' power is
+internal power (166.8 mW), which they charge at a fixed energy on every
+clock edge, whether or not the SRAM is read or written. The sign-off
+report's division of the power into internal, switching and leakage power
+(211.9, 22.0 and 4.2 mW) covers only the 238.2 mW of Liberty power.
+
+The drop check solves each rail statically with the same 292.2 mW, each
+instance drawing its own part of the table above. It holds each rail at its
+ideal voltage along the whole length of the block's supply pins, the 26 VDD
+and 27 VSS straps on M9, because the sign-off configuration names no feed
+points. The bump sites of the specification, section 9.3, are therefore not
+modelled, nor is any drop along the M9 straps. VDD is solved at the typical
+corner's 0.7 V, and the check states its percentages against that voltage,
+so its 3% limit stands at 21 mV. The worst point of each rail in the same
+run is listed below, with its drop also given against the specification's
+0.63 V, whose 3% is 18.9 mV.
+
+====  =========  ==================  =========  ============================
+Rail  Drop (mV)  Sign-off, of 0.7 V  Of 0.63 V  Worst point, at (x, y) um
+====  =========  ==================  =========  ============================
+VDD   11.8       1.68%               1.87%      ``clkbuf_leaf_8_core_clk``,
+                                                (121.77, 42.39)
+VSS   12.0       1.71%               1.90%      ``sram_clock_buffer_26_1``,
+                                                (204.50, 138.24)
+====  =========  ==================  =========  ============================
+
+The VDD point is a core clock leaf buffer beside the retry sideband SRAM
+``u_retry0.g_bank[0].u_side``, and the VSS point an SRAM clock buffer
+beside the receive SRAM ``u_rx_buffer1.g_data[2].u_data_high``. The
+receive SRAMs' own supply pins lie at 8.2 to 11.1 mV, and those of the
+retry SRAMs at 3.5 to 5.7 mV. The map below shows both rails of the same
+run, with the scale in mV and in percent of 0.63 V and the worst point of
+each rail marked. ``scripts/ir_map.py`` draws it, and its first lines give
+the command.
+
+.. image:: ir_drop.png
+   :width: 600
+   :alt: static drop of VDD and VSS over the routed block
+
+Because the SRAMs draw 77% of the power by typical, abstract models and
+assumed figures, the total power, the SRAMs' power and every drop figure
+above are estimates. The standard cells' 67.8 mW is the only part that
+rests on the kit's cell models alone.
 
 -------------------------------
 10  PHY pin table
