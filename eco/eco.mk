@@ -152,3 +152,6 @@ eco-picture: eco-final
 	QT_QPA_PLATFORM=offscreen HTL_DEF_IN=$(ECO_FINAL)/$(TOP).def HTL_PICTURE=$(abspath $(ECO_DIR))/eco_cells.png \
 	  HTL_PICTURE_WIDTH=$(PICTURE_WIDTH) HTL_PICTURE_HIGHLIGHT='$(ECO_LAYOUT_PREFIX)*' ASAP7_LEF=$(ASAP7_LEF) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# Hand-off views of release 1.1 and their checks
+include eco/handoff.mk
