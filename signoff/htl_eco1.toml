@@ -127,30 +127,31 @@ except = [
   "rebuffer22890", "rebuffer22968", "rebuffer5091",
   # end swept gates
 ]
-reason = "The ECO replaces the receive buffers' stale and frozen groups (88 registers) by a passed and a frozen flag for each slot (384 registers), which the clock tree loses and gains as sinks, and removes the gates that fed only the replaced D pins or the removed registers; no other cell of the release moves."
+reason = "The ECO replaces the receive buffers' stale and frozen groups (88 registers) by a passed and a frozen flag for each slot (384 registers), which the clock tree loses and gains as sinks, clocks the new flops from 16 copies of leaf buffers, and removes the gates that fed only the replaced D pins or the removed registers; no other cell of the release moves."
 
 # ============================================================================
 # Size of the patch
 # ============================================================================
 
-# The patch copies 3,595 gates of cones and up to 982 inverters of register
-# outputs, adds 384 scan flops and one gate at each of 12 D pins: at most
-# 4,973 cells, 4,377 on the release's database, where 596 inverters already
-# stand. Each of the at most 1,563 release nets that the new logic reads
-# gives its new loads one buffer, and repair adds buffers for slew and
-# hold, for which about 500 are allowed. The sweep removes the 88 registers
-# and the 504 gates listed above. The nets rerouted are the 4,033 nets that
-# the patch adds, the release nets whose pins changed, the isolation and
-# repair buffers' nets, and nets whose wires crossed a new cell; the bound
-# leaves about 8% over the 9,708 of the ECO's first sign-off check.
+# The patch copies 4,045 gates of cones and up to 969 inverters of register
+# outputs, adds 384 scan flops and one gate at each of 12 D pins: 4,785
+# cells on the release's database, where 625 of the inverters already
+# stand. The stage adds 16 clock leaf buffers for the new flops, one buffer
+# for each release net that the new logic reads (at most the 1,129 register
+# outputs and ports of the cones and the 625 inverter outputs), and repair
+# buffers for slew and hold, for which 500 are allowed: at most 7,055. The
+# sweep removes the 88 registers and the 507 gates listed above. The nets
+# rerouted are the nets that the patch and the stage add, the release nets
+# whose pins changed, and nets whose wires crossed a new cell; the bound
+# leaves about 8% over the ECO's first sign-off check.
 [[goal]]
 figure = "cells_added"
-max    = 7036
+max    = 7055
 
 [[goal]]
 figure = "cells_removed"
-max    = 592
+max    = 595
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 10500
+max    = 11400
