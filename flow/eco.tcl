@@ -215,7 +215,7 @@ set core_chains {0 1 2 3 4 5 6 7}
 # own clock buffers, which the tree set to their arrival window, are not
 # copied.
 set leaf_sinks  20
-set leaf_size   16
+set leaf_size   24
 
 # The flop that a scan net shifts into, through buffers and inverters, or
 # the scan output port
@@ -388,7 +388,8 @@ proc eco_stitch {block flops} {
   # Clock: the new flops are cut by place into groups of at most leaf_size,
   # and each group gets a leaf buffer of its own, a copy of the nearest leaf
   # buffer of an ungated core_clk branch fed from the same net, so that the
-  # release's leaves keep their loads.
+  # release's leaves keep their loads. Each net above the leaves feeds at
+  # most one copy, which slows its other leaves by one buffer's input.
   set drivers {}
   foreach leaf $leaves {
     set driver [eco_net_driver [lindex $leaf 0]]
@@ -418,11 +419,16 @@ proc eco_stitch {block flops} {
       foreach candidate $drivers {
         lassign $candidate driver driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq {} || $distance < $best_distance} {
+        if {($best eq {} || $distance < $best_distance) &&
+            ![info exists parent_used([[$driver findITerm A] getNet])]} {
           set best $driver
           set best_distance $distance
         }
       }
+      if {$best eq {}} {
+        error "ECO: no leaf buffer left to copy for the new flops"
+      }
+      set parent_used([[$best findITerm A] getNet]) 1
       incr count
       set buffer [odb::dbInst_create $block [$best getMaster] eco1_clock_leaf_$count]
       set net [odb::dbNet_create $block eco1_clock_net_$count]
