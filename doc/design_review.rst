@@ -200,13 +200,16 @@ E4    A rollback that splits a pair of responses    medium    None yet. The row 
       waits until the next response of the VC                 Both releases have it.                        An earlier form of the hold that
       arrives.                                                                                              waited for such heads stalled
                                                                                                             the sublink for 45 cycles there
-E5    In non-retry mode, held packets are told      medium    None yet. A fix keeps a passed and a frozen   bench runs ``nonretry_fatal2``
-      apart by a 2-bit window number. After a                 flag for each slot in place of the window     and ``nonretry_held``: both fail
-      second FATAL the first FATAL's packets                  number (about 150 flip-flops in each          every run, seeds 1 to 200 on
-      return their credits, and a packet held past            buffer), which ECO 1's stage does not         release 1.0 and 1 to 10 on
-      four windows loses its credits when a later             place. The weakness of row D3 is thereby      release 1.1 (``make
-      window of the same number fails.                        shown as a fault.                             eco-release-misses``, ``make
-                                                                                                            eco-bench-misses``)
+E5    In non-retry mode, held packets are told      medium    Release 1.1: each slot keeps a passed and a   bench runs ``nonretry_fatal2``
+      apart by a 2-bit window number. After a                 frozen flag in place of the per-VC groups     and ``nonretry_held``: both fail
+      second FATAL the first FATAL's packets                  that the window number selected (192 flip-    every run on release 1.0 (seeds
+      return their credits, and a packet held past            flops in each buffer, 44 removed). A slot     1 to 200; ``make
+      four windows loses its credits when a later             is marked passed when the first beat after    eco-release-misses`` runs 1 to
+      window of the same number fails.                        a training comes or a window of its number    10) and pass on release 1.1 at
+                                                              passes, and frozen when a window of its       seeds 1 to 100 (``make
+                                                              number fails before that; both clear when a   eco-held-credits``), on the RTL
+                                                              packet ends in it. Release 1.0 has the        only
+                                                              fault.
 E6    A packet that starts in a failing window and  low       None yet. The slot keeps only the window of   a scratch run of the same bench;
       ends in the next one before the check gets              its last dword.                               not in the project
       its credits back, although the failing
@@ -221,3 +224,52 @@ mid-traffic apart from E3, a core reset alone in mid-traffic and the first
 cycle after it, and the receive latency (at most 11 cycles, or 12 with
 rollbacks). Resets of the other domains reach the receive buffer only as the
 discard that they cause, which the unit bench drives.
+
+-------------------------------
+3  Review of the held-credit change
+-------------------------------
+
+The fix of row E5 (a passed and a frozen flag for each slot) was reviewed
+after it was first brought into the ECO's layout and before that layout was
+signed off, by one reviewer who had only the specification, the change and a
+copy of the patched RTL and bench. The reviewer worked the cases below
+through the patched RTL and ran each in the system bench, in a directed
+harness of one receive buffer (23 cases timed to the cycle), or in the unit
+bench with one failing window (120 runs). The harness found each of three
+deliberate faults put into a copy of the change: a set that wins over a
+clear in the same cycle, for either flag, and a missing term of the FATAL
+in the frozen test.
+
+====  ============================================  ========  ============================================  ==================================
+No.   Failing case                                  Severity  Fix, or reason for none                       Covered by
+====  ============================================  ========  ============================================  ==================================
+F1    A packet that is open at ``fab_rx_`` when     medium    Release 1.1: a window that passes while its   bench run ``nonretry_open_held``
+      its window passes keeps the stale mark it               packet is open marks that packet passed, as   (ECO bench): fails at seeds 1 to
+      took when it started, and a failing window              it marks the slots of that window.            10 without the fix, passes at 1
+      of the same number four windows later                                                                 to 100 with it (``make
+      freezes it: one command and one data                                                                  eco-held-credits``), and fails on
+      credit are lost until a core reset. Release                                                           release 1.0 (``make
+      1.0 loses two in the same case.                                                                       eco-release-misses``)
+F2    Row E6 again: a packet that starts in the     medium    None yet. The flags judge a packet by the     the reviewer's harness, at every
+      failing window and ends in the next returns             window of its last dword. Holding it needs    seed; not in the project
+      its credits at the training after FATAL;                a mark of the packets that span a window
+      the far end then holds 29 credits where the             boundary, or a rule that holds every packet
+      specification gives 28. Both releases have              committed from the failing window until the
+      it.                                                     next training, which changes the
+                                                              specification.
+====  ============================================  ========  ============================================  ==================================
+
+The reviewer found no fault in the other cases: a second FATAL before the
+first one's held packets leave, a packet held in the buffer past four
+windows, a training with packets of a failing and of unchecked windows in
+the buffer, a slot used again while its flags are set (in the cycle of a
+pass, a FATAL or the first beat after a training as well), a head that
+leaves in the cycle in which a flag is set, retry mode, a core reset in
+mid-traffic and the first cycle after it, the credits advertised after a
+training, and the two responses of one row in different windows. The
+change rests, as before, on the far end keeping to its credits, so that no
+slot is used again while its packet is open or its credits are held. A
+clear wins over a set in the same cycle; that matters only after a core
+reset, which does not clear the window numbers, and only the reviewer's
+harness covers it. The unit bench of the receive buffer drives no failing
+window.

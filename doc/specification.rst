@@ -1135,6 +1135,19 @@ A rollback in the beat of a commit whose data runs into a new entry keeps
 the pending write of that entry in release 1.1, so that the committed packet
 reads its own data. Release 1.0 drops the write (design review, row E3).
 
+In non-retry mode the credits of a packet wait for its windows (section
+5.2). Release 1.0 selects the held packets of each VC as ranges of slots
+that end at a commit pointer, tagged with the 2-bit number of the window
+that failed, so a second FATAL or a window number that comes round again
+while packets wait misjudges them (design review, row E5). Release 1.1 keeps
+two flags for each of the 96 slots instead. A slot is marked passed when the
+first beat after a training arrives or when a window of its number passes,
+and frozen when a window of its number fails while it is not passed; both
+flags clear when a packet ends in the slot. A packet that leaves with its
+slot passed returns its credits, one that leaves frozen keeps them until a
+core reset, and the window number is read only in the cycle in which its
+window's check comes, when no later window of that number has begun.
+
 Every macro obstructs M1 to M4 only and has its signal pins on M4 along its
 west edge (139 pins on a 256x64, 75 on a 256x32 and 210 on a 128x64), so M5
 to M7 pass over the macros. The fake SRAM models need about 50 ps of hold on
@@ -1513,8 +1526,9 @@ Run             Content
                 held, those of a window between them return their credits
 ``nonretry_``   (ECO 1 bench) packets held past four windows, then a FATAL of a
 ``held``        window of the same number: only that window's packets stay
-                held. Both runs fail on release 1.0 and 1.1 (design review,
-                row E5) and stand as listed misses
+                held. Both runs fail on release 1.0, where they stand as
+                listed misses, and pass on release 1.1 (design review, row
+                E5)
 ``freq``        training, a frequency change, traffic after a relock at half
                 the lane rate, a relock that never comes
 ``resets``      each reset alone in mid-traffic, and an access in the first
@@ -1576,6 +1590,11 @@ Target                             Check
                                    and the round robin's pass-overs counted
 ``eco-vc-turn``                    release 1.1: the workload run at seeds 1 to 100 with both
                                    packet settings
+``eco-held-credits``               release 1.1: the two non-retry credit runs of row E5 at
+                                   seeds 1 to 100 each
+``eco-vc-turn-netlist``            the workload run on release 1.0's and 1.1's routed netlists
+                                   at seeds 1 to 25 with both packet settings; 1.1 passes
+                                   every run and 1.0 must fail some
 ``eco-check-layout``, ``eco-...``  release 1.1: the checks above on the ECO's database and
                                    netlist, its equivalence to the patched RTL, and the reset
                                    check on its netlist (``eco-reset-x-netlist``)

@@ -15,13 +15,6 @@ ECO_DESIGN  := $(ECO_DIR)/design.json
 ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 ECO_NETLIST := $(ECO_BUILD)/$(TOP)/synth/$(TOP).v
 
-# Runs that sign-off's bench, gate simulation and mutants take at the ECO
-# level beside the project's: the non-retry credit runs of design review
-# row D3, and a round-robin seed of each traffic setting that fails on
-# release 1.0.
-ECO_BENCH_RUNS := "+test=nonretry_fatal2" "+test=nonretry_held" "+test=workload +seed=22" \
-                  "+test=workload +seed=4 +vc_turn_packets=600 +vc_turn_longest=3"
-
 .PHONY: eco-src eco-synth eco-bench eco-bench-seeds eco-vc-turn eco-latency eco-reset-x
 .PHONY: eco-bench-misses eco-held-credits eco-release-misses eco-equiv eco-check-layout eco-latency-netlist eco-floorplan-check
 .PHONY: eco-final eco-signoff-function eco-rx-buffer eco-picture eco-reset-x-netlist eco-vc-turn-netlist
@@ -40,8 +33,7 @@ ECO_COPY = find $(ECO_TREES) $(ECO_PATCHES) eco/eco.mk scripts/eco_design.py -ty
     for patch in $(ECO_PATCHES); do \
       patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
     done && \
-    python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DESIGN) \
-      --plusargs $(ECO_BENCH_RUNS) && \
+    python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DESIGN) && \
     mv $(ECO_STAMP).new $(ECO_STAMP) && echo "eco: patched copy in $(ECO_SRC)"; fi
 
 $(ECO_STAMP): content-check
