@@ -33,7 +33,27 @@ diff -ruN a/tb/htl_tb.sv b/tb/htl_tb.sv
 diff -ruN a/tb/htl_tb_runs.svh b/tb/htl_tb_runs.svh
 --- a/tb/htl_tb_runs.svh
 +++ b/tb/htl_tb_runs.svh
-@@ -779,6 +779,352 @@
+@@ -666,6 +666,19 @@
+   check_credits_home(0);
+   check_counters(1, 0);
+   window_cut_test();
++
++  // The held-credit cases of design review rows E5 and F1, each from a
++  // clean block, so that the runs that sign-off draws its mutants against
++  // reach the per-slot flags.
++  link_disable();
++  core_reset_quiet();
++  run_nonretry_fatal2();
++  link_disable();
++  core_reset_quiet();
++  run_nonretry_held();
++  link_disable();
++  core_reset_quiet();
++  run_nonretry_open_held();
+ endtask
+ 
+ // ============================================================================
+@@ -779,6 +792,352 @@
  endtask
  
  // ============================================================================
