@@ -20,20 +20,21 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
 diff -ruN a/tb/htl_tb.sv b/tb/htl_tb.sv
 --- a/tb/htl_tb.sv
 +++ b/tb/htl_tb.sv
-@@ -727,6 +727,9 @@
+@@ -727,6 +727,10 @@
        "widths":   fork run_widths(); join
        "unganged": fork run_unganged(); join
        "nonretry": fork run_nonretry(); join
 +      "nonretry_fatal2": fork run_nonretry_fatal2(); join
 +      "nonretry_held":   fork run_nonretry_held(); join
 +      "nonretry_open_held": fork run_nonretry_open_held(); join
++      "nonretry_early_fail": fork run_nonretry_early_fail(); join
        "freq":     fork run_freq(); join
        "resets":   fork run_resets(); join
        "credits":  fork run_credits(); join
 diff -ruN a/tb/htl_tb_runs.svh b/tb/htl_tb_runs.svh
 --- a/tb/htl_tb_runs.svh
 +++ b/tb/htl_tb_runs.svh
-@@ -666,6 +666,19 @@
+@@ -666,6 +666,22 @@
    check_credits_home(0);
    check_counters(1, 0);
    window_cut_test();
@@ -50,10 +51,13 @@ diff -ruN a/tb/htl_tb_runs.svh b/tb/htl_tb_runs.svh
 +  link_disable();
 +  core_reset_quiet();
 +  run_nonretry_open_held();
++  link_disable();
++  core_reset_quiet();
++  run_nonretry_early_fail();
  endtask
  
  // ============================================================================
-@@ -779,6 +792,352 @@
+@@ -779,6 +795,405 @@
  endtask
  
  // ============================================================================
@@ -345,6 +349,59 @@ diff -ruN a/tb/htl_tb_runs.svh b/tb/htl_tb_runs.svh
 +  held_data = '{0, 0, 0};
 +  add_credits(failing, held_cmd, held_data);
 +  check_credits_held("window failed four windows after one that passed, packets left", held_cmd, held_data);
++  held_end(held_cmd, held_data);
++endtask
++
++// Packets of a failing window that end before the previous window's check
++// comes: the previous window passes while they wait in the buffer, and they
++// must still keep their credits when their own window fails.
++task automatic run_nonretry_early_fail();
++  htl_link_end link;
++  htl_packet   group[$];
++  int          number;
++  int          window;
++  int          cycles;
++  int          held_cmd[3];
++  int          held_data[3];
++  link = far_end.link[0];
++  held_cmd  = '{0, 0, 0};
++  held_data = '{0, 0, 0};
++
++  hold_fab_rx();
++  link_bringup(1, 0, 4);
++  number = $urandom_range(0, 3);
++  for (int i = 0; i < $urandom_range(1, 2); i++) group.push_back(make_packet(CMD_WR_POSTED, 0, 0, 0));
++  while ((link.tx_time / WINDOW) % 4 != number || link.tx_time % WINDOW > 4) begin
++    if (held_wait_over("early packets: window start", cycles)) return;
++    core_wait(1);
++  end
++  window = int'(link.tx_time / WINDOW);
++  foreach (group[i]) link.new_queue.push_back(group[i]);
++  cycles = 0;
++  foreach (group[i]) begin
++    while (group[i].sent_time == 0) begin
++      if (held_wait_over("early packets: sent", cycles)) return;
++      core_wait(1);
++    end
++    if (group[i].end_bit_time / WINDOW != window || group[i].end_bit_time % WINDOW >= SLOT_OFFSET) begin
++      report_error($sformatf("early packets: packet %0d ended at bit-time %0d, not before the check of window %0d",
++                             group[i].id, group[i].end_bit_time, window - 1));
++    end
++  end
++  // the previous window's check comes in this window's slot
++  cycles = 0;
++  while (link.tx_time % WINDOW < SLOT_OFFSET + 8) begin
++    if (held_wait_over("early packets: previous check", cycles)) return;
++    core_wait(1);
++  end
++  fail_window("window of the early packets", window, 1);
++  fatal_reconnect();
++  add_credits(group, held_cmd, held_data);
++  check_credits_held("early packets of a failing window, in the buffer", held_cmd, held_data);
++  release_fab_rx();
++  drain();
++  core_wait(300);
++  check_credits_held("early packets of a failing window, left", held_cmd, held_data);
 +  held_end(held_cmd, held_data);
 +endtask
 +
