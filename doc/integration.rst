@@ -255,6 +255,17 @@ models' delay arcs carry no derate, while their setup and hold arcs carry the
 block's derates, so the chip must apply its own cell derates to the models as
 to any cell.
 
+Release 1.1 has the same views, which ``make eco-handoff`` writes from the
+ECO's final database into ``build/eco/handoff`` in the same sessions, and
+``make eco-handoff-readback`` reads them back against the ECO's DEF and
+sign-off run. On run 017's ECO database the read-back passed: the LEF matched
+the DEF's die, all 971 signal pins and the 26 VDD and 27 VSS straps on M9,
+and the netlist, SPEF and functional SDC gave sign-off's worst setup and
+hold within 6.0 ps and 1.6 ps at every corner. The views of run 018's
+database were written and not yet read back. ``make eco-pin-table-check``
+holds every port pin of the ECO's DEF, and the PHY pin table, to release
+1.0's: all 973 pins and the 601 rows are unchanged.
+
 The ``fab_`` and ``ring_`` budgets count from a reference register inside the
 block, which a model cannot hold, so the read-back compares those ports only
 approximately, and the release record gives the figures. The chip times them

@@ -162,3 +162,73 @@ seeds 1 to 20 (240 runs), the unit bench of the receive buffer (315 runs),
 the latency of the 18 cases and the four-state reset check all passed. On
 release 1.0's RTL, ``make eco-release-misses`` shows the round-robin runs
 and the three credit runs failing, as listed.
+
+The round robin ran on both routed netlists in the four-state simulator
+(``make eco-vc-turn-netlist``, seeds 1 to 25 of both settings): release
+1.0's netlist failed 8 of the 25 runs with packets of one to four data
+dwords (11 pass-overs), and the ECO's netlist passed all 50. The same check
+given release 1.0's netlist in place of the ECO's failed, as it must. The
+ECO's netlist also passed the floorplan and scan check (core chains 2,957
+to 2,958 flops), the four-state reset check and the latency cases.
+
+-------------------------------
+4  Sign-off
+-------------------------------
+
+A clean clone of commit ``52e4edf`` ran ``make signoff SIGNOFF_ARGS=--record``.
+It rebuilt release 1.0's final DEF byte for byte (the DEF of run 016) and
+the ECO's final DEF, and ended SIGNOFF PASS at ``htl`` in 74 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS htl: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+   figures: setup_slack_ns=0.012769 hold_slack_ns=0.005915 power_mw=292.21
+
+Its ECO level was stopped: CI on the same bench had caught 24 of 30 mutants
+at the ECO level, since the twelve runs that sign-off draws mutants against
+never reach the per-slot flags (survivors 24 and 30, both in that logic).
+The non-retry run then took the three held-credit cases as well (commit
+``472c6d6``), and sign-off's ECO level in the same clone ended:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others
+         proved equivalent)
+         note: survivor 24 (all): htl_rx_buffer.sv:952:
+         'slot_window_reg[e] == window_pass_number' inverted in
+         'window_pass & match', in the logic of u_rx_buffer0.slot_passed_reg
+   SIGNOFF FAIL htl_eco1 (not signed off): 28 passed; failed: mutants
+   figures: setup_slack_ns=0.012715 hold_slack_ns=0.010097 power_mw=293.52
+
+Survivor 24 marks as passed the slots of every window but the one that
+passes. The run ``nonretry_early_fail`` puts packets of a failing window
+into the buffer before the previous window's check, and a copy of the RTL
+with the test inverted in every slot fails it at seeds 1 to 3; commit
+``4fe8c55`` adds it to the non-retry run. Sign-off's ECO level on that
+commit ended:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others
+         proved equivalent)
+         note: survivor 24 (all): htl_rx_buffer.sv:952, as above
+   SIGNOFF FAIL htl_eco1 (not signed off): 28 passed; failed: mutants;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+The draw's mutant inverts the test in the logic of one buffer's slots only,
+while the copy above inverted it in every slot; the run reaches only the
+slots that its packets take. The miss stands in ``signoff/pending``
+(``htl_eco1:mutants:all``). A run that fills every slot of a VC before the
+previous window's check is the next test to write. All other checks passed:
+setup +12.7 ps at SS and hold +10.1 ps at FF in ``func``, shift +5.37 ns
+and +10.1 ps, IR drop 1.68% and 1.71% of 0.7 V, DRC clean in 105 of 522
+windows, LVS, ``equiv`` (28,466 of 28,466 registers) and ``rtl`` against the
+patched RTL, and the bench on both netlists (24 of 24).
+
+The frozen check passed with its exceptions (ports, pins, pin order,
+outline, placement and clock tree unchanged but for the named cells), and
+the goals with 6,886 cells added (at most 7,055), 595 removed (at most
+595) and 10,517 nets rerouted (at most 11,400).

@@ -22,16 +22,16 @@ htl_eco1,bench_fab_rx_sublink_wait_beats,6
 htl_eco1,bench_fab_rx_vc_turn_judged,1195
 htl_eco1,bench_rx_link_busy_pct,100
 htl_eco1,bench_tx_link_busy_pct,100
-htl_eco1,cell_area_um2,22854.2
+htl_eco1,cell_area_um2,23459
 htl_eco1,core_area_um2,50903.9
 htl_eco1,die_area_um2,51911.2
 htl_eco1,excepted_endpoints,4948
 htl_eco1,exceptions,20
-htl_eco1,hold_slack_ns,0.005915
+htl_eco1,hold_slack_ns,0.010097
 htl_eco1,max_delays_ns,10.709
 htl_eco1,period_ns,0.709
-htl_eco1,power_mw,292.255
-htl_eco1,setup_slack_ns,0.01257
-htl_eco1,synth_cells,118071
-htl_eco1,timed_endpoints,118622
-htl_eco1,wire_length_um,1.19263e+06
+htl_eco1,power_mw,293.517
+htl_eco1,setup_slack_ns,0.012715
+htl_eco1,synth_cells,120469
+htl_eco1,timed_endpoints,119806
+htl_eco1,wire_length_um,1.23088e+06
