@@ -200,16 +200,22 @@ E4    A rollback that splits a pair of responses    medium    None yet. The row 
       waits until the next response of the VC                 Both releases have it.                        An earlier form of the hold that
       arrives.                                                                                              waited for such heads stalled
                                                                                                             the sublink for 45 cycles there
-E5    In non-retry mode, held packets are told      medium    Release 1.1: each slot keeps a passed and a   bench runs ``nonretry_fatal2``
-      apart by a 2-bit window number. After a                 frozen flag in place of the per-VC groups     and ``nonretry_held``: both fail
-      second FATAL the first FATAL's packets                  that the window number selected (192 flip-    every run on release 1.0 (seeds
-      return their credits, and a packet held past            flops in each buffer, 44 removed). A slot     1 to 200; ``make
-      four windows loses its credits when a later             is marked passed when the first beat after    eco-release-misses`` runs 1 to
-      window of the same number fails.                        a training comes or a window of its number    10) and pass on release 1.1 at
-                                                              passes, and frozen when a window of its       seeds 1 to 100 (``make
-                                                              number fails before that; both clear when a   eco-held-credits``), on the RTL
-                                                              packet ends in it. Release 1.0 has the        only
-                                                              fault.
+E5    In non-retry mode, held packets are told      medium    Release 1.1: each slot keeps a passed and a   bench runs ``nonretry_fatal2`` and
+      apart by a 2-bit window number. After a                 frozen flag in place of the per-VC groups     ``nonretry_held``: both fail every
+      second FATAL the first FATAL's packets                  that the window number selected (192 flip-    run on release 1.0 (seeds 1 to
+      return their credits, and a packet held past            flops in each buffer, 44 removed). A slot     200; ``make eco-release-misses``
+      four windows loses its credits when a later             is marked passed when the first beat after    runs 1 to 10) and pass on release
+      window of the same number fails.                        a training comes or a window of its number    1.1 at seeds 1 to 100 (``make
+                                                              passes, and frozen when a window of its       eco-held-credits``), on the RTL
+                                                              number fails before that; both clear when a   only. ``nonretry_early_fail`` and
+                                                              packet ends in it. Release 1.0 has the        ``nonretry_slots`` pass there as
+                                                              fault.                                        well; ``nonretry_slots`` puts a
+                                                                                                            packet of a failing window into
+                                                                                                            every command slot of both buffers
+                                                                                                            before the previous window passes,
+                                                                                                            and a copy of the RTL with that
+                                                                                                            window test inverted in any one of
+                                                                                                            the 192 slots fails it
 E6    A packet that starts in a failing window and  low       None yet. The slot keeps only the window of   a scratch run of the same bench;
       ends in the next one before the check gets              its last dword.                               not in the project
       its credits back, although the failing
@@ -225,9 +231,9 @@ cycle after it, and the receive latency (at most 11 cycles, or 12 with
 rollbacks). Resets of the other domains reach the receive buffer only as the
 discard that they cause, which the unit bench drives.
 
--------------------------------
+-----------------------------------
 3  Review of the held-credit change
--------------------------------
+-----------------------------------
 
 The fix of row E5 (a passed and a frozen flag for each slot) was reviewed
 after it was first brought into the ECO's layout and before that layout was

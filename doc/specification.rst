@@ -1529,6 +1529,18 @@ Run             Content
                 held. Both runs fail on release 1.0, where they stand as
                 listed misses, and pass on release 1.1 (design review, row
                 E5)
+``nonretry_``   (ECO 1 bench) a packet open at ``fab_rx_`` when its window
+``open_held``   passes, then a FATAL of the window of the same number four
+                windows later: it returns its credits (design review, row F1)
+``nonretry_``   (ECO 1 bench) packets of a failing window that end before the
+``early_fail``  previous window's check keep their credits when that window
+                passes
+``nonretry_``   (ECO 1 bench) unganged at 16 lanes, eight rounds in which each
+``slots``       sublink sends four packets of every VC that end before the
+                previous window's check, then fails their window. The groups
+                stay in the buffers, so that every command slot of both
+                buffers has held such a packet; all keep their credits, in
+                the buffer and after they leave
 ``freq``        training, a frequency change, traffic after a relock at half
                 the lane rate, a relock that never comes
 ``resets``      each reset alone in mid-traffic, and an access in the first
@@ -1545,6 +1557,11 @@ Run             Content
 ``skew``        transmit lanes through wide PHY skew, a corrupted NOP that
                 carried credits
 ==============  ==============================================================
+
+Sign-off runs the twelve runs from ``workload`` to ``skew``. In the ECO 1
+bench the ``nonretry`` run takes the five runs marked ECO 1 bench after its
+own, each from a core reset, so that those twelve runs reach the receive
+buffer's per-slot flags.
 
 The sustained
 workload runs a ganged 32-lane retry-mode link at 5.6 GT/s with back-to-back

@@ -100,12 +100,16 @@ eco-vc-turn: eco-src
 eco-bench-misses: eco-src
 	$(ECO_MAKE) bench-misses
 
-# The non-retry credit runs of design review row D3, which fail on release
-# 1.0, must pass on the patched RTL at seeds 1 to ECO_HELD_SEEDS.
+# The non-retry credit runs of design review rows D3, E5 and F1, three of
+# which fail on release 1.0, must pass on the patched RTL at seeds 1 to
+# ECO_HELD_SEEDS, with the runs that put packets of a failing window into the
+# buffer before the previous window's check (into every slot of both buffers
+# in nonretry_slots).
 ECO_HELD_SEEDS ?= 100
+ECO_HELD_TESTS := nonretry_fatal2 nonretry_held nonretry_open_held nonretry_early_fail nonretry_slots
 
 eco-held-credits: eco-src
-	$(ECO_MAKE) BUILD=$(ECO_BUILD)/held bench-seeds BENCH_TESTS="nonretry_fatal2 nonretry_held nonretry_open_held" \
+	$(ECO_MAKE) BUILD=$(ECO_BUILD)/held bench-seeds BENCH_TESTS="$(ECO_HELD_TESTS)" \
 	  BENCH_SEEDS=$(ECO_HELD_SEEDS) BENCH_JOBS=$(BENCH_JOBS)
 
 # The patched bench on the release RTL, whose listed misses are the

@@ -20,7 +20,7 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
 diff -ruN a/tb/htl_tb.sv b/tb/htl_tb.sv
 --- a/tb/htl_tb.sv
 +++ b/tb/htl_tb.sv
-@@ -727,6 +727,10 @@
+@@ -727,6 +727,11 @@
        "widths":   fork run_widths(); join
        "unganged": fork run_unganged(); join
        "nonretry": fork run_nonretry(); join
@@ -28,13 +28,14 @@ diff -ruN a/tb/htl_tb.sv b/tb/htl_tb.sv
 +      "nonretry_held":   fork run_nonretry_held(); join
 +      "nonretry_open_held": fork run_nonretry_open_held(); join
 +      "nonretry_early_fail": fork run_nonretry_early_fail(); join
++      "nonretry_slots": fork run_nonretry_slots(); join
        "freq":     fork run_freq(); join
        "resets":   fork run_resets(); join
        "credits":  fork run_credits(); join
 diff -ruN a/tb/htl_tb_runs.svh b/tb/htl_tb_runs.svh
 --- a/tb/htl_tb_runs.svh
 +++ b/tb/htl_tb_runs.svh
-@@ -666,6 +666,22 @@
+@@ -666,6 +666,25 @@
    check_credits_home(0);
    check_counters(1, 0);
    window_cut_test();
@@ -54,10 +55,13 @@ diff -ruN a/tb/htl_tb_runs.svh b/tb/htl_tb_runs.svh
 +  link_disable();
 +  core_reset_quiet();
 +  run_nonretry_early_fail();
++  link_disable();
++  core_reset_quiet();
++  run_nonretry_slots();
  endtask
  
  // ============================================================================
-@@ -779,6 +795,405 @@
+@@ -779,6 +798,534 @@
  endtask
  
  // ============================================================================
@@ -403,6 +407,135 @@ diff -ruN a/tb/htl_tb_runs.svh b/tb/htl_tb_runs.svh
 +  core_wait(300);
 +  check_credits_held("early packets of a failing window, left", held_cmd, held_data);
 +  held_end(held_cmd, held_data);
++endtask
++
++// Every slot of both buffers holds a packet of a failing window at the
++// moment the window before it passes, and must keep its credits. The link
++// runs unganged at 16 lanes, and each sublink fills the 32 command slots of
++// every VC of its own buffer in rounds. In a round, a group of packets ends
++// before the previous window's check, that window passes, the group's window
++// fails, and both sublinks go FATAL and train again. The fabric gives
++// neither sublink a credit, so each group stays behind the earlier ones and
++// the next group takes the next slots. When the buffers are full, every packet must hold
++// its credits, in the buffer and after it has left.
++localparam int SLOT_GROUP = 4;
++
++// one sublink's group of a round: posted writes of one data dword, read
++// requests and target-done responses, SLOT_GROUP of each VC or fewer to
++// fill the last slots
++task automatic slots_group(int sublink, int round, int filled[3], ref htl_packet group[$]);
++  htl_link_end link;
++  int          cycles;
++  int          window;
++  string       name;
++  link = far_end.link[sublink];
++  name = $sformatf("slots round %0d sublink %0d", round, sublink);
++  for (int i = 0; i < SLOT_GROUP; i++) begin
++    if (filled[0] + i < BUFFER_CREDITS) group.push_back(make_packet(CMD_WR_POSTED, 0, 0, sublink));
++    if (filled[1] + i < BUFFER_CREDITS) group.push_back(make_packet(CMD_RD_REQUEST, 0, 0, sublink));
++    if (filled[2] + i < BUFFER_CREDITS) group.push_back(make_packet(CMD_TGT_DONE, 0, 0, sublink));
++  end
++  while (link.tx_time < WINDOW || link.tx_time % WINDOW > 4) begin
++    if (held_wait_over({name, ": window start"}, cycles)) return;
++    core_wait(1);
++  end
++  window = int'(link.tx_time / WINDOW);
++  foreach (group[i]) link.new_queue.push_back(group[i]);
++  cycles = 0;
++  foreach (group[i]) begin
++    while (group[i].sent_time == 0) begin
++      if (held_wait_over({name, ": sent"}, cycles)) return;
++      core_wait(1);
++    end
++    if (group[i].end_bit_time / WINDOW != window || group[i].end_bit_time % WINDOW >= SLOT_OFFSET) begin
++      report_error($sformatf("%s: packet %0d ended at bit-time %0d, not before the check of window %0d",
++                             name, group[i].id, group[i].end_bit_time, window - 1));
++    end
++  end
++  // the previous window passes in this window's slot, then this one fails
++  cycles = 0;
++  while (link.tx_time % WINDOW < SLOT_OFFSET + 8) begin
++    if (held_wait_over({name, ": previous check"}, cycles)) return;
++    core_wait(1);
++  end
++  if (link.tx_time / WINDOW != window) begin
++    report_error($sformatf("%s: window %0d over before it could be failed", name, window));
++  end
++  link.corrupt_window = 1;
++  cycles = 0;
++  while (link.corrupt_window) begin
++    if (held_wait_over({name, ": window corrupted"}, cycles)) return;
++    core_wait(1);
++  end
++  link.quiet_rx = 1;
++endtask
++
++// the far end's credits of one sublink against what the block must hold
++task automatic slots_check(string step, int sublink, int held[3], int held_data);
++  htl_link_end link;
++  link = far_end.link[sublink];
++  for (int v = 0; v < 3; v++) begin
++    int data;
++    data = (v == 0) ? held_data : 0;
++    if (link.credit_cmd[v] != BUFFER_CREDITS - held[v] || link.credit_data[v] != BUFFER_CREDITS - data) begin
++      report_error($sformatf("%s: sublink %0d vc %0d, far end holds %0d command and %0d data credits, expected %0d and %0d",
++                             step, sublink, v, link.credit_cmd[v], link.credit_data[v], BUFFER_CREDITS - held[v],
++                             BUFFER_CREDITS - data));
++    end
++  end
++endtask
++
++task automatic run_nonretry_slots();
++  int        filled[2][3];
++  int        round;
++  bit [31:0] status;
++  for (int v = 3; v < 6; v++) fabric.withhold[v] = 1;
++  hold_fab_rx();
++  link_bringup(0, 0, 3, 3);
++  filled = '{'{0, 0, 0}, '{0, 0, 0}};
++  round  = 0;
++  while (filled[0][0] < BUFFER_CREDITS || filled[0][1] < BUFFER_CREDITS || filled[0][2] < BUFFER_CREDITS) begin
++    htl_packet group0[$];
++    htl_packet group1[$];
++    fork
++      slots_group(0, round, filled[0], group0);
++      slots_group(1, round, filled[1], group1);
++    join
++    core_wait(100);
++    reg_read(REG_LINK_STATUS, status);
++    if (status[2:0] != 3'(ST_FATAL) || status[6:4] != 3'(ST_FATAL)) begin
++      report_error($sformatf("slots round %0d: LINK_STATUS %h, expected FATAL on both sublinks", round, status));
++    end
++    check_counters(round + 1, 0, round + 1, 0);
++    foreach (group0[i]) filled[0][group0[i].vc]++;
++    foreach (group1[i]) filled[1][group1[i].vc]++;
++    link_disable();
++    link_setup(0, 0, 3, 3);
++    wait_up(0);
++    wait_up(1);
++    core_wait(200);
++    for (int s = 0; s < 2; s++) slots_check($sformatf("slots round %0d, in the buffer", round), s, filled[s], filled[s][0]);
++    round++;
++    if (round > BUFFER_CREDITS) begin
++      report_error("slots: buffers not full");
++      break;
++    end
++  end
++  $display("[%0t] slots: %0d rounds, every command slot of both buffers held", $time, round);
++
++  for (int v = 3; v < 6; v++) fabric.withhold[v] = 0;
++  release_fab_rx();
++  for (int s = 0; s < 2; s++) slots_check("slots, every packet left", s, filled[s], filled[s][0]);
++  link_disable();
++  core_reset_quiet();
++  link_bringup(0, 0, 3, 3);
++  core_wait(200);
++  for (int s = 0; s < 2; s++) slots_check("slots, after a core reset", s, none_held, 0);
++  random_traffic(0, 10);
++  random_traffic(1, 10);
++  drain();
++  check_credits_home(0);
++  check_credits_home(1);
 +endtask
 +
 +// A packet that is open at fab_rx_ when its window passes, and stays open
