@@ -258,11 +258,11 @@ to any cell.
 Release 1.1 has the same views, which ``make eco-handoff`` writes from the
 ECO's final database into ``build/eco/handoff`` in the same sessions, and
 ``make eco-handoff-readback`` reads them back against the ECO's DEF and
-sign-off run. On run 017's ECO database the read-back passed: the LEF matched
-the DEF's die, all 971 signal pins and the 26 VDD and 27 VSS straps on M9,
-and the netlist, SPEF and functional SDC gave sign-off's worst setup and
-hold within 6.0 ps and 1.6 ps at every corner. The views of run 018's
-database were written and not yet read back. ``make eco-pin-table-check``
+sign-off run. On run 018's ECO database, the layout of release 1.1, the
+read-back passed (run record 019): the LEF matched the DEF's die, all 971
+signal pins and the 26 VDD and 27 VSS straps on M9, and the netlist, SPEF
+and functional SDC gave sign-off's worst setup and hold within 5.1 ps and
+1.0 ps at every corner. ``make eco-pin-table-check``
 holds every port pin of the ECO's DEF, and the PHY pin table, to release
 1.0's: all 973 pins and the 601 rows are unchanged.
 

@@ -217,13 +217,16 @@ clone of its sign-off run after that run ended, and both models passed.
 ---------------------------------
 
 Release 1.1 is functional ECO 1 on the routed database of release 1.0 (run
-record 017). Its level ``htl_eco1`` was signed off on commit ``472cd72``
-(SIGNOFF PASS, 29 checks passed), and the level ``htl`` of release 1.0 on
-commit ``6691429`` (run 016 B). The tables of both runs' 20 worst setup
-endpoints at SS and 10 worst hold endpoints at FF, in functional mode, are
-written by ``make worst-endpoints`` and included below. Each endpoint keeps
-its worst path, and the classes follow the launching and capturing unit and
-the kind of end, by the rules of ``scripts/worst_endpoints.py``.
+records 017 to 019). Both levels were signed off from one clean clone of
+commit ``34173c2`` (run record 019): ``htl`` with SIGNOFF PASS and 28
+checks passed, ``htl_eco1`` with SIGNOFF PASS and 29 checks passed. The
+release level's tables below are those of its run on ``6691429`` (run 016
+B), which the run on ``34173c2`` repeated exactly; the ECO level's come
+from the run on ``34173c2``. Each table gives the 20 worst setup endpoints
+at SS and the 10 worst hold endpoints at FF, in functional mode, written by
+``make worst-endpoints`` and included below. Each endpoint keeps its worst
+path, and the classes follow the launching and capturing unit and the kind
+of end, by the rules of ``scripts/worst_endpoints.py``.
 
 The classes, with what limits them and what would be tried next, are listed
 below. A class that only one level shows is marked so.
@@ -232,41 +235,53 @@ below. A class that only one level shows is marked so.
 Class                              Check  Worst (ps),   What limits it                           Next trial
                                           1.0 / 1.1
 =================================  =====  ============  =======================================  ========================================
-``u_tx_crc``, register D           setup  12.8 / 12.8   the window-first flag reaches 11 XOR     form the data and running terms of the
+``u_tx_crc``, register D           setup  12.8 / 12.7   the window-first flag reaches 11 XOR     form the data and running terms of the
                                                         levels after 80 to 90 ps of fan-out,     linear CRC step apart and choose the
                                                         and the gated capture clock comes 54 to  running term at the last gate
                                                         62 ps early
-``u_rx_buffer1``, register D       setup  13.9 / 12.6   the clearance pointer (21 cells in one   read the tag table for the three
+``u_rx_buffer1``, register D       setup  13.9 / 12.9   the clearance pointer (21 cells in one   read the tag table for the three
                                                         cycle) and the window add; in 1.1 also   candidate pointers in parallel; in 1.1,
                                                         the head pointer, whose outputs now      a copy of the head pointer registers
                                                         drive the hold cone                      for the hold cone
-``u_rx_buffer0``, register D       setup  26.4 / 13.7   as sublink 1 (only 1.1 is within the     as sublink 1
+``u_rx_buffer0``, register D       setup  26.4 / 15.5   as sublink 1 (only 1.1 is within the     as sublink 1
                                                         20 worst)
-``u_rx_decode`` to                 setup  - / 13.8      the commit and VC outputs of decode      take the spill term from a register
+``u_rx_decode`` to                 setup  - / 14.1      the commit and VC outputs of decode      take the spill term from a register
 ``u_rx_buffer``, register D                             now also feed the spill cones, which     of decode's outputs, or place the
                                                         the ECO placed between the units         cones beside decode (1.1 only)
-``u_rx_buffer1``, SRAM address     setup  - / 15.5      the read-ahead's row address from the    a copy of the head pointer registers
-pin                                                     head pointer, whose outputs now also     for the hold cone (1.1 only)
-                                                        drive the hold cone
-port ``fab_rx_credit`` to          setup  17.9 / 16.0   three hold buffers (88 ps) on a pulse    remove one or two hold buffers and time
-``u_rx_stream``                                         that has +51.9 ps of hold at FF          hold again at FF
+``u_rx_buffer1``, SRAM address     setup  - / 13.9      the read-ahead's row address, launched   a copy of the read-ahead count and head
+pin                                                     from the read-ahead count and the head   pointer registers beside the macro
+                                                        pointer (1.1 only)                       pins (1.1 only)
+``u_rx_stream`` to                 setup  - / 16.1      the stream's registered credit flag      not traced further; a copy of the
+``u_rx_buffer1``, register D                            into the head-ready register, which the  flag register beside the buffer
+                                                        round robin's wait reads (1.1 only)      (1.1 only)
+port ``fab_rx_credit`` to          setup  17.9 / -      three hold buffers (88 ps) on a pulse    remove one or two hold buffers and time
+``u_rx_stream``                                         that has +51.9 ps of hold at FF; in 1.1  hold again at FF
+                                                        16.9 ps and more, outside the 20 worst
 ``u_tx_framer0``, register D       setup  20.7 / -      the plan register lies 51 to 62 um from  a placement region or a copy of the
-                                                        the build stage                          plan fields with the build stage
-``u_tx_gearbox`` to                setup  21.9 / -      the word kind register lies 68 um from   a copy of the mode register beside the
+                                                        the build stage (1.0 only)               plan fields with the build stage
+``u_tx_gearbox`` to                setup  21.9 / 15.9   the word kind register lies 68 um from   a copy of the mode register beside the
 ``u_tx_framer0``                                        the framer whose advance it enables      framer
-``u_retry0``, ``u_retry1``, SRAM   hold   5.9 / 5.9     write data reaches ``wd_in`` through     a hold buffer on each write data input
+``u_retry0``, ``u_retry1``, SRAM   hold   5.9 / 10.5    write data reaches ``wd_in`` through     a hold buffer on each write data input
 data pin                                                one gate while the SRAM clock comes 24   (+201 to +443 ps of setup there)
                                                         to 33 ps late, against 50 ps of model
-                                                        hold
-``u_rx_buffer0``, SRAM data pin    hold   9.4 / 9.4     the staging registers lie 4 um from      one delay buffer on each receive write
-                                                        the pin edge                             data input
-scan chain hop                     hold   10.2 / 10.2   QN wired straight to the next SI, the    order each chain by clock gate within a
-                                                        capture clock 13 to 17 ps later          leaf before any padding
+                                                        hold; in 1.1 the ECO's hold repair
+                                                        buffered the worst of them
+``u_rx_buffer0``, SRAM data pin    hold   9.4 / -       the staging registers lie 4 um from      one delay buffer on each receive write
+                                                        the pin edge (1.0 only)                  data input
+scan chain hop                     hold   10.2 / 10.1   QN wired straight to the next SI, the    order each chain by clock gate within a
+                                                        capture clock 13 to 17 ps later; in      leaf before any padding
+                                                        1.1 the worst hop enters a new flop of
+                                                        the per-slot flags
 =================================  =====  ============  =======================================  ========================================
 
 The hold figures at SRAM pins rest on the single typical view of the fake
-SRAM models with the constraints' derate, and are estimates. The ECO left
-the hold classes as they were, because it placed no cell on those paths.
+SRAM models with the constraints' derate, and are estimates. The ECO stage
+repairs hold to the release's flow figure (+7.53 ps at the fast corner) on
+the whole design, and its 431 hold buffers include one on each of the worst
+retry write-data pins (``hold54169`` drives ``wd_in[27]`` of
+``u_retry0.g_bank[0].u_data_lo`` in the ECO's netlist, where release 1.0
+drives it from an inverter), so the retry SRAM data pins of 1.1 read 10.5 ps
+and more.
 
 .. include:: worst_endpoints_htl.rst
 

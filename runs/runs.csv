@@ -36,3 +36,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 016,6691429,final,7.4,0,7.5,110,0,34640
 017,472cd72,eco,6.5,0,7.5,,0,
 018,4fe8c55,eco,7.2,0,11.1,,0,
+019,34173c2,eco,7.2,0,11.1,,0,

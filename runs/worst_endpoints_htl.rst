@@ -1,5 +1,6 @@
 .. Written by make worst-endpoints (scripts/worst_endpoints.py) from the
-.. sign-off run of release 1.0 on commit 6691429 (run 016 B). Do not edit.
+.. sign-off run of release 1.0 on commit 6691429 (run 016 B); the clean-clone
+.. sign-off run of commit 34173c2 (run 019) gave the same tables. Do not edit.
 
 Worst endpoints of level htl
 ============================
