@@ -24,6 +24,16 @@ TAP_PITCH       = 25.0     # tapcell distance of the platform
 ESTIMATE_DIE    = (250.0, 156.0)
 FROZEN_DIE      = (288.684, 179.820)   # fixed at RTL freeze from commit 01c2ac4
 
+# The south pins' byte-lane spans follow these cell areas (um2) of release
+# 1.0's netlist, so that a later netlist keeps every pin where release 1.0
+# put it.
+FROZEN_LANE_AREAS = {
+    "u_rx_lane0": 534.5028000000182,  "u_tx_lane0": 390.36492000000476,
+    "u_rx_lane1": 491.2585200000144,  "u_tx_lane1": 396.5905800000056,
+    "u_rx_lane2": 517.6629000000155,  "u_tx_lane2": 397.01340000000556,
+    "u_rx_lane3": 491.3751600000146,  "u_tx_lane3": 393.6454200000056,
+}
+
 # Pin-pair channels: the facing edges' signal pins escape on the vertical
 # layers above the cells (M5 and M7), of which the grid and crossing buses
 # leave about 70 %. Every data input also gets room for five hold buffers.
@@ -361,12 +371,14 @@ def main():
         core_height = round(FROZEN_DIE[1] - 2 * CORE_MARGIN, 4)
         rows = core_height / ROW_HEIGHT
         taps = rows * (core_width / TAP_PITCH + 2) * 0.108 * ROW_HEIGHT
+        pin_lanes = FROZEN_LANE_AREAS
     else:
         core_width = snap(ESTIMATE_DIE[0] - 2 * CORE_MARGIN, SITE_WIDTH)
         core_height = snap(ESTIMATE_DIE[1] - 2 * CORE_MARGIN, ROW_HEIGHT)
         cells = macros = taps = 0.0
         areas = {"lane": 0.6 * 35.0 * core_width, "south": 1.0, "middle": 1.0, "north": 1.0}
         lanes = {}
+        pin_lanes = lanes
     die_width = round(core_width + 2 * CORE_MARGIN, 4)
     die_height = round(core_height + 2 * CORE_MARGIN, 4)
     x0, y0 = CORE_MARGIN, CORE_MARGIN
@@ -424,7 +436,7 @@ def main():
                 for sublink, kind, x, y, orient in rx_slots]
 
     # Pins
-    south, spans = south_pins(die_width, lanes)
+    south, spans = south_pins(die_width, pin_lanes)
     north = north_pins(die_width)
 
     # Lane regions: each byte-lane group above its own pins
