@@ -14,3 +14,15 @@ build = "build"
 synth = "$build/htl/synth/htl.v"
 def   = "$build/htl/final/htl.def"
 gds   = "$build/htl/final/htl.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/htl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/htl_shift.sdc"]

@@ -1,18 +1,6 @@
 # ----------------------------------------------------------------------------
-# htl_design.toml                 modes, macros and crossings of both levels
+# htl_design.toml                 macros and crossings of every level
 # ----------------------------------------------------------------------------
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/htl_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/htl_shift.sdc"]
 
 # ============================================================================
 # Macros: the kit's fake SRAMs with the project's own models

@@ -18,6 +18,18 @@ def   = "$build/eco/final/htl.def"
 gds   = "$build/eco/final/htl.gds"
 
 # ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/htl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/htl_shift.sdc"]
+
+# ============================================================================
 # Against the release layout
 # ============================================================================
 
