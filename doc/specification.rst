@@ -719,9 +719,14 @@ of each sublink are its own.
 
 The transmitter starts a packet only when all of its dwords have arrived from
 the fabric, so every packet is sent without a gap, and no NOP is placed inside
-a packet. It starts at most one new packet in each beat, and a packet that
-starts after another has ended in the same beat does not end in that beat.
-Every other dword slot carries a NOP.
+a packet. It starts at most one new packet in each beat. In retry mode a new
+packet that starts after another has ended in the same beat does not end in
+that beat. A replayed packet may end there, and in non-retry mode so may a
+one-dword packet. Either way a beat carries no more packet ends than the
+receivers take (section 2.1). Every other dword slot carries a NOP. Each
+sublink sends its packets on the link in the order in which they arrived at
+``fab_tx_``, and a replay keeps that order, which the PASSPW rule at the far
+end relies on (section 4.10).
 
 The first NOP of a beat is the credit NOP. It carries in each field the
 smaller of 3 and the credits still to advertise, and it goes ahead of the next
