@@ -4,7 +4,6 @@
     "rtl/htl_pkg.sv",
     "rtl/htl_sync.sv",
     "rtl/htl_reset_sync.sv",
-    "rtl/htl_clock_gate.sv",
     "rtl/htl_ram_retry_data.sv",
     "rtl/htl_ram_retry_side.sv",
     "rtl/htl_ram_rx.sv",

@@ -240,10 +240,13 @@ from its own port. In shift mode the PHY forwards the tester's clock on
 section 5).
 
 Scan is full scan. The 14 chains never mix clocks, every clock has at least
-one chain, and the eight ``core_clk`` chains are balanced. Clock gates are the
-ASAP7 integrated clock gate behind the wrapper ``htl_clock_gate``, with
-``scan_en`` on its test enable. SRAMs, clock gates, synchronizers and reset
-synchronizers all stand behind wrappers.
+one chain, and the eight ``core_clk`` chains are balanced. The RTL
+instantiates no clock gate. Synthesis infers them, turning every enable that
+is shared by 32 register bits or more into the ASAP7 integrated clock gate
+``ICGx1_ASAP7_75t_R``, and ties their test enables low. A step on the written
+netlist then connects every one of those test enables to ``scan_en``, so that
+the gates are open in shift mode and unchanged in ``func``. SRAMs,
+synchronizers and reset synchronizers stand behind wrappers.
 
 -------------------------------
 4  Link protocol
