@@ -302,8 +302,17 @@ MARKER     8'hF8      sent once, after the PATTERN words, on every lane of every
 =========  =========  =========================================================
 
 The transmitter sends 64 PATTERN words and then MARKER, and the payload starts
-at the first bit-time of the word after MARKER. A far end must send at least
-32 PATTERN words before its MARKER. The CTL lane sends 0 throughout.
+at the first bit-time of the word after MARKER. The CTL lane sends 0
+throughout, and so do the unused bit lanes of a 2- or 4-lane link, as every
+lane outside the link does (section 4.1).
+
+A far end sends its MARKER only after at least 32 PATTERN words, counted
+from the first PATTERN word that it receives from the block. The block
+flushes its deskew FIFOs for the first 31 cycles of each training (below),
+and a MARKER that arrives within them is lost, so the link comes up only
+after the 8192-cycle restart of TRAIN. After a disconnect, a far end that has
+sent its DISCON NOPs and zeros trains again, and it counts its 32 PATTERN
+words only from the block's first PATTERN word of that training.
 
 Each bit lane is aligned on its own. The receiver treats the lane as a
 continuous bit stream and looks at the 8 bits that start at offset r (0 to 7)
