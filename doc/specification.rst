@@ -884,6 +884,32 @@ left. Queueing behind other packets, a missing fabric credit or
 ``fab_rx_ready`` at 0 add their own wait. The measured figures are listed in
 section 5.5.
 
+At the ports, cycle 0 follows the PHY word that holds the packet's last
+bit-time by the fixed steps below, when that word finds no older entry in
+its deskew FIFO and every byte lane of the link has its entry. Otherwise the
+read waits for them.
+
+=========================  ====================================================
+Edge                       Step
+=========================  ====================================================
+``phy_rx_clk{k}`` edge 1   the PHY word is captured
+``phy_rx_clk{k}`` edge 2   aligned word register
+``phy_rx_clk{k}`` edge 3   deskew FIFO entry and write pointer written
+first ``core_clk`` edge    write pointer synchronizer, first flop, up to one
+that samples the write     core cycle after the write
+``core_clk`` edge 2        write pointer synchronizer, second flop
+``core_clk`` edge 3        entry flag
+``core_clk`` edge 4        read of the entry's first half (bit-times 0 to 3)
+``core_clk`` edge 5        read of the entry's second half (bit-times 4 to 7)
+=========================  ====================================================
+
+On a bit lane whose rotation (section 4.3) is 0, the aligned word is the
+whole of the previous capture, so its bits are written 3 lane cycles after
+their capture instead of 2. The last bit-time of a word is therefore read 2
+lane cycles (3 at rotation 0) and then 4 to 5 core cycles after the edge that
+captures it, and a packet that ends in bit-times 0 to 3 of an entry is read
+one core cycle earlier.
+
 5.4  Replay latency
 ===================
 
@@ -925,6 +951,20 @@ been sent. The first replayed beat is therefore written 15 cycles after the
 acknowledge's word at best, as measured (section 5.5). At narrower widths a beat
 leaves the transmit gearbox only every 32 / W cycles, so the replay takes
 longer there, and the 16-cycle limit applies to 32 lanes only.
+
+At the ports, a transmit FIFO entry is one PHY word of two halves, one beat
+each at 32 lanes. Its word enters the lane output registers, which drive the
+``phy_tx_`` pins, on the (L + 1)th ``phy_tx_clk`` edge after the
+``core_clk`` edge that writes its second half, where L is the number of older
+entries in the FIFOs, and not before the third edge (pointer synchronizer
+and read). At full rate the core writes entries slightly faster than
+``phy_tx_clk`` reads them, so the FIFOs run at their room limit, and every
+entry finds 5 older ones and leaves on the sixth edge. A probe on the FIFO
+pointers measured that for every entry after the first hundred from reset in
+the ``workload`` run at seeds 1 and 2 and in the ``widths`` run. The first
+replayed beat therefore reaches the pins on the sixth ``phy_tx_clk`` edge
+after the ``core_clk`` edge that ends cycle 15, or cycle 16 if it is the
+first half of its entry.
 
 A replayed beat is registered after the retry SRAMs, so that the framer's
 staging choice starts from a flop and not from the SRAM's clock to output.
