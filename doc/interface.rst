@@ -365,12 +365,23 @@ A frame is a request to this node when its TYPE is 01 or 10 and its NODE
 equals ``ring_node_id``. Header bits [5:4] are not checked. The node passes a
 read to the core one ``ring_clk`` cycle after the ADDR byte has entered and a
 write one cycle after byte 5 has entered, and it has one request at a time in
-the core. In normal operation the answer is back before the DATA bytes leave,
-so back-to-back frames to the node are all answered. The answer can be late
-only when ``core_clk`` runs far below its rated frequency. A read that is late
-for DATA[7:0] gets STATUS 1 and DATA 0 even if its answer arrives before the
-later bytes leave, so a response never mixes register bytes with zeros. A
-write takes effect in the core within 8 ``ring_clk`` cycles after byte 5 has
+the core. A request waits in the node while the one before it is answered.
+An answer is in time when it reaches the node within 4 ``ring_clk`` cycles of
+the edge on which the node passes the request. The core answers on the third
+``core_clk`` edge that samples the request (section 6). At any ``core_clk``
+period below 2.0 ns, the rated 709 ps included, every request is answered in
+time, back-to-back frames to the node included.
+
+The answers are as the table gives them while the ``core_clk`` period is
+shorter than the ``ring_clk`` period of 4.0 ns. A read in a train of frames
+that follows a write to the node can then be late. A read that is late for
+DATA[7:0] gets STATUS 1 and DATA 0 even if its answer arrives before the later
+bytes leave, so a response never mixes register bytes with zeros. At a longer
+``core_clk`` period the answers are not defined. A write can then get STATUS 1
+although it takes effect, and with back-to-back frames a read can return the
+data of an earlier request, or bytes of two answers, with STATUS 0.
+
+A write takes effect in the core within 8 ``ring_clk`` cycles after byte 5 has
 entered the node, and a write to a core in reset has no effect. A frame must
 not contain a cycle with valid 0. If one does, the node abandons the frame and
 takes the next valid byte as a header. The ring ports are timed with 2.0 ns of
@@ -463,8 +474,12 @@ A counter counts at most one event per core cycle. Disconnects caused by a
 DISCON NOP, a retrain command or a frequency change are not retry
 disconnects. ``SCRATCH`` holds any 32-bit value and has no effect. A read or
 write of any other address, including one with ADDR[1:0] not 0, gets STATUS 1,
-and a read returns data 0. A write from the ring takes effect about 3 core
-cycles after the node passes it to the core.
+and a read returns data 0. A write from the ring takes effect on the third
+``core_clk`` edge that samples the node's request. The first two edges pass
+the request through its synchronizer, and the third writes the register. The
+first of them follows the ``ring_clk`` edge on which the node passes the
+write by up to one core cycle. An event of the core cycle that ends on the
+writing edge is counted after a counter clear (section 7).
 
 -------------------------------
 7  Requests that meet
@@ -530,9 +545,9 @@ Reset                         Ports
                               ``fab_rx_credit`` pulses are counted, and
                               ``fab_tx_ready`` rises in the next cycle, so a
                               fabric that starts in the first cycle with
-                              ``fab_tx_ready`` at 1 loses nothing. A ring
-                              request that meets the start of a core reset
-                              gets either its result or STATUS 1.
+                              ``fab_tx_ready`` at 1 loses nothing.
+                              A ring request that meets the start of a core
+                              reset gets its result or STATUS 1 (below).
 ``phy_rst_n``                 The transmit lanes send zeros. The links are in
                               OFF, and the receive lanes discard. A dual-clock
                               FIFO takes no word until both of its sides are
@@ -545,6 +560,17 @@ Reset                         Ports
                               the first ``ring_clk`` cycle after the node
                               leaves reset is served normally.
 ============================  ==============================================
+
+A ring request gets its result if the core stays out of reset until the node
+has taken the core's answer, and STATUS 1 and data 0 otherwise. The core
+answers on the third ``core_clk`` edge that samples the request, 2 to 3 core
+cycles after the node passes it, and the node takes the answer on the third
+``ring_clk`` edge after that. A core reset that takes effect (on the third
+``core_clk`` edge after the fall of ``core_rst_n``) within 3 core cycles and
+3 ``ring_clk`` cycles of the edge on which the node passes the request
+(14.1 ns at the rated clocks) can therefore give either outcome. A reset
+that takes effect on the ``ring_clk`` edge on which the node takes the
+answer can mix the bits of both.
 
 -------------------------------
 9  PHY pin order
