@@ -156,7 +156,11 @@ NOPs never appear on the fabric. The rules below hold in both directions.
 * A packet may start at any dword and continue into later beats. The next
   packet starts in the dword after the previous packet's last dword.
 * Every packet in a beat belongs to the sublink in ``sublink``, which is 0 in
-  ganged mode.
+  ganged mode. Packets received before a change of ``GANGED`` leave
+  ``fab_rx_`` with the sublink on which they arrived, so beats of sublink 1
+  can still leave in ganged mode, against fabric credits of sublink 1.
+* On ``fab_tx_`` the beats of the two sublinks may alternate while each
+  sublink has a packet open.
 * ``dw_start`` and ``dw_end`` may both be set for a one-dword packet, and a
   beat may hold up to four packet ends.
 
@@ -194,6 +198,11 @@ sublink is 1 in a cycle. The grants follow the far end's link credits, so the
 fabric offers only packets that the link can send. Grants are made only while
 the link is ACTIVE, not disconnecting and not replaying, and a credit already
 granted stays valid across a retrain (section 4.9 of the specification).
+Clearing ``LINK_CTRL.ENABLE`` keeps the packets that the block has taken at
+``fab_tx_`` and not yet started on the link, and the grants that the fabric
+has not used. The packets are sent after the next training, and the grants
+stay valid. A packet already started on the link is not sent again, because
+the first training empties the retry buffer in retry mode.
 
 ``fab_tx_ready`` is a register, 0 during a core reset and in the first
 cycle after it and 1 at every other time. Every grant keeps room for a
@@ -300,6 +309,11 @@ sublink 0         2, 4 or 8                0
 sublink 1         16                       2, 3
 sublink 1         2, 4 or 8                2
 ================  =======================  =========================
+
+The PHY may stop ``phy_rx_clk{k}`` while bit k of ``phy_sb_rx_en`` is 0,
+but not while a reset is asserted, because the lane's reset synchronizers
+need it (specification, section 3.2). The lane is then outside every link,
+and the training that brings it into one flushes its deskew FIFO.
 
 A link is locked when ``phy_sb_tx_lock`` and the ``phy_sb_rx_lock`` bits of
 all its byte lanes are 1. A link leaves OFF when it is locked at the current
@@ -463,8 +477,10 @@ The two counters count per sublink, as below. Each 16-bit count stops at
 =================  ========  =================================================
 Register           Bits      Count
 =================  ========  =================================================
-``CRC_ERRORS``     [15:0]    sublink 0 CRC failures, per packet or per window
-``CRC_ERRORS``     [31:16]   sublink 1 CRC failures
+``CRC_ERRORS``     [15:0]    sublink 0 receive errors: CRC failures per packet
+                             or per window, framing errors and unknown
+                             commands, in both modes
+``CRC_ERRORS``     [31:16]   sublink 1 receive errors
 ``RETRY_COUNT``    [15:0]    sublink 0 retry disconnects, ACTIVE to DISCONNECT on
                              a receive error in retry mode
 ``RETRY_COUNT``    [31:16]   sublink 1 retry disconnects

@@ -575,6 +575,10 @@ new packets do. With the reload at every TRAIN entry, the disconnect on every
 receive error in ACTIVE and the restart after an error in TRAIN
 (section 4.8), no credit is lost to a corrupted NOP.
 
+The block counts at most 127 far-end credits of each kind and VC, and
+credits returned beyond that are lost. A far end must therefore never return
+more than 127 credits of one kind and VC that the block has not yet used.
+
 Credits that the block has granted to the fabric on ``fab_tx_credit`` stay
 valid across a reconnect. The transmitter keeps them as reserved, one command
 and one data credit for every granted packet that the framer has not yet
