@@ -183,13 +183,12 @@ E1    In non-retry mode a one-dword response in an  medium    The hold also cove
       The proposed hold looked only at heads                  is open.
       whose row was written, so the response was
       passed over for up to 14 cycles.
-E2    The hold stops every start of the sublink     medium    None in ECO 1. The rate rests on the          unit bench, settings with
-      while one VC's read-ahead is dry, for 1 to 4            read-ahead's one free macro in a start        one-dword packets, seeds 1 to 5:
-      cycles. With one-dword packets of three VCs             cycle, and a faster read-ahead needs more     0.9156 beats a cycle against
-      the rate at ``fab_rx_`` falls from 0.968 to             memory ports or command fields in flip-       0.9678 on release 1.0. The
-      0.916 beats a cycle, with two VCs from 0.919            flops. The interface gives the rate as at     64-byte workload stays at 1.0000
-      to 0.859, and with one to four data dwords              most one packet a beat.
-      from 0.9998 to 0.9957.
+E2    The hold stops every start of the sublink     medium    None in ECO 1. The rate rests on the          unit bench, setting ``smallest``,
+      while one VC's read-ahead is dry, for 1 to 4            read-ahead's one free macro in a start        seeds 1 to 20: 0.9147 beats a
+      cycles. With the smallest packet of each of             cycle, and a faster read-ahead needs more     cycle against 0.9691 on release
+      the three VCs the rate at ``fab_rx_`` falls             memory ports or command fields in             1.0. The 64-byte workload stays at
+      from 0.969 to 0.915 beats a cycle.                      flip-flops. The interface gives the rate as   1.0000
+                                                              at most one packet a beat.
 E3    A packet committed in the beat of a later     high      A rollback keeps the pending write of a       unit bench, rollback every 300
       failing dword, whose data runs into a new               spill that the commit in that beat needs      cycles, retry and non-retry mode,
       buffer entry, left with stale dwords: the               (ECO 1). Release 1.0 has the fault.           seeds 1 to 10: 18 data errors on

@@ -1187,10 +1187,12 @@ port. The hold is judged from registers and so acts one cycle later. The VC
 that started in the cycle before is last in turn then, so the round robin
 never passes over a VC for want of its read-ahead. In a cycle of hold no
 packet starts, both macros serve the read-ahead, and an open packet goes
-on. A hold lasts 1 to 4 cycles, and it lowers the rate of one-dword packets
-at ``fab_rx_`` from 0.968 to 0.916 beats a cycle with three VCs busy (unit
-bench of the receive buffer, five seeds). The 64-byte workload keeps one
-beat a cycle.
+on. A hold lasts 1 to 4 cycles. With the smallest packet of every VC in
+equal shares (a posted write with one data dword, a read request and a
+TGT_DONE) arriving without gaps on a ganged 32-lane link in retry mode, and
+``fab_rx_`` always ready with fabric credits held, release 1.1 carries 0.915
+beats a cycle at ``fab_rx_`` (unit bench of the receive buffer, setting
+``smallest``, seeds 1 to 20). The 64-byte workload keeps one beat a cycle.
 
 A rollback in the beat of a commit whose data runs into a new entry keeps
 the pending write of that entry in release 1.1, so that the committed packet
