@@ -153,8 +153,10 @@ a retraining with occupied receive entries.
 2.4  Rules the model fixes
 ==========================
 
-The model settles the rules below. Those marked "change" differ from the
-specification as it stands and are carried into it.
+The model settles the rules below. Those marked "change" differed from the
+first form of the specification and were carried into it. Those marked
+"model's form" hold in the model only, and the specification keeps the
+property that they check in another way, as each says.
 
 * A link credit is released only when its packet has left the receive buffer
   (section 4.9 of the specification).
@@ -169,13 +171,21 @@ specification as it stands and are carried into it.
   reserved credits and of the replay's needs, and credits held by the fabric
   stay reserved across a reconnect (section 4.9).
 * At most half the sequence numbers are outstanding (section 4.7).
-* Change: every receive error after the marker, in TRAIN as in ACTIVE, starts
-  a retry disconnect. The specification's TRAIN only restarts the count of
-  good NOPs, so credits in a NOP lost during TRAIN are never reloaded
-  (counterexample C7).
-* Change: the first NOP after the marker carries the reloaded credits, and
-  any good NOP after the marker adds its credits. Together with the rule
-  above, no credit NOP can be lost without a reload.
+* Model's form: every receive error after the marker, in TRAIN as in
+  ACTIVE, starts a retry disconnect. Without a reload after such an error,
+  credits in a NOP lost during TRAIN are never returned (counterexample C7).
+  In the specification a receive error in TRAIN starts no disconnect. The
+  receiver discards until the next marker, so the link comes up only after
+  the 8192-cycle restart of TRAIN, and that restart loads the credits again
+  (specification, sections 4.8 and 4.9). The model leaves the restart out
+  (section 2.5) and checks the rule in its disconnect form only.
+* Model's form: the first NOP after the marker carries the reloaded credits,
+  and any good NOP after the marker adds its credits. In the specification
+  the transmitter sends NOPs without credits until its link is ACTIVE and
+  advertises the reloaded credits from then on, and the receiving end adds
+  the credits of every good NOP that it receives after it entered TRAIN
+  (section 4.9). In both forms, with the rule above, no credit NOP can be
+  lost without a reload.
 * The transmitter sends a NOP after its marker before any packet, so that the
   far receiver is up before the first packet reaches it.
 * DISCON NOPs return no credits, and their acknowledge is not used.
@@ -372,7 +382,7 @@ C5    fabric grants without the replay's      fabric credits within the receive 
       needs                                   entries
 C6    outstanding limit of all 4 numbers      reservations covered by far-end        1,334,491
                                               credits
-C7    the specification's TRAIN rules         deadlock                               387,231
+C7    error in TRAIN without a reload         deadlock                               387,231
 C8    one marker per end, failure on the      deadlock                               1,993
       first NOP after the marker
 C9    one marker per end, failure during      deadlock                               47,460
