@@ -129,7 +129,9 @@ eco2-vc-turn: eco2-src
 # Each run that release 1.2's bench adds for a repair must fail on release
 # 1.1's RTL; every entry is run and an entry that passes fails the target.
 ECO2_RELEASE_RTL     = $(abspath $(patsubst rtl/%,$(ECO2_RELEASE)/%,$(RTL_FILES)) $(wildcard $(ECO2_RELEASE)/macros/*.v))
-ECO2_RELEASE_MISSES ?=
+ECO2_RELEASE_MISSES := discon_window@1 discon_linkup@1 discon_credits@1 quiet_retrain@1 quiet_freq@1 \
+                       quiet_restart@1 retry_limit@1 ganged_change@1 ganged_join@1 retry_mode_first@1 \
+                       ring_core_reset@1 nonretry_span@1
 
 eco2-release-misses: eco2-src
 	$(ECO2_MAKE) BUILD=$(ECO2_BUILD)/release bench-misses BENCH_RTL="$(ECO2_RELEASE_RTL)" \
