@@ -151,19 +151,23 @@ eco2-release10-misses: eco2-src
 # Checks of the new layout
 # ============================================================================
 
-eco2-check-layout: eco2-final
+# The checks read the layout that make eco2-final left and never name it as
+# a prerequisite, since its rules would run the flow's last stages again,
+# and CI runs some of these checks side by side.
+
+eco2-check-layout: eco2-src
 	$(ECO2_MAKE) check-layout CHECK_STAGE=final CHECK_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
-eco2-equiv: eco2-final
+eco2-equiv: eco2-src
 	$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_FINAL)/$(TOP).v EQUIV_THREADS=$(EQUIV_THREADS)
 
-eco2-latency-netlist: eco2-final
+eco2-latency-netlist: eco2-src
 	$(ECO2_MAKE) check-latency-netlist CHECK_LATENCY_NETLIST=$(ECO2_FINAL)/$(TOP).v LATENCY_JOBS=$(LATENCY_JOBS)
 
-eco2-floorplan-check: eco2-final
+eco2-floorplan-check: eco2-src
 	$(ECO2_MAKE) floorplan-check
 
-eco2-reset-x-netlist: eco2-final
+eco2-reset-x-netlist: eco2-src
 	python3 scripts/reset_x_netlist.py --netlist $(ECO2_FINAL)/$(TOP).v \
 	  --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --sim-run "$(SIM_RUN)" \
 	  --build $(ECO2_BUILD)/checks/reset_x
@@ -173,7 +177,7 @@ eco2-reset-x-netlist: eco2-final
 # run, and release 1.0 must fail some
 ECO2_VC_NETLIST_SEEDS ?= 25
 
-eco2-vc-turn-netlist: eco2-final
+eco2-vc-turn-netlist: eco2-src
 	python3 scripts/vc_turn_netlist.py --release $(LAYOUT_HOME)/final/$(TOP).v --eco $(ECO2_FINAL)/$(TOP).v \
 	  --design $(ECO2_DESIGN) --macros $(ECO2_SRC)/rtl/macros/*.v \
 	  --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --sim-run "$(SIM_RUN)" \
@@ -196,7 +200,7 @@ eco2-pin-table-check-test:
 eco2-signoff-function: eco2-src
 	$(SIGNOFF) run signoff/htl_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco2 -j $(THREADS)
 
-eco2-picture: eco2-final
+eco2-picture: eco2-src
 	$(ECO2_MAKE) picture
 
 # The views of release 1.2 read back against its DEF and sign-off run
