@@ -215,8 +215,8 @@ E5    In non-retry mode, held packets are told      medium    Release 1.1: each 
                                                                                                             and a copy of the RTL with that
                                                                                                             window test inverted in any one of
                                                                                                             the 192 slots fails it
-E6    A packet that starts in a failing window and  low       None yet. The slot keeps only the window of   a scratch run of the same bench;
-      ends in the next one before the check gets              its last dword.                               not in the project
+E6    A packet that starts in a failing window and  low       Release 1.2 (row G9). Release 1.1's slot      bench run ``nonretry_span``
+      ends in the next one before the check gets              keeps only the window of its last dword.      (row G9)
       its credits back, although the failing
       window covers it.
 ====  ============================================  ========  ============================================  ==================================
@@ -255,13 +255,12 @@ F1    A packet that is open at ``fab_rx_`` when     medium    Release 1.1: a win
       freezes it: one command and one data                                                                  eco-held-credits``), and fails on
       credit are lost until a core reset. Release                                                           release 1.0 (``make
       1.0 loses two in the same case.                                                                       eco-release-misses``)
-F2    Row E6 again: a packet that starts in the     medium    None yet. The flags judge a packet by the     the reviewer's harness, at every
-      failing window and ends in the next returns             window of its last dword. Holding it needs    seed; not in the project
-      its credits at the training after FATAL;                a mark of the packets that span a window
-      the far end then holds 29 credits where the             boundary, or a rule that holds every packet
-      specification gives 28. Both releases have              committed from the failing window until the
-      it.                                                     next training, which changes the
-                                                              specification.
+F2    Row E6 again: a packet that starts in the     medium    Release 1.2 marks the packets that span a     bench run ``nonretry_span``
+      failing window and ends in the next returns             window boundary (row G9). Release 1.1's       (row G9), which fails on release
+      its credits at the training after FATAL;                flags judge a packet by the window of its     1.1
+      the far end then holds 29 credits where the             last dword.
+      specification gives 28. Releases 1.0 and
+      1.1 have it.
 ====  ============================================  ========  ============================================  ==================================
 
 The reviewer found no fault in the other cases: a second FATAL before the
@@ -278,3 +277,49 @@ clear wins over a set in the same cycle; that matters only after a core
 reset, which does not clear the window numbers, and only the reviewer's
 harness covers it. The unit bench of the receive buffer drives no failing
 window.
+
+-----------------------------------
+4  Faults of release 1.1
+-----------------------------------
+
+The faults below were seen at the ports in simulation of release 1.1's RTL,
+or found by reading it (G8). Release 1.2 mends each of them, and each has a
+bench run that fails on release 1.1's RTL and passes on release 1.2's
+(``make eco2-release-misses`` and ``make eco2-bench``). Each run is also
+called at the end of the standard run named, after a core reset, so that
+sign-off's runs reach it.
+
+====  ============================================  ========  ============================================  ==================================
+No.   Failing case                                  Severity  Fix                                           Covered by
+====  ============================================  ========  ============================================  ==================================
+G1    In non-retry mode a far end's DISCON NOPs     high      The window checkers count the far end's       bench run ``discon_window``
+      and zeros cover a window slot; the block                DISCON NOPs after each MARKER and check no    (``nonretry``)
+      checks it against the zeros, counts a CRC               slot after the eighth; ``CRC_ERRORS``
+      error and enters FATAL.                                 counts only in TRAIN, ACTIVE and
+                                                              DISCONNECT (specification, section 4.6).
+G2    After the eighth DISCON NOP the lanes send    high      The gearbox goes quiet at every beat end,     bench runs ``quiet_retrain``
+      ordinary NOPs until the next beat boundary,             also in mid word; DISCONNECT, the frequency   (``nonretry``), ``quiet_freq``
+      and a new width meets payload in flight at              request and every TRAIN entry wait for the    (``freq``) and ``quiet_restart``
+      a TRAIN entry or at the 8192-cycle restart.             lanes to be quiet (sections 4.11, 4.14,       (``widths``)
+                                                              5.1).
+G3    The link goes ACTIVE in the cycle in which    high      TRAIN goes ACTIVE only on 4 good NOPs with    bench run ``discon_linkup``
+      decode reports a receive error or a DISCON              DISCON 0 and no receive error or DISCON NOP   (``widths``)
+      NOP, and its receiver stays deaf.                       in that cycle (section 4.11).
+G4    Credits and the ACK of DISCON NOPs are        medium    Decode takes credits and ACKs only from good  bench run ``discon_credits``
+      taken.                                                  NOPs with DISCON 0 (section 4.8).             (``credits``)
+G5    65 packets can be outstanding, and a replay   high      The limit counts every packet that the        bench run ``retry_limit``
+      at the limit loses 64 packets.                          framer has started (section 4.7).             (``seqwrap``)
+G6    A change of ``GANGED`` through ENABLE 0       high      The ingress keeps its row arrangement until   bench runs ``ganged_change`` and
+      corrupts packets in the transmit ingress.               the change needs no move (section 4.9).       ``ganged_join`` (``credits``)
+G7    Sublink 1 trains in a retry mode that         medium    Both sublinks take ``RETRY`` in every cycle   bench run ``retry_mode_first``
+      ``LINK_CTRL`` does not hold.                            in which both are in OFF (section 4.11).      (``resets``)
+G8    The ring response registers change in the     medium    The response registers have no reset and      bench run ``ring_core_reset``
+      cycles of a core reset without an                       change only with the acknowledge toggle       (``ring``), with a probe of the
+      acknowledge toggle, while the ring node                 (interface, section 8).                       response registers that only the
+      may sample them.                                                                                      Makefile's bench builds
+G9    Rows E6 and F2: a packet that runs from a     medium    A slot also marks a packet that began in the  bench run ``nonretry_span``
+      failing window into the next gets its                   window before its last dword's, and a         (``nonretry``)
+      credits back.                                           record holds one such packet that has left
+                                                              before the earlier window's check (section
+                                                              6).
+====  ============================================  ========  ============================================  ==================================

@@ -198,6 +198,12 @@ sublink is 1 in a cycle. The grants follow the far end's link credits, so the
 fabric offers only packets that the link can send. Grants are made only while
 the link is ACTIVE, not disconnecting and not replaying, and a credit already
 granted stays valid across a retrain (section 4.9 of the specification).
+Packets taken and credits granted also stay valid across a change of
+``GANGED``. A packet of sublink 0 is sent on the link that sublink 0 then
+runs. A packet of sublink 1 is sent only while the link is unganged, so
+packets that sublink 1 holds when the link becomes ganged wait for the next
+unganged link. After such a change the ganged link or sublink 0 may be
+granted as from 56 dwords until the new arrangement can be taken.
 Clearing ``LINK_CTRL.ENABLE`` keeps the packets that the block has taken at
 ``fab_tx_`` and not yet started on the link, and the grants that the fabric
 has not used. The packets are sent after the next training, and the grants
@@ -286,6 +292,12 @@ delay outside the block, and the transmit outputs against ``phy_tx_clk`` at
 the pin, also with 500 ps. While the core is in reset, and in the states OFF,
 FREQ, FATAL and TIMEOUT and the quiet part of DISCONNECT, the transmit lanes of
 the link send all zeros on CAD and CTL. Lanes outside every link send zeros.
+The lanes go over to zeros at the end of the PHY word in which the last beat
+ends, after the words already in the transmit FIFOs. After the eighth DISCON
+NOP they carry only zero dwords with CTL 0 until they send all zeros, and
+they send all zeros for at least 16 core cycles before the next PATTERN. At
+a restart of TRAIN after 8192 cycles they send zeros from the end of the
+current beat until the new PATTERN.
 
 -------------------------------
 4  PHY sideband
@@ -321,7 +333,8 @@ width and returns to OFF when it loses lock at its sampled width. A frequency ch
 
 #. Sublink 0's controller sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` when
    it enters FREQ.
-#. Once every link has been quiet for 256 core cycles and
+#. Once the transmit lanes of every link have sent only zeros for at least
+   256 core cycles after their last word other than zeros, and
    ``phy_sb_freq_ack`` is 0, it raises ``phy_sb_freq_req``.
 #. The PHY relocks and raises ``phy_sb_freq_ack``. It may stop
    ``phy_tx_clk`` meanwhile.
@@ -422,10 +435,10 @@ Address  Register         Access                      Reset
 =======  ===============  ==========================  ===================
 
 ``LINK_CTRL`` holds the configuration. Sublink 0's controller samples
-``GANGED``, ``RETRY`` and ``WIDTH0`` when it enters TRAIN, and sublink 1's
-controller samples ``WIDTH1`` when it enters TRAIN. Both sublinks run in the
-mode that sublink 0 sampled, so a change of ``RETRY`` reaches sublink 1 only
-when sublink 0 next enters TRAIN. A width code above the link's widest
+``GANGED`` and ``WIDTH0`` when it enters TRAIN, and sublink 1's controller
+samples ``WIDTH1`` when it enters TRAIN. ``RETRY`` is taken for both sublinks
+in every cycle in which both are in OFF, so each sublink trains in the mode
+that ``LINK_CTRL`` holds, whichever leaves OFF first. A width code above the link's widest
 (32 lanes ganged, 16 for a sublink) is taken as the widest. ``GANGED`` and
 ``RETRY`` must be changed only while ``ENABLE`` is 0, because the retry
 buffer's layout depends on them. The fields are below.
@@ -486,7 +499,10 @@ Register           Bits      Count
 ``RETRY_COUNT``    [31:16]   sublink 1 retry disconnects
 =================  ========  =================================================
 
-A counter counts at most one event per core cycle. Disconnects caused by a
+A counter counts at most one event per core cycle. ``CRC_ERRORS`` counts
+only while its link is in TRAIN, ACTIVE or DISCONNECT, and a window whose
+slot comes after the far end's eighth DISCON NOP is neither checked nor
+counted (specification, section 4.6). Disconnects caused by a
 DISCON NOP, a retrain command or a frequency change are not retry
 disconnects. ``SCRATCH`` holds any 32-bit value and has no effect. A read or
 write of any other address, including one with ADDR[1:0] not 0, gets STATUS 1,
@@ -563,7 +579,8 @@ Reset                         Ports
                               fabric that starts in the first cycle with
                               ``fab_tx_ready`` at 1 loses nothing.
                               A ring request that meets the start of a core
-                              reset gets its result or STATUS 1 (below).
+                              reset gets its result with STATUS 0, or STATUS
+                              1 and data 0, never a mix of the two (below).
 ``phy_rst_n``                 The transmit lanes send zeros. The links are in
                               OFF, and the receive lanes discard. A dual-clock
                               FIFO takes no word until both of its sides are
@@ -584,9 +601,10 @@ cycles after the node passes it, and the node takes the answer on the third
 ``ring_clk`` edge after that. A core reset that takes effect (on the third
 ``core_clk`` edge after the fall of ``core_rst_n``) within 3 core cycles and
 3 ``ring_clk`` cycles of the edge on which the node passes the request
-(14.1 ns at the rated clocks) can therefore give either outcome. A reset
-that takes effect on the ``ring_clk`` edge on which the node takes the
-answer can mix the bits of both.
+(14.1 ns at the rated clocks) can therefore give either outcome. The core's
+response registers have no reset and change only together with its
+acknowledge, so a request answered before the reset began keeps its
+result.
 
 -------------------------------
 9  PHY pin order

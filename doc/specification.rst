@@ -438,6 +438,11 @@ fixes the window layout below.
   window CRC therefore start afresh, from 32'hFFFF_FFFF, at the first
   bit-time after each MARKER. A window whose slot has not arrived when the
   link enters TRAIN is never checked.
+* A sender sends zeros after its eighth NOP with DISCON 1 (section 4.14), so
+  a window whose slot comes after that NOP is checked by neither end. The
+  receiver counts the NOPs with DISCON 1 from the first bit-time after each
+  MARKER and checks no slot after the eighth until the
+  next MARKER. A slot among the DISCON NOPs is still checked.
 * Each byte lane of the link has its own window CRC over the payload bits,
   before scrambling, that its lanes carry in the window, bit-time by bit-time
   and lanes in ascending order within a bit-time. A link of fewer than 8 lanes has one such CRC over its W
@@ -476,7 +481,8 @@ The transmitter keeps every packet other than a NOP, with its CRC, in the
 retry buffer until an acknowledge covers it. An acknowledge is taken only from
 a NOP whose own CRC passed. At most 128 packets may be outstanding (sent and
 not acknowledged), which is the most that an 8-bit number tells apart, and
-the block itself keeps at most 64 outstanding. The framer starts no new
+the block itself keeps at most 64 outstanding, counting every packet that
+the framer has started. The framer starts no new
 packet while the retry buffer has fewer than 20 free beats.
 
 An ACK covers the packets from the oldest outstanding one up to the packet it
@@ -528,7 +534,8 @@ of the replay, and the pipeline model found each of them necessary.
   replayed beats in flight are dropped while the link is down. The next
   replay starts from the first ACK after the next training.
 
-A NOP with DISCON 1 returns no credits, and its ACK is not used.
+A NOP with DISCON 1 returns no credits and does not count toward link-up
+(section 4.11). Its credit fields and ACK are ignored, whatever they hold.
 
 4.9  Link credits
 =================
@@ -569,8 +576,8 @@ its receiver sets its counts of credits to advertise to the free space of its
 buffers at that moment (the credits not held by committed packets). After its
 MARKER the transmitter sends NOPs only, with no credits, until the link is
 ACTIVE, and from then on its credit NOPs advertise the reloaded credits. The
-block adds the credit fields of every good NOP that it receives after it
-entered TRAIN. Replayed packets consume the new far-end credits exactly as
+block adds the credit fields of every good NOP with DISCON 0 that it
+receives after it entered TRAIN. Replayed packets consume the new far-end credits exactly as
 new packets do. With the reload at every TRAIN entry, the disconnect on every
 receive error in ACTIVE and the restart after an error in TRAIN
 (section 4.8), no credit is lost to a corrupted NOP.
@@ -603,6 +610,17 @@ largest packet free for every VC, so a VC that asks is never locked out by
 grants that others hold unused, and the last rule keeps idle VCs from
 holding the room of a busy one.
 
+The ingress buffer keeps its packets and grants across ENABLE 0, and a
+change of GANGED never moves them. Its rows keep their old arrangement
+until the change needs no move. Toward the ganged link, sublink 1 must hold
+no dword and no granted packet still to arrive. Toward two sublinks, the
+granted packets still to arrive must fit in 56 dwords. In both cases sublink
+0's dwords must lie in its own 56 dwords without a wrap. Until then the
+ganged link or sublink 0 is granted as from 56 dwords, and sublink 1 gets no
+grant after a ganged link. Packets that sublink 1 holds when the link
+becomes ganged wait for the next unganged link. Every packet is sent
+unchanged on the sublink that the fabric gave it.
+
 4.10  Ordering
 ==============
 
@@ -630,8 +648,11 @@ Code    State         Behaviour
                       deskews.
 2       ACTIVE        Normal traffic.
 3       DISCONNECT    The transmitter finishes the packet in flight, sends 8 NOPs
-                      with DISCON 1 and then all zeros for 16 core cycles. The
-                      receiver discards until the next training's marker.
+                      with DISCON 1, zero dwords with CTL 0 to the end of the
+                      PHY word in which its last beat ends, and then all
+                      zeros. The state ends after the transmit gearbox has
+                      sent only zeros for 16 core cycles. The receiver
+                      discards until the next training's marker.
 4       FREQ          The PHY relocks at the new frequency (section 4.12).
 5       FATAL         A window CRC failed in non-retry mode. The transmitter sends
                       all zeros.
@@ -650,16 +671,23 @@ TRAIN, ACTIVE,      FATAL           window CRC failure (non-retry mode)
 DISCONNECT
 TRAIN, ACTIVE,      OFF             the link's PHY lanes are not all locked
 DISCONNECT
-OFF                 TRAIN           the link's PHY lanes are locked
+OFF                 TRAIN           the link's PHY lanes are locked and no
+                                    payload half is in the transmit gearbox or
+                                    window CRC stage
 TRAIN               FREQ            a frequency change
+TRAIN               TRAIN           not ACTIVE within 8192 core cycles
+                                    (restart), once no payload half is in the
+                                    transmit gearbox or window CRC stage
 TRAIN               ACTIVE          the receiver has had 4 consecutive good NOPs
-                                    and the transmitter has sent its MARKER
-TRAIN               TRAIN           not ACTIVE within 8192 core cycles (restart)
+                                    with DISCON 0, the transmitter has sent its
+                                    MARKER, and no receive error or good NOP
+                                    with DISCON 1 is reported in that cycle
 ACTIVE              DISCONNECT      a frequency change, a receive error (retry
                                     mode), a good NOP with DISCON 1, or
                                     ``LINK_CMD.RETRAIN``
-DISCONNECT          FREQ            a frequency change, once the DISCON NOPs and
-                                    the 16 quiet cycles are done
+DISCONNECT          FREQ            a frequency change, once the DISCON NOPs are
+                                    done and the gearbox has sent zeros for 16
+                                    core cycles
 DISCONNECT          TRAIN           otherwise, at the same point
 FREQ                TRAIN           ``phy_sb_freq_ack`` is seen
 FREQ                TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycles
@@ -668,9 +696,16 @@ FREQ                TIMEOUT         no ``phy_sb_freq_ack`` within 4096 core cycl
 
 FATAL and TIMEOUT are left only through OFF, by clearing ENABLE. A PHY reset
 acts like a cleared ENABLE, except that the link remembers that it has been
-ACTIVE. In TRAIN a receive error in retry mode sets the count of good NOPs
-back to 0, and a restart after 8192 cycles samples ``LINK_CTRL`` again. Events
-in OFF, FREQ, FATAL and TIMEOUT are ignored.
+ACTIVE. In TRAIN a receive error in retry mode, a framing error or unknown
+command in non-retry mode, or a good NOP with DISCON 1 sets the count of good
+NOPs back to 0. After 8192 cycles in TRAIN the transmitter sends zeros from
+the end of its current PHY word, and the link enters TRAIN again, sampling
+``GANGED`` and the width, once no payload half is in the transmit gearbox or
+window CRC stage. It does not become ACTIVE in between. Events in OFF, FREQ,
+FATAL and TIMEOUT are ignored and not counted in ``CRC_ERRORS``. A sublink is
+quiet in OFF, FREQ, FATAL and TIMEOUT once link control sees, from the read
+pointers of the transmit FIFOs, that the sublink's last word other than
+zeros and the word after it have been read.
 
 In non-retry mode a framing error or an unknown command does not disconnect
 the link. It is counted in ``CRC_ERRORS``, and the receiver discards that
@@ -680,10 +715,12 @@ that it covered held, and they stay held after FATAL is left through OFF,
 until a core reset.
 
 A good NOP is a NOP whose CRC passed in retry mode, or any NOP in non-retry
-mode. Sublink 0's controller samples ``LINK_CTRL.GANGED``, ``RETRY`` and
-``WIDTH0`` when it enters TRAIN, and sublink 1's controller samples
-``WIDTH1``. Both sublinks run in the retry mode that sublink 0 sampled. The
-sampled values hold until the next TRAIN entry. In ganged mode sublink 1's
+mode. Sublink 0's controller samples ``LINK_CTRL.GANGED`` and ``WIDTH0`` when
+it enters TRAIN, and sublink 1's controller samples ``WIDTH1``. Both sublinks
+run in one retry mode, which link control takes from ``LINK_CTRL.RETRY`` in
+every cycle in which both sublinks are in OFF, and which holds while either
+is out of OFF. The sampled ``GANGED`` and widths hold until the next TRAIN
+entry. In ganged mode sublink 1's
 controller stays in OFF. It leaves OFF only while ``GANGED`` is 0 both in
 ``LINK_CTRL`` and in the value that sublink 0 sampled, and no frequency
 change is in progress.
@@ -703,8 +740,9 @@ ganged and in unganged mode. In unganged mode it first brings both sublinks
 into DISCONNECT, or straight into FREQ from TRAIN, and waits until both are
 quiet. It sets ``phy_sb_freq_sel`` to ``LINK_CTRL.FREQ`` when it enters FREQ.
 It raises ``phy_sb_freq_req`` only after 256 cycles in FREQ in which every
-sublink was quiet, and while ``phy_sb_freq_ack`` is 0. The 256 cycles let the
-last DISCON NOPs leave the transmit FIFOs before the PHY may stop the clock.
+sublink was quiet (section 4.11), and while ``phy_sb_freq_ack`` is 0. Quiet is
+taken from the read side of the transmit FIFOs, so the lanes have sent only
+zeros for at least 256 cycles when the PHY may stop the clock.
 When the synchronized ``phy_sb_freq_ack`` is seen it lowers the request, and
 both sublinks enter TRAIN at the new rate. The lane clocks may then run at any
 rate up to the rated 700 MHz. Against a slower ``phy_tx_clk`` the core keeps
@@ -755,7 +793,12 @@ While it disconnects it starts no packet, finishes the one in flight, and sets
 DISCON in every NOP until exactly 8 have been sent. The framer counts them as
 it builds each beat, so every later NOP position of its beats, with the CRC
 dword that would follow it, is sent as a zero dword with CTL 0 until the
-lanes send only zeros.
+lanes send only zeros. The gearbox goes over to zeros at the end of the PHY
+word in which a beat ends. A beat that ends in the first half of a PHY word,
+as it does after every other window slot at 8 and 16 lanes in non-retry
+mode, is followed in that word by a half of zero dwords with CTL 0. The link
+stays in DISCONNECT until the gearbox has gone over to zeros, so every later
+NOP position is built as a zero dword.
 
 -------------------------------
 5  Units and pipeline
@@ -818,9 +861,11 @@ extra cycle delays no data, because a window's CRC is still complete 15
 halves before its slot. Each byte lane's width and sublink are also taken
 from registers, a cycle behind link control's sampled values, so that their
 decode stays off the CRC tree. Link control changes those values only when it
-enters TRAIN, while no payload half is in flight. An assertion in
-``htl_tx_crc`` fails the simulation if a payload half meets a width or sublink
-that changed in the cycle before.
+enters TRAIN, and it enters TRAIN, from every state and at the restart, only
+in a cycle in which neither the gearbox nor the window CRC stage holds a
+payload half. An assertion in ``htl_tx_crc`` fails the simulation if a
+payload half meets a changed sublink or a changed 2- or 4-lane width, and
+the testbench checks the full width and split.
 
 Each transmit FIFO entry is one PHY word of a byte lane: 64 CAD bits, 8 CTL
 bits, the kind of word (zeros, PATTERN, MARKER or payload) and a lane mask.
@@ -1190,9 +1235,10 @@ packet starts, both macros serve the read-ahead, and an open packet goes
 on. A hold lasts 1 to 4 cycles. With the smallest packet of every VC in
 equal shares (a posted write with one data dword, a read request and a
 TGT_DONE) arriving without gaps on a ganged 32-lane link in retry mode, and
-``fab_rx_`` always ready with fabric credits held, release 1.1 carries 0.915
-beats a cycle at ``fab_rx_`` (unit bench of the receive buffer, setting
-``smallest``, seeds 1 to 20). The 64-byte workload keeps one beat a cycle.
+``fab_rx_`` always ready with fabric credits held, releases 1.1 and 1.2
+carry 0.915 beats a cycle at ``fab_rx_`` (unit bench of the receive buffer,
+setting ``smallest``, seeds 1 to 20, run on each). The 64-byte workload
+keeps one beat a cycle.
 
 A rollback in the beat of a commit whose data runs into a new entry keeps
 the pending write of that entry in release 1.1, so that the committed packet
@@ -1210,6 +1256,14 @@ flags clear when a packet ends in the slot. A packet that leaves with its
 slot passed returns its credits, one that leaves frozen keeps them until a
 core reset, and the window number is read only in the cycle in which its
 window's check comes, when no later window of that number has begun.
+Release 1.2 judges a packet by every window that it covers. A slot also
+marks that its packet began in the window before the window of its last
+dword, and a failure of that earlier window freezes it as well. A packet
+whose earlier window fails before the packet has ended is frozen as it ends.
+A packet that crosses a window's end and leaves before the earlier window is
+checked waits in a one-packet record, whose window's pass moves its credits
+to the wait of the later window, and whose failure keeps them until a core
+reset.
 
 Every macro obstructs M1 to M4 only and has its signal pins on M4 along its
 west edge (139 pins on a 256x64, 75 on a 256x32 and 210 on a 128x64), so M5
