@@ -37,3 +37,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 017,472cd72,eco,6.5,0,7.5,,0,
 018,4fe8c55,eco,7.2,0,11.1,,0,
 019,34173c2,eco,7.2,0,11.1,,0,
+020,b496bb5,final,9.7,0,2.7,119,0,35243

@@ -35,3 +35,23 @@ htl_eco1,setup_slack_ns,0.012715
 htl_eco1,synth_cells,120469
 htl_eco1,timed_endpoints,119806
 htl_eco1,wire_length_um,1.23088e+06
+htl_eco2,bench_cycles,7553
+htl_eco2,bench_fab_rx_sublink_wait_beats,5
+htl_eco2,bench_fab_rx_vc_turn_judged,1193
+htl_eco2,bench_held_ack_outstanding,64
+htl_eco2,bench_rx_link_busy_pct,100
+htl_eco2,bench_small_tx_packets_per_cycle,0.896
+htl_eco2,bench_tx_link_busy_pct,100
+htl_eco2,cell_area_um2,23390
+htl_eco2,core_area_um2,50903.9
+htl_eco2,die_area_um2,51911.2
+htl_eco2,excepted_endpoints,14798
+htl_eco2,exceptions,19
+htl_eco2,hold_slack_ns,0.000296
+htl_eco2,max_delays_ns,10.709
+htl_eco2,period_ns,0.709
+htl_eco2,power_mw,292.331
+htl_eco2,setup_slack_ns,0.013369
+htl_eco2,synth_cells,124891
+htl_eco2,timed_endpoints,150191
+htl_eco2,wire_length_um,1.1884e+06
