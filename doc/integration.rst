@@ -255,16 +255,13 @@ models' delay arcs carry no derate, while their setup and hold arcs carry the
 block's derates, so the chip must apply its own cell derates to the models as
 to any cell.
 
-Release 1.1 has the same views, which ``make eco-handoff`` writes from the
-ECO's final database into ``build/eco/handoff`` in the same sessions, and
-``make eco-handoff-readback`` reads them back against the ECO's DEF and
-sign-off run. On run 018's ECO database, the layout of release 1.1, the
-read-back passed (run record 019): the LEF matched the DEF's die, all 971
-signal pins and the 26 VDD and 27 VSS straps on M9, and the netlist, SPEF
-and functional SDC gave sign-off's worst setup and hold within 5.1 ps and
-1.0 ps at every corner. ``make eco-pin-table-check``
-holds every port pin of the ECO's DEF, and the PHY pin table, to release
-1.0's: all 973 pins and the 601 rows are unchanged.
+For release 1.2, ``make eco2-handoff`` writes the same views from its final
+database into ``build/eco2/build/htl/handoff`` in the same sessions, and
+``make eco2-handoff-readback`` reads them back against its DEF and sign-off
+run. Neither has been run on release 1.2 yet. ``make eco2-pin-table-check``
+holds every port pin of release 1.2's DEF, and the PHY pin table, to release
+1.0's, and sign-off's ``frozen`` check holds its ports, pins, their order
+and the outline to release 1.0's DEF. Both passed on run 020's layout.
 
 The ``fab_`` and ``ring_`` budgets count from a reference register inside the
 block, which a model cannot hold, so the read-back compares those ports only
