@@ -202,13 +202,16 @@ the mutants.
   leaves 119 tracks of overflow, 89 after repair, against -97.6 ps and 110
   and 87 for release 1.0; both are met or cleared later in the flow, as for
   release 1.0.
-* The protocol models were not run on release 1.2's rules.
-* Release 1.2's hand-off views were not written or read back.
+* The protocol models were not run on release 1.2's rules in this run;
+  run record 021 runs them.
+* Release 1.2's hand-off views were not written or read back in this run;
+  run record 021 writes and reads them back.
 * Sign-off's ``mutants`` check caught 25 of 30 of the draw over all modules,
   one short. Survivor 23 holds sublink 1's sending flag of the transmit lane
   control at 0, which matters only when sublink 1's transmit FIFO drains
   after the 16 quiet gearbox cycles of DISCONNECT, at a slow ``phy_tx_clk``.
   A scratch unganged frequency change with sublink 1 busy at full lane rate
   gave the same request times with and without the mutant, so it was not
-  added. The miss stands in ``signoff/pending``.
+  added. Run record 021 adds a run at half the lane rate that catches it,
+  and the miss is closed.
 * The weaknesses that the README lists for release 1.2 (section 3) stand.
