@@ -335,7 +335,13 @@ holds the non-retry credit rule of the specification, section 4.9, under
 which a training ends the credit wait on the windows of the payload before
 it. Neither model holds non-retry mode or its windows (section 2.5), so the
 models were not changed, and the later run, with Rumur 2025.02.02, found the
-same states and the same result.
+same states and the same result. At commit ``269582b`` (release 1.2) the
+unchanged models ran again on two threads with the same states and rules
+fired, no error and every cover point reached (197 s and 12 s). Their rules
+are release 1.2's where release 1.1's RTL differed from them: a DISCON NOP
+takes its receiver out of acceptance and gives it no credit, no ACK and no
+link-up (design review rows G3 and G4), and the outstanding limit counts
+from the next sequence number to be started (row G5).
 
 =================  ===========  ============  =========  =========  =====================
 Model              States       Rules fired   Seconds,   Seconds,   Result
