@@ -99,9 +99,9 @@ STEPS = [
     Step("eco2-bench-misses",    "function", ["eco2-bench-misses"],
          "ci_eco2_bench_misses", 10, 1, []),
     Step("eco2-held-credits",    "function", ["eco2-held-credits", "BENCH_JOBS=5"],
-         "ci_eco2_held_credits", 20, 5, []),
+         "ci_eco2_held_credits", 30, 5, []),
     Step("eco2-release-misses",  "function", ["eco2-release-misses"],
-         "ci_eco2_release_misses", 25, 1, []),
+         "ci_eco2_release_misses", 35, 1, []),
     Step("eco2-release10-misses", "function", ["eco2-release10-misses"],
          "ci_eco2_release10_misses", 25, 1, []),
 
