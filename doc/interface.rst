@@ -295,9 +295,9 @@ the link send all zeros on CAD and CTL. Lanes outside every link send zeros.
 The lanes go over to zeros at the end of the PHY word in which the last beat
 ends, after the words already in the transmit FIFOs. After the eighth DISCON
 NOP they carry only zero dwords with CTL 0 until they send all zeros, and
-they send all zeros for at least 16 core cycles before the next PATTERN. At
-a restart of TRAIN after 8192 cycles they send zeros from the end of the
-current beat until the new PATTERN.
+they send all zeros for at least 16 core cycles less one PHY word before the
+next PATTERN. At a restart of TRAIN after 8192 cycles they send zeros from the
+end of the current beat until the new PATTERN.
 
 -------------------------------
 4  PHY sideband

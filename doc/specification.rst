@@ -774,10 +774,10 @@ of each sublink are its own.
 The transmitter starts a packet only when all of its dwords have arrived from
 the fabric, so every packet is sent without a gap, and no NOP is placed inside
 a packet. It starts at most one new packet in each beat. In retry mode a new
-packet that starts after another has ended in the same beat does not end in
-that beat. A replayed packet may end there, and in non-retry mode so may a
-one-dword packet. Either way a beat carries no more packet ends than the
-receivers take (section 2.1). Every other dword slot carries a NOP. Each
+packet that starts after another packet's last dword in the same beat does
+not have its own last dword in that beat (its CRC dword may be there), unless
+it is replayed. In non-retry mode any packet may end there. Either way a beat
+carries no more packet ends than the receivers take (section 2.1). Every other dword slot carries a NOP. Each
 sublink sends its packets on the link in the order in which they arrived at
 ``fab_tx_``, and a replay keeps that order, which the PASSPW rule at the far
 end relies on (section 4.10).
