@@ -8,7 +8,7 @@ THREADS  ?= 8
 SIGNOFF  ?= signoff
 CONFIG   := signoff/$(TOP).toml
 
-.PHONY: all ci ci-times test-ci-times ci-signoff-function signoff signoff-release signoff-eco2 signoff-early lock-check help
+.PHONY: all ci ci-times test-ci-times ci-signoff-function signoff signoff-release signoff-eco3 signoff-early lock-check help
 
 all: synth
 
@@ -22,7 +22,7 @@ include tb/bench.mk
 include tests/rx_buffer/rx_buffer.mk
 -include model/model.mk
 -include scripts/checks.mk
--include eco2/eco2.mk
+-include eco3/eco3.mk
 
 # ============================================================================
 # Sign-off
@@ -37,17 +37,17 @@ lock-check:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-# Both levels are signed off: release 1.0 (htl) and release 1.2, laid out
-# again from its patched copy (htl_eco2), one after the other.
-signoff: gds eco2-final
+# Both levels are signed off, one after the other: release 1.3, laid out
+# again from its patched copy (htl_eco3), and release 1.0 (htl).
+signoff: gds eco3-final
+	$(SIGNOFF) run signoff/htl_eco3.toml -D build=$(BUILD) --out $(BUILD)/signoff/eco3 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(SIGNOFF) run signoff/htl_eco2.toml -D build=$(BUILD) --out $(BUILD)/signoff/eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-release: gds
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-eco2: gds eco2-final
-	$(SIGNOFF) run signoff/htl_eco2.toml -D build=$(BUILD) --out $(BUILD)/signoff/eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+signoff-eco3: gds eco3-final
+	$(SIGNOFF) run signoff/htl_eco3.toml -D build=$(BUILD) --out $(BUILD)/signoff/eco3 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-early:
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(BUILD)/signoff/early -j $(THREADS)
