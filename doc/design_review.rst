@@ -323,3 +323,29 @@ G9    Rows E6 and F2: a packet that runs from a     medium    A slot also marks 
                                                               before the earlier window's check (section
                                                               6).
 ====  ============================================  ========  ============================================  ==================================
+
+-----------------------------------
+5  Faults of release 1.2
+-----------------------------------
+
+The faults below were seen at the ports in simulation of release 1.2's RTL.
+Release 1.3 mends both, and each has a bench run that fails on release
+1.2's RTL and passes on release 1.3's (``make eco3-release-misses`` and
+``make eco3-bench``). A shorter form of each run is also called at the end
+of the standard run named, after a core reset, so that sign-off's runs
+reach it.
+
+====  ============================================  ========  ============================================  ==================================
+No.   Failing case                                  Severity  Fix                                           Covered by
+====  ============================================  ========  ============================================  ==================================
+H1    A width change taken at a non-retry retrain   high      The deskew takes each sublink's width, and    bench run ``retrain_width_change``
+      checks the far end's last window slot of                the split, only while it reads nothing for    (``widths``, retrains at random
+      the old link at the new width, on byte lane             that sublink, and both travel with every      widths only)
+      0 alone, and the link goes to FATAL in                  word to the gearbox and the window checkers
+      TRAIN with the window's credits held.                   (specification, sections 4.11 and 5.1).
+H2    A far end's disconnect at 32 lanes counts a   medium    Decode discards the dwords after a NOP with   bench run ``discon_far_zeros``
+      receive error: decode checks the far end's              DISCON 1, in its beat and later, until the    (``nonretry``)
+      zeros in the beat after its DISCON NOPs                 next training's first payload, in every
+      before link control leaves ACTIVE, and in               state (section 4.11).
+      TRAIN at every width.
+====  ============================================  ========  ============================================  ==================================

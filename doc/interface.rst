@@ -436,7 +436,9 @@ Address  Register         Access                      Reset
 
 ``LINK_CTRL`` holds the configuration. Sublink 0's controller samples
 ``GANGED`` and ``WIDTH0`` when it enters TRAIN, and sublink 1's controller
-samples ``WIDTH1`` when it enters TRAIN. ``RETRY`` is taken for both sublinks
+samples ``WIDTH1`` when it enters TRAIN. Words of the previous link that are
+still in the receive path then are checked at the width and split at which
+they arrived. ``RETRY`` is taken for both sublinks
 in every cycle in which both are in OFF, so each sublink trains in the mode
 that ``LINK_CTRL`` holds, whichever leaves OFF first. A width code above the link's widest
 (32 lanes ganged, 16 for a sublink) is taken as the widest. ``GANGED`` and
@@ -500,18 +502,20 @@ Register           Bits      Count
 =================  ========  =================================================
 
 A counter counts at most one event per core cycle. ``CRC_ERRORS`` counts
-only while its link is in TRAIN, ACTIVE or DISCONNECT, and a window whose
-slot comes after the far end's eighth DISCON NOP is neither checked nor
-counted (specification, section 4.6). Disconnects caused by a
-DISCON NOP, a retrain command or a frequency change are not retry
-disconnects. ``SCRATCH`` holds any 32-bit value and has no effect. A read or
-write of any other address, including one with ADDR[1:0] not 0, gets STATUS 1,
-and a read returns data 0. A write from the ring takes effect on the third
-``core_clk`` edge that samples the node's request. The first two edges pass
-the request through its synchronizer, and the third writes the register. The
-first of them follows the ``ring_clk`` edge on which the node passes the
-write by up to one core cycle. An event of the core cycle that ends on the
-writing edge is counted after a counter clear (section 7).
+only while its link is in TRAIN, ACTIVE or DISCONNECT. The dwords that follow
+a NOP with DISCON 1, up to the first payload after the next training's
+marker, and a window whose slot comes after the far end's eighth DISCON NOP
+are neither checked nor counted (specification, sections 4.6 and 4.11).
+Disconnects caused by a DISCON NOP, a retrain command or a frequency change
+are not retry disconnects. ``SCRATCH`` holds any 32-bit value and has no
+effect. A read or write of any other address, including one with ADDR[1:0]
+not 0, gets STATUS 1, and a read returns data 0. A write from the ring takes
+effect on the third ``core_clk`` edge that samples the node's request. The
+first two edges pass the request through its synchronizer, and the third
+writes the register. The first of them follows the ``ring_clk`` edge on which
+the node passes the write by up to one core cycle. An event of the core
+cycle that ends on the writing edge is counted after a counter clear (section
+7).
 
 -------------------------------
 7  Requests that meet

@@ -702,7 +702,10 @@ NOPs back to 0. After 8192 cycles in TRAIN the transmitter sends zeros from
 the end of its current PHY word, and the link enters TRAIN again, sampling
 ``GANGED`` and the width, once no payload half is in the transmit gearbox or
 window CRC stage. It does not become ACTIVE in between. Events in OFF, FREQ,
-FATAL and TIMEOUT are ignored and not counted in ``CRC_ERRORS``. A sublink is
+FATAL and TIMEOUT are ignored and not counted in ``CRC_ERRORS``. In every
+state the receiver discards the dwords that follow a NOP with DISCON 1, in its
+beat and later, until the first payload after the next training's marker,
+and reports no error, NOP, credit or ACK from them. A sublink is
 quiet in OFF, FREQ, FATAL and TIMEOUT once link control sees, from the read
 pointers of the transmit FIFOs, that the sublink's last word other than
 zeros and the word after it have been read.
@@ -720,7 +723,10 @@ it enters TRAIN, and sublink 1's controller samples ``WIDTH1``. Both sublinks
 run in one retry mode, which link control takes from ``LINK_CTRL.RETRY`` in
 every cycle in which both sublinks are in OFF, and which holds while either
 is out of OFF. The sampled ``GANGED`` and widths hold until the next TRAIN
-entry. In ganged mode sublink 1's
+entry. Each word in the receive path keeps the widths and split at which it
+was read from the deskew FIFOs, so a slot of the previous link that is still
+in the receive path at a TRAIN entry is checked at the width at which it
+arrived. In ganged mode sublink 1's
 controller stays in OFF. It leaves OFF only while ``GANGED`` is 0 both in
 ``LINK_CTRL`` and in the value that sublink 0 sampled, and no frequency
 change is in progress.
@@ -846,7 +852,10 @@ clocks, so the core domain sees only aligned, descrambled words. The gearbox
 passes every dword on in the cycle in which its last bits arrive, with a
 dword-valid mask, so no packet waits for a beat to fill at 2, 4 or 8 lanes.
 The ganged link and sublink 0 fill the beat's dword slots from slot 0, and
-sublink 1 from slot 2. At 32 lanes a beat carries 4 dwords a cycle, at 16
+sublink 1 from slot 2. The deskew takes a sublink's width from link control
+only while it reads nothing for that sublink, and the split only while it
+reads for neither. Both travel with every word through the station to the
+gearbox and the window checkers. At 32 lanes a beat carries 4 dwords a cycle, at 16
 lanes 2, at 8 lanes 1, at 4 lanes 1 every 2 cycles and at 2 lanes 1 every 4.
 Packet starts and ends are found from CTL and the command length in the first
 CRC stage, which then has whole dwords at every width.
