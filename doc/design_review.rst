@@ -285,7 +285,7 @@ window.
 The faults below were seen at the ports in simulation of release 1.1's RTL,
 or found by reading it (G8). Release 1.2 mends each of them, and each has a
 bench run that fails on release 1.1's RTL and passes on release 1.2's
-(``make eco2-release-misses`` and ``make eco2-bench``). Each run is also
+(``make eco3-release11-misses`` and ``make eco3-bench``). Each run is also
 called at the end of the standard run named, after a core reset, so that
 sign-off's runs reach it.
 

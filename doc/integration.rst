@@ -255,30 +255,31 @@ models' delay arcs carry no derate, while their setup and hold arcs carry the
 block's derates, so the chip must apply its own cell derates to the models as
 to any cell.
 
-For release 1.2, ``make eco2-handoff`` writes the same views from its final
-database into ``build/eco2/build/htl/handoff`` in the same sessions, one
-corner a session, and ``make eco2-handoff-readback`` reads them back against
-its DEF and a sign-off run. On run 020's layout, read against the sign-off
-run of level ``htl_eco2`` in the clean clone of commit ``b496bb5``, the LEF
-matched the DEF's die and all 971 signal pins, its supply pins are exactly
-the DEF's 26 VDD and 27 VSS shapes on M9, and the GDS has the die's extent
-and the 28 SRAMs. The netlist, SPEF and SDC gave the worst setup and hold of
-sign-off within 3.6 ps at every corner (setup +9.8 against +13.4 ps at SS,
-hold +2.7 against +0.3 ps at FF). At every port that is timed against its
-clock at the pin, the models were within 1.2 ps of the block at every
-corner. The read-back of a copy whose LEF moves ``core_clk`` by 1 um failed
-as it must. ``make eco2-pin-table-check`` holds every port pin of release
-1.2's DEF, and the PHY pin table, to release 1.0's, and sign-off's
-``frozen`` check holds its ports, pins, their order and the outline to
-release 1.0's DEF. Both passed on run 020's layout.
+For release 1.3, ``make eco3-handoff`` writes the same views from its final
+database into ``build/eco3/build/htl/handoff`` in the same sessions, one
+corner a session, and ``make eco3-handoff-readback`` reads them back against
+its DEF and a sign-off run. On run 022's layout, read against the sign-off
+run of level ``htl_eco3`` in the clean clone of commit ``4bc629d``, whose
+DEF is the same byte for byte, the LEF matched the DEF's die and all 971
+signal pins, its supply pins are exactly the DEF's 26 VDD and 27 VSS shapes
+on M9, and the GDS has the die's extent and the 28 SRAMs. The netlist, SPEF
+and SDC gave the worst setup and hold of sign-off within 4.2 ps at every
+corner
+(setup +14.9 against +19.0 ps at SS, hold +9.8 against +5.6 ps at FF). At
+every port that is timed against its clock at the pin, the models were
+within 2.4 ps of the block at every corner. The read-back of a copy with a
+moved pin was not run on release 1.3. ``make eco3-pin-table-check`` holds
+every port pin of release 1.3's DEF, and the PHY pin table, to release
+1.0's, and sign-off's ``frozen`` check holds its ports, pins, their order
+and the outline to release 1.0's DEF. Both passed on run 022's layout.
 
 The ``fab_`` and ``ring_`` budgets count from a reference register inside the
 block, which a model cannot hold, so the read-back compares those ports only
 approximately, and the release record gives the figures. The chip times them
 against its own registers. The ``fab_`` inputs have the least hold slack of
-the block's ports (10.5 ps at FF in release 1.0's sign-off, and 5.8 ps at FF
-in release 1.2's sign-off run that its read-back compares with), so the chip should
-confirm hold there with the block's netlist and SPEF as well.
+the block's ports (10.5 ps at FF in release 1.0's sign-off, and 19.5 ps at
+FF in release 1.3's sign-off run that its read-back compares with), so the
+chip should confirm hold there with the block's netlist and SPEF as well.
 
 -------------------------------
 9  SRAM estimates

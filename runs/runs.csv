@@ -38,3 +38,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 018,4fe8c55,eco,7.2,0,11.1,,0,
 019,34173c2,eco,7.2,0,11.1,,0,
 020,b496bb5,final,9.7,0,2.7,119,0,35243
+022,5a21aee,final,14.9,0,9.8,145,0,35588

@@ -55,3 +55,23 @@ htl_eco2,setup_slack_ns,0.013369
 htl_eco2,synth_cells,124891
 htl_eco2,timed_endpoints,150191
 htl_eco2,wire_length_um,1.1884e+06
+htl_eco3,bench_cycles,7553
+htl_eco3,bench_fab_rx_sublink_wait_beats,5
+htl_eco3,bench_fab_rx_vc_turn_judged,1193
+htl_eco3,bench_held_ack_outstanding,64
+htl_eco3,bench_rx_link_busy_pct,100
+htl_eco3,bench_small_tx_packets_per_cycle,0.896
+htl_eco3,bench_tx_link_busy_pct,100
+htl_eco3,cell_area_um2,23734.7
+htl_eco3,core_area_um2,50903.9
+htl_eco3,die_area_um2,51911.2
+htl_eco3,excepted_endpoints,14798
+htl_eco3,exceptions,19
+htl_eco3,hold_slack_ns,0.005632
+htl_eco3,max_delays_ns,10.709
+htl_eco3,period_ns,0.709
+htl_eco3,power_mw,295.034
+htl_eco3,setup_slack_ns,0.018967
+htl_eco3,synth_cells,124207
+htl_eco3,timed_endpoints,150306
+htl_eco3,wire_length_um,1.20959e+06
