@@ -105,7 +105,7 @@ STEPS = [
     Step("eco3-release-misses",  "function", ["eco3-release-misses"],
          "ci_eco3_release_misses", 30, 1, []),
     Step("eco3-release10-misses", "function", ["eco3-release10-misses"],
-         "ci_eco3_release10_misses", 25, 1, []),
+         "ci_eco3_release10_misses", 40, 1, []),
 
     Step("reset-x",              "placed",   ["reset-x"],
          "ci_reset_x",            5, 1, []),
