@@ -120,7 +120,8 @@ The lines below come from the run of level ``htl_eco3`` in a clean clone of
 commit ``4bc629d``, whose ``make signoff SIGNOFF_ARGS=--record`` built release
 1.0's final DEF byte for byte as run 016 and release 1.3's final DEF byte for
 byte as the working build (``e5c19f23`` the first eight digits of its
-SHA-256), on 8 threads. The worst slacks of ``htl_eco3`` were +19.0 ps setup
+SHA-256), on 8 threads. Its level ``htl`` ended SIGNOFF PASS with 28 checks
+passed, as on ``269582b``. The worst slacks of ``htl_eco3`` were +19.0 ps setup
 (func, SS), +5.6 ps hold (func and shift, FF) and +4.67 ns setup in the
 shift mode at SS, and the worst static drop 1.83% of 0.7 V (estimate). The
 mutants check caught 26 of 30 (survivors 0, 5, 11 and 21, as at release
